@@ -16,7 +16,15 @@ module rro_reset_sync (
     end
   end
 
-  // scan controls the reset from the pin
-  assign rst_n = test_mode ? rst_in_n : stages[1];
+  // scan controls the reset from the pin. The bypass is the cell mux of
+  // the clock wrappers: a mux built by synthesis may add the term
+  // (rst_in_n | stages[1]), which test_mode does not block, and the pin
+  // would then reach every register behind the synchronizer
+  rro_clock_mux u_bypass (
+    .clk0(stages[1]),
+    .clk1(rst_in_n),
+    .select(test_mode),
+    .clk_out(rst_n)
+  );
 
 endmodule

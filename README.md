@@ -36,6 +36,12 @@ Open at sign-off, with the full list in `signoff/pending`: the top's static IR d
 
 The RTL is frozen at commit 5ba0c5c, the last commit that changed `rtl/`. The floorplan derives a die of 433.512 um by 286.2 um (124,070 um2) for the top and an outline of 80.784 um by 81.0 um for each lane. A later RTL change needs a reason from a report, a review or a failing test, and coverage of 90% of lines and branches is checked in CI from here on. One such change is already known: an io reset alone could keep the egress skid entry, which it now discards (see the interface document, Resets).
 
+Changes after the freeze, each with its reason:
+
+| change | reason |
+|---|---|
+| The reset synchronizer's test bypass is the cell mux of the clock wrappers (`rro_reset_sync`), not a mux built by synthesis | The crossings check of the top, run again on the layout of rro_top_eco_route, found the raw `core_rst_n` reaching 540 registers and lane pins behind the core reset synchronizer: synthesis had built `test_mode ? rst_in_n : stages[1]` as an OA222 with the term `(rst_in_n | stages[1])`, which `test_mode` does not block. With the cell mux the check passes on the rebuilt top (rro_top_grid_route). |
+
 ## Building and testing
 
 The test command, which CI runs, is
