@@ -5,7 +5,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # repair on the routed wires; laypnr re-extracts, resizes and buffers, and
 # routes the changed nets again in rounds that it keeps only if they gain
-repair_routed_timing -setup_margin 5 -hold_margin 10 -extract_args "-ext_model_file $::env(RCX_RULES)"
+repair_routed_timing -setup_margin 5 -hold_margin 10 -design_args {-slew_margin 10} -extract_args "-ext_model_file $::env(RCX_RULES)"
 
 # figures on a full extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES)
