@@ -46,6 +46,10 @@ export CTS_ARGS = -max_skew 60
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
+# slew: the reset tree ended 5 ps over the 320 ps limit at SS on extracted
+# wires, so repair with a tenth of each limit in hand
+export SLEW_MARGIN = 10
+
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rro_top/global_route.tcl
 

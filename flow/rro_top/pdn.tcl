@@ -10,9 +10,13 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-# straps of 1 um and wider on M8 and M9 need 1 um between them over a long run
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+# M8 and M9 carry the memories' and lanes' current across the band from the
+# bumps: with straps of 1.6 um every 21.6 um the mesh alone dropped about
+# 4%, so each rail has a strap every 7.2 um at 1.92 um, below the layers'
+# largest width of 2 um, with 1.68 um between straps (1 um is the least
+# beside a long strap of 1 um or more)
+add_pdn_stripe -grid top -layer M8 -width 1.92 -spacing 1.68 -pitch 7.2 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.92 -spacing 1.68 -pitch 7.2 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
