@@ -386,3 +386,11 @@ Verification
 ------------
 
 The reorder and replay rules are model-checked in two Murphi models. The message model covers the messages (records, retries, replays, BARs, timeouts and agreement changes) for one TID and one key, at the smallest window at which they collide. The pipeline model follows the accept pipeline and the scanner cycle by cycle, with the bitmap, ``rd_ptr``, the stage 3 order and the write buffers. Both check that every record leaves once, in SN order within its TID and with its own descriptor, and that nothing deadlocks. A reference model in SystemVerilog serves the self-checking testbench, which is written from the specification and not from the RTL.
+
+Known weaknesses of the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These were found by mutants and planted faults, and stand until a better test catches each.
+
+- Mutants that survive the sign-off draw: 21 and 91 (idle terms masked by other busy terms at the ports), 26 (equivalent by reasoning, not by proof), 94 and 99 (they need deeper lane queues, or about 1,000 unread records on one lane).
+- ``test=idle`` does not notice an idle detector that leaves the lanes out (the planted fault ``idle_ignores_lanes``): the core clock gate may then close while a lane holds records, and only ``test=lanes`` fails. The idle run does not yet hold records in a lane while the rest of the datapath is idle.
