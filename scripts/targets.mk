@@ -61,6 +61,7 @@ targets-bad:
 	$(call expect_failure,python3 scripts/slvt_share.py $(TARGETS_OUT)/bad_slvt.def,$(TARGETS_OUT)/bad_slvt.log,slvt_share.py,FAIL  rro_lane_slvt_share)
 	sed -f tests/cases/flat_timing_fast_clock.sed constraints/rro_top.func.sdc > $(TARGETS_OUT)/bad_flat.func.sdc
 	$(call expect_failure,CORNER=ss SDC=$(TARGETS_OUT)/bad_flat.func.sdc FLOW_HOME=$(FLOW_HOME) $(TARGETS_STA) scripts/flat_timing.tcl,$(TARGETS_OUT)/bad_flat.log,flat_timing.tcl,FAIL  rro_top_flat_ss_setup)
+	$(call expect_failure,CORNER=ss HELD_PINS="u_lane_0/cfg_valid u_lane_0/scan_in*" FLOW_HOME=$(FLOW_HOME) $(TARGETS_STA) scripts/flat_timing.tcl,$(TARGETS_OUT)/bad_held.log,flat_timing.tcl,FAIL  rro_top_flat_ss_held_scan_inputs)
 	sed -f tests/cases/idle_power_wrong_gate.sed constraints/rro_top.func.sdc > $(TARGETS_OUT)/bad_idle.func.sdc
 	$(call expect_failure,SDC=$(TARGETS_OUT)/bad_idle.func.sdc FLOW_HOME=$(FLOW_HOME) $(TARGETS_STA) scripts/idle_power.tcl,$(TARGETS_OUT)/bad_idle.log,idle_power.tcl,FAIL  rro_top_idle_power:)
 
