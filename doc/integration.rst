@@ -72,7 +72,7 @@ Clocks and the alignment pulse
 
 The chip must send the same ``div_align`` pulse to the block and to those neighbours' dividers. The pulse is sampled on ``clk_root`` and sets both of the block's dividers to phase zero. Until the first pulse after power-up the phase of the block's dividers against those of its neighbours is unknown, so the pulse must come before the first transfer on a divided interface. A pulse in phase changes nothing, so it may be repeated at any time.
 
-The block's insertion delay targets are 650 ps to the core registers and 760 ps to the divided-clock registers, with the divided clocks within 120 ps of ``clk_core`` at the crossing registers. On the routed top of run rro_top_eco_route the insertion delay at SS is 577.7 ps on ``clk_core``, 547.9 ps on ``clk_half`` and 519.5 ps on ``clk_qtr``, and the divided clocks lie within 79.6 ps of ``clk_core`` at the crossing registers. The block stops its core clock when idle, and ``clk_root`` must keep running for the dividers and the idle control.
+The block's insertion delay targets are 650 ps to the core registers and 760 ps to the divided-clock registers, with the divided clocks within 120 ps of ``clk_core`` at the crossing registers. On the routed top of run rro_top_grid_route the insertion delay at SS is 535.0 ps on ``clk_core``, 528.8 ps on ``clk_half`` and 521.8 ps on ``clk_qtr``, and the divided clocks lie within 69.2 ps of ``clk_core`` at the crossing registers. The block stops its core clock when idle, and ``clk_root`` must keep running for the dividers and the idle control.
 
 Resets
 ------
@@ -87,9 +87,9 @@ Scan is full scan with sixteen chains from ``scan_in[15:0]`` to ``scan_out[15:0]
 Power
 -----
 
-The block has one supply domain, with the pins ``VDD`` and ``VSS``. It has no power switch, retention or level shifter. The chip connects to the block's grid on M9. The static IR drop inside the block is at most 3% a rail, measured from the block's supply pins, and the chip's drop to those pins comes on top of it. The block's IR analysis takes 3 mW for each of its 32 SRAM macros.
+The block has one supply domain, with the pins ``VDD`` and ``VSS``. It has no power switch, retention or level shifter. The chip connects to the block's grid on M9, through flip-chip bumps of 16 um in rows 35.775 um apart that take VDD and VSS in turn, 43.2 um apart in a row, each over the M9 straps of its own rail (the feed points of the sign-off configuration). The static IR drop inside the block is at most 3% a rail, measured from those bumps, and the chip's drop to them comes on top of it. The block's IR analysis adds 3 mW to each of its 32 SRAM macros. On run rro_top_grid_route the top drops 1.05% on VDD and 1.12% on VSS, and a lane 0.16% (rro_lane_second_route).
 
-The idle standard-cell power, with clocks running and no traffic, must be at most 15% of the full-load power, for the chip's power-save budget. On the routed top of run rro_top_eco_route, with a vectorless activity of 0.1 transitions a cycle at every data pin, the idle figure is 2.51 mW against 151.9 mW at full load in the standard cells (1.7%). A figure from the testbench's workload activity is still to come.
+The idle standard-cell power, with clocks running and no traffic, must be at most 15% of the full-load power, for the chip's power-save budget. On the routed top of run rro_top_grid_route, with a vectorless activity of 0.1 transitions a cycle at every data pin, the idle figure is 2.67 mW against 152.1 mW at full load in the standard cells (1.8%). A figure from the testbench's workload activity is still to come.
 
 Hand-off
 --------
@@ -121,4 +121,4 @@ The block is handed off as the views below, which ``make handoff`` builds from a
    * - Idle power
      - Idle standard-cell power against full-load power
 
-The die is 433.512 um by 286.2 um (run rro_top_eco_route). The pin positions are in the hand-off DEF and LEF. The budgets of ``div_align`` and the test ports are the constraints' own choices and are still to be agreed with chip integration.
+The die is 433.512 um by 286.2 um (run rro_top_grid_route). The pin positions are in the hand-off DEF and LEF. The budgets of ``div_align`` and the test ports are the constraints' own choices and are still to be agreed with chip integration.

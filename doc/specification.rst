@@ -377,6 +377,42 @@ The static IR drop limit of 3% a rail is shared between the levels, because a la
 
 The lane routes on M1 to M6 and has its supply pins on M6. The top routes signals on M1 to M7 and carries its grid on M8 and M9, with straps on M7 and on M5 and M6 to reach the lanes' pins, the macros' M4 supply pins and the top's rows.
 
+Most of the top's current flows into the band between the lane rows, where the 32 macros draw about two thirds of the power in the drop analysis. The drop there is set by the M8 and M9 mesh between the bumps, so both layers carry a strap of each rail every 7.2 um, 1.92 um wide (the layers allow 2 um at most). The chip's flip-chip bumps are 16 um pads in rows 35.775 um apart, the rows taking VDD and VSS in turn, with the bumps of a row 43.2 um apart. A pad lies over three M9 straps of its own rail and connects to each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each rail
+     - Reaches
+   * - M9
+     - vertical
+     - 1.92 um
+     - 7.2 um
+     - bumps
+   * - M8
+     - horizontal
+     - 1.92 um
+     - 7.2 um
+     - M9
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - lanes' M6 pins
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - M5 straps of the band
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um (2.7 um over the macros)
+     - rows through M2 and M1, macros' M4 pins
+
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 

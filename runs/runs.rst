@@ -83,3 +83,25 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 30
      - 0
      - 15,568.9 um2
+   * - rro_lane_second_route, second whole run
+     - 2026-12-24
+     - 8f53075
+     - rro_lane
+     - sign-off of the unchanged layout, recorded
+     - +33.1 ps
+     - 0
+     - +12.3 ps
+     - 0
+     - 0
+     - 4,740.1 um2
+   * - rro_top_grid_route
+     - 2026-12-24
+     - 56b3c66
+     - rro_top
+     - GDS after one ECO round, whole sign-off, recorded
+     - +6.2 ps
+     - 0
+     - +10.2 ps
+     - 14
+     - 0
+     - 15,424.0 um2

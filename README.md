@@ -4,9 +4,9 @@ Vinaros-RRO is the receive replay-and-reorder engine of a Wi-Fi 7 client chip. I
 
 ![Routed top level](doc/rro_top_layout.png)
 
-The picture shows the routed top of run rro_top_eco_route: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east.
+The picture shows the routed top of run rro_top_grid_route: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east.
 
-The block is **not signed off**. Both levels are routed to GDS at full size and meet timing, but the sign-off command still finds open items at each level. They stand in `signoff/pending` with their figures and causes, and the main ones are listed below the table.
+The block is **not signed off**. Both levels are routed to GDS at full size and meet timing, IR drop, DRC and LVS at sign-off, but the lane's mutants are still open, and with them the top's check of its levels. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -14,23 +14,26 @@ The block is **not signed off**. Both levels are routed to GDS at full size and 
 | --- | --- | --- | --- |
 | Setup at SS, 952 ps, lane | slack at least 0 | +33.1 ps | sign-off, rro_lane_second_route |
 | Hold at FF, lane | slack at least 0 | +12.3 ps | sign-off, rro_lane_second_route |
-| Setup at SS, top | slack at least 0 | +41.3 ps after the ECO round | sign-off, rro_top_eco_route |
-| Hold at FF, top | slack at least 0 | +7.8 ps after the ECO round | sign-off, rro_top_eco_route |
-| Flat timing across the lanes | slack at least 0 | setup +32.0 ps at SS, hold +12.0 ps at FF | `make flat-timing`, rro_top_eco_route |
+| Setup at SS, top | slack at least 0 | +6.2 ps | sign-off, rro_top_grid_route |
+| Hold at FF, top | slack at least 0 | +10.2 ps | sign-off, rro_top_grid_route |
+| Flat timing across the lanes | slack at least 0 | setup +5.1 ps at SS, hold +10.6 ps at FF | `make flat-timing`, rro_top_grid_route |
 | Throughput | 1 record a core cycle | 1.000 | testbench `test=workload` |
 | In-order latency | at most 24 core cycles | 24 | testbench `test=latency` |
-| Skew within each clock | 120 ps | top 110.3 ps on `clk_core` at SS, lane 8.9 ps | `make targets`, rro_top_eco_route |
-| Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 75.8 ps (`clk_half`), 79.6 ps (`clk_qtr`) at SS | `make targets`, rro_top_eco_route |
-| Insertion delay | 650 ps core, 760 ps divided | 577.7 ps core, 547.9 ps half, 519.5 ps quarter at SS | `make targets`, rro_top_eco_route |
-| Static IR drop | 0.75% lane, 2.25% top | lane 0.16%, top 3.99% (VDD) and 3.57% (VSS) | sign-off of both levels |
-| SLVT share | at most 32% of cells | lane 4.9%, top 10.5% | `make targets` |
-| Idle standard-cell power | at most 15% of full load | 1.7% (vectorless estimate) | `make targets`, rro_top_eco_route |
+| Skew within each clock | 120 ps | top 77.3 ps on `clk_core` at SS, lane 8.9 ps | `make targets` and sign-off, rro_top_grid_route |
+| Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 67.1 ps (`clk_half`), 69.2 ps (`clk_qtr`) at SS | `make targets`, rro_top_grid_route |
+| Insertion delay | 650 ps core, 760 ps divided | 535.0 ps core, 528.8 ps half, 521.8 ps quarter at SS | `make targets`, rro_top_grid_route |
+| Clock-tree slew at TT | 60 ps | lane 29.0 ps, top 36.3 ps | sign-off, rro_top_grid_route |
+| Static IR drop | 0.75% lane, 2.25% top | lane 0.16%, top 1.05% (VDD) and 1.12% (VSS) | sign-off of both levels |
+| DRC | no violation | 0 at both levels | sign-off of both levels |
+| SLVT share | at most 32% of cells | lane 4.9%, top 13.3% | `make targets`, rro_top_grid_route |
+| Idle standard-cell power | at most 15% of full load | 1.8% (vectorless estimate) | `make targets`, rro_top_grid_route |
 | Lane starting utilization | 68% | 68.0% | floorplan |
 | Channels between lanes | at most 12 um | 10.8 um | floorplan |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off, CI dry run at d0b68d5 |
-| Placed cells | about 320,000 | about 370,500, taps aside | runs/sizing.rst |
+| Mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | sign-off, rro_top_grid_route |
+| Mutants caught, lane draw | 26 of 30, 14 of 20 in control logic | 14 of 30, 15 of 20 | sign-off, rro_lane_second_route |
+| Cells | about 320,000 placed | 319,010 synthesized at all levels, 394,074 placed with taps (8 x 35,213 in the lanes, 112,370 at the top) | sign-off, rro_top_grid_route and rro_lane_second_route |
 
-Open at sign-off, with the full list in `signoff/pending`: the top's static IR drop, four pins 5 ps over the slew limit on the top's reset tree, the reset crossing that the top's check cannot follow into a hardened lane, DRC at the top (not run), the gate-level runs since the bench last changed, and the record of figures. An io reset loses the egress skid entry as well as the presented beat, which the interface document states; keeping the skid beat through an io reset alone is a known improvement that is not made. The idle-power figure rests on a vectorless activity, and the design review's case of a replayed PN with a forged SN stays open as a stated residual (doc/design_review.rst).
+Open at sign-off, with the full list in `signoff/pending`: the lane's mutant draw, whose survivors need bench cases that reach them through the top's ports, and so the top's check of its levels. The top's scan chains are longer than the plan's figure, which sixteen ports cannot meet. An io reset loses the egress skid entry as well as the presented beat, which the interface document states; keeping the skid beat through an io reset alone is a known improvement that is not made. The idle-power figure rests on a vectorless activity, and the design review's case of a replayed PN with a forged SN stays open as a stated residual (doc/design_review.rst).
 
 ## RTL freeze
 
