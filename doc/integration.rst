@@ -89,7 +89,7 @@ Power
 
 The block has one supply domain, with the pins ``VDD`` and ``VSS``. It has no power switch, retention or level shifter. The chip connects to the block's grid on M9, through flip-chip bumps of 16 um in rows 35.775 um apart that take VDD and VSS in turn, 43.2 um apart in a row, each over the M9 straps of its own rail (the feed points of the sign-off configuration). The static IR drop inside the block is at most 3% a rail, measured from those bumps, and the chip's drop to them comes on top of it. The block's IR analysis adds 3 mW to each of its 32 SRAM macros. On run rro_top_grid_route the top drops 1.05% on VDD and 1.12% on VSS, and a lane 0.16% (rro_lane_second_route).
 
-The idle standard-cell power, with clocks running and no traffic, must be at most 15% of the full-load power, for the chip's power-save budget. On the routed top of run rro_top_grid_route, with a vectorless activity of 0.1 transitions a cycle at every data pin, the idle figure is 2.67 mW against 152.1 mW at full load in the standard cells (1.8%). A figure from the testbench's workload activity is still to come.
+The idle standard-cell power, with clocks running and no traffic, must be at most 15% of the full-load power, for the chip's power-save budget. On the routed top of run rro_top_grid_route, with a vectorless activity of 0.1 transitions a cycle at every data pin, the idle figure is 2.67 mW against 152.1 mW at full load in the standard cells (1.8%). The sign-off runs give the full load from the testbench's workload instead: 36.7 mW in the top's standard cells and 8.84 mW in each lane (runs rro_top_grid_route and rro_lane_second_route, at TT), 107.5 mW in all. Against that figure the idle power is 2.5%. This pairing is worked out by hand from the two reports, and the project's script still judges the vectorless figure.
 
 Hand-off
 --------
