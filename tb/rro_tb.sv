@@ -1007,6 +1007,25 @@ module rro_tb;
       fail("no steady window for records_per_cycle");
   endtask
 
+  // back-to-back records of one tid are taken at one a core cycle
+  task automatic single_tid_rate(int tid);
+    int unsigned first_beat;
+    longint burst_start;
+    real rate;
+    stimulus.flush_beat();
+    first_beat = beats_taken + 1;
+    for (int count = 0; count < 256; count++)
+      stimulus.put(stimulus.next_record(tid));
+    while (beats_taken < first_beat)
+      step();
+    burst_start = last_take_cycle;
+    wait_sent();
+    rate = real'(4 * (beats_taken - first_beat)) / real'(last_take_cycle - burst_start);
+    if (rate < 0.9)
+      fail($sformatf("tid %0d alone is taken at %0.3f records a cycle", tid, rate));
+    drain();
+  endtask
+
   // latency from idle and in traffic
   task automatic run_latency();
     start_lanes(64);
@@ -1027,6 +1046,8 @@ module rro_tb;
       stimulus.put(stimulus.next_record(count % LANES));
     stimulus.probe_new = 0;
     drain();
+
+    single_tid_rate(0);
     final_check();
     if (latency_count == 0)
       fail("no in-order record was timed");
@@ -1240,10 +1261,36 @@ module rro_tb;
       drain();
     end
 
+    move_behind_move();
+
     foreach (retries[index])
       allow_alternative(retries[index], 0, ST_DUPLICATE);
     final_check();
     check_all_counters();
+  endtask
+
+  // a window move onto a held record, then a BAR 2048 past the new win_start, which the scanner's advance brings in range
+  task automatic move_behind_move();
+    int base;
+    restart_lane(0, 8, 3000, 0, stimulus.pn_next[0]);
+    base = 3000;
+    for (int round = 0; round < 3; round++) begin
+      stimulus.put(stimulus.make_record(0, base + 1, stimulus.pn_next[0]++, 0));
+      stimulus.flush_beat();
+      wait_sent();
+      step(30);
+      stimulus.put(stimulus.make_record(0, base + 8, stimulus.pn_next[0]++, 0));
+      stimulus.put(stimulus.make_record(0, base + 2049, stimulus.pn_next[0]++, 0, 1));
+      stimulus.flush_beat();
+      wait_sent();
+      step(30);
+      base += 2049;
+      stimulus.sn_next[0] = base;
+      for (int count = 0; count < 4; count++)
+        stimulus.put(stimulus.next_record(0));
+      drain();
+      base += 4;
+    end
   endtask
 
   // PN window clearing, late retries under one key, replays into holes
@@ -1338,8 +1385,64 @@ module rro_tb;
       stimulus.put(stimulus.next_record(tid));
     drain();
 
+    pn_floor_cases();
     final_check();
     check_all_counters();
+  endtask
+
+  // pn_floor of a key slot: PNs above 2**31, a held PN replayed, a step right behind a window move
+  task automatic pn_floor_cases();
+    logic [127:0] record;
+    longint pn;
+
+    // starting PN with bit 31 set, a hole filled from below pn_floor and from above it
+    pn = 48'h0000_8001_0000;
+    restart_lane(0, 64, 700, 0, pn);
+    stimulus.put(stimulus.make_record(0, 701, pn + 2000, 0));
+    stimulus.flush_beat();
+    wait_sent();
+    step(30);
+    stimulus.put(stimulus.make_record(0, 700, pn - 5, 0));
+    stimulus.put(stimulus.make_record(0, 700, pn + 1, 0));
+    drain();
+
+    // the PN of a held record, again on the next SN and ahead of the window
+    pn += 10000;
+    restart_lane(0, 64, 800, 0, pn);
+    stimulus.put(stimulus.make_record(0, 802, pn + 10, 0));
+    stimulus.flush_beat();
+    wait_sent();
+    step(30);
+    stimulus.put(stimulus.make_record(0, 803, pn + 10, 0));
+    stimulus.put(stimulus.make_record(0, 900, pn + 10, 0));
+    stimulus.flush_beat();
+    wait_sent();
+    step(30);
+    stimulus.put(stimulus.make_record(0, 800, pn + 11, 0));
+    stimulus.put(stimulus.make_record(0, 801, pn + 12, 0));
+    drain();
+
+    // a record at the new win_start right behind a window move raises pn_floor, and its PN replayed into a hole is caught
+    pn += 10000;
+    restart_lane(0, 8, 1000, 0, pn);
+    record = stimulus.make_record(0, 1003, pn + 10, 0);
+    stimulus.put(stimulus.make_record(0, 1010, pn + 20, 0));
+    stimulus.put(record);
+    stimulus.flush_beat();
+    wait_sent();
+    step(30);
+    stimulus.put(stimulus.make_record(0, 1005, pn + 3000, 0));
+    stimulus.flush_beat();
+    wait_sent();
+    step(30);
+    stimulus.put(stimulus.copy_record(record, 1004));
+    stimulus.flush_beat();
+    wait_sent();
+    step(30);
+    for (int sn = 1004; sn < 1010; sn++)
+      if (sn != 1005)
+        stimulus.put(stimulus.make_record(0, sn, pn + 3000 + sn, 0));
+    drain();
   endtask
 
   // idle clock gate
@@ -1396,6 +1499,7 @@ module rro_tb;
     logic [127:0] held[$];
     logic [127:0] records[4];
     int base;
+    watchdog_cycles = 250000;
     write_register(REG_TICK, 0);
     start_lanes(32, 0, 0, 5);
     configure_lane(3, 32, 200, 3, 999, 40);
@@ -1563,11 +1667,155 @@ module rro_tb;
     stimulus.put(stimulus.next_record(1));
     drain();
 
+    timeout_cases();
+    held_range_cases();
+    agreement_cases();
+
     final_check();
     check_all_counters();
     for (int tid = 0; tid < 6; tid++)
       if (tid != 4)
         check_window(tid);
+  endtask
+
+  // lane 0 timeouts against a slower timebase: a retry well inside the timeout, then the skip
+  task automatic timeout_cases();
+    logic [127:0] lost;
+    write_register(REG_TICK, 99);
+    restart_lane(0, 64, 1000, 0, 60000, 10);
+    lost = stimulus.make_record(0, 1000, 60001, 0);
+    stimulus.put(stimulus.make_record(0, 1001, 60002, 0));
+    stimulus.put(stimulus.make_record(0, 1002, 60003, 0));
+    stimulus.flush_beat();
+    wait_sent();
+    step(400);
+    stimulus.put(lost);
+    drain();
+
+    lost = stimulus.make_record(0, 1003, 60004, 0);
+    stimulus.put(stimulus.make_record(0, 1004, 60005, 0));
+    stimulus.flush_beat();
+    wait_sent();
+    step(1300);
+    model.expire(0);
+    stimulus.put(lost);
+    drain();
+    write_register(REG_TICK, 0);
+  endtask
+
+  // records of tid 1 that fill the egress, so that the reads of lane 0 stay pending
+  task automatic stall_egress();
+    out_mode = 0;
+    for (int count = 0; count < 48; count++)
+      stimulus.put(stimulus.next_record(1));
+    wait_sent();
+    step(100);
+  endtask
+
+  // timeouts of lane 0 while released records wait for their reads
+  task automatic held_range_cases();
+    logic [127:0] lost;
+    logic [31:0] window;
+    int read_pointer;
+    longint pn;
+
+    restart_lane(1, 64, 0, 1, stimulus.pn_next[1]);
+
+    // unread records from the last slot of a group on, and a hole, nothing held: no timeout skip
+    restart_lane(0, 64, 2783, 0, 90000, 200);
+    stall_egress();
+    for (int sn = 2783; sn < 2848; sn++)
+      stimulus.put(stimulus.make_record(0, sn, 90000 + sn, 0));
+    wait_sent();
+    step(850);
+    out_mode = 1;
+    drain();
+    stimulus.put(stimulus.make_record(0, 2848, 92848, 0));
+    drain();
+
+    // one unread record, a hole and one held record, with the hole at slot 9 of each slot group in turn
+    for (int group = 0; group < WINDOW_DEPTH / 32; group++) begin
+      pn = 100000 + 10000 * group;
+      restart_lane(0, 64, 32 * group + 8, 0, pn, 150);
+      stall_egress();
+      stimulus.put(stimulus.make_record(0, 32 * group + 8, ++pn, 0));
+      lost = stimulus.make_record(0, 32 * group + 9, ++pn, 0);
+      stimulus.put(stimulus.make_record(0, 32 * group + 10, ++pn, 0));
+      wait_sent();
+      step(300);
+      model.expire(0);
+      out_mode = 1;
+      stimulus.put(lost);
+      drain();
+    end
+
+    // rd_ptr at the last slot of group 0, one held record at each slot below it, WINDOW_DEPTH ahead
+    for (int slot = 0; slot < 31; slot++) begin
+      pn = 500000 + 10000 * slot;
+      restart_lane(0, WINDOW_DEPTH, 1055, 0, pn, 150);
+      stall_egress();
+      stimulus.put(stimulus.make_record(0, 1055, ++pn, 0));
+      stimulus.put(stimulus.make_record(0, 1055 + WINDOW_DEPTH - 32 + slot, ++pn, 0, 1));
+      stimulus.put(stimulus.make_record(0, 1055 + WINDOW_DEPTH - 31 + slot, ++pn, 0));
+      wait_sent();
+      step(300);
+      model.expire(0);
+      out_mode = 1;
+      stimulus.put(stimulus.make_record(0, 1055 + WINDOW_DEPTH - 32 + slot, ++pn, 0));
+      drain();
+    end
+
+    // a held record just below rd_ptr + WINDOW_DEPTH, with rd_ptr in each slot group in turn
+    for (int group = 0; group < WINDOW_DEPTH / 32; group++) begin
+      pn = 200000 + 10000 * group;
+      restart_lane(0, WINDOW_DEPTH, 32 * group, 0, pn, 150);
+      out_mode = 0;
+      for (int count = 0; count < 40; count++)
+        stimulus.put(stimulus.make_record(0, 32 * group + count, ++pn, 0));
+      wait_sent();
+      step(50);
+      read_register(lane_base(0) + LANE_WINDOW, window);
+      read_pointer = int'(window[27:16]);
+      stimulus.put(stimulus.make_record(0, read_pointer + WINDOW_DEPTH - 2, ++pn, 0, 1));
+      stimulus.put(stimulus.make_record(0, read_pointer + WINDOW_DEPTH - 1, ++pn, 0));
+      wait_sent();
+      step(300);
+      model.expire(0);
+      out_mode = 1;
+      stimulus.put(stimulus.make_record(0, read_pointer + WINDOW_DEPTH - 2, ++pn, 0));
+      drain();
+    end
+  endtask
+
+  // agreement writes on lane 0 while released records wait for egress
+  task automatic agreement_cases();
+    // switched off with more held records than the release queue takes, switched on while they wait
+    restart_lane(0, 64, 1100, 0, 70000);
+    out_mode = 0;
+    for (int sn = 1101; sn < 1161; sn++)
+      stimulus.put(stimulus.make_record(0, sn, 70000 + sn, 0));
+    wait_sent();
+    step(30);
+    set_agreement(0, 0, 64, 0);
+    set_agreement(0, 1, 64, 1200);
+    step(100);
+    out_mode = 1;
+    drain();
+
+    // a move onto the slot of an unread record, WINDOW_DEPTH past rd_ptr
+    restart_lane(0, 1024, 1300, 0, 80000);
+    out_mode = 0;
+    for (int sn = 1300; sn < 1500; sn++)
+      stimulus.put(stimulus.make_record(0, sn, 80000 + sn, 0));
+    wait_sent();
+    step(50);
+    set_agreement(0, 1, 1024, 2474);
+    step(100);
+    out_mode = 1;
+    drain();
+    stimulus.put(stimulus.make_record(0, 2474, 82474, 0));
+    stimulus.put(stimulus.make_record(0, 2475, 82475, 0));
+    drain();
   endtask
 
   // a response must stay valid and unchanged until the master takes it
