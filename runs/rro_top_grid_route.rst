@@ -80,3 +80,12 @@ The lane's whole run on its unchanged layout (rro_lane_second_route, second whol
     SIGNOFF OPEN rro_top (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, record
 
 The top's draw of mutants changed with the reset synchronizer, and 27 of 30 are caught (17 of 20 in control logic). Both planted faults of the design fail their bench runs. The whole top run took 48 minutes on eleven cores.
+
+The bench was then extended with cases that reach the lane's survivors, inside the twelve existing runs (commit 6ff9c7c). The lane's third whole run catches 26 of its 30 mutants and 17 of 20 in control logic, and says SIGNOFF PASS. The top's second whole run on the same layout then passes every check, ``levels`` included::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 223 s
+    SIGNOFF PASS rro_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Coverage at the top rose to 99.7% of lines and 98.8% of branches, and its own draw stays at 27 of 30 and 17 of 20. The figures of both runs equal those already in ``runs/signoff.csv``.

@@ -105,3 +105,25 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 14
      - 0
      - 15,424.0 um2
+   * - rro_lane_second_route, third whole run
+     - 2026-12-24
+     - 6ff9c7c
+     - rro_lane
+     - sign-off of the unchanged layout with the extended bench, SIGNOFF PASS, recorded
+     - +33.1 ps
+     - 0
+     - +12.3 ps
+     - 0
+     - 0
+     - 4,740.1 um2
+   * - rro_top_grid_route, second whole run
+     - 2026-12-24
+     - 6ff9c7c
+     - rro_top
+     - whole sign-off with the extended bench, SIGNOFF PASS, recorded
+     - +6.2 ps
+     - 0
+     - +10.2 ps
+     - 14
+     - 0
+     - 15,424.0 um2

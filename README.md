@@ -6,7 +6,7 @@ Vinaros-RRO is the receive replay-and-reorder engine of a Wi-Fi 7 client chip. I
 
 The picture shows the routed top of run rro_top_grid_route: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east.
 
-The block is **not signed off**. Both levels are routed to GDS at full size and meet timing, IR drop, DRC and LVS at sign-off, but the lane's mutants are still open, and with them the top's check of its levels. Every open item stands in `signoff/pending` with its figure and cause.
+Both levels are **signed off**: the sign-off command's whole runs of 2026-12-24 say SIGNOFF PASS for the lane (on layout rro_lane_second_route) and for the top (rro_top_grid_route), in both modes at SS, TT and FF, DRC included. The figures of both runs are recorded in `runs/signoff.csv`. A run with the release bars (`--release`) has not been made.
 
 ## Targets and results
 
@@ -30,10 +30,10 @@ The block is **not signed off**. Both levels are routed to GDS at full size and 
 | Lane starting utilization | 68% | 68.0% | floorplan |
 | Channels between lanes | at most 12 um | 10.8 um | floorplan |
 | Mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | sign-off, rro_top_grid_route |
-| Mutants caught, lane draw | 26 of 30, 14 of 20 in control logic | 14 of 30, 15 of 20 | sign-off, rro_lane_second_route |
+| Mutants caught, lane draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | sign-off, rro_lane_second_route |
 | Cells | about 320,000 placed | 319,010 synthesized at all levels, 394,074 placed with taps (8 x 35,213 in the lanes, 112,370 at the top) | sign-off, rro_top_grid_route and rro_lane_second_route |
 
-Open at sign-off, with the full list in `signoff/pending`: the lane's mutant draw, whose survivors need bench cases that reach them through the top's ports, and so the top's check of its levels. The top's scan chains are longer than the plan's figure, which sixteen ports cannot meet. An io reset loses the egress skid entry as well as the presented beat, which the interface document states; keeping the skid beat through an io reset alone is a known improvement that is not made. The script's idle-power verdict rests on a vectorless full load, and the design review's case of a replayed PN with a forged SN stays open as a stated residual (doc/design_review.rst).
+Still open, as the project's own rows in `signoff/pending`: the top's scan chains are longer than the plan's figure, which sixteen ports cannot meet, and the flow's own timing reads -6.2 ps on a lane scan input that sign-off holds in the functional mode. An io reset loses the egress skid entry as well as the presented beat, which the interface document states; keeping the skid beat through an io reset alone is a known improvement that is not made. The script's idle-power verdict rests on a vectorless full load, and the design review's case of a replayed PN with a forged SN stays open as a stated residual (doc/design_review.rst). The testbench's known weaknesses, with the surviving mutants, are listed in the specification (Verification).
 
 ## RTL freeze
 
