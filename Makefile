@@ -53,9 +53,12 @@ ci: test place final-rro_lane final-rro_top check-floorplan equiv reset-x reset-
 
 # every level from its netlist to GDS and views, the sign-off command at
 # each level, lane first, and the project's own checks
+# SIGNOFF_FLAGS passes options to both runs, such as --release --record or -j N
+SIGNOFF_FLAGS ?=
+
 signoff: handoff
-	signoff run signoff/rro_lane.toml
-	signoff run signoff/rro_top.toml
+	signoff run signoff/rro_lane.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/rro_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) targets targets-bad equiv reset-x reset-x-bad scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
 
 .PHONY: floorplan place check-floorplan test ci signoff

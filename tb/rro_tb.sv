@@ -1397,6 +1397,7 @@ module rro_tb;
     end
 
     move_behind_move();
+    queued_move_cases();
 
     foreach (retries[index])
       allow_alternative(retries[index], 0, ST_DUPLICATE);
@@ -1425,6 +1426,51 @@ module rro_tb;
         stimulus.put(stimulus.next_record(0));
       drain();
       base += 4;
+    end
+  endtask
+
+  // A window move onto a held record and, in the next cycle, a BAR that moves the window again, while the release
+  // pointer waits behind unread records, so that both regions of that cycle join a queue that already holds some.
+  // The number of queued regions is swept over every place of the region queue.
+  task automatic queued_move_cases();
+    int base;
+    int start;
+    int held_sn;
+    base = 100;
+    for (int queued = 0; queued < 14; queued++) begin
+      restart_lane(0, 8, base, 0, stimulus.pn_next[0]);
+      stall_egress();
+      // records in order, more than the release and read queues take, so that the release pointer stops
+      for (int sn = base; sn < base + 40; sn++)
+        stimulus.put(stimulus.make_record(0, sn, stimulus.pn_next[0]++, 0));
+      wait_sent();
+      step(20);
+      start = base + 40;
+      // one region each: a BAR one past the start, over its hole, then a record at the new start
+      for (int region = 0; region < queued; region++) begin
+        if (region % 2 == 0) begin
+          start = start + 1;
+          stimulus.put(stimulus.make_record(0, start, stimulus.pn_next[0]++, 0, 1));
+        end else begin
+          stimulus.put(stimulus.make_record(0, start, stimulus.pn_next[0]++, 0));
+          start = start + 1;
+        end
+        wait_sent();
+        step(10);
+      end
+      // a held record after a hole, a move onto it, and in the next cycle a BAR 2048 past the held record, which
+      // the scanner's advance over the held record brings in range (as in move_behind_move)
+      held_sn = start + 1;
+      stimulus.put(stimulus.make_record(0, held_sn, stimulus.pn_next[0]++, 0));
+      wait_sent();
+      step(10);
+      stimulus.put(stimulus.make_record(0, held_sn + 7, stimulus.pn_next[0]++, 0));
+      stimulus.put(stimulus.make_record(0, held_sn + 2048, stimulus.pn_next[0]++, 0, 1));
+      wait_sent();
+      step(10);
+      out_mode = 1;
+      drain();
+      base = (held_sn + 2048 + 20) % 4096;
     end
   endtask
 
@@ -2232,6 +2278,7 @@ module rro_tb;
     logic [31:0] window;
     int read_pointer;
     longint pn;
+    int first_start[3] = '{515, 1033, 1551};
 
     restart_lane(1, 64, 0, 1, stimulus.pn_next[1]);
 
@@ -2297,6 +2344,26 @@ module rro_tb;
       model.expire(0);
       out_mode = 1;
       stimulus.put(stimulus.make_record(0, read_pointer + RM_DEPTH - 2, ++pn, 0));
+      drain();
+    end
+
+    // rd_ptr inside the first sixteen slots and one held record at the window's last SN, whose slot lies below
+    // rd_ptr: the held range wraps into the first sixteen slots, and the hole at win_start must still time out. A
+    // timeout of one tick lets the climb over the 511 holes end within a drain.
+    foreach (first_start[index]) begin
+      pn = 300000 + 10000 * index;
+      restart_lane(0, RM_DEPTH, first_start[index], 0, pn, 1);
+      out_mode = 1;
+      read_register(lane_base(0) + LANE_WINDOW, window);
+      read_pointer = int'(window[27:16]);
+      if (read_pointer != first_start[index] || int'(window[11:0]) != first_start[index])
+        $error("held range: win_start %0d and rd_ptr %0d after the agreement write, %0d due", window[11:0], read_pointer,
+               first_start[index]);
+      stimulus.put(stimulus.make_record(0, first_start[index] + RM_DEPTH - 1, ++pn, 0));
+      wait_sent();
+      step(100);
+      model.expire(0);
+      stimulus.put(stimulus.make_record(0, first_start[index], ++pn, 0));
       drain();
     end
   endtask
