@@ -23,7 +23,7 @@ rro_top,exceptions,7
 rro_top,hold_slack_ns,0.005439
 rro_top,max_delays_ns,3.808
 rro_top,period_ns,0.952
-rro_top,power_mw,239.233
+rro_top,power_mw,302.85
 rro_top,setup_slack_ns,0.063992
 rro_top,synth_cells,89957
 rro_top,timed_endpoints,106499
