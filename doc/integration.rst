@@ -112,7 +112,7 @@ These are the figures of ``make targets`` on the routed depth-512 top (run rro_t
 Hand-off
 --------
 
-The block is handed off as the views below, which ``make handoff`` builds from a checkout into ``build/handoff/``.
+The block is handed off as the views below, which ``make handoff`` builds from a checkout into ``build/handoff/``. None of them is committed. For release 1.0 they were built in a clone that started with an empty build folder (the release notes, Release 1.0).
 
 .. list-table::
    :header-rows: 1

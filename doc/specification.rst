@@ -440,8 +440,8 @@ Known weaknesses of the testbench
 
 These were found by mutants and planted faults, and stand until a better test catches each.
 
-- Mutants of the top's draw at depth 512 that survive (26 of 30 caught, the bar; 18 of 20 in control logic against 14): 19 (the select of the root reset synchronizer's bypass mux inverted, so the reset pin reaches the root registers without its two synchronizing stages, which no run observes at the ports), 21 (the idle flag kept with only the egress term: whenever ingress, dispatcher, crossbar or merger hold work for 64 cycles, a lane or the egress holds some too), 23 (the held range of lane 6 misses slot group 30 when the window start lies in it) and 26 (lane 1 clears the PN bitmap bit of the key's top on a jump from an even top). The runs aimed at 23 and 26 in ``test=lanes`` miss them, for two reasons found after the draw: a new agreement leaves ``rd_ptr`` where the old window left it, so the held range is not the one the test meant, and an in-order record at the window start raises ``pn_floor`` to its PN, so the top's PN sent again is dropped by the floor before the bitmap is read. A BAR in place of the new agreement, and held records in place of in-order ones, would reach them; they were not run.
-- Mutants of the lane's draw at depth 512 that survive (25 of 30 caught against the bar of 26, listed in the sign-off's pending list; 17 of 20 in control logic): 8 (a counter's bit 21, which no short run reaches), 15 and 25 (the second region pushed into the release regions in one cycle is lost; the agreement-move sweep of ``test=lanes``, which makes a record meet a window move in stage 3, did not show it at the ports), 18 (equivalent by reasoning, since the region queue fills from entry 0 upward) and 28 (the held range misses the first slot group below ``rd_ptr``, which only delays a timeout skip while reads lag).
+- Mutants of the top's draw at depth 512 that survive (26 of 30 caught, the bar; 18 of 20 in control logic against 14): 19 (the select of the root reset synchronizer's bypass mux inverted, so the reset pin reaches the root registers without its two synchronizing stages, which no run observes at the ports), 21 (the idle flag kept with only the egress term: whenever ingress, dispatcher, crossbar or merger hold work for 64 cycles, a lane or the egress holds some too), 23 (the held range of lane 6 misses slot group 30 when the window start lies in it) and 26 (lane 1 clears the PN bitmap bit of the key's top on a jump from an even top). The runs aimed at 23 and 26 in ``test=lanes`` miss them, for two reasons found after the draw: a new agreement leaves ``rd_ptr`` where the old window left it, so the held range is not the one the test meant, and an in-order record at the window start raises ``pn_floor`` to its PN, so the top's PN sent again is dropped by the floor before the bitmap is read. A BAR in place of the new agreement, and held records in place of in-order ones, would reach them; they were not run. The release run rro_top_release_1_0 gives the same score; in control logic its survivors are 96 (lane 7's decision queue keeping its entries in place on a pop) and 101 (lane 3 taking a slot's bitmap bit as the SN's even when the SN lies a window depth or more past ``rd_ptr``).
+- Mutants of the lane's draw at depth 512 that survive (27 of 30 caught, the bar being 26; 17 of 20 in control logic against 14; run rro_lane_release_1_0): 8 (a counter's bit 21, which no short run reaches), 15 (the second region pushed into the release regions in one cycle is lost at place 9 of the region queue, counted from 0) and 18 (equivalent by reasoning, since the region queue fills from entry 0 upward). The queued-move sweep of ``test=stage3`` pushes both regions of one cycle behind a queue of 0 to 13 regions, but every region that it queues turns the open status between ``IN_ORDER`` and ``MOVED``, so both regions always meet an odd number of queued regions and the second never lands at place 9; a ``TIMEOUT`` region in front of them would reach the even places, and was not run. The same sweep catches mutant 25 (the loss at place 12), and a timeout skip with ``rd_ptr`` in the first sixteen slots in ``test=rules`` catches mutant 28 (the held range missing the first slot group below ``rd_ptr``, which stopped the skip). In control logic 92 (stage 3's stall class taken without the scanner's advance), 96 (the lane's drained flag ignoring its input queue) and 107 (an agreement start always taken as ahead of ``win_start``) survive.
 - Mutant 104 of the lane makes an ``AGREEMENT`` write whose starting SN equals ``win_start`` act as a window move. The Interface document now states the status of a record after a timeout climb that the window-start rule stops, and ``test=rules`` judges that case with and without such a write, but the mutant changes no status or order seen at the ports there, and it survives.
 - The ``PASSED`` register is not compared after an io reset, because the records of the lost beat may have been counted.
 - The reference model applies a key write at once. A write that must wait for held records of the generation that it reuses is rejected as stimulus, and the wait for records that await the check at release is judged only by the statuses of the records that follow.

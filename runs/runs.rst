@@ -182,5 +182,40 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 33, with free tracks
      - 0
      - 20,210.5 um2
+   * - rro_lane_release_1_0
+     - 2026-12-25
+     - 10f9580
+     - rro_lane
+     - whole sign-off with the release bars in a clone built from an empty build folder, SIGNOFF PASS (mutants 27 of 30); the same verdict at afa0e94; second DRC draw with seed 2 clean
+     - +33.0 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - 4,117.5 um2
+   * - rro_top_release_1_0, at afa0e94
+     - 2026-12-25
+     - afa0e94
+     - rro_top
+     - whole sign-off with the release bars, 30 checks passed, SIGNOFF FAIL on record alone (the recorded workload power lacked the lanes' own power)
+     - +64.0 ps
+     - 0
+     - +5.4 ps
+     - 33, with free tracks
+     - 0
+     - 20,210.5 um2
+   * - rro_top_release_1_0
+     - 2026-12-25
+     - 10f9580
+     - rro_top
+     - whole sign-off with the release bars after the power figure was recorded again, SIGNOFF PASS (mutants 26 of 30); second DRC draw with seed 2 clean
+     - +64.0 ps
+     - 0
+     - +5.4 ps
+     - 33, with free tracks
+     - 0
+     - 20,210.5 um2
 
 The runs at depth 512 are described in the record "Depth 512: both levels through sign-off", with the ten worst setup and hold paths of each level.
+
+The runs of release 1.0 are described in the record "Release 1.0: both levels through sign-off with the release bars".

@@ -1,0 +1,35 @@
+Releases
+========
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 10f9580 of ``main``. Its RTL, bench, constraints, flow scripts and sign-off configuration are those of commit afa0e94, at which the release's build was made; 10f9580 records the top's workload power again (the run record gives the reason). The commits after 10f9580 change documents and run records only.
+
+What it holds
+~~~~~~~~~~~~~
+
+- The receive replay-and-reorder engine at a window depth of 512, with each record's PN kept beside its descriptor and the replay check at release. The RTL was frozen at commit 24ff931; the changes after the freeze, each with its reason, are listed in the README.
+- Both levels signed off with the release bars, in a clone that was built from an empty build folder at afa0e94 and signed off at 10f9580 (``make signoff SIGNOFF_FLAGS="--release -j 14"``): ``rro_lane`` (run rro_lane_release_1_0) and ``rro_top`` with its eight lanes and 32 SRAMs (run rro_top_release_1_0) each say SIGNOFF PASS. The run record "Release 1.0: both levels through sign-off with the release bars" gives the checks, their times and the figures, and the record "Depth 512: both levels through sign-off" the ten worst setup and hold paths of each level, which ``make worst-paths`` printed again unchanged in the clone.
+- A second DRC draw of each level with ``--seed 2`` on the same layouts: no violation at either level (the run record gives the windows).
+- The hand-off views, which ``make handoff`` builds from a clean checkout into ``build/handoff/`` (the integration notes, Hand-off): the routed databases and DEF of both levels, the top's GDS merged with the lane, the LEF abstract, Liberty at SS, TT and FF, the routed netlists, SPEF, the constraints of ``func`` and ``shift``, the list of timing exceptions and the idle-power report. None of them is committed.
+- The integration notes (Integration): die, pins, port budgets, clocks with measured insertion delay and skew, scan chains, power grid and IR drop, resets, idle power, exceptions and the pictures of both routed levels.
+
+Figures
+~~~~~~~
+
+The README's table of targets gives each figure with its run and commit. The clean build of the release reproduced the routed DEF files, netlists, SPEF files and Liberty views of runs rro_lane_depth512_route and rro_top_depth512_route byte for byte, so that the figures of those runs, of the release runs and of ``make targets`` in the clone agree; the run record lists where they were compared.
+
+Open items
+~~~~~~~~~~
+
+Each stands with its reason. None is a sign-off check: both levels pass every check that applies to them.
+
+- The block places 13% more cells than the plan's 320,000: 361,739 without taps (the sizing record, Depth 512). The lanes match their share, and the excess lies at the top, whose registers grew by 6,351 for the PN words in the tag buffer and the write buffers, the 128-bit read return and the merger's ``last_pn``, all of them parts of the replay check at release that design review row 2.2 asked for. The top die is within its goal.
+- The replay check at release leaves two residuals, which the message model shows and the specification states (Replay check at release): a copy forged into a hole below a held genuine record, and a copy forged into the hole at ``win_start``. In each the PN reaches the host once, at a forged SN, and one genuine record is lost.
+- Known weaknesses of the testbench (the specification, Verification): three mutants of the lane's draw survive (8, a counter's bit 21 that no short run reaches; 15, the loss of the second region of one cycle at place 9 of the region queue, which the queued-move sweep does not reach; 18, equivalent by reasoning) and three in its control logic; four of the top's draw survive (19, 21, 23 and 26, with their causes); and the other weaknesses listed there.
+- The budgets of ``div_align`` and of the test ports are the block's own choice, since the block implementation specification sets none, and are still to be agreed with chip integration.
+- The SRAM macro ``fakeram_256x64`` is an empty cell in the top's GDS, since the kit has no layout for it; chip integration merges the real memory's layout there.
+- SPEF is handed off as one extraction of each level, since the kit has one set of RC rules; it serves SS, TT and FF alike.
+- The flow's own ``make lvs`` fails as installed; LVS of both levels is the sign-off command's.
+- Test patterns are not part of the hand-off; shift is the only constrained test mode.

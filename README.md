@@ -8,37 +8,37 @@ The picture shows the routed top of run rro_top_depth512_route: the eight lanes 
 
 The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 297.0 um (122,787 um2) and each lane 75.6 um by 75.6 um.
 
-**Sign-off status.** Whole sign-off runs of both levels were made on the depth-512 layouts (runs rro_lane_depth512_route and rro_top_depth512_route, bench and configuration of commit a22b519, layouts from the unchanged inputs of commit 9ad001a). **Neither level is signed off.** The lane's third whole run is SIGNOFF OPEN on one item, the lane draw's mutant score (25 of 30 against 26), listed in `signoff/pending`; every other check passed. The top's whole run passed 29 checks, its mutants, DRC and planted faults included, and failed `levels` alone because a lane run beside it had emptied the lane's report; run again alone, `levels` is OPEN, following the lane. The runs, their verdicts and the ten worst paths of each level are in the run record (runs, Depth 512: both levels through sign-off). The last SIGNOFF PASS of both levels was at depth 1,024 (runs rro_lane_second_route and rro_top_grid_route).
+**Sign-off status: release 1.0.** Both levels say SIGNOFF PASS with the release bars (`signoff run --release`), in a clone of commit 10f9580 whose build folder started empty, where `make signoff` built both levels from synthesis to GDS, the hand-off views and the idle-power figure, and then ran both sign-off runs and `make targets` (runs rro_lane_release_1_0 and rro_top_release_1_0; the build was made at afa0e94, whose design inputs 10f9580 keeps). The clean build reproduced the layouts of runs rro_lane_depth512_route and rro_top_depth512_route byte for byte in DEF, netlist, SPEF and Liberty, so the figures below hold for both. A second DRC draw of each level (`--seed 2`) found no violation. The release notes are in [doc/releases.rst](doc/releases.rst), and the runs in the run record (runs, Release 1.0: both levels through sign-off with the release bars).
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 952 ps, lane | slack at least 0 | +33.0 ps | sign-off, rro_lane_depth512_route |
-| Hold at FF, lane | slack at least 0 | +9.9 ps | sign-off, rro_lane_depth512_route |
-| Setup at SS, top | slack at least 0 | +64.0 ps | sign-off, rro_top_depth512_route |
-| Hold at FF, top | slack at least 0 | +5.4 ps in `shift`, +11.6 ps in `func` | sign-off, rro_top_depth512_route |
-| Flat timing across the lanes | slack at least 0 | setup +23.0 ps at SS, hold +11.0 ps at FF | `make flat-timing`, rro_top_depth512_route |
-| Throughput | 1 record a core cycle | 1.000 | testbench `test=workload` |
-| In-order latency | at most 24 core cycles | 24 | testbench `test=latency` |
-| Skew within each clock | 120 ps | top 71.8 ps on `clk_core` at SS, lane 27.8 ps | `make targets`, rro_top_depth512_route |
-| Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 51.6 ps (`clk_half`), 44.4 ps (`clk_qtr`) at SS | `make targets`, rro_top_depth512_route |
-| Insertion delay | 650 ps core, 760 ps divided | 520.6 ps core, 510.6 ps half, 492.4 ps quarter at SS | `make targets`, rro_top_depth512_route |
-| Clock-tree slew at TT | 60 ps | lane 27.0 ps, top 34.9 ps | sign-off of both levels |
-| Static IR drop | 0.75% lane, 2.25% top | lane 0.16%, top 1.36% (VDD) and 1.41% (VSS) | sign-off of both levels |
-| DRC | no violation | 0 at both levels | sign-off of both levels |
-| SLVT share | at most 32% of cells | lane 4.0%, top 11.5% | `make targets`, rro_top_depth512_route |
-| Idle standard-cell power | at most 15% of full load | 3.4% of the workload's full load, both from testbench activity (1.7% vectorless) | `make targets`, rro_top_depth512_route |
-| Top die area | at most 124,071.1 um2 | 122,787 um2 | sign-off goal, rro_top_depth512_route |
-| Lane starting utilization | 68% | 67.4% | floorplan |
-| Channels between lanes | at most 12 um | 10.8 um | floorplan |
-| Mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | sign-off, rro_top_depth512_route |
-| Mutants caught, lane draw | 26 of 30, 14 of 20 in control logic | **25 of 30 (open)**, 17 of 20 | sign-off, rro_lane_depth512_route |
-| Cells | about 320,000 placed | 309,173 synthesized at all levels; 382,130 in the routed layouts with taps (8 x 29,995 in the lanes, 142,170 at the top), about 361,700 without taps, 13% over | sign-off, both runs, and the sizing record |
+| Setup at SS, 952 ps, lane | slack at least 0 | +33.0 ps | sign-off, rro_lane_release_1_0 at 10f9580 |
+| Hold at FF, lane | slack at least 0 | +9.9 ps | sign-off, rro_lane_release_1_0 at 10f9580 |
+| Setup at SS, top | slack at least 0 | +64.0 ps | sign-off, rro_top_release_1_0 at 10f9580 |
+| Hold at FF, top | slack at least 0 | +5.4 ps in `shift`, +11.6 ps in `func` | sign-off, rro_top_release_1_0 at 10f9580 |
+| Flat timing across the lanes | slack at least 0 | setup +23.0 ps at SS, hold +11.0 ps at FF | `make flat-timing` in `make targets`, release clone at 10f9580 |
+| Throughput | 1 record a core cycle | 1.000 | testbench `test=workload`, sign-off bench figures at 10f9580 |
+| In-order latency | at most 24 core cycles | 24 | testbench `test=latency`, sign-off bench figures at 10f9580 |
+| Skew within each clock | 120 ps | top 71.8 ps on `clk_core` at SS, lane 27.8 ps | `make targets`, release clone at 10f9580 |
+| Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 51.6 ps (`clk_half`), 44.4 ps (`clk_qtr`) at SS | `make targets`, release clone at 10f9580 |
+| Insertion delay | 650 ps core, 760 ps divided | 520.6 ps core, 510.6 ps half, 492.4 ps quarter at SS | `make targets`, release clone at 10f9580 |
+| Clock-tree slew at TT | 60 ps | lane 27.0 ps, top 34.9 ps | sign-off, rro_lane_release_1_0 and rro_top_release_1_0 at 10f9580 |
+| Static IR drop | 0.75% lane, 2.25% top | lane 0.16%, top 1.36% (VDD) and 1.41% (VSS) | sign-off, rro_lane_release_1_0 and rro_top_release_1_0 at 10f9580 |
+| DRC | no violation | 0 at both levels | sign-off, rro_lane_release_1_0 and rro_top_release_1_0 at 10f9580 |
+| SLVT share | at most 32% of cells | lane 4.0%, top 11.5% | `make targets`, release clone at 10f9580 |
+| Idle standard-cell power | at most 15% of full load | 3.4% of the workload's full load, both from testbench activity (1.7% vectorless) | `make targets`, release clone at 10f9580 |
+| Top die area | at most 124,071.1 um2 | 122,787 um2 | sign-off goal, rro_top_release_1_0 at 10f9580 |
+| Lane starting utilization | 68% | 67.4% | floorplan, commit 9ad001a |
+| Channels between lanes | at most 12 um | 10.8 um | floorplan, commit 9ad001a |
+| Mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | sign-off, rro_top_release_1_0 at 10f9580 |
+| Mutants caught, lane draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | sign-off, rro_lane_release_1_0 at 10f9580 |
+| Cells | about 320,000 placed | 309,173 synthesized at all levels; 382,130 in the routed layouts with taps (8 x 29,995 in the lanes, 142,170 at the top), about 361,700 without taps, 13% over | sign-off, rro_lane_release_1_0 and rro_top_release_1_0 at 10f9580, and the sizing record |
 
-`make targets` ran at commit bc2d897 on the same layouts; its idle-power activity came from the bench of that commit, whose workload and idle windows the later bench changes leave as they were.
+`make targets` ran in the release clone at commit 10f9580, after both sign-off runs, on the layouts that the clone built; they equal those of runs rro_lane_depth512_route and rro_top_depth512_route byte for byte in DEF, netlist and SPEF.
 
-Open: the lane draw's mutant score, 25 of 30 against 26 (listed in `signoff/pending` with the cause of each survivor, and in the specification, Verification). The block places about 13% more cells than the plan's 320,000 (taps left out), all of it at the top (the sizing record, Depth 512). The replay check at release leaves two residuals, which the message model shows and the specification states (Replay check at release). The testbench's known weaknesses, with the surviving mutants of the last draws, are listed in the specification (Verification). `make handoff` built every hand-off view into `build/handoff/` from the machine's cache (before the routed databases and the idle-power report were added to it); it was not run from a clean checkout. Release 1.0 is not made: `signoff run --release` needs both levels closed, and the second DRC draw with another `--seed` was not run.
+Closed: both levels signed off with the release bars, the hand-off views built from a clean checkout, the cold CI run within its time, and release 1.0 made (see the release notes). Open, each with its reason in the release notes: the block places 13% more cells than the plan's 320,000 (taps left out), all of it at the top (the sizing record, Depth 512); the replay check at release leaves two residuals, which the message model shows and the specification states (Replay check at release); the testbench's known weaknesses, with the surviving mutants of both draws, are listed in the specification (Verification); and the budgets of `div_align` and the test ports are still to be agreed with chip integration.
 
 ## RTL freeze
 
@@ -69,4 +69,5 @@ The project needs the machine's sign-off command, `signoff`, which judges every 
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers each
 - [doc/models.rst](doc/models.rst): the protocol models and what they found
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/releases.rst](doc/releases.rst): the release notes, with every open item and its reason
 - [runs/runs.rst](runs/runs.rst): the table of runs and a record of each run that decided something
