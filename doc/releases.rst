@@ -26,6 +26,8 @@ Open items
 Each stands with its reason. None is a sign-off check: both levels pass every check that applies to them.
 
 - The block places 13% more cells than the plan's 320,000: 361,739 without taps (the sizing record, Depth 512). The lanes match their share, and the excess lies at the top, whose registers grew by 6,351 for the PN words in the tag buffer and the write buffers, the 128-bit read return and the merger's ``last_pn``, all of them parts of the replay check at release that design review row 2.2 asked for. The top die is within its goal.
+
+  Correction: the sign-off's ``placed_cells`` never counted taps, so the taps were subtracted from a count that did not hold them. Release 1.0 places 382,130 cells (8 x 29,995 + 142,170), 19% over 320,000. The corrected planned size is about 350,000 placed cells (about 30,000 a lane and at most 110,000 at the top), so release 1.0 is 9% over it, all of it at the top (the sizing record, Depth 512).
 - The replay check at release leaves two residuals, which the message model shows and the specification states (Replay check at release): a copy forged into a hole below a held genuine record, and a copy forged into the hole at ``win_start``. In each the PN reaches the host once, at a forged SN, and one genuine record is lost.
 - Known weaknesses of the testbench (the specification, Verification): three mutants of the lane's draw survive (8, a counter's bit 21 that no short run reaches; 15, the loss of the second region of one cycle at place 9 of the region queue, which the queued-move sweep does not reach; 18, equivalent by reasoning) and three in its control logic; four of the top's draw survive (19, 21, 23 and 26, with their causes); and the other weaknesses listed there.
 - The budgets of ``div_align`` and of the test ports are the block's own choice, since the block implementation specification sets none, and are still to be agreed with chip integration.

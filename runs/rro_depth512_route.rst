@@ -28,7 +28,7 @@ Flow figures
      - +10.6 ps
      - +11.1 ps
 
-Across the whole block, the sign-off command counts 8 x 29,995 lane cells and the top's 142,170 in the routed layouts, 382,130 with taps. Without taps the block holds about 361,700 placed cells, 13% over the plan's 320,000; the sizing record (Trial synthesis and window depth, Depth 512) gives the cause.
+Across the whole block, the sign-off command counts 8 x 29,995 lane cells and the top's 142,170 in the routed layouts, 382,130 in all. The sign-off counts no taps, so this is the block's placed count, 19% over the specification's 320,000 and 9% over the corrected plan of about 350,000 (the sizing record, Depth 512, which also corrects an earlier figure of 361,700, from which taps had been subtracted that the count never held).
 
 Ten worst paths
 ---------------

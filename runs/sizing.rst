@@ -54,6 +54,8 @@ The RTL with a depth of 512, the PN macro beside each descriptor macro and the r
 
 The block places 361,739 cells without taps against the plan's 320,000, so it is 13% over. The lanes match their share (8 x 29,400), and the excess lies at the top, whose registers grew by 6,351 for the PN words in the tag buffer and the write buffers, the 128-bit read return and the merger's ``last_pn``. The top's synthesized count stays below the sign-off capacity of about 110,000 cells, but its 142,197 placed cells are about 30,000 more than the last signed-off top.
 
+Correction after release 1.0. The column "taps left out" above is wrong. The sign-off's ``placed_cells`` counts only the cells in rows that have signal pins, so its figures (29,995 a lane and 142,170 at the top in runs rro_lane_release_1_0 and rro_top_release_1_0) never held the taps, and the taps were subtracted from a count that did not contain them. Release 1.0 places 382,130 cells (8 x 29,995 + 142,170), which is 19% over the specification's estimate of 320,000, not 13%. The plan's budgets, corrected after trial synthesis and the PN path, are about 30,000 placed cells a lane, at most 110,000 at the top, and about 350,000 for the block with its 32 SRAMs. Against that planned size release 1.0 is 9% over, and all of the excess is at the top, where 52,205 of the 142,170 cells are buffers.
+
 The lane is 75.6 um by 75.6 um. The first die at depth 512 was 433.512 um by 290.52 um (125,944 um2), over the die-area goal of 124,071.1 um2, because the band grew for the top's logic while the width stayed set by the memory groups and three gaps of 20 um. With a center gap of 20 um and edge gaps of 10 um the die is 413.424 um by 297.0 um (122,787 um2).
 
 .. list-table:: Flow figures of the routed levels

@@ -34,11 +34,11 @@ The design is built at a window depth of 512, with each record's PN kept beside 
 | Channels between lanes | at most 12 um | 10.8 um | floorplan, commit 9ad001a |
 | Mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | sign-off, rro_top_release_1_0 at 10f9580 |
 | Mutants caught, lane draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | sign-off, rro_lane_release_1_0 at 10f9580 |
-| Cells | about 320,000 placed | 309,173 synthesized at all levels; 382,130 in the routed layouts with taps (8 x 29,995 in the lanes, 142,170 at the top), about 361,700 without taps, 13% over | sign-off, rro_lane_release_1_0 and rro_top_release_1_0 at 10f9580, and the sizing record |
+| Cells | about 320,000 placed | 309,173 synthesized at all levels; 382,130 placed in the routed layouts (8 x 29,995 in the lanes, 142,170 at the top; the sign-off counts no taps), 19% over 320,000 and 9% over the corrected plan of about 350,000 | sign-off, rro_lane_release_1_0 and rro_top_release_1_0 at 10f9580, and the sizing record |
 
 `make targets` ran in the release clone at commit 10f9580, after both sign-off runs, on the layouts that the clone built; they equal those of runs rro_lane_depth512_route and rro_top_depth512_route byte for byte in DEF, netlist and SPEF.
 
-Closed: both levels signed off with the release bars, the hand-off views built from a clean checkout, the cold CI run within its time, and release 1.0 made (see the release notes). Open, each with its reason in the release notes: the block places 13% more cells than the plan's 320,000 (taps left out), all of it at the top (the sizing record, Depth 512); the replay check at release leaves two residuals, which the message model shows and the specification states (Replay check at release); the testbench's known weaknesses, with the surviving mutants of both draws, are listed in the specification (Verification); and the budgets of `div_align` and the test ports are still to be agreed with chip integration.
+Closed: both levels signed off with the release bars, the hand-off views built from a clean checkout, the cold CI run within its time, and release 1.0 made (see the release notes). Open, each with its reason in the release notes: the block places 382,130 cells, 19% more than the specification's 320,000 and 9% more than the corrected plan of about 350,000, all of it at the top (the sizing record, Depth 512); the replay check at release leaves two residuals, which the message model shows and the specification states (Replay check at release); the testbench's known weaknesses, with the surviving mutants of both draws, are listed in the specification (Verification); and the budgets of `div_align` and the test ports are still to be agreed with chip integration.
 
 ## RTL freeze
 
