@@ -1,11 +1,15 @@
 module rro_sram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        macro_clk,
+  input  logic        read_clk,
   input  logic        req,
   input  logic        write,
   input  logic [7:0]  addr,
   input  logic [63:0] wdata,
-  output logic [63:0] rdata
+  output logic [63:0] rdata,
+  output logic        access,
+  output logic        read_done
 );
 
   logic        enable_q;
@@ -15,7 +19,8 @@ module rro_sram (
   logic        read_done_q;
   logic [63:0] read_out;
 
-  // macro input registers
+  // macro input registers, on the free-running clock, since the request
+  // arrives too late in the cycle for a gate enable
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
@@ -38,8 +43,10 @@ module rro_sram (
     end
   end
 
+  // macro_clk is gated by enable_q, so the macro sees only the edges that
+  // perform an access
   fakeram_256x64 u_macro (
-    .clk(clk),
+    .clk(macro_clk),
     .ce_in(enable_q),
     .we_in(write_q),
     .addr_in(addr_q),
@@ -47,8 +54,10 @@ module rro_sram (
     .rd_out(read_out)
   );
 
+  assign access = enable_q;
+
   // the macro output is only valid in the cycle after a read, so the data
-  // is held here until the next read
+  // is held here until the next read. read_clk is gated by read_done_q
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_done_q <= 1'b0;
@@ -57,10 +66,10 @@ module rro_sram (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done_q) begin
-      rdata <= read_out;
-    end
+  assign read_done = read_done_q;
+
+  always_ff @(posedge read_clk) begin
+    rdata <= read_out;
   end
 
 endmodule

@@ -682,6 +682,7 @@ module rro_top
   rro_desc_store u_store (
     .clk(clk_core),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .mem_req(mem_req),
     .mem_write(mem_write),
     .mem_addr(mem_addr),
