@@ -5,6 +5,7 @@ module rro_dispatch
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic                               record_valid,
   input  logic [REC_BITS-1:0]                record,
   input  logic [LANES-1:0]                   record_lane,
@@ -192,14 +193,45 @@ module rro_dispatch
   assign retire = retire_drop || (alloc_ptr != head_ptr && head_state == TAG_WRITTEN);
 
   // the free entry at the allocation pointer is written every cycle, so that
-  // the late take only moves the pointer
+  // the late take only moves the pointer. Each entry's gate opens while the
+  // pointer is on it, and tag_free still selects the load
+  logic [TAGS-1:0] alloc_hot;
+  logic [TAGS-1:0] entry_clk;
+
   always_ff @(posedge clk) begin
-    if (tag_free) begin
-      tag_tid[rec_tag] <= record_tid;
-      tag_sn[rec_tag] <= rec_sn;
-      tag_desc[rec_tag] <= record[DESC_BITS-1:0];
-      tag_pn[rec_tag] <= rec_pn;
+    if (!rst_n) begin
+      alloc_hot <= TAGS'(1);
+    end else if (record_take) begin
+      alloc_hot <= {alloc_hot[TAGS-2:0], alloc_hot[TAGS-1]};
     end
+  end
+
+  for (genvar entry = 0; entry < TAGS; entry++) begin : g_tag
+    rro_clock_gate u_gate (
+      .clk(clk),
+      .enable(alloc_hot[entry] || !rst_n),
+      .test_enable(scan_en),
+      .clk_gated(entry_clk[entry])
+    );
+
+    logic [3:0]            entry_tid;
+    logic [SN_BITS-1:0]    entry_sn;
+    logic [DESC_BITS-1:0]  entry_desc;
+    logic [PN_BITS-1:0]    entry_pn;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      if (tag_free && rec_tag == TAG_BITS'(entry)) begin
+        entry_tid <= record_tid;
+        entry_sn <= rec_sn;
+        entry_desc <= record[DESC_BITS-1:0];
+        entry_pn <= rec_pn;
+      end
+    end
+
+    assign tag_tid[entry] = entry_tid;
+    assign tag_sn[entry] = entry_sn;
+    assign tag_desc[entry] = entry_desc;
+    assign tag_pn[entry] = entry_pn;
   end
 
   // a dropped record of a lane is checked at release only if it passed

@@ -246,6 +246,7 @@ module rro_top
   ) u_dispatch (
     .clk(clk_core),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .record_valid(record_valid),
     .record(record),
     .record_lane(record_lane),
@@ -662,6 +663,7 @@ module rro_top
   rro_xbar u_xbar (
     .clk(clk_core),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .wr_valid(wr_valid),
     .wr_lane(wr_lane),
     .wr_slot(wr_slot),
