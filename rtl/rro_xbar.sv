@@ -3,6 +3,7 @@ module rro_xbar
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic                               wr_valid,
   input  logic [2:0]                         wr_lane,
   input  logic [SLOT_BITS-1:0]               wr_slot,
@@ -65,12 +66,21 @@ module rro_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      write_pair_q <= slot_of(wr_lane, wr_slot).pair;
-      write_addr_q <= slot_of(wr_lane, wr_slot).addr;
-      write_data_q <= wr_data;
-    end
+  // wr_valid leaves the dispatcher's registers through one gate, so it
+  // can open the write request's own clock gate
+  logic write_clk;
+
+  rro_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(wr_valid || !rst_n),
+    .test_enable(scan_en),
+    .clk_gated(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_pair_q <= slot_of(wr_lane, wr_slot).pair;
+    write_addr_q <= slot_of(wr_lane, wr_slot).addr;
+    write_data_q <= wr_data;
   end
 
   always_ff @(posedge clk) begin
@@ -83,7 +93,18 @@ module rro_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the read slot's gate opens for every read from the merger, and the
+  // hold still selects the load
+  logic request_clk;
+
+  rro_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(rd_valid || !rst_n),
+    .test_enable(scan_en),
+    .clk_gated(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (!rd_hold && rd_valid) begin
       read_index_q <= PAIR_INDEX_BITS'(slot_of(rd_lane, rd_slot).bank * PAIRS_PER_BANK + slot_of(rd_lane, rd_slot).pair);
       for (int b = 0; b < BANKS; b++) begin
@@ -182,20 +203,40 @@ module rro_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
+  // a bank's entries move only on a push, which needs a write at the bank,
+  // or a pop, which needs a buffered write. Both are registered, so they
+  // open the bank's gate, and push and pop still select the load
+  logic [BANKS-1:0] buffer_clk;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_buffer
+    logic [BUFFER_DEPTH-1:0][PAIR_BITS-1:0]   entry_pair;
+    logic [BUFFER_DEPTH-1:0][7:0]             entry_addr;
+    logic [BUFFER_DEPTH-1:0][STORE_BITS-1:0]  entry_data;
+
+    rro_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_bank_q[bank] || buffer_valid[bank][0] || !rst_n),
+      .test_enable(scan_en),
+      .clk_gated(buffer_clk[bank])
+    );
+
+    always_ff @(posedge buffer_clk[bank]) begin
       for (int k = 0; k < BUFFER_DEPTH; k++) begin
-        if (push[b] && (pop[b] ? last_entry[b][k] : first_free[b][k])) begin
-          buffer_pair[b][k] <= write_pair_q;
-          buffer_addr[b][k] <= write_addr_q;
-          buffer_data[b][k] <= write_data_q;
-        end else if (pop[b] && k < BUFFER_DEPTH - 1) begin
-          buffer_pair[b][k] <= buffer_pair[b][(k + 1) % BUFFER_DEPTH];
-          buffer_addr[b][k] <= buffer_addr[b][(k + 1) % BUFFER_DEPTH];
-          buffer_data[b][k] <= buffer_data[b][(k + 1) % BUFFER_DEPTH];
+        if (push[bank] && (pop[bank] ? last_entry[bank][k] : first_free[bank][k])) begin
+          entry_pair[k] <= write_pair_q;
+          entry_addr[k] <= write_addr_q;
+          entry_data[k] <= write_data_q;
+        end else if (pop[bank] && k < BUFFER_DEPTH - 1) begin
+          entry_pair[k] <= entry_pair[(k + 1) % BUFFER_DEPTH];
+          entry_addr[k] <= entry_addr[(k + 1) % BUFFER_DEPTH];
+          entry_data[k] <= entry_data[(k + 1) % BUFFER_DEPTH];
         end
       end
     end
+
+    assign buffer_pair[bank] = entry_pair;
+    assign buffer_addr[bank] = entry_addr;
+    assign buffer_data[bank] = entry_data;
   end
 
   // macro requests, registered beside each macro in the store. Both macros
@@ -237,7 +278,42 @@ module rro_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  // return stages, each gated by the valid bit ahead of it. The first one
+  // still takes the hold as its select
+  logic return_clk;
+  logic fetch_clk;
+  logic out_clk;
+  logic data_clk;
+
+  rro_clock_gate u_return_gate (
+    .clk(clk),
+    .enable(read_valid_q || !rst_n),
+    .test_enable(scan_en),
+    .clk_gated(return_clk)
+  );
+
+  rro_clock_gate u_fetch_gate (
+    .clk(clk),
+    .enable(return_valid_q || !rst_n),
+    .test_enable(scan_en),
+    .clk_gated(fetch_clk)
+  );
+
+  rro_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(fetch_valid_q || !rst_n),
+    .test_enable(scan_en),
+    .clk_gated(out_clk)
+  );
+
+  rro_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(out_valid_q || !rst_n),
+    .test_enable(scan_en),
+    .clk_gated(data_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
     if (read_valid_q && !rd_hold) begin
       return_pair_q <= read_index_q;
       return_hit_q <= |bypass_match;
@@ -245,20 +321,16 @@ module rro_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (return_valid_q) begin
-      fetch_pair_q <= return_pair_q;
-      fetch_hit_q <= return_hit_q;
-      fetch_data_q <= return_data_q;
-    end
+  always_ff @(posedge fetch_clk) begin
+    fetch_pair_q <= return_pair_q;
+    fetch_hit_q <= return_hit_q;
+    fetch_data_q <= return_data_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_valid_q) begin
-      out_select_q <= PAIRS'(1) << fetch_pair_q;
-      out_hit_q <= fetch_hit_q;
-      out_data_q <= fetch_data_q;
-    end
+  always_ff @(posedge out_clk) begin
+    out_select_q <= PAIRS'(1) << fetch_pair_q;
+    out_hit_q <= fetch_hit_q;
+    out_data_q <= fetch_data_q;
   end
 
   // the return tree spans the band, so the word is registered once more
@@ -280,10 +352,8 @@ module rro_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_valid_q) begin
-      rd_data <= out_hit_q ? out_data_q : read_word;
-    end
+  always_ff @(posedge data_clk) begin
+    rd_data <= out_hit_q ? out_data_q : read_word;
   end
 
   // nothing buffered or on its way
