@@ -5,6 +5,7 @@ module rro_merge
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic [LANES-1:0]                   rel_valid,
   output logic [LANES-1:0]                   rel_ready,
   input  logic [LANES-1:0][SN_BITS-1:0]      rel_sn,
@@ -80,11 +81,35 @@ module rro_merge
 
   assign drop_waiting = drop_claim_ptr != drop_push_ptr;
 
+  // each entry's gate opens for a push onto it, from a one-hot copy of the
+  // push pointer
+  logic [DROP_DEPTH-1:0]  drop_push_hot;
+  logic [DROP_DEPTH-1:0]  drop_clk;
+
   always_ff @(posedge clk) begin
-    if (drop_valid) begin
-      drop_entry[drop_push_ptr[DROP_BITS-1:0]] <= '{record: '{tid: drop_tid, sn: drop_sn, status: drop_status, desc: drop_desc},
-                                                    pn: drop_pn, key_slot: drop_key_slot, key_gen: drop_key_gen, check: drop_check};
+    if (!rst_n) begin
+      drop_push_hot <= DROP_DEPTH'(1);
+    end else if (drop_valid) begin
+      drop_push_hot <= {drop_push_hot[DROP_DEPTH-2:0], drop_push_hot[DROP_DEPTH-1]};
     end
+  end
+
+  for (genvar entry = 0; entry < DROP_DEPTH; entry++) begin : g_drop
+    drop_t entry_q;
+
+    rro_clock_gate u_gate (
+      .clk(clk),
+      .enable((drop_valid && drop_push_hot[entry]) || !rst_n),
+      .test_enable(scan_en),
+      .clk_gated(drop_clk[entry])
+    );
+
+    always_ff @(posedge drop_clk[entry]) begin
+      entry_q <= '{record: '{tid: drop_tid, sn: drop_sn, status: drop_status, desc: drop_desc},
+                   pn: drop_pn, key_slot: drop_key_slot, key_gen: drop_key_gen, check: drop_check};
+    end
+
+    assign drop_entry[entry] = entry_q;
   end
 
   // release buffers of two entries a lane. rel_ready leaves the buffer's
@@ -296,11 +321,41 @@ module rro_merge
     end
   end
 
+  logic [LANES-1:0] cfg_clk;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_cfg
+    rro_clock_gate u_gate (
+      .clk(clk),
+      .enable((cfg_valid[lane] && cfg_ready[lane]) || !rst_n),
+      .test_enable(scan_en),
+      .clk_gated(cfg_clk[lane])
+    );
+
+    logic                slot_q;
+    logic [PN_BITS-1:0]  start_q;
+
+    always_ff @(posedge cfg_clk[lane]) begin
+      slot_q <= cfg_sel == CFG_KEY1;
+      start_q <= cfg_pn;
+    end
+
+    assign cfg_slot[lane] = slot_q;
+    assign cfg_start[lane] = start_q;
+  end
+
+  // a key write pending for each lane and slot, the same as cfg_pending,
+  // cfg_key and cfg_slot together. The lane answers one cycle after it
+  // applies a write, so cfg_done always finds its write pending
+  logic [LANES-1:0][1:0] key_open;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      if (cfg_valid[i] && cfg_ready[i]) begin
-        cfg_slot[i] <= cfg_sel == CFG_KEY1;
-        cfg_start[i] <= cfg_pn;
+      if (!rst_n) begin
+        key_open[i] <= '0;
+      end else if (cfg_valid[i] && cfg_ready[i]) begin
+        key_open[i] <= {cfg_sel == CFG_KEY1, cfg_sel == CFG_KEY0};
+      end else if (cfg_done[i]) begin
+        key_open[i] <= '0;
       end
     end
   end
@@ -383,18 +438,49 @@ module rro_merge
     end
   end
 
+  // a row's gate opens in the cycle after any check of its lane, slot and
+  // generation, whether or not the check passes, and while a key write to
+  // the slot is pending. The compare decides the load, too late for a gate
+  logic [LANES-1:0][1:0][1:0] row_checked;
+  logic [LANES-1:0][1:0][1:0] row_clk;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       for (int k = 0; k < 2; k++) begin
         for (int g = 0; g < 2; g++) begin
           if (!rst_n) begin
-            last_pn[i][k][g] <= '0;
-          end else if (cfg_apply[i][k][g]) begin
-            last_pn[i][k][g] <= cfg_start[i];
-          end else if (update_valid && update_lane == 3'(i) && update_slot == k[0] && update_gen == g[0]) begin
-            last_pn[i][k][g] <= update_pn;
+            row_checked[i][k][g] <= 1'b0;
+          end else begin
+            row_checked[i][k][g] <= check_valid && gather_q.lane == 3'(i) && check_slot == k[0] && check_gen == g[0];
           end
         end
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_last_lane
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      for (genvar gen = 0; gen < 2; gen++) begin : g_gen
+        logic [PN_BITS-1:0] row_q;
+
+        rro_clock_gate u_gate (
+          .clk(clk),
+          .enable(row_checked[lane][slot][gen] || key_open[lane][slot] || !rst_n),
+          .test_enable(scan_en),
+          .clk_gated(row_clk[lane][slot][gen])
+        );
+
+        always_ff @(posedge row_clk[lane][slot][gen]) begin
+          if (!rst_n) begin
+            row_q <= '0;
+          end else if (cfg_apply[lane][slot][gen]) begin
+            row_q <= cfg_start[lane];
+          end else if (update_valid && update_lane == 3'(lane) && update_slot == 1'(slot) && update_gen == 1'(gen)) begin
+            row_q <= update_pn;
+          end
+        end
+
+        assign last_pn[lane][slot][gen] = row_q;
       end
     end
   end
@@ -444,14 +530,21 @@ module rro_merge
 
   // a window release that fails leaves as RELEASE_REPLAY in its place, a
   // passed record as REPLAY
-  always_ff @(posedge clk) begin
-    if (gather_q.valid) begin
-      if (gather_q.drop) begin
-        rebuilt <= '{tid: drop_head.record.tid, sn: drop_head.record.sn, status: drop_status_out, desc: drop_head.record.desc};
-      end else begin
-        rebuilt <= '{tid: {1'b0, gather_q.lane}, sn: gather_q.sn, status: check_pass ? gather_q.status : ST_RELEASE_REPLAY,
-                     desc: rd_data[DESC_BITS-1:0]};
-      end
+  logic rebuild_clk;
+
+  rro_clock_gate u_rebuild_gate (
+    .clk(clk),
+    .enable(gather_q.valid || !rst_n),
+    .test_enable(scan_en),
+    .clk_gated(rebuild_clk)
+  );
+
+  always_ff @(posedge rebuild_clk) begin
+    if (gather_q.drop) begin
+      rebuilt <= '{tid: drop_head.record.tid, sn: drop_head.record.sn, status: drop_status_out, desc: drop_head.record.desc};
+    end else begin
+      rebuilt <= '{tid: {1'b0, gather_q.lane}, sn: gather_q.sn, status: check_pass ? gather_q.status : ST_RELEASE_REPLAY,
+                   desc: rd_data[DESC_BITS-1:0]};
     end
   end
 
@@ -485,10 +578,36 @@ module rro_merge
   assign out_push = rebuilt_valid && (out_queued || !out_ready);
   assign out_record = {out_selected.tid, out_selected.sn, 44'd0, out_selected.status, out_selected.desc};
 
+  // an entry's gate opens when a rebuilt record may be pushed onto it.
+  // out_ready arrives late from the egress pack, so out_push stays the select
+  logic [OUT_DEPTH-1:0]  out_tail_hot;
+  logic [OUT_DEPTH-1:0]  out_clk;
+
   always_ff @(posedge clk) begin
-    if (out_push) begin
-      out_entry[out_tail[OUT_BITS-1:0]] <= rebuilt;
+    if (!rst_n) begin
+      out_tail_hot <= OUT_DEPTH'(1);
+    end else if (out_push) begin
+      out_tail_hot <= {out_tail_hot[OUT_DEPTH-2:0], out_tail_hot[OUT_DEPTH-1]};
     end
+  end
+
+  for (genvar entry = 0; entry < OUT_DEPTH; entry++) begin : g_out
+    record_t entry_q;
+
+    rro_clock_gate u_gate (
+      .clk(clk),
+      .enable((rebuilt_valid && out_tail_hot[entry]) || !rst_n),
+      .test_enable(scan_en),
+      .clk_gated(out_clk[entry])
+    );
+
+    always_ff @(posedge out_clk[entry]) begin
+      if (out_push && out_tail[OUT_BITS-1:0] == OUT_BITS'(entry)) begin
+        entry_q <= rebuilt;
+      end
+    end
+
+    assign out_entry[entry] = entry_q;
   end
 
   always_ff @(posedge clk) begin

@@ -702,6 +702,7 @@ module rro_top
   ) u_merge (
     .clk(clk_core),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .rel_valid(rel_valid),
     .rel_ready(rel_ready),
     .rel_sn(rel_sn),
