@@ -5,6 +5,7 @@ module rro_ctrl
   input  logic                   half_rst_n,
   input  logic                   clk_core,
   input  logic                   core_rst_n,
+  input  logic                   scan_en,
 
   input  logic                   axi_awvalid,
   output logic                   axi_awready,
@@ -360,35 +361,72 @@ module rro_ctrl
     end
   end
 
-  // staged lane registers, kept for read back and the next applying write
+  // staged lane registers, kept for read back and the next applying write.
+  // A lane's gate opens in the write cycle of any write to its registers,
+  // decoded from the address as the slave takes it
+  logic [LANES-1:0] lane_write;
+  logic [LANES-1:0] lane_clk;
+
   always_ff @(posedge clk_half) begin
     if (!half_rst_n) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        agreement_q[lane] <= 24'h0;
-        timeout_q[lane] <= 16'h0;
+      lane_write <= '0;
+    end else if (state == S_IDLE && write_start && axi_awaddr[15:11] == 5'b00010) begin
+      lane_write <= LANES'(1) << axi_awaddr[10:8];
+    end else begin
+      lane_write <= '0;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_regs
+    logic        lane_here;
+    logic [23:0] agreement;
+    logic [15:0] timeout;
+    logic [31:0] pn_low [2];
+    logic [15:0] pn_high [2];
+    logic [2:0]  key_control [2];
+
+    assign lane_here = write_enable && lane_index == 3'(lane);
+
+    rro_clock_gate u_gate (
+      .clk(clk_half),
+      .enable(lane_write[lane] || !half_rst_n),
+      .test_enable(scan_en),
+      .clk_gated(lane_clk[lane])
+    );
+
+    always_ff @(posedge lane_clk[lane]) begin
+      if (!half_rst_n) begin
+        agreement <= 24'h0;
+        timeout <= 16'h0;
         for (int key = 0; key < 2; key++) begin
-          pn_low_q[lane][key] <= 32'h0;
-          pn_high_q[lane][key] <= 16'h0;
-          key_control_q[lane][key] <= 3'h0;
+          pn_low[key] <= 32'h0;
+          pn_high[key] <= 16'h0;
+          key_control[key] <= 3'h0;
+        end
+      end else if (lane_here) begin
+        if (is_agreement) begin
+          agreement <= {write_data[27:16], write_data[11:0]};
+        end
+        if (is_timeout) begin
+          timeout <= write_data[15:0];
+        end
+        if (is_pn_low) begin
+          pn_low[key_index] <= write_data;
+        end
+        if (is_pn_high) begin
+          pn_high[key_index] <= write_data[15:0];
+        end
+        if (is_key_control) begin
+          key_control[key_index] <= write_data[2:0];
         end
       end
-    end else if (write_enable) begin
-      if (is_agreement) begin
-        agreement_q[lane_index] <= {write_data[27:16], write_data[11:0]};
-      end
-      if (is_timeout) begin
-        timeout_q[lane_index] <= write_data[15:0];
-      end
-      if (is_pn_low) begin
-        pn_low_q[lane_index][key_index] <= write_data;
-      end
-      if (is_pn_high) begin
-        pn_high_q[lane_index][key_index] <= write_data[15:0];
-      end
-      if (is_key_control) begin
-        key_control_q[lane_index][key_index] <= write_data[2:0];
-      end
     end
+
+    assign agreement_q[lane] = agreement;
+    assign timeout_q[lane] = timeout;
+    assign pn_low_q[lane] = pn_low;
+    assign pn_high_q[lane] = pn_high;
+    assign key_control_q[lane] = key_control;
   end
 
   // crossing registers of the slave

@@ -123,6 +123,7 @@ module rro_top
     .half_rst_n(half_rst_n),
     .clk_core(clk_core),
     .core_rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
