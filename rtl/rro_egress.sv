@@ -5,6 +5,7 @@ module rro_egress
   input  logic                    io_rst_n,
   input  logic                    clk_core,
   input  logic                    core_rst_n,
+  input  logic                    scan_en,
   input  logic [1:0]              div_phase,
   input  logic                    record_valid,
   input  logic [REC_BITS-1:0]     record,
@@ -53,7 +54,18 @@ module rro_egress
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // record_valid leaves the merger's registers through one gate. The slot
+  // to write depends on the quarter phase, so the whole pack takes one gate
+  logic pack_clk;
+
+  rro_clock_gate u_pack_gate (
+    .clk(clk_core),
+    .enable(record_valid || !core_rst_n),
+    .test_enable(scan_en),
+    .clk_gated(pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
     if (accept) begin
       pack_data[write_side][write_slot] <= record;
     end
@@ -119,7 +131,22 @@ module rro_egress
       end else if (take) begin
         out_data <= pack_beat;
       end
-    end else if (take) begin
+    end
+  end
+
+  // the skid entry loads only under a presented beat with room behind it.
+  // out_ready comes from the pin and stays the select
+  logic skid_clk;
+
+  rro_clock_gate u_skid_gate (
+    .clk(clk_qtr),
+    .enable((out_valid && room) || !io_rst_n),
+    .test_enable(scan_en),
+    .clk_gated(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (out_valid && !out_ready && take) begin
       skid_keep <= pack_keep;
       skid_data <= pack_beat;
     end

@@ -5,6 +5,7 @@ module rro_ingress
   input  logic                    io_rst_n,
   input  logic                    clk_core,
   input  logic                    core_rst_n,
+  input  logic                    scan_en,
   input  logic [1:0]              div_phase,
   input  logic                    in_valid,
   output logic                    in_ready,
@@ -46,11 +47,40 @@ module rro_ingress
     end
   end
 
+  // in_valid comes from the pin, so each entry's gate opens while in_ready
+  // is high with the write pointer on it, from a copy that follows in_ready
+  // and the pointer's low bit
+  logic [1:0] entry_open;
+  logic [1:0] entry_clk;
+
   always_ff @(posedge clk_qtr) begin
-    if (beat_taken) begin
-      entry_count[write_ptr[0]] <= in_count;
-      entry_data[write_ptr[0]] <= in_packed;
+    if (!io_rst_n) begin
+      entry_open <= '0;
+    end else begin
+      entry_open <= (core_rst_n && held_next != 2'd2) ? 2'(1) << write_next[0] : '0;
     end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic [2:0]               count_q;
+    logic [3:0][REC_BITS-1:0] data_q;
+
+    rro_clock_gate u_gate (
+      .clk(clk_qtr),
+      .enable(entry_open[entry] || !io_rst_n),
+      .test_enable(scan_en),
+      .clk_gated(entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      if (beat_taken && write_ptr[0] == 1'(entry)) begin
+        count_q <= in_count;
+        data_q <= in_packed;
+      end
+    end
+
+    assign entry_count[entry] = count_q;
+    assign entry_data[entry] = data_q;
   end
 
   // an io reset empties the entries by taking the core read pointer, so that

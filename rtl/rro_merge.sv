@@ -570,8 +570,14 @@ module rro_merge
   logic                     out_take;
   logic                     out_push;
   record_t                  out_selected;
+  logic [OUT_BITS:0]        out_head_next;
+  logic [OUT_BITS:0]        out_tail_next;
 
-  assign out_queued = out_head != out_tail;
+  // out_queued is registered, so that out_valid can open the egress pack's
+  // clock gate
+  assign out_head_next = out_head + (OUT_BITS + 1)'(out_take && out_queued);
+  assign out_tail_next = out_tail + (OUT_BITS + 1)'(out_push);
+
   assign out_valid = out_queued || rebuilt_valid;
   assign out_selected = out_queued ? out_entry[out_head[OUT_BITS-1:0]] : rebuilt;
   assign out_take = out_valid && out_ready;
@@ -614,10 +620,12 @@ module rro_merge
     if (!rst_n) begin
       out_head <= '0;
       out_tail <= '0;
+      out_queued <= 1'b0;
       out_count <= '0;
     end else begin
-      out_head <= out_head + (OUT_BITS + 1)'(out_take && out_queued);
-      out_tail <= out_tail + (OUT_BITS + 1)'(out_push);
+      out_head <= out_head_next;
+      out_tail <= out_tail_next;
+      out_queued <= out_head_next != out_tail_next;
       out_count <= out_count + (OUT_BITS + 1)'(granted) - (OUT_BITS + 1)'(out_take);
     end
   end
