@@ -180,6 +180,33 @@ Each lane takes 32 words in every macro, and the eight lanes fill its 256 words.
 
 A pair serves one access a cycle, a write or a read of both its macros. A cycle brings at most one write, from the granted decision, and one read, from the merger. A read has priority while its bank's write buffer has room. A write that meets a read at the same macro waits in the buffer, which has four entries, and is written at the macro's next free cycle. When the buffer is full the write takes the macro and the read waits one cycle, because a release can wait in its queue and a decided write cannot. No descriptor is lost at any buffer depth. The depth of four is meant to keep such read stalls out of a workload of eight TIDs in step at one SN. A read whose address matches a buffered write takes the buffered data. Each macro has its address and data registers beside it, and its read data is registered beside it before the return tree to the merger.
 
+Store clock gates
+~~~~~~~~~~~~~~~~~
+
+Each pair has two clock gates in ``rro_desc_store``, 16 of each kind. The macro gate drives the clock pins of both macros of the pair and is enabled by ``enable_q``, the registered request that drives their ``ce_in``. A macro therefore sees an edge only in the cycle in which it performs an access. The gate must not take the unregistered request, because the edge that it passes also loads the input registers, and the macros would sample the previous request at it. The input registers (``enable_q``, ``write_q``, ``addr_q`` and ``wdata_q``) stay on ``clk_core`` and keep their enable multiplexers. The read gate clocks the pair's read-data registers and is enabled by ``read_done_q``, which is exactly their load condition, so these registers have no multiplexer. Both gates take the flags of the descriptor macro's wrapper. The PN macro's copies are equal, because the two macros share one request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 20 14 20
+
+   * - Gate
+     - Clocks
+     - Enable
+     - Flops
+     - In reset
+   * - ``g_bank[b].g_pair[p].u_macro_gate``
+     - Clock pins of macros ``2p`` and ``2p + 1`` of bank ``b``
+     - ``enable_q``
+     - none
+     - Closed from the second reset edge, since ``enable_q`` clears
+   * - ``g_bank[b].g_pair[p].u_read_gate``
+     - ``rdata`` of both wrappers of the pair
+     - ``read_done_q``
+     - 114
+     - Closed from the second reset edge. ``rdata`` has no reset and holds
+
+Neither group has reset state, so neither enable has a reset term. Synthesis removes the 14 unused read-data bits of each PN macro. In ``shift`` mode ``scan_en`` opens both gates, and the macros' clock pins and the chains see every ``scan_clk`` edge. The clock tree must keep each macro's clock pin behind its pair's macro gate.
+
 Clocks and modes
 ----------------
 
@@ -218,6 +245,108 @@ The core needs the phase of the divided clocks to know which core edge comes las
 The pin ``div_align`` resets both dividers to phase zero and is timed on ``clk_root``. An aligned pulse changes nothing. An out-of-phase pulse may stretch one divided cycle and never shortens one, so the timed paths between the clocks stay valid through it. The dividers are held only while all three resets are asserted together, so a reset alone does not disturb the divided clocks.
 
 The modes are ``func`` and ``shift``. In ``shift`` mode (``test_mode`` and ``scan_en`` high), ``scan_clk`` drives every register through the scan mux at the root, the dividers are bypassed, and every clock gate's test enable is on. Scan flops (``SDFH``) are swapped in by script after the floorplan and stitched by location after global placement. A lane has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The top has sixteen chains through its own flops and the lanes' chains, and each top chain strings four lane chains. In ``shift`` mode each reset comes straight from its pin, past its synchronizer, and the synchronizer flops stay out of the chains because they reset asynchronously.
+
+Clock gates
+~~~~~~~~~~~
+
+Below the three root gates, the top gates every register group of at least 16 flops that loads under one enable, through ``rro_clock_gate``. A gate takes the clock of its group's domain. Its enable is a register output or one gate after registers, because the gate's clock pin is one tree level ahead of its flops. Every enable includes the synchronous reset of the domain and every write strobe that loads the group, so that a reset or a register write reaches a group that traffic leaves closed. Where the load is decided late in the cycle (by a pin, the bank arbitration or the PN compare), the enable is a registered superset of it and the decision stays the select of the group's multiplexer. Where the enable is exactly the load, the multiplexer is removed, and such a group also loads in reset, which is harmless because every use of it is qualified by a valid flag that the reset clears. The test enable of every gate is ``scan_en``, so in ``shift`` mode every gate is open. Smaller groups keep their enable multiplexers. The store's gates are described under Descriptor store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 8 30 18
+
+   * - Unit
+     - Group
+     - Flops
+     - Gates
+     - Enable, besides the domain's reset
+     - Select kept
+   * - Dispatcher
+     - Tag buffer entry (TID, SN, descriptor, PN)
+     - 32 x 128
+     - 32
+     - ``alloc_hot``, a one-hot copy of the allocation pointer
+     - ``tag_free``
+   * - Crossbar
+     - Write request data word
+     - 114
+     - 1
+     - ``wr_valid``
+     - none
+   * - Crossbar
+     - Bank write buffer data words
+     - 8 x 456
+     - 8
+     - A write at the bank (``write_bank_q``) or a buffered write (``buffer_valid[0]``)
+     - Push and pop
+   * - Crossbar
+     - Read return, first stage
+     - 119
+     - 1
+     - ``read_valid_q``
+     - ``rd_hold``
+   * - Crossbar
+     - Read return, later stages and ``rd_data``
+     - 364
+     - 3
+     - ``return_valid_q``, ``fetch_valid_q``, ``out_valid_q``
+     - none
+   * - Merger
+     - ``last_pn`` row
+     - 32 x 48
+     - 32
+     - ``row_checked`` (the row's lane, slot and generation checked in the previous cycle) or ``key_open`` (a key write to the slot pending)
+     - Key write, then a passing check
+   * - Merger
+     - Drop queue entry
+     - 16 x 135
+     - 16
+     - ``drop_valid`` at the one-hot push pointer
+     - none
+   * - Merger
+     - Output queue entry
+     - 8 x 84
+     - 8
+     - ``rebuilt_valid`` at the one-hot tail pointer
+     - ``out_push``
+   * - Merger
+     - Rebuild register
+     - 84
+     - 1
+     - ``gather_q.valid``
+     - none
+   * - Merger
+     - Key write start (``cfg_slot``, ``cfg_start``)
+     - 8 x 49
+     - 8
+     - ``cfg_valid`` and ``cfg_ready`` of the lane
+     - none
+   * - Control
+     - Staged lane registers (half clock)
+     - 8 x 142
+     - 8
+     - ``lane_write``, a write to the lane's registers, decoded as the slave takes the address
+     - Write strobe and register decode
+   * - Ingress
+     - Beat entry (quarter clock)
+     - 2 x 515
+     - 2
+     - ``entry_open``, a copy of ``in_ready`` with the write pointer on the entry
+     - ``beat_taken``
+   * - Egress
+     - Pack buffers
+     - 1,024
+     - 1
+     - ``record_valid``
+     - ``accept`` at the write side and slot
+   * - Egress
+     - Skid entry (quarter clock)
+     - 516
+     - 1
+     - ``out_valid`` with ``room``
+     - ``out_ready`` and ``take``
+
+With the store, the top has 154 gates, in front of 18,715 flops and the 32 macros' clock pins. The slot and address registers of the write request, the bank buffers and the read request stay on the free-running clock with their multiplexers, because they launch the bank arbitration. A ``last_pn`` row loads under the PN compare of the rebuild cycle, so its gate opens in the cycle after any check of its row, whether the check passes or not. Releases of one TID back to back still compare against each other through the forwarding of the previous update. ``key_open`` equals ``cfg_pending`` and ``cfg_key`` for the slot together, and covers every key write, because a lane raises ``cfg_done`` one cycle after it applies a write, while the write is still pending. The egress pack takes one gate, because the slot that a record goes to depends on the quarter phase, which the core side reads from a single register. To keep ``record_valid`` one gate after registers, the merger's ``out_queued`` is a register.
 
 Idle control
 ------------

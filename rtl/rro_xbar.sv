@@ -66,8 +66,16 @@ module rro_xbar
     end
   end
 
-  // wr_valid leaves the dispatcher's registers through one gate, so it
-  // can open the write request's own clock gate
+  // the slot registers here and in the buffers launch the bank arbitration
+  // and stay on the free-running clock, since a gated launch comes a tree
+  // level later. Only the data words are gated
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      write_pair_q <= slot_of(wr_lane, wr_slot).pair;
+      write_addr_q <= slot_of(wr_lane, wr_slot).addr;
+    end
+  end
+
   logic write_clk;
 
   rro_clock_gate u_write_gate (
@@ -78,8 +86,6 @@ module rro_xbar
   );
 
   always_ff @(posedge write_clk) begin
-    write_pair_q <= slot_of(wr_lane, wr_slot).pair;
-    write_addr_q <= slot_of(wr_lane, wr_slot).addr;
     write_data_q <= wr_data;
   end
 
@@ -93,18 +99,7 @@ module rro_xbar
     end
   end
 
-  // the read slot's gate opens for every read from the merger, and the
-  // hold still selects the load
-  logic request_clk;
-
-  rro_clock_gate u_request_gate (
-    .clk(clk),
-    .enable(rd_valid || !rst_n),
-    .test_enable(scan_en),
-    .clk_gated(request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
+  always_ff @(posedge clk) begin
     if (!rd_hold && rd_valid) begin
       read_index_q <= PAIR_INDEX_BITS'(slot_of(rd_lane, rd_slot).bank * PAIRS_PER_BANK + slot_of(rd_lane, rd_slot).pair);
       for (int b = 0; b < BANKS; b++) begin
@@ -203,14 +198,26 @@ module rro_xbar
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < BUFFER_DEPTH; k++) begin
+        if (push[b] && (pop[b] ? last_entry[b][k] : first_free[b][k])) begin
+          buffer_pair[b][k] <= write_pair_q;
+          buffer_addr[b][k] <= write_addr_q;
+        end else if (pop[b] && k < BUFFER_DEPTH - 1) begin
+          buffer_pair[b][k] <= buffer_pair[b][(k + 1) % BUFFER_DEPTH];
+          buffer_addr[b][k] <= buffer_addr[b][(k + 1) % BUFFER_DEPTH];
+        end
+      end
+    end
+  end
+
   // a bank's entries move only on a push, which needs a write at the bank,
   // or a pop, which needs a buffered write. Both are registered, so they
   // open the bank's gate, and push and pop still select the load
   logic [BANKS-1:0] buffer_clk;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_buffer
-    logic [BUFFER_DEPTH-1:0][PAIR_BITS-1:0]   entry_pair;
-    logic [BUFFER_DEPTH-1:0][7:0]             entry_addr;
     logic [BUFFER_DEPTH-1:0][STORE_BITS-1:0]  entry_data;
 
     rro_clock_gate u_gate (
@@ -223,19 +230,13 @@ module rro_xbar
     always_ff @(posedge buffer_clk[bank]) begin
       for (int k = 0; k < BUFFER_DEPTH; k++) begin
         if (push[bank] && (pop[bank] ? last_entry[bank][k] : first_free[bank][k])) begin
-          entry_pair[k] <= write_pair_q;
-          entry_addr[k] <= write_addr_q;
           entry_data[k] <= write_data_q;
         end else if (pop[bank] && k < BUFFER_DEPTH - 1) begin
-          entry_pair[k] <= entry_pair[(k + 1) % BUFFER_DEPTH];
-          entry_addr[k] <= entry_addr[(k + 1) % BUFFER_DEPTH];
           entry_data[k] <= entry_data[(k + 1) % BUFFER_DEPTH];
         end
       end
     end
 
-    assign buffer_pair[bank] = entry_pair;
-    assign buffer_addr[bank] = entry_addr;
     assign buffer_data[bank] = entry_data;
   end
 
