@@ -66,9 +66,9 @@ module rro_xbar
     end
   end
 
-  // the slot registers here and in the buffers launch the bank arbitration
-  // and stay on the free-running clock, since a gated launch comes a tree
-  // level later. Only the data words are gated
+  // the slot registers here and in the bank buffers launch the bank
+  // arbitration, the crossbar's longest path, so they are left ungated.
+  // Only the data words are gated
   always_ff @(posedge clk) begin
     if (wr_valid) begin
       write_pair_q <= slot_of(wr_lane, wr_slot).pair;
