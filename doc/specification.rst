@@ -198,12 +198,12 @@ Each pair has two clock gates in ``rro_desc_store``, 16 of each kind. The macro 
      - Clock pins of macros ``2p`` and ``2p + 1`` of bank ``b``
      - ``enable_q``
      - none
-     - Closed from the second reset edge, since ``enable_q`` clears
+     - Closed after the first reset edge, which clears ``enable_q``
    * - ``g_bank[b].g_pair[p].u_read_gate``
      - ``rdata`` of both wrappers of the pair
      - ``read_done_q``
      - 114
-     - Closed from the second reset edge. ``rdata`` has no reset and holds
+     - Closed after the first reset edge, which clears ``read_done_q``. ``rdata`` has no reset and holds
 
 Neither group has reset state, so neither enable has a reset term. Synthesis removes the 14 unused read-data bits of each PN macro. In ``shift`` mode ``scan_en`` opens both gates, and the macros' clock pins and the chains see every ``scan_clk`` edge. The clock tree must keep each macro's clock pin behind its pair's macro gate.
 
@@ -347,6 +347,22 @@ Below the three root gates, the top gates every register group of at least 16 fl
      - ``out_ready`` and ``take``
 
 With the store, the top has 154 gates, in front of 18,715 flops and the 32 macros' clock pins. The slot and address registers of the write request, the bank buffers and the read request stay on the free-running clock with their multiplexers, because they launch the bank arbitration. A ``last_pn`` row loads under the PN compare of the rebuild cycle, so its gate opens in the cycle after any check of its row, whether the check passes or not. Releases of one TID back to back still compare against each other through the forwarding of the previous update. ``key_open`` equals ``cfg_pending`` and ``cfg_key`` for the slot together, and covers every key write, because a lane raises ``cfg_done`` one cycle after it applies a write, while the write is still pending. The egress pack takes one gate, because the slot that a record goes to depends on the quarter phase, which the core side reads from a single register. To keep ``record_valid`` one gate after registers, the merger's ``out_queued`` is a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Store gates
+     - Other gates
+   * - ``func`` mode
+     - Open in a cycle with an access (macro gate) or a completed read (read gate)
+     - Open under their enable
+   * - Synchronous reset of the domain
+     - Closed after the first reset edge
+     - Open
+   * - ``shift`` mode (``scan_en`` high)
+     - Open
+     - Open
 
 Idle control
 ------------
