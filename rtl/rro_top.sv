@@ -123,6 +123,7 @@ module rro_top
     .half_rst_n(half_rst_n),
     .clk_core(clk_core),
     .core_rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
@@ -196,6 +197,7 @@ module rro_top
     .io_rst_n(qtr_rst_n),
     .clk_core(clk_core),
     .core_rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .div_phase(div_phase),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -246,6 +248,7 @@ module rro_top
   ) u_dispatch (
     .clk(clk_core),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .record_valid(record_valid),
     .record(record),
     .record_lane(record_lane),
@@ -662,6 +665,7 @@ module rro_top
   rro_xbar u_xbar (
     .clk(clk_core),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .wr_valid(wr_valid),
     .wr_lane(wr_lane),
     .wr_slot(wr_slot),
@@ -682,6 +686,7 @@ module rro_top
   rro_desc_store u_store (
     .clk(clk_core),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .mem_req(mem_req),
     .mem_write(mem_write),
     .mem_addr(mem_addr),
@@ -699,6 +704,7 @@ module rro_top
   ) u_merge (
     .clk(clk_core),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .rel_valid(rel_valid),
     .rel_ready(rel_ready),
     .rel_sn(rel_sn),
@@ -741,6 +747,7 @@ module rro_top
     .io_rst_n(qtr_rst_n),
     .clk_core(clk_core),
     .core_rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .div_phase(div_phase),
     .record_valid(merge_valid),
     .record(merge_record),
