@@ -2,6 +2,7 @@
   "top": "rro_lane",
   "files": [
     "rtl/rro_pkg.sv",
+    "rtl/rro_clock_gate.sv",
     "rtl/rro_lane_classify.sv",
     "rtl/rro_lane_counters.sv",
     "rtl/rro_lane_key.sv",
@@ -28,7 +29,6 @@
   "bench": {
     "top": "rro_tb",
     "files": [
-      "rtl/rro_clock_gate.sv",
       "rtl/rro_clock_mux.sv",
       "rtl/rro_clocks.sv",
       "rtl/rro_ctrl.sv",

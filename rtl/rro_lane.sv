@@ -53,11 +53,14 @@ module rro_lane
   localparam logic [1:0] PASS_IN_ORDER = 2'(ST_IN_ORDER);
   localparam logic [1:0] PASS_MOVED = 2'(ST_MOVED);
   localparam logic [1:0] PASS_TIMEOUT = 2'(ST_TIMEOUT);
+  // bitmap and PN window words behind one clock gate
+  localparam int GATE_WORD = 32;
+  localparam int GATE_WORD_BITS = $clog2(GATE_WORD);
 
   // scan is stitched in the layout
   logic unused_scan;
 
-  assign unused_scan = ^{test_mode, scan_en, scan_in};
+  assign unused_scan = ^{test_mode, scan_in};
   assign scan_out = '0;
 
   // window state
@@ -89,10 +92,13 @@ module rro_lane
 
   rro_lane_queue #(
     .WIDTH(REC_WIDTH),
-    .DEPTH(2)
+    .DEPTH(2),
+    .GATE_FIRST(1'b0)
   ) u_input (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push_may(1'b0),
     .flush(1'b0),
     .push_first(rec_valid & rec_ready_q),
     .data_first({rec_tag, rec_sn, rec_key, rec_pn, rec_bar}),
@@ -237,7 +243,7 @@ module rro_lane
 
   logic unused_low;
 
-  assign unused_low = ^{top_plus[PN_SLOT_BITS-1:0], prev_plus[PN_SLOT_BITS-1:0]};
+  assign unused_low = ^{top_plus[GATE_WORD_BITS-1:0], prev_plus[PN_SLOT_BITS-1:0]};
 
   // offsets against every win_start that stage 3 can meet, so the loop holds no subtraction
   logic [SN_BITS-1:0] jump_target;
@@ -384,6 +390,7 @@ module rro_lane
   // scanner and timeout skip at win_start, ahead of the record
   logic cfg_go;
   logic timer_expired;
+  logic timer_expire_may;
   logic held;
   logic head;
   logic [SN_BITS-1:0] gap_base;
@@ -574,6 +581,7 @@ module rro_lane
   end
 
   // decision queue
+  logic dec_open;
   logic dec_push;
   logic [DEC_WIDTH-1:0] dec_data;
   logic [DEC_DEPTH-1:0] dec_entry_valid;
@@ -589,6 +597,8 @@ module rro_lane
   ) u_decisions (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push_may(dec_open),
     .flush(1'b0),
     .push_first(dec_push),
     .data_first(dec_data),
@@ -834,8 +844,116 @@ module rro_lane
     .holding(held),
     .tick(tick),
     .timeout(timeout),
-    .expired(timer_expired)
+    .expired(timer_expired),
+    .expire_may(timer_expire_may)
   );
+
+  // Clock gate enables, each a register loaded a cycle ahead with what the next cycle may write.
+  // A record decided in stage 3 is always the one that stage 2 reads in the cycle before.
+  localparam int SEQ_WORDS = WINDOW_DEPTH / GATE_WORD;
+  localparam int PN_WORDS = PN_WINDOW / GATE_WORD;
+
+  logic src_bar;
+  logic gate_record;
+  logic gate_wait;
+  logic jump_now;
+  logic jump_may;
+  logic [SEQ_WORDS-1:0] seq_clear_may;
+  logic [SEQ_WORDS-1:0] seq_may;
+  logic [PN_WORDS-1:0] pn_range_words;
+  logic [PN_WORDS-1:0] pn_record_word;
+  logic [PN_WORDS-1:0] pn_words;
+  logic pn_all;
+  logic [1:0][PN_WORDS-1:0] seen_may;
+  logic [1:0] top_may;
+  logic [1:0] floor_may;
+  logic [1:0] checks_may;
+  logic [1:0] key_pending;
+  logic [COUNTERS-1:0] count_may;
+  logic moved_may;
+  logic region_may;
+  logic region_open;
+
+  assign src_bar = refresh ? s3_bar : s2_bar;
+  assign gate_record = refresh | s2_valid;
+  assign gate_wait = try_decide & s3_wait;
+
+  // a window move by the record in stage 3 now, and by the next one, for the region and moved gates
+  assign jump_now = s3_valid && s3_fresh && (s3_bar || |(~s3_in & ~s3_old) || (jumped_q && |(~s3_jump_in & ~s3_jump_old)));
+  assign jump_may = gate_record && (src_bar || |(~src_in & ~src_old) || (jump_now && |(~src_jump_in & ~src_jump_old)));
+
+  // bitmap words: the next record's slot, the waiting write's slot and the reads' clears
+  always_comb begin
+    seq_may = seq_clear_may;
+    if (gate_record) begin
+      seq_may[src_sn[SLOT_BITS-1:GATE_WORD_BITS]] = 1'b1;
+    end
+    if (gate_wait) begin
+      seq_may[s3_sn[SLOT_BITS-1:GATE_WORD_BITS]] = 1'b1;
+    end
+    if (waiter_valid) begin
+      seq_may[wait_sn[SLOT_BITS-1:GATE_WORD_BITS]] = 1'b1;
+    end
+  end
+
+  // PN window words: from the word of pn_top as stage 2 sees it to the record's word,
+  // every word for a rise that can wrap within a word, only the record's word if no rise
+  rro_lane_range #(
+    .BITS(GATE_WORD_BITS)
+  ) u_gate_range (
+    .start(src_top[PN_SLOT_BITS-1:GATE_WORD_BITS]),
+    .stop(src_pn[PN_SLOT_BITS-1:GATE_WORD_BITS] + GATE_WORD_BITS'(1)),
+    .equal_full(1'b1),
+    .mask(pn_range_words)
+  );
+
+  always_comb begin
+    pn_record_word = '0;
+    pn_record_word[src_pn[PN_SLOT_BITS-1:GATE_WORD_BITS]] = 1'b1;
+  end
+
+  assign pn_all = src_far_top || top_plus[PN_SLOT_BITS-1:GATE_WORD_BITS] == '1;
+  assign pn_words = src_above_top ? (pn_all ? '1 : pn_range_words) : pn_record_word;
+
+  for (genvar k = 0; k < 2; k++) begin : g_key_may
+    assign seen_may[k] = (gate_record && src_slot_key == 1'(k)) ? pn_words : '0;
+    assign top_may[k] = gate_record && src_slot_key == 1'(k) && src_above_top;
+    assign floor_may[k] = gate_record && src_slot_key == 1'(k) && src_above_floor;
+    assign checks_may[k] = (gate_record && src_slot_key == 1'(k)) || (chk_valid && chk_slot == 1'(k));
+  end
+
+  // counters: the next record's possible outcomes, a check at release, the timer, a moved release
+  always_comb begin
+    count_may = '0;
+    count_may[3'(CNT_ACCEPTED)] = gate_record && enabled;
+    count_may[3'(CNT_DUPLICATE)] = gate_record && enabled && (src_seen || src_same_set);
+    count_may[3'(CNT_OLD)] = gate_record && enabled && (|src_old || |src_jump_old);
+    count_may[3'(CNT_REPLAY)] = (gate_record && (!src_above_top || !src_above_prev)) || (chk_valid && chk_replay);
+    count_may[3'(CNT_UNKNOWN_KEY)] = gate_record && !(src_hit0 || src_hit1) && !src_bar;
+    count_may[3'(CNT_BAR)] = gate_record && enabled && src_bar;
+    count_may[3'(CNT_TIMEOUT)] = timer_expire_may;
+    count_may[3'(CNT_MOVED)] = moved_may || cfg_pending || jump_now;
+  end
+
+  // region pushes need a configuration move, a status other than in order, a timeout or a jump
+  assign region_may = cfg_pending || cfg_take || open_status != PASS_IN_ORDER || timeout_run || timer_expired || timer_expire_may || jump_now || jump_may;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_open <= 1'b1;
+      region_open <= 1'b1;
+      key_pending <= '0;
+    end else begin
+      dec_open <= gate_record || waiter_valid || gate_wait;
+      region_open <= region_may;
+      if (cfg_take) begin
+        key_pending[0] <= cfg_sel == CFG_KEY0;
+        key_pending[1] <= cfg_sel == CFG_KEY1;
+      end else if (cfg_go) begin
+        key_pending <= '0;
+      end
+    end
+  end
 
   // sequence bitmap
   logic seq_set;
@@ -845,9 +963,13 @@ module rro_lane
   assign seq_set = (record_accept & !write_wait) | waiter_write;
   assign seq_set_sn = waiter_valid ? wait_sn : s3_sn;
 
-  rro_lane_seqmap u_seqmap (
+  rro_lane_seqmap #(
+    .WORD(GATE_WORD)
+  ) u_seqmap (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .word_may(seq_may),
     .set_en(seq_set),
     .set_slot(seq_set_sn[SLOT_BITS-1:0]),
     .clear_en(seq_clear),
@@ -912,6 +1034,12 @@ module rro_lane
     rro_lane_key u_key (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
+      .load_pending(key_pending[k]),
+      .seen_may(seen_may[k]),
+      .top_may(top_may[k]),
+      .floor_may(floor_may[k]),
+      .checks_may(checks_may[k]),
       .load(key_load[k]),
       .load_valid(cfg_word[0]),
       .load_id(cfg_word[2:1]),
@@ -956,10 +1084,13 @@ module rro_lane
   logic release_moved;
 
   rro_lane_release #(
-    .PENDING(DEC_DEPTH)
+    .PENDING(DEC_DEPTH),
+    .GATE_WORD(GATE_WORD)
   ) u_release (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .region_push_may(region_open),
     .seq_bits(seq_bits),
     .win_start(win_start),
     .open_status(open_status),
@@ -978,10 +1109,12 @@ module rro_lane
     .rel_done(rel_done),
     .clear_en(seq_clear),
     .clear_slot(seq_clear_slot),
+    .clear_may(seq_clear_may),
     .rd_ptr(rd_ptr),
     .rd_next(rd_next),
     .region_room(region_room),
     .moved(release_moved),
+    .moved_may(moved_may),
     .drained(release_drained)
   );
 
@@ -1009,6 +1142,8 @@ module rro_lane
   rro_lane_counters u_counters (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .count_may(count_may),
     .increment(count_increment),
     .sts_sel(sts_sel),
     .sts_clear(sts_clear),

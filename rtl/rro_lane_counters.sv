@@ -3,6 +3,8 @@ module rro_lane_counters
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
+  input  logic [COUNTERS-1:0] count_may,
   input  logic [COUNTERS-1:0][1:0] increment,
   input  logic [3:0] sts_sel,
   input  logic sts_clear,
@@ -23,19 +25,43 @@ module rro_lane_counters
     end
   end
 
-  // saturating, and an increment that meets the clear counts after it
+  // a gate a counter, open a cycle ahead where the next cycle may count, for a clear and in reset
+  logic [COUNTERS-1:0] count_open;
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < COUNTERS; k++) begin
+    if (!rst_n) begin
+      count_open <= '1;
+    end else begin
+      count_open <= count_may;
+    end
+  end
+
+  // saturating, and an increment that meets the clear counts after it
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_count
+    logic clk_count;
+
+    rro_clock_gate u_gate (
+      .clk(clk),
+      .enable(count_open[k] | sts_clear | !rst_n),
+      .test_enable(scan_en),
+      .clk_gated(clk_count)
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge clk_count) begin
       if (!rst_n) begin
-        count[k] <= '0;
+        value <= '0;
       end else if (sts_clear && sts_sel == 4'(k)) begin
-        count[k] <= {30'b0, increment[k]};
+        value <= {30'b0, increment[k]};
       end else if (increment[k][1]) begin
-        count[k] <= plus_two[k];
+        value <= plus_two[k];
       end else if (increment[k][0]) begin
-        count[k] <= plus_one[k];
+        value <= plus_one[k];
       end
     end
+
+    assign count[k] = value;
   end
 
   // value sampled in the cycle of the clear

@@ -1,9 +1,15 @@
 module rro_lane_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  // entries behind one clock gate, whether the first group has one, whether push_second is used
+  parameter int GROUP = 1,
+  parameter bit GATE_FIRST = 1'b1,
+  parameter bit PUSH_TWO = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
+  input  logic push_may,
   input  logic flush,
   input  logic push_first,
   input  logic [WIDTH-1:0] data_first,
@@ -61,11 +67,56 @@ module rro_lane_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
-      entry <= '0;
     end else begin
       valid <= next_valid;
-      entry <= next_entry;
     end
+  end
+
+  // Entries past the last valid one hold zeros, since only a pop moves an entry down and the
+  // top takes zeros, so an entry changes only on a push into it or a pop while the entry below
+  // it is valid. The first group also opens for push_may, a register that covers every push
+  // of the cycle.
+  localparam int GROUPS = (DEPTH + GROUP - 1) / GROUP;
+  logic unused_push_may;
+
+  assign unused_push_may = push_may;
+  localparam int BACK = PUSH_TWO ? 2 : 1;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int FIRST = g * GROUP;
+    localparam int LAST = (FIRST + GROUP > DEPTH) ? DEPTH - 1 : FIRST + GROUP - 1;
+
+    logic clk_group;
+
+    if (g == 0 && !GATE_FIRST) begin : g_open
+      assign clk_group = clk;
+    end else if (FIRST - BACK < 0) begin : g_first
+      rro_clock_gate u_gate (
+        .clk(clk),
+        .enable(push_may | valid[0] | !rst_n),
+        .test_enable(scan_en),
+        .clk_gated(clk_group)
+      );
+    end else begin : g_next
+      rro_clock_gate u_gate (
+        .clk(clk),
+        .enable(valid[FIRST - BACK] | !rst_n),
+        .test_enable(scan_en),
+        .clk_gated(clk_group)
+      );
+    end
+
+    logic [LAST-FIRST:0][WIDTH-1:0] group_entry;
+
+    always_ff @(posedge clk_group) begin
+      if (!rst_n) begin
+        group_entry <= '0;
+      end else begin
+        group_entry <= next_entry[LAST:FIRST];
+      end
+    end
+
+    assign entry[LAST:FIRST] = group_entry;
   end
 
 endmodule

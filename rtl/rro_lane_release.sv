@@ -1,10 +1,13 @@
 module rro_lane_release
   import rro_pkg::*;
 #(
-  parameter int PENDING = 4
+  parameter int PENDING = 4,
+  parameter int GATE_WORD = 32
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
+  input  logic region_push_may,
   input  logic [WINDOW_DEPTH-1:0] seq_bits,
   input  logic [SN_BITS-1:0] win_start,
   input  logic [1:0] open_status,
@@ -23,10 +26,12 @@ module rro_lane_release
   input  logic rel_done,
   output logic clear_en,
   output logic [SLOT_BITS-1:0] clear_slot,
+  output logic [WINDOW_DEPTH/GATE_WORD-1:0] clear_may,
   output logic [SN_BITS-1:0] rd_ptr,
   output logic [SN_BITS-1:0] rd_next,
   output logic region_room,
   output logic moved,
+  output logic moved_may,
   output logic drained
 );
 
@@ -50,10 +55,14 @@ module rro_lane_release
 
   rro_lane_queue #(
     .WIDTH(REGION_BITS),
-    .DEPTH(REGION_DEPTH)
+    .DEPTH(REGION_DEPTH),
+    .GROUP(2),
+    .PUSH_TWO(1'b1)
   ) u_regions (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push_may(region_push_may),
     .flush(load),
     .push_first(region_first),
     .data_first(region_first_data),
@@ -152,10 +161,14 @@ module rro_lane_release
 
   rro_lane_queue #(
     .WIDTH(SN_BITS + 2),
-    .DEPTH(RELEASE_DEPTH)
+    .DEPTH(RELEASE_DEPTH),
+    .GROUP(2),
+    .GATE_FIRST(1'b0)
   ) u_releases (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push_may(1'b0),
     .flush(1'b0),
     .push_first(push),
     .data_first({release_ptr, status}),
@@ -181,10 +194,13 @@ module rro_lane_release
 
   rro_lane_queue #(
     .WIDTH(SN_BITS),
-    .DEPTH(READ_DEPTH)
+    .DEPTH(READ_DEPTH),
+    .GROUP(2)
   ) u_reads (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push_may(rel_valid_q),
     .flush(1'b0),
     .push_first(grant),
     .data_first(rel_sn),
@@ -198,6 +214,23 @@ module rro_lane_release
 
   assign clear_en = read_done;
   assign clear_slot = read_entry[0][SLOT_BITS-1:0];
+
+  // bitmap words that the next cycle's clear can touch: the read at the head, the one behind
+  // it and a release granted now
+  localparam int GATE_WORD_BITS = $clog2(GATE_WORD);
+
+  always_comb begin
+    clear_may = '0;
+    if (read_valid[0]) begin
+      clear_may[read_entry[0][SLOT_BITS-1:GATE_WORD_BITS]] = 1'b1;
+    end
+    if (read_valid[1]) begin
+      clear_may[read_entry[1][SLOT_BITS-1:GATE_WORD_BITS]] = 1'b1;
+    end
+    if (rel_valid_q) begin
+      clear_may[rel_sn[SLOT_BITS-1:GATE_WORD_BITS]] = 1'b1;
+    end
+  end
 
   // oldest descriptor still in the store, one cycle late
   logic [SN_BITS-1:0] oldest;
@@ -230,6 +263,8 @@ module rro_lane_release
 
   assign unused_queues = ^{region_valid[REGION_DEPTH-1:1], region_entry[REGION_DEPTH-1:1], release_next_valid[RELEASE_DEPTH-1:1], release_entry[RELEASE_DEPTH-1:1], read_valid[READ_DEPTH-1:1], read_entry[READ_DEPTH-1:1]};
   assign moved = push && status == 2'(ST_MOVED);
+  // the next cycle's status can be moved only from these, a configuration move or a record's jump
+  assign moved_may = (region_valid[0] && region_entry[0][1:0] == 2'(ST_MOVED)) || (region_valid[1] && region_entry[1][1:0] == 2'(ST_MOVED)) || open_status == 2'(ST_MOVED);
   assign drained = !release_valid[0] && !read_valid[0] && !region_valid[0] && release_ptr == win_start;
 
 endmodule

@@ -1,8 +1,12 @@
 module rro_lane_seqmap
   import rro_pkg::*;
-(
+#(
+  parameter int WORD = 32
+) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
+  input  logic [WINDOW_DEPTH/WORD-1:0] word_may,
   input  logic set_en,
   input  logic [SLOT_BITS-1:0] set_slot,
   input  logic clear_en,
@@ -10,8 +14,11 @@ module rro_lane_seqmap
   output logic [WINDOW_DEPTH-1:0] bits
 );
 
+  localparam int WORDS = WINDOW_DEPTH / WORD;
+
   logic [WINDOW_DEPTH-1:0] set_hit;
   logic [WINDOW_DEPTH-1:0] clear_hit;
+  logic [WINDOW_DEPTH-1:0] next_bits;
 
   always_comb begin
     set_hit = '0;
@@ -20,12 +27,40 @@ module rro_lane_seqmap
     clear_hit[clear_slot] = clear_en;
   end
 
+  assign next_bits = (bits & ~clear_hit) | set_hit;
+
+  // words that the next cycle's set or clear can touch, a cycle ahead for the gates
+  logic [WORDS-1:0] word_open;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bits <= '0;
+      word_open <= '1;
     end else begin
-      bits <= (bits & ~clear_hit) | set_hit;
+      word_open <= word_may;
     end
+  end
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    logic clk_word;
+
+    rro_clock_gate u_gate (
+      .clk(clk),
+      .enable(word_open[w] | !rst_n),
+      .test_enable(scan_en),
+      .clk_gated(clk_word)
+    );
+
+    logic [WORD-1:0] word_bits;
+
+    always_ff @(posedge clk_word) begin
+      if (!rst_n) begin
+        word_bits <= '0;
+      end else begin
+        word_bits <= next_bits[w*WORD +: WORD];
+      end
+    end
+
+    assign bits[w*WORD +: WORD] = word_bits;
   end
 
 endmodule

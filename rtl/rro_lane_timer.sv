@@ -5,7 +5,8 @@ module rro_lane_timer (
   input  logic holding,
   input  logic tick,
   input  logic [15:0] timeout,
-  output logic expired
+  output logic expired,
+  output logic expire_may
 );
 
   logic [15:0] count;
@@ -22,5 +23,7 @@ module rro_lane_timer (
   end
 
   assign expired = (timeout != '0) && (count == timeout);
+  // the next cycle can be expired only if the count is at or one below the timeout now
+  assign expire_may = holding && (timeout != '0) && (count == timeout || count + 16'd1 == timeout);
 
 endmodule

@@ -51,4 +51,4 @@ reason = "bits 15:12 of the configuration word fall between the window size and 
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the lane has no clock gate, clock mux or reset bypass of its own, so only the top's clock and reset cells read test_mode; the pin stays so that the lane's scan interface matches the top's"
+reason = "the lane's clock gates take scan_en as their test enable, and the lane has no clock mux or reset bypass of its own, so only the top's clock and reset cells read test_mode; the pin stays so that the lane's scan interface matches the top's"
