@@ -152,6 +152,66 @@ A key slot write starts a new generation, so records accepted under the old key 
 
 Records of a lane without an agreement go through the key slots' accept check in the lane and through the ``last_pn`` check in the merger, in arrival order. The PN state of a key therefore stays continuous when an agreement is disabled and enabled again, and a frame that passed without an agreement cannot be replayed into the new window. After a flush, the lane decides its next record only when every release has been read, so the flushed records meet the check before the passed ones.
 
+Clock gates
+~~~~~~~~~~~
+
+The lane's register groups of 16 flops or more that load under one condition take a clock gate each (``rro_clock_gate``). A gate's enable is a register loaded one cycle ahead with a superset of what the next cycle can write, or a register of the group, ORed with the synchronous reset and with every write strobe of the group, so a reset, a key write or a counter clear reaches a group that traffic leaves closed. The record that stage 3 decides in a cycle is always the one that stage 2 reads in the cycle before, so the enables of the bitmaps, key slots and counters come from stage 2's SN, PN and key slot, checked against ``pn_top`` and ``pn_floor`` as stage 2 reads them. Each group keeps its enable multiplexer, which the late decision still selects, so the lane's function, ports, latency and throughput are unchanged. In ``shift`` (``scan_en = 1``) every gate is open; ``test_mode`` is not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 60
+
+   * - Group
+     - Flops
+     - Gates
+     - Enable
+   * - Received bitmap, by word of 32
+     - 512
+     - 16
+     - Words of stage 2's SN, of the waiting write's SN and of the stage 3 record that may become it, and of the reads at the head of the read queue, behind it and granted now
+   * - PN window of each key slot, by word of 32
+     - 2 x 1,024
+     - 2 x 32
+     - For stage 2's slot: the words from that of ``pn_top`` to that of the PN when it lies above ``pn_top``, every word for a rise of 992 or more, otherwise the PN's word; every word while a write of the slot's key waits
+   * - ``pn_top`` with the key ID, valid bit and generation
+     - 2 x 52
+     - 2
+     - Stage 2's PN above ``pn_top`` for the slot, or a write of the slot's key waits
+   * - ``pn_floor``
+     - 2 x 48
+     - 2
+     - Stage 2's PN above ``pn_floor`` for the slot, or a write of the slot's key waits
+   * - Check counts of each key slot
+     - 2 x 24
+     - 2
+     - A record of the slot in stage 2, or ``chk_valid`` for the slot
+   * - Counters
+     - 8 x 32
+     - 8
+     - The outcomes that stage 2's record can have (accepted, duplicate, old, replay, unknown key, BAR), ``chk_replay``, a timer at or one below the timeout, a moved status ahead of the scanner; any ``sts_clear``
+   * - Input register, second entry
+     - 68
+     - 1
+     - The first entry is valid
+   * - Decision queue, each entry
+     - 4 x 25
+     - 4
+     - Entry 0: a record in stage 2, the waiting write or a record in stage 3 that may wait, or entry 0 valid; entry *i*: entry *i* - 1 valid
+   * - Region queue, entries in pairs
+     - 224
+     - 8
+     - Pair 0: a configuration write, a status other than in order, a timeout or a window move that may push, or entry 0 valid; pair *p*: entry 2 *p* - 2 valid
+   * - Release queue, entries 2 to 7 in pairs
+     - 84
+     - 3
+     - Entry 2 *p* - 1 valid
+   * - Read queue, entries in pairs
+     - 96
+     - 4
+     - Pair 0: a granted release or entry 0 valid; pair *p*: entry 2 *p* - 1 valid
+
+The queues' gates rely on the entries past the last valid one holding zeros, as only a pop moves an entry down and the top takes zeros. A flush of the region queue leaves them as they were, and no one reads them. The first entries of the input register and of the release queue load under ``rec_valid`` and the scanner's push of the same cycle, which no register covers a cycle ahead, so they keep their multiplexers without a gate.
+
 Descriptor store
 ----------------
 
