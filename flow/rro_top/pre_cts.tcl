@@ -13,9 +13,22 @@ foreach inst [$block getInsts] {
   }
 }
 set ::memory_clock_registers {}
+set gated_memories 0
 foreach memory [$block getInsts] {
   if {[[$memory getMaster] getName] ne "fakeram_256x64"} continue
   set pin [$memory findITerm clk]
+
+  # a memory behind its pair's clock gate stays there, and the gate is a sink of the tree
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate ne ""} {
+    incr gated_memories
+    continue
+  }
   lassign [$pin getAvgXY] found pin_x pin_y
   set wrapper [string range [$memory getName] 0 [string last . [$memory getName]]]
   if {![dict exists $wrapper_registers $wrapper]} {
@@ -34,4 +47,4 @@ foreach memory [$block getInsts] {
   lappend ::memory_clock_registers [$memory getName] [$nearest getName]
   $pin disconnect
 }
-puts "clock tree: [expr {[llength $::memory_clock_registers] / 2}] memory clock pins held off the tree"
+puts "clock tree: [expr {[llength $::memory_clock_registers] / 2}] memory clock pins held off the tree, $gated_memories behind pair clock gates"
