@@ -58,7 +58,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench, synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL, a four-state reset check and a scan-shift run through every chain. `.ci/run` calls it and then runs the sign-off command on the design, the bench, coverage and mutants, and its early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, outside CI.
+It runs the testbench, the gate comparison, synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL, a four-state reset check and a scan-shift run through every chain. `.ci/run` calls it and then runs the sign-off command on the design, the bench, coverage and mutants, and its early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, outside CI.
+
+The gate comparison (`make gate-compare`) simulates the current RTL beside release 1.0's RTL and compares every output of the top (`in_ready`, the egress bus, every AXI4-Lite output and `scan_out`) at every `clk_root` edge, after a power-up reset that both sides share. Release 1.0's RTL is a generated copy in tests/fixtures/rtl_release_1_0, made by tests/gate_compare/make_reference.py from commit 10f9580 with its modules and package renamed from `rro_` to `ref_`. Eight seeds of 50,000 root cycles drive random records, register accesses and egress backpressure. A run fails at the first difference, and also when it has not seen a write and a read of one store pair in consecutive core cycles, each of the three resets asserted while lanes hold records, key and agreement writes between records, a retry two core cycles behind its original, back-to-back records of one TID and a stalled egress. `make gate-compare-bad` applies each tests/cases/gate_compare_*.patch to a copy of rtl/ and passes only if the comparison of every patched copy stops on a mismatch.
 
 The project needs the machine's sign-off command, `signoff`, which judges every level from its configuration in `signoff/`. Only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each one runs are listed in [tools/README.rst](tools/README.rst). `build/` is never committed. CI starts from an empty `build/` in a clean checkout, so a green CI shows that both levels rebuild from committed files; a working checkout may link `build/` to a folder under `/var/cache` by hand, since every stage is stamped by the content of its inputs. CI carries the testbench, both levels through detailed routing and GDS, the floorplan, equivalence, reset and scan checks, the sign-off command's design, bench, coverage and mutant checks of the top and its early checks of both placed levels. `make signoff` adds the hand-off views, the whole sign-off runs of both levels (DRC alone takes over an hour at the top) and `make targets`. The time of a cold CI run is recorded in [tools/README.rst](tools/README.rst).
 
