@@ -277,7 +277,6 @@ module gate_compare_tb;
   longint pn_next[LANES][2];
   int lane_slot_id[LANES][2];
   bit lane_slot_valid[LANES][2];
-  bit lane_agreement[LANES];
   int lane_window[LANES];
   int skipped[LANES][$];
   logic [127:0] recent[LANES][$];
@@ -493,7 +492,6 @@ module gate_compare_tb;
       3: size = 512;
       default: size = 1 + random_below(600);
     endcase
-    lane_agreement[lane] = enable;
     lane_window[lane] = size > 512 ? 512 : size;
     axi_write(lane_register(lane, LANE_AGREEMENT), {4'h0, 12'(sn_next[lane]), 4'h0, 11'(size), enable}, 1);
   endfunction
@@ -704,6 +702,7 @@ module gate_compare_tb;
   // one reset in mid-traffic, held past the 32 root cycles that the ports require
   task automatic mid_traffic_reset(int which);
     int tries;
+    int length;
     tries = 0;
     while (!lanes_hold_records() && tries < 40) begin
       for (int k = 0; k < 3; k++)
@@ -719,7 +718,10 @@ module gate_compare_tb;
       1: axi_rst_n = 0;
       default: io_rst_n = 0;
     endcase
-    step(32 + random_below(24));
+    length = 32 + random_below(24);
+    $display("%s asserted at root cycle %0d for %0d root cycles, lanes %0s", reset_name[which], cyc, length,
+             reset_held_records[which] ? "holding records" : "idle");
+    step(length);
     core_rst_n = 1;
     axi_rst_n = 1;
     io_rst_n = 1;
