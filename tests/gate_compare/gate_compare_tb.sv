@@ -5,7 +5,7 @@ package gate_compare_pkg;
   real period_ns = 0.952;
   int unsigned gated_macros = 0;
   int unsigned reference_macros = 0;
-  longint unsigned pair_write_read = 0;
+  longint unsigned macro_write_read = 0;
 
 endpackage
 
@@ -36,7 +36,7 @@ module gate_compare_macro_probe (
   // a read one core cycle after a write, at the macro's own clock pin
   always @(posedge clk) begin
     if (gated_side && ce_in && !we_in && wrote && $realtime - write_time < 1.5 * gate_compare_pkg::period_ns)
-      gate_compare_pkg::pair_write_read++;
+      gate_compare_pkg::macro_write_read++;
     wrote = ce_in && we_in;
     write_time = $realtime;
   end
@@ -829,7 +829,9 @@ module gate_compare_tb;
     $display("");
     $display("resets asserted: core %0d, axi %0d, io %0d", reset_asserted[0], reset_asserted[1], reset_asserted[2]);
     $display("gated macros probed %0d, reference macros %0d", gate_compare_pkg::gated_macros, gate_compare_pkg::reference_macros);
-    $display("EVENT pair_write_read %0d", gate_compare_pkg::pair_write_read);
+    // the two macros of a pair see every access of the pair
+    $display("write then read at one macro %0d times", gate_compare_pkg::macro_write_read);
+    $display("EVENT pair_write_read %0d", gate_compare_pkg::macro_write_read / 2);
     for (int k = 0; k < 3; k++)
       $display("EVENT reset_%s_with_records %0d", reset_name[k], reset_with_records[k]);
     $display("EVENT config_between_records %0d", config_between_records);
@@ -837,7 +839,7 @@ module gate_compare_tb;
     $display("EVENT back_to_back %0d", back_to_back);
     $display("EVENT out_ready_backpressure %0d", egress_backpressure);
 
-    if (gate_compare_pkg::gated_macros == 0 || gate_compare_pkg::pair_write_read == 0 || config_between_records == 0
+    if (gate_compare_pkg::gated_macros == 0 || gate_compare_pkg::macro_write_read < 2 || config_between_records == 0
         || retry_two_behind == 0 || back_to_back == 0 || egress_backpressure == 0 || reset_with_records[0] == 0
         || reset_with_records[1] == 0 || reset_with_records[2] == 0) begin
       $display("COMPARE FAIL: a required event did not occur");
