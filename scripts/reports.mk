@@ -1,0 +1,56 @@
+# buffer and power reports of a routed level; REPORT_DB holds one folder a
+# level with the stage databases and logs, REPORT_BENCH the activity runs
+REPORT_DB ?= build
+REPORT_BENCH ?= $(BENCH_DIR)
+REPORT_OUT ?= build/reports
+REPORT_TOOL ?= $(ROUTER) -exit -no_init -threads 2 -no_splash
+
+report_stages_rro_lane := floorplan placed cts grt routed
+report_stages_rro_top := floorplan placed cts grt routed eco
+report_log_floorplan := floorplan.log
+report_log_placed := place.log,placed.log
+report_log_cts := cts.log
+report_log_grt := grt.log
+report_log_routed := route.log,routed.log
+report_log_eco := eco.log
+report_log_final := final.log
+
+# cell names of every stage, then the final database's buffer nets
+define buffer_report
+	mkdir -p $(REPORT_OUT)/$(1)
+	set -e; for stage in $(report_stages_$(1)); do \
+	  ODB=$(REPORT_DB)/$(1)/$$stage.odb OUT=$(REPORT_OUT)/$(1)/cells_$$stage.txt \
+	    $(REPORT_TOOL) scripts/buffer_cells.tcl > $(REPORT_OUT)/$(1)/cells_$$stage.log 2>&1 \
+	    || (grep FAIL $(REPORT_OUT)/$(1)/cells_$$stage.log || tail -n 5 $(REPORT_OUT)/$(1)/cells_$$stage.log; exit 1); \
+	done
+	ODB=$(REPORT_DB)/$(1)/flow/results/asap7/$(1)/base/3_4_place_resized.odb OUT=$(REPORT_OUT)/$(1)/cells_resized.txt \
+	  $(REPORT_TOOL) scripts/buffer_cells.tcl > $(REPORT_OUT)/$(1)/cells_resized.log 2>&1 \
+	  || (grep FAIL $(REPORT_OUT)/$(1)/cells_resized.log || tail -n 5 $(REPORT_OUT)/$(1)/cells_resized.log; exit 1)
+	DETAIL=1 ODB=$(REPORT_DB)/$(1)/final/$(1).odb OUT=$(REPORT_OUT)/$(1)/cells_final.txt \
+	  $(REPORT_TOOL) scripts/buffer_cells.tcl > $(REPORT_OUT)/$(1)/cells_final.log 2>&1 \
+	  || (grep FAIL $(REPORT_OUT)/$(1)/cells_final.log || tail -n 5 $(REPORT_OUT)/$(1)/cells_final.log; exit 1)
+	python3 scripts/buffer_report.py --level $(1) --synthesis $(REPORT_DB)/$(1)/synth/$(1).v \
+	  $(foreach stage,$(report_stages_$(1)) final,--stage $(stage) $(REPORT_OUT)/$(1)/cells_$(stage).txt \
+	    $(subst $(comma),$(comma)$(REPORT_DB)/$(1)/,$(REPORT_DB)/$(1)/$(report_log_$(stage)))) \
+	  --design-repair placed $(REPORT_OUT)/$(1)/cells_resized.txt --detail $(REPORT_OUT)/$(1)/cells_final.txt --png $(REPORT_OUT)/$(1)_buffers.png \
+	  > $(REPORT_OUT)/$(1)_buffers.txt; \
+	  status=$$?; cat $(REPORT_OUT)/$(1)_buffers.txt; exit $$status
+endef
+comma := ,
+
+$(foreach level,rro_lane rro_top,$(eval buffer-report-$(level): ; $$(call buffer_report,$(level))))
+
+.PHONY: buffer-report-rro_lane buffer-report-rro_top
+
+# a final database's dump with one pin line cut short
+buffer-report-bad: buffer-report-rro_lane
+	sed -f tests/cases/buffer_report_cut_pin.sed $(REPORT_OUT)/rro_lane/cells_final.txt > $(REPORT_OUT)/bad_cells_final.txt
+	$(call expect_failure,python3 scripts/buffer_report.py --level rro_lane --synthesis $(REPORT_DB)/rro_lane/synth/rro_lane.v \
+	  $(foreach stage,$(report_stages_rro_lane),--stage $(stage) $(REPORT_OUT)/rro_lane/cells_$(stage).txt $(REPORT_DB)/rro_lane/$(firstword $(subst $(comma), ,$(report_log_$(stage))))) \
+	  --stage final $(REPORT_OUT)/bad_cells_final.txt $(REPORT_DB)/rro_lane/final.log \
+	  --detail $(REPORT_OUT)/bad_cells_final.txt,$(REPORT_OUT)/bad_buffers.log,buffer_report.py,FAIL  buffer_report: .* can't parse 'pin )
+	grep "^FAIL" $(REPORT_OUT)/bad_buffers.log
+
+reports-bad: buffer-report-bad
+
+.PHONY: buffer-report-bad reports-bad
