@@ -42,6 +42,42 @@ $(foreach level,rro_lane rro_top,$(eval buffer-report-$(level): ; $$(call buffer
 
 .PHONY: buffer-report-rro_lane buffer-report-rro_top
 
+# Activity of the testbench's runs on each level's final netlist: the top
+# with its lanes, and each lane alone from its own instance in the bench.
+REPORT_POWER := $(REPORT_OUT)/power
+report_lanes := 0 1 2 3 4 5 6 7
+report_netlists = --netlist $(REPORT_DB)/rro_top/final/rro_top.v --block rro_lane $(REPORT_DB)/rro_lane/final/rro_lane.v
+report_power_env = FLOW_HOME=$(FLOW_HOME) NETLIST=$(REPORT_DB)/$(1)/final/$(1).v SPEF=$(REPORT_DB)/$(1)/final/$(1).spef \
+  LANE_NETLIST=$(REPORT_DB)/rro_lane/final/rro_lane.v LANE_SPEF=$(REPORT_DB)/rro_lane/final/rro_lane.spef \
+  LANE_ACTIVITY_GLOB='$(REPORT_POWER)/lane_*_workload_activity.tcl' LANE_POWER=$(REPORT_POWER)/rro_lane_lanes.txt \
+  WORKLOAD_ACTIVITY=$(REPORT_POWER)/workload_activity.tcl IDLE_ACTIVITY=$(REPORT_POWER)/idle_activity.tcl
+
+report-activity:
+	mkdir -p $(REPORT_POWER)
+	set -e; for window in workload idle; do \
+	  python3 scripts/saif_activity.py --saif $(REPORT_BENCH)/activity/$$window.saif --window $(REPORT_BENCH)/activity/$$window.log \
+	    $(report_netlists) --outputs fakeram_256x64 rd_out --clocks clk_root scan_clk --out $(REPORT_POWER)/$${window}_activity.tcl; \
+	done
+	set -e; for lane in $(report_lanes); do \
+	  python3 scripts/saif_activity.py --saif $(REPORT_BENCH)/activity/workload.saif --window $(REPORT_BENCH)/activity/workload.log \
+	    --scope rro_activity_tb/u_tb/dut/u_lane_$$lane --netlist $(REPORT_DB)/rro_lane/final/rro_lane.v --clocks clk \
+	    --out $(REPORT_POWER)/lane_$${lane}_workload_activity.tcl; \
+	done
+
+define power_report
+	mkdir -p $(REPORT_OUT)
+	LEVEL=$(1) $(call report_power_env,$(1)) $(REPORT_TOOL) scripts/power_report.tcl > $(REPORT_OUT)/$(1)_power.log 2>&1; \
+	  status=$$?; grep -E "^(pass|open|FAIL|figure|clock activity|  |rro_|$$)" $(REPORT_OUT)/$(1)_power.log \
+	  | grep -v "^  *$$" > $(REPORT_OUT)/$(1)_power.txt; cat $(REPORT_OUT)/$(1)_power.txt; exit $$status
+endef
+
+power-report-rro_lane: report-activity
+	$(call power_report,rro_lane)
+
+# the top counts each lane from the lane's own run
+power-report-rro_top: power-report-rro_lane
+	$(call power_report,rro_top)
+
 # a final database's dump with one pin line cut short
 buffer-report-bad: buffer-report-rro_lane
 	sed -f tests/cases/buffer_report_cut_pin.sed $(REPORT_OUT)/rro_lane/cells_final.txt > $(REPORT_OUT)/bad_cells_final.txt
@@ -51,6 +87,15 @@ buffer-report-bad: buffer-report-rro_lane
 	  --detail $(REPORT_OUT)/bad_cells_final.txt,$(REPORT_OUT)/bad_buffers.log,buffer_report.py,FAIL  buffer_report: .* can't parse 'pin )
 	grep "^FAIL" $(REPORT_OUT)/bad_buffers.log
 
-reports-bad: buffer-report-bad
+# a simulation in which one clock gate's output is lost
+power-report-bad: power-report-rro_lane
+	sed -f tests/cases/power_report_lost_gate.sed $(REPORT_BENCH)/activity/workload.saif > $(REPORT_POWER)/bad_workload.saif
+	python3 scripts/saif_activity.py --saif $(REPORT_POWER)/bad_workload.saif --window $(REPORT_BENCH)/activity/workload.log \
+	  $(report_netlists) --outputs fakeram_256x64 rd_out --clocks clk_root scan_clk --out $(REPORT_POWER)/bad_workload_activity.tcl
+	$(call expect_failure,LEVEL=rro_top $(call report_power_env,rro_top) WORKLOAD_ACTIVITY=$(REPORT_POWER)/bad_workload_activity.tcl \
+	  $(REPORT_TOOL) scripts/power_report.tcl,$(REPORT_OUT)/bad_power.log,power_report.tcl,FAIL  rro_top_power_report_workload_clock_gates: clock gate u_clocks.u_half_gate.u_cell has no simulated output)
+	grep "^FAIL" $(REPORT_OUT)/bad_power.log
 
-.PHONY: buffer-report-bad reports-bad
+reports-bad: buffer-report-bad power-report-bad
+
+.PHONY: buffer-report-bad power-report-bad reports-bad report-activity power-report-rro_lane power-report-rro_top
