@@ -188,6 +188,28 @@ proc annotate_gates {key} {
   return $report
 }
 
+# A clock port runs at its clock's rate in the analysis. Where the
+# simulation ran it slower, as a lane behind a gate of the top would be,
+# the level's own analysis can't follow, so that fails.
+proc check_clock_ports {key} {
+  global run
+  if {![info exists ::activity_clocks]} {
+    unmeasured ${run}_${key}_clock_ports "the activity has no clock ports"
+    return
+  }
+  foreach entry $::activity_clocks {
+    lassign $entry name toggles
+    set port [get_ports -quiet $name]
+    if {$port eq "" || ![llength [get_property $port clocks]]} {
+      continue
+    }
+    set rate [lindex [get_property $port activity] 0]
+    set simulated [expr {$toggles / double($::activity_window_ps) * 1e12}]
+    expect ${run}_${key}_clock_ports [expr {abs($simulated - $rate) <= 0.01 * $rate}] \
+      [format "clock port %s toggled %.4f times a ns in the simulation, %.4f in the analysis" $name [expr {$simulated * 1e-9}] [expr {$rate * 1e-9}]]
+  }
+}
+
 proc class_power {} {
   global classes members
   set power {}
@@ -254,6 +276,7 @@ if {$level eq "rro_lane"} {
     if {![read_activity $file lane_$index]} {
       continue
     }
+    check_clock_ports lane_$index
     set report [annotate_gates lane_$index]
     set power [class_power]
     set total 0.0
@@ -347,6 +370,7 @@ if {$failures} {
 
 # workload by class, then idle again with each gate's output as simulated
 read_activity [dict get $activity_files workload] workload
+check_clock_ports workload
 set report [annotate_gates workload]
 set power [class_power]
 set annotated_workload [cell_share_power]

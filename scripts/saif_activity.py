@@ -260,6 +260,8 @@ def main():
         file.write(f"set activity_missing_ports {len(missing_ports)}\n")
         file.write(f"set activity_macro_pins {len(macro_pins)}\n")
         file.write("set activity_gates {" + " ".join(f"{{{tcl_name(name)} {count:.0f}}}" for name, count in gates) + "}\n")
+        file.write("set activity_clocks {" + " ".join(f"{{{tcl_name(port)} {activity(port)[0]:.0f}}}"
+                                                      for port in args.clocks if port in bits) + "}\n")
     print(f"{run}: {len(names) - len(missing)} of {len(names)} registers matched, {len(ports)} of "
           f"{len(ports) + len(missing_ports)} input bits, {len(macro_pins)} macro outputs, {len(gates)} clock gates, "
           f"window {window:.0f} ps ({cycles} root cycles), wrote {args.out}")
