@@ -60,6 +60,8 @@ The test command, which CI runs, is
 
 It runs the testbench, synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL, a four-state reset check and a scan-shift run through every chain. `.ci/run` calls it and then runs the sign-off command on the design, the bench, coverage and mutants, and its early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, outside CI.
 
+Two reports describe a routed level and run outside CI. `make buffer-report-LEVEL` counts every buffer of the final database by the stage that added it, by its class (hold, setup, slew, length, ports, clock) and by the pins at the end of its chain, and draws the buffers on the die. `make power-report-LEVEL` splits the workload's power at TT into flip-flops, clock tree, clock gates, buffers, logic and macros; the top adds the memories' fixed power and each lane from the lane's own analysis. Both read the folder `REPORT_DB` (default `build`, with one folder a level), the power report also the testbench's activity in `REPORT_BENCH`, and both write to `build/reports`. `make reports-bad` shows each of them failing on a broken input. The rules are in `scripts/reports.mk`.
+
 The project needs the machine's sign-off command, `signoff`, which judges every level from its configuration in `signoff/`. Only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each one runs are listed in [tools/README.rst](tools/README.rst). `build/` is never committed. CI starts from an empty `build/` in a clean checkout, so a green CI shows that both levels rebuild from committed files; a working checkout may link `build/` to a folder under `/var/cache` by hand, since every stage is stamped by the content of its inputs. CI carries the testbench, both levels through detailed routing and GDS, the floorplan, equivalence, reset and scan checks, the sign-off command's design, bench, coverage and mutant checks of the top and its early checks of both placed levels. `make signoff` adds the hand-off views, the whole sign-off runs of both levels (DRC alone takes over an hour at the top) and `make targets`. The time of a cold CI run is recorded in [tools/README.rst](tools/README.rst).
 
 ## Documents
