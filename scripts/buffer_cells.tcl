@@ -4,7 +4,10 @@ if {![file exists $odb]} {
   puts "FAIL  buffer_cells: no database $odb"
   exit 1
 }
-read_db $odb
+if {[catch {read_db $odb} message]} {
+  puts "FAIL  buffer_cells: can't read $odb ($message)"
+  exit 1
+}
 set block [ord::get_db_block]
 set file [open $out.new w]
 

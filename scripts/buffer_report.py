@@ -432,4 +432,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except (KeyError, ValueError, IndexError, OSError, RuntimeError) as error:
+        fail(f"stopped: {type(error).__name__} {error}")

@@ -5,6 +5,8 @@ set run ${level}_power_report
 set classes {flops clock_tree clock_gates buffers logic macros}
 set minimum_coverage 98.0
 
+# an error of the tool or of this script is a failure with its message
+if {[catch {
 if {[catch {read_flat_design $level tt} missing]} {
   unmeasured $run $missing
   finish $run
@@ -403,3 +405,7 @@ puts [format "figure  rro_top_idle_share: idle %.2f mW is %.1f%% of the workload
 puts [format "figure  rro_top_idle_share_simulated_gates: idle %.2f mW is %.1f%% of the workload's %.2f mW with each gate's output as simulated" \
   [expr {$annotated_idle * 1e3}] [expr {100 * $annotated_idle / $annotated_workload}] [expr {$annotated_workload * 1e3}]]
 finish $run
+} message]} {
+  unmeasured $run "stopped: [lindex [split $message "\n"] 0]"
+  finish $run
+}
