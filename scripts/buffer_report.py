@@ -32,6 +32,7 @@ LOG_COUNTS = [
     ("slew+length", re.compile(r"RSZ-0038\] Inserted (\d+) buffers")),
     ("ports", re.compile(r"RSZ-002[78]\] Inserted (\d+) \S+ (?:input|output) buffers")),
     ("clock", re.compile(r"CTS-0018\]\s+Created (\d+) clock buffers")),
+    ("hold endpoints", re.compile(r"RSZ-0046\] Found (\d+) endpoints with hold violations")),
 ]
 
 COLOURS = {
@@ -341,6 +342,20 @@ def main():
             stack.pop()
         return sinks[name]
 
+    def chain_ends(name):
+        ends = set()
+        stack = [name]
+        while stack:
+            current = stack.pop()
+            for instance, master, pin, direction in nets[output_net(current)]:
+                if direction == "OUTPUT" and master != "port" or (master == "port" and direction == "INPUT"):
+                    continue
+                if instance in buffers and master != "port":
+                    stack.append(instance)
+                else:
+                    ends.add((instance, pin))
+        return ends
+
     def chain_source(name):
         seen = set()
         current = name
@@ -401,9 +416,21 @@ def main():
         logged = log_counts[stage]
         if logged or added:
             print(f"  {stage:<10} log inserted: "
-                  + ", ".join(f"{label} {count:,}" for label, count in sorted(logged.items()))
+                  + ", ".join(f"{label} {count:,}" for label, count in sorted(logged.items())
+                              if label != "hold endpoints")
                   + " | left in the final database: "
                   + ", ".join(f"{label} {count:,}" for label, count in sorted(added.items())))
+
+    # the pins that each stage's hold buffers end at, against the endpoints
+    # that its log found failing hold
+    for stage in stage_names[1:]:
+        ends = set()
+        for name in buffers:
+            if first.get(name) == stage and name_class(name) == "hold":
+                ends |= chain_ends(name)
+        if ends or log_counts[stage]["hold endpoints"]:
+            print(f"  {stage:<10} hold buffers end at {len(ends):,} pins, "
+                  f"the log found {log_counts[stage]['hold endpoints']:,} endpoints failing hold")
     for (old, new), count in sorted(renamed.items()):
         reason = ("inserted by the design repair of stage " + args.design_repair[0] if new == "slew"
                   else "from the pins at the end of their chains")
