@@ -15,6 +15,7 @@ include tools/sims.mk
 -include tb/bench.mk
 include tests/gate_compare/gate_compare.mk
 include scripts/targets.mk
+include scripts/reports.mk
 include tools/handoff.mk
 
 LEVELS := rro_lane rro_top
