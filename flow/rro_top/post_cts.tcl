@@ -56,6 +56,9 @@ foreach {memory register} $::memory_clock_registers {
 global_connect
 puts "clock tree: $index memory clock buffers beside their memories"
 
+# chains again, now that the leaves are known, ahead of hold repair
+source [file join [file dirname [info script]] .. scan_restitch.tcl]
+
 source [file join [file dirname [info script]] .. post_cts.tcl]
 
 # tree figures at each corner, with the lanes' own insertion delay
