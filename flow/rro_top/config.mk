@@ -41,6 +41,12 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/rro_top/clock_root.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rro_top/decision.tcl
 export PLACE_DENSITY = 0.62
 
+# Timing-driven placement keeps the buffers of its repair passes by default.
+# At the top they were inserted at an overflow of 0.3, before the cells had
+# settled, and 33,800 of them stayed (21% of the cell area). With none kept,
+# the repairs after placement buffer the settled wires alone
+export GPL_KEEP_OVERFLOW = 0
+
 # clock tree: the top's hooks wrap the shared ones
 export PRE_CTS_TCL = $(FLOW_DIR)/rro_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/rro_top/post_cts.tcl
