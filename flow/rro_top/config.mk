@@ -52,9 +52,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/rro_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/rro_top/post_cts.tcl
 export CTS_ARGS = -max_skew 60
 
-# repair margins
+# Repair margins. Hold is repaired to 5 ps on register data pins and output
+# ports, where the flow's estimates read hold worse than the sign-off does,
+# and the clock tree and global route hooks take scan inputs and lane inputs
+# on to 15 ps and memory inputs to 10 ps (hold_classes.tcl)
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 
 # slew: the reset tree ended 5 ps over the 320 ps limit at SS on extracted
 # wires, so repair with a tenth of each limit in hand
@@ -62,6 +65,7 @@ export SLEW_MARGIN = 10
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rro_top/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rro_top/post_global_route.tcl
 
 # final report: the platform gives M8 and M9 no resistance
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rro_top/final_report.tcl

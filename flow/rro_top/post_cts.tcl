@@ -61,6 +61,13 @@ source [file join [file dirname [info script]] .. scan_restitch.tcl]
 
 source [file join [file dirname [info script]] .. post_cts.tcl]
 
+# hold classes that need more than the stage's margin
+source [file join [file dirname [info script]] hold_classes.tcl]
+repair_hold_classes {scan 15 lane 15 memory 10}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 # tree figures at each corner, with the lanes' own insertion delay
 foreach corner $::env(CORNERS) {
   report_clock_latency -include_internal_latency -corner $corner -digits 1
