@@ -30,8 +30,9 @@ grt_inputs = build/$(1)/cts.odb $(wildcard flow/$(1)/global_route.tcl) $(grt_inp
 route_inputs = build/$(1)/grt.odb
 final_db = $(or $(final_db_$(1)),build/$(1)/routed.odb)
 final_inputs = $(call final_db,$(1)) flow/routed.tcl $(final_inputs_$(1))
-cts_inputs_rro_top = flow/rro_top/pre_cts.tcl flow/rro_top/post_cts.tcl flow/scan_restitch.tcl build/rro_lane/rro_lane_ff.lib
-grt_inputs_rro_top = tools/router_settings.tcl
+cts_inputs_rro_top = flow/rro_top/pre_cts.tcl flow/rro_top/post_cts.tcl flow/rro_top/hold_classes.tcl flow/scan_restitch.tcl \
+  build/rro_lane/rro_lane_ff.lib
+grt_inputs_rro_top = tools/router_settings.tcl flow/rro_top/post_global_route.tcl flow/rro_top/hold_classes.tcl
 final_inputs_rro_top = flow/rro_top/final_report.tcl build/rro_lane/final/rro_lane.gds
 final_db_rro_top = build/rro_top/eco.odb
 views_inputs = build/rro_lane/final/rro_lane.odb constraints/rro_lane.func.sdc flow/views.tcl
