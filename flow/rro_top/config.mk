@@ -52,12 +52,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/rro_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/rro_top/post_cts.tcl
 export CTS_ARGS = -max_skew 60
 
-# Repair margins. Hold is repaired to 5 ps on register data pins and output
-# ports, where the flow's estimates read hold worse than the sign-off does,
-# and the clock tree and global route hooks take scan inputs and lane inputs
-# on to 15 ps and memory inputs to 10 ps (hold_classes.tcl)
+# Repair margins. Hold is repaired to 10 ps on register data pins and output
+# ports, and the clock tree and global route hooks take data pins behind
+# input ports on to 20 ps and scan and lane inputs to 15 ps (hold_classes.tcl)
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # slew: the reset tree ended 5 ps over the 320 ps limit at SS on extracted
 # wires, so repair with a tenth of each limit in hand

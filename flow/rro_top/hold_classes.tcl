@@ -1,9 +1,17 @@
 # Hold repair by endpoint class. The stage's own repair keeps
 # HOLD_SLACK_MARGIN, which is set for the register data pins and the output
 # ports, and each class below that needs more gets a further pass with the
-# other endpoints' hold checks set aside
+# other endpoints' hold checks set aside. Data pins behind input ports form
+# a class of their own, because the shift constraints time the inputs from
+# the mean arrival of scan_clk at every register, not at the port registers
+
 proc hold_class_pins {} {
-  set classes [dict create data {} scan {} lane {} memory {}]
+  set from_ports [dict create]
+  foreach path [find_timing_paths -path_delay min -from [all_inputs] \
+                  -group_path_count 1000000 -endpoint_path_count 1 -slack_max 40] {
+    dict set from_ports [string map {\\ {}} [get_full_name [get_property $path endpoint]]] 1
+  }
+  set classes [dict create data {} ports {} scan {} lane {} memory {}]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     set register [expr {[$inst findITerm CLK] ne "NULL"}]
@@ -17,6 +25,8 @@ proc hold_class_pins {} {
         dict lappend classes lane $name
       } elseif {$register && $pin eq "SI"} {
         dict lappend classes scan $name
+      } elseif {$register && $pin eq "D" && [dict exists $from_ports [string map {\\ {}} $name]]} {
+        dict lappend classes ports $name
       } elseif {$register && $pin eq "D"} {
         dict lappend classes data $name
       }

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] hold_classes.tcl]
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_hold_classes {scan 15 lane 15 memory 10}
+repair_hold_classes {ports 20 scan 15 lane 15}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
