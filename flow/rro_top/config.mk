@@ -41,14 +41,22 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/rro_top/clock_root.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rro_top/decision.tcl
 export PLACE_DENSITY = 0.62
 
+# Timing-driven placement keeps the buffers of its repair passes by default.
+# At the top they were inserted at an overflow of 0.3, before the cells had
+# settled, and 33,800 of them stayed (21% of the cell area). With none kept,
+# the repairs after placement buffer the settled wires alone
+export GPL_KEEP_OVERFLOW = 0
+
 # clock tree: the top's hooks wrap the shared ones
 export PRE_CTS_TCL = $(FLOW_DIR)/rro_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/rro_top/post_cts.tcl
 export CTS_ARGS = -max_skew 60
 
-# repair margins
+# Repair margins. Hold is repaired to 10 ps on register data pins and output
+# ports, and the clock tree and global route hooks take data pins behind
+# input ports on to 20 ps and scan and lane inputs to 15 ps (hold_classes.tcl)
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # slew: the reset tree ended 5 ps over the 320 ps limit at SS on extracted
 # wires, so repair with a tenth of each limit in hand
@@ -56,6 +64,7 @@ export SLEW_MARGIN = 10
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rro_top/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rro_top/post_global_route.tcl
 
 # final report: the platform gives M8 and M9 no resistance
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rro_top/final_report.tcl

@@ -56,7 +56,17 @@ foreach {memory register} $::memory_clock_registers {
 global_connect
 puts "clock tree: $index memory clock buffers beside their memories"
 
+# chains again, now that the leaves are known, ahead of hold repair
+source [file join [file dirname [info script]] .. scan_restitch.tcl]
+
 source [file join [file dirname [info script]] .. post_cts.tcl]
+
+# hold classes that need more than the stage's margin
+source [file join [file dirname [info script]] hold_classes.tcl]
+repair_hold_classes {ports 20 scan 15 lane 15}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
 
 # tree figures at each corner, with the lanes' own insertion delay
 foreach corner $::env(CORNERS) {
