@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed against the block implementation specification before design work began, and the plan as fixed after that review was reviewed again. Rows 1.1 to 1.8 are the findings of the design review of the architecture plan, and rows 2.1 to 2.6 are the cases of the second review. Rows 3.1 to 3.5 are the findings of the review of the change after the first full pass (window depth 512, the PN beside each descriptor and the replay check at release). Each row gives the case that failed, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Testbench runs are named by their plusargs (``test=workload`` and so on). The models are those of the Protocol models document, run with ``make model``.
+The architecture plan was reviewed against the block implementation specification before design work began, and the plan as fixed after that review was reviewed again. Rows 1.1 to 1.8 are the findings of the design review of the architecture plan, and rows 2.1 to 2.6 are the cases of the second review. Rows 3.1 to 3.5 are the findings of the review of the change after the first full pass (window depth 512, the PN beside each descriptor and the replay check at release). Rows 4.1 to 4.4 are the findings of the review of the power and area recovery after release 1.0 (clock gates in the store and on register groups, the top's chains stitched again after the clock tree, hold margins by endpoint class). Each row gives the case that failed, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Testbench runs are named by their plusargs (``test=workload`` and so on). The models are those of the Protocol models document, run with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,23 @@ The architecture plan was reviewed against the block implementation specificatio
      - minor
      - The size is stated with the PN path. Depth 512 is the only depth whose store with PNs fills the 32 macros, and it lies far nearer 320,000 than 1,024.
      - The trial synthesis of both levels at depth 512 with the PN path, in the run record Trial synthesis and window depth.
+   * - 4.1
+     - One gate, enabled by the request, passes edge n+1 to a pair's input registers and macros together. The macros then sample the old ``ce_in`` and address, and no later edge performs the new access, so a read in the cycle after a write to the pair returns another slot's descriptor and PN.
+     - serious
+     - Each pair's two macros take their own gate, enabled by the registered request ``enable_q`` that drives ``ce_in``. The input registers stay on the free-running clock with their enable multiplexers, and the read-data registers have a second gate enabled by ``read_done_q``.
+     - ``make gate-compare``, whose runs see a write and a read of one pair in consecutive core cycles at least 68 times a seed, against release 1.0's RTL at every output. ``make gate-compare-bad`` with tests/cases/gate_compare_macro_gate_request.patch stops on a mismatch at root cycle 619 of seed 1. The released testbench on the gated RTL.
+   * - 4.2
+     - A gate that opens only on its load enable stays closed in reset. After ``core_rst_n`` in mid-traffic the received bitmap, PN windows, key slots, counters and queues keep their contents, and key and agreement writes are lost where only records open a group's gate.
+     - serious
+     - Every gate's enable includes its domain's synchronous reset and every write strobe of the group (a key write opens every word of its slot's PN window, a counter clear every counter gate).
+     - ``make gate-compare`` with each reset asserted while lanes hold records and key and agreement writes between records. tests/cases/gate_compare_bitmap_gate_reset.patch stops on a mismatch at root cycle 20,571 of seed 1, after the first mid-traffic core reset. ``make reset-x`` on the routed netlists.
+   * - 4.3
+     - Bitmap and PN-window words, key slots and ``last_pn`` rows load under a decision of the same cycle. Driving a gate from it ends the path at a clock pin one tree level ahead of the flip-flops. Registering the decision instead opens the gate a cycle late, so a retry two cycles behind its original is accepted again and back-to-back records of one TID meet a stale ``last_pn``.
+     - serious
+     - Each such enable is a registered superset computed one stage earlier (the words that the stage-2 record can touch, the ``last_pn`` row of the returning read), and the decision stays the multiplexer's select. No stage is added.
+     - ``make gate-compare`` with retries two core cycles behind their originals and back-to-back records of one TID. tests/cases/gate_compare_bitmap_enable_late.patch stops on a mismatch at root cycle 619 of seed 1. The gate enables' setup paths in the run record of release 1.1.
+   * - 4.4
+     - The chains were stitched after global placement, and the clock tree later grouped leaves by location alone. Chain neighbours met other leaves, and about 8,000 hold buffers stood on SI pins.
+     - serious
+     - The top's chains are stitched again after the clock tree and before hold repair, leaf by leaf, and stay balanced. Hold is repaired with a margin for each endpoint class, from the measured difference between the flow's and the sign-off's hold slack.
+     - The buffer report's hold buffers by endpoint class before and after (run record of release 1.1), ``make check-floorplan`` (chain balance) and ``make scan-shift-rro_top``.

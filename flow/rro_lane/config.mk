@@ -11,7 +11,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
-# floorplan: the hook turns the starting utilization into a snapped outline
+# floorplan: the hook keeps the released outline and reports the starting utilization
 export CORE_UTILIZATION = 68
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/rro_lane/floorplan.tcl
@@ -25,6 +25,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rro_lane/global_route.tcl
 
 # placement
 export PLACE_DENSITY = 0.78
+
+# none of the timing-driven placer's repair buffers are kept, as at the top:
+# they are inserted before the cells settle, and the repairs after placement
+# buffer the settled wires
+export GPL_KEEP_OVERFLOW = 0
 
 # clock tree and repair margins
 export SETUP_SLACK_MARGIN = 10
