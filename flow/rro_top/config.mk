@@ -50,7 +50,7 @@ export GPL_KEEP_OVERFLOW = 0
 # clock tree: the top's hooks wrap the shared ones
 export PRE_CTS_TCL = $(FLOW_DIR)/rro_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/rro_top/post_cts.tcl
-export CTS_ARGS = -max_skew 60
+export CTS_ARGS = -max_skew 110
 
 # Repair margins. Hold is repaired to 10 ps on register data pins and output
 # ports, and the clock tree and global route hooks take data pins behind
