@@ -45,7 +45,7 @@ The worst path at placement, before setup repair, runs from a lane's ``rec_ready
 
 The ``scan_en`` tree holds one buffer for every ten scan flops, with leaf nets of 6 um. ``scan_en`` is held at 0 in the functional constraints and at 1 in shift, so the net has no timing of its own and needs only the slew limit.
 
-Every bank's write buffers (``u_xbar.buffer_data``) are placed at the die center, 50 to 150 um from the macros that they write:
+In R2's placement (below), every bank's write buffers (``u_xbar.buffer_data``) stand at the die center, 50 to 150 um from the macros that they write:
 
 .. list-table::
    :header-rows: 1
