@@ -97,6 +97,13 @@ foreach chain $chains {
   set load $port
   set net [$port getNet]
   while {$net ne $last_net} {
+    # Stop where the way to the port shares a net with other loads. Moving
+    # a buffer above that point would hand those loads the new last register
+    set sharing [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr sharing }
+    }
+    if {$sharing > 1} break
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
