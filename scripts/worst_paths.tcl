@@ -60,4 +60,24 @@ foreach {check side} {setup max hold min} {
     print_rows "$level $corner $check, not inside one lane" $outside $count
   }
 }
+# the worst path into the clock gates' enables, whose clock pin arrives one
+# tree level ahead of the flops behind them
+set enables {}
+foreach pin [get_pins -hierarchical */ENA] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend enables $pin
+  }
+}
+if {![llength $enables]} {
+  puts "FAIL  ${level}_worst_paths_$corner: no clock gate enable found"
+  exit 1
+}
+foreach {check side} {setup max hold min} {
+  set rows {}
+  foreach path [find_timing_paths -path_delay $side -to $enables -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+    lappend rows [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  print_rows "$level $corner $check into [llength $enables] clock gate enables" $rows 1
+}
 exit 0
