@@ -24,8 +24,8 @@ module gate_compare_macro_probe (
   initial begin
     string path;
     path = $sformatf("%m");
-    for (int i = 0; i + 6 <= path.len(); i++)
-      if (path.substr(i, i + 5) == ".gated")
+    for (int i = 0; i + 5 <= path.len(); i++)
+      if (path.substr(i, i + 4) == ".dut.")
         gated_side = 1;
     if (gated_side)
       gate_compare_pkg::gated_macros++;
@@ -92,7 +92,7 @@ module gate_compare_tb;
   wire [1:0] gated_axi_rresp, reference_axi_rresp;
   wire [15:0] gated_scan_out, reference_scan_out;
 
-  rro_top gated (
+  rro_top dut (
     .clk_root(clk_root),
     .scan_clk(scan_clk),
     .div_align(div_align),
@@ -232,7 +232,7 @@ module gate_compare_tb;
   longint unsigned beats_taken = 0;
   longint unsigned beats_out = 0;
   longint unsigned axi_done = 0;
-  longint unsigned status_count[16];
+  longint unsigned status_count[16] = '{default: 0};
   longint unsigned reset_asserted[3] = '{0, 0, 0};
   string reset_name[3] = '{"core_rst_n", "axi_rst_n", "io_rst_n"};
   bit reset_held_records[3] = '{0, 0, 0};
@@ -241,6 +241,7 @@ module gate_compare_tb;
   function automatic void mismatch(string port, string gated_value, string reference_value);
     $display("MISMATCH root cycle %0d (%0.3f ns): %s gated %s reference %s", cyc, $realtime, port, gated_value, reference_value);
     $display("COMPARE FAIL");
+    $display("BENCH FAIL");
     $fatal(1, "outputs differ");
   endfunction
 
@@ -248,19 +249,29 @@ module gate_compare_tb;
   if (gated_``port !== reference_``port) \
     mismatch(`"port`", $sformatf("%h", gated_``port), $sformatf("%h", reference_``port));
 
+  // under +valid_only, data outputs count only while their valid is high,
+  // because registers without a reset start from different random values
+  bit valid_only = 0;
+
   task automatic compare_outputs();
     `COMPARE_PORT(in_ready)
     `COMPARE_PORT(out_valid)
-    `COMPARE_PORT(out_keep)
-    `COMPARE_PORT(out_data)
+    if (!valid_only || reference_out_valid) begin
+      `COMPARE_PORT(out_keep)
+      `COMPARE_PORT(out_data)
+    end
     `COMPARE_PORT(axi_awready)
     `COMPARE_PORT(axi_wready)
     `COMPARE_PORT(axi_bvalid)
-    `COMPARE_PORT(axi_bresp)
+    if (!valid_only || reference_axi_bvalid) begin
+      `COMPARE_PORT(axi_bresp)
+    end
     `COMPARE_PORT(axi_arready)
     `COMPARE_PORT(axi_rvalid)
-    `COMPARE_PORT(axi_rdata)
-    `COMPARE_PORT(axi_rresp)
+    if (!valid_only || reference_axi_rvalid) begin
+      `COMPARE_PORT(axi_rdata)
+      `COMPARE_PORT(axi_rresp)
+    end
     `COMPARE_PORT(scan_out)
   endtask
 
@@ -275,9 +286,11 @@ module gate_compare_tb;
   int unsigned next_handle = 1;
   int sn_next[16];
   longint pn_next[LANES][2];
-  int lane_slot_id[LANES][2];
-  bit lane_slot_valid[LANES][2];
-  int lane_window[LANES];
+  // the sign-off starts the bench's own variables at random, so the stimulus
+  // state is cleared here to keep the traffic of a seed the same everywhere
+  int lane_slot_id[LANES][2] = '{default: '{default: 0}};
+  bit lane_slot_valid[LANES][2] = '{default: '{default: 0}};
+  int lane_window[LANES] = '{default: 0};
   int skipped[LANES][$];
   logic [127:0] recent[LANES][$];
 
@@ -538,8 +551,8 @@ module gate_compare_tb;
   bit half_next;
   bit core_next;
   bit lane_entry_last[LANES];
-  longint lane_entry_cycle[LANES][2];
-  logic [59:0] lane_entry_record[LANES][2];
+  longint lane_entry_cycle[LANES][2] = '{default: '{default: 0}};
+  logic [59:0] lane_entry_record[LANES][2] = '{default: '{default: 0}};
   longint last_take_cycle = -1000;
 
   task automatic watch_lanes();
@@ -672,6 +685,12 @@ module gate_compare_tb;
   // port engine, once a root cycle at the falling edge
   always @(negedge clk_root) begin
     cyc++;
+    // watchdog, well past the longest drain
+    if (cyc > run_cycles + 40000) begin
+      $display("COMPARE FAIL: no end after %0d root cycles", cyc);
+      $display("BENCH FAIL");
+      $fatal(1, "watchdog");
+    end
     if (compare_on)
       compare_outputs();
 
@@ -748,6 +767,7 @@ module gate_compare_tb;
     int reset_order[$];
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", run_cycles));
+    valid_only = $test$plusargs("valid_only");
     random_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
     repeat (4) void'(random_word());
     for (int tid = 0; tid < 16; tid++)
@@ -843,9 +863,11 @@ module gate_compare_tb;
         || retry_two_behind == 0 || back_to_back == 0 || egress_backpressure == 0 || reset_with_records[0] == 0
         || reset_with_records[1] == 0 || reset_with_records[2] == 0) begin
       $display("COMPARE FAIL: a required event did not occur");
+      $display("BENCH FAIL");
       $fatal(1, "missing event");
     end
     $display("COMPARE PASS");
+    $display("BENCH PASS");
     $finish;
   end
 
