@@ -62,6 +62,8 @@ It runs the testbench, the gate comparison, synthesis, placement and routing of 
 
 The gate comparison (`make gate-compare`) simulates the current RTL beside release 1.0's RTL and compares every output of the top (`in_ready`, the egress bus, every AXI4-Lite output and `scan_out`) at every `clk_root` edge, after a power-up reset that both sides share. Release 1.0's RTL is a generated copy in tests/fixtures/rtl_release_1_0, made by tests/gate_compare/make_reference.py from commit 10f9580 with its modules and package renamed from `rro_` to `ref_`. Eight seeds of 50,000 root cycles drive random records, register accesses and egress backpressure. A run fails at the first difference, and also when it has not seen a write and a read of one store pair in consecutive core cycles, each of the three resets asserted while lanes hold records, key and agreement writes between records, a retry two core cycles behind its original, back-to-back records of one TID and a stalled egress. `make gate-compare-bad` applies each tests/cases/gate_compare_*.patch to a copy of rtl/ and passes only if the comparison of every patched copy stops on a mismatch.
 
+The top's sign-off also runs the comparison as an extra bench, for coverage and mutants, with seed 4 over 20,000 root cycles and seed 8 over 40,000. The sign-off starts every register at a random value, so the two sides can disagree in registers without a reset. Under `+valid_only` the egress data and keep are therefore compared only while `out_valid` is high, and `axi_rdata`, `axi_rresp` and `axi_bresp` only while their valid is high. The handshake outputs and `scan_out` are still compared at every edge. `make gate-compare` starts both sides from zero and compares everything at every edge.
+
 Two reports describe a routed level and run outside CI. `make buffer-report-LEVEL` counts every buffer of the final database by the stage that added it, by its class (hold, setup, slew, length, ports, clock) and by the pins at the end of its chain, and draws the buffers on the die. `make power-report-LEVEL` splits the workload's power at TT into flip-flops, clock tree, clock gates, buffers, logic and macros; the top adds the memories' fixed power and each lane from the lane's own analysis. Both read the folder `REPORT_DB` (default `build`, with one folder a level), the power report also the testbench's activity in `REPORT_BENCH`, and both write to `build/reports`. `make reports-bad` shows each of them failing on a broken input. The rules are in `scripts/reports.mk`.
 
 The project needs the machine's sign-off command, `signoff`, which judges every level from its configuration in `signoff/`. Only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each one runs are listed in [tools/README.rst](tools/README.rst). `build/` is never committed. CI starts from an empty `build/` in a clean checkout, so a green CI shows that both levels rebuild from committed files; a working checkout may link `build/` to a folder under `/var/cache` by hand, since every stage is stamped by the content of its inputs. CI carries the testbench, both levels through detailed routing and GDS, the floorplan, equivalence, reset and scan checks, the sign-off command's design, bench, coverage and mutant checks of the top and its early checks of both placed levels. `make signoff` adds the hand-off views, the whole sign-off runs of both levels (DRC alone takes over an hour at the top) and `make targets`. The time of a cold CI run is recorded in [tools/README.rst](tools/README.rst).
