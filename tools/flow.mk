@@ -10,7 +10,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call flow_work,$(1)) \
   OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS) \
   LANE_LEF=$(CURDIR)/build/rro_lane/rro_lane.lef LANE_LIB=$(CURDIR)/build/rro_lane/rro_lane_ss.lib \
-  LANE_LIB_FAST=$(CURDIR)/build/rro_lane/rro_lane_ff.lib LANE_GDS=$(CURDIR)/build/rro_lane/final/rro_lane.gds \
+  LANE_LIB_FAST=$(CURDIR)/build/rro_lane/rro_lane_ff.lib LANE_GDS=$(CURDIR)/build/rro_lane/final/rro_lane_merge.gds \
   ROUTER_SETTINGS=$(CURDIR)/tools/router_settings.tcl
 
 # inputs of each stage, hashed into a stamp that changes only with their content
@@ -33,7 +33,7 @@ final_inputs = $(call final_db,$(1)) flow/routed.tcl $(final_inputs_$(1))
 cts_inputs_rro_top = flow/rro_top/pre_cts.tcl flow/rro_top/post_cts.tcl flow/rro_top/hold_classes.tcl flow/scan_restitch.tcl \
   build/rro_lane/rro_lane_ff.lib
 grt_inputs_rro_top = tools/router_settings.tcl flow/rro_top/post_global_route.tcl flow/rro_top/hold_classes.tcl
-final_inputs_rro_top = flow/rro_top/final_report.tcl build/rro_lane/final/rro_lane.gds
+final_inputs_rro_top = flow/rro_top/final_report.tcl build/rro_lane/final/rro_lane_merge.gds flow/rro_top/lane_gds.py
 final_db_rro_top = build/rro_top/eco.odb
 views_inputs = build/rro_lane/final/rro_lane.odb constraints/rro_lane.func.sdc flow/views.tcl
 
@@ -212,3 +212,8 @@ doc/rro_lane_layout.png: build/rro_lane/final/rro_lane.odb flow/picture.tcl
 
 picture-rro_lane: doc/rro_lane_layout.png
 .PHONY: picture-rro_top picture-rro_lane
+
+# the lane's GDS for the top's merge, with the lane's own via cell names
+build/rro_top/final.inputs: | build/rro_lane/final/rro_lane_merge.gds
+build/rro_lane/final/rro_lane_merge.gds: build/rro_lane/final/rro_lane.gds flow/rro_top/lane_gds.py
+	python3 flow/rro_top/lane_gds.py $< $@
