@@ -98,7 +98,7 @@ foreach activity_run {workload idle} {
   dict set simulated $activity_run [cell_power $power]
   puts [format "figure  %s_%s: %.2f mW in standard cells, %.2f mW in macros over %.0f ns, clock gates held closed: %s" \
     $level $activity_run [expr {[cell_power $power] * 1e3}] [expr {[dict get $power Macro] * 1e3}] \
-    [expr {$activity_window_ps / 1e3}] [expr {[llength $stopped] ? [get_full_name $stopped] : "none"}]]
+    [expr {$activity_window_ps / 1e3}] [expr {[llength $stopped] ? "[llength $stopped], [join [lmap pin [lrange $stopped 0 2] {get_full_name $pin}] {, }]" : "none"}]]
 }
 
 if {[dict size $simulated] == 2} {
