@@ -51,6 +51,7 @@ Changes after the freeze, each with its reason:
 | The reset synchronizer's test bypass is the cell mux of the clock wrappers (`rro_reset_sync`), not a mux built by synthesis | The crossings check of the top, run again on the layout of rro_top_eco_route, found the raw `core_rst_n` reaching 540 registers and lane pins behind the core reset synchronizer: synthesis had built `test_mode ? rst_in_n : stages[1]` as an OA222 with the term `(rst_in_n | stages[1])`, which `test_mode` does not block. With the cell mux the check passes on the rebuilt top (rro_top_grid_route). |
 | `WINDOW_DEPTH` 512 in `rro_pkg`, the PN beside each descriptor in the store (eight banks of two pairs of a descriptor macro and a PN macro), and the replay check at release in the merger, with `RELEASE_REPLAY`, key generations and the key check of records without an agreement (see the interface document, Replay check at release) | Design review row 2.2: a replayed MPDU whose SN is forged into a hole of the window was accepted and reached the host twice, against the requirement that a replayed MPDU is dropped and counted. The trial synthesis record (runs, Trial synthesis and window depth): about 370,500 placed cells at 1,024 against about 325,000 at 512 before the PN path, and 512 is the one depth at which a store with PNs fills the 32 macros. |
 | An io reset alone keeps the egress skid entry | The probe recorded in the interface document (Resets): the skid beat was lost with the presented one although the core had released it. |
+| Clock gates through `rro_clock_gate`: one a store pair on the macros' clock pins, enabled by the registered request `enable_q`, and one on the pair's read-data registers, enabled by `read_done_q`; 114 in each lane on the received bitmap and PN windows by word, the key slots, counters and queues; 122 more at the top on the dispatcher's tag buffer, the crossbar's write buffers and read return, the merger's `last_pn` rows, queues and rebuild register, the register block, and the ingress and egress registers. Each enable is a register or a registered superset one stage early with the domain's reset and every write strobe, and `scan_en` opens every gate (specification, Clock gates) | The power report (`make power-report-rro_top` on the routed release 1.0 layouts, run record "Clock gates and buffer recovery"): 94.7 mW of the top's 313.4 mW in the macros' clock pins, clocked every cycle while each macro is accessed about one cycle in eight, 66.1 mW in the lanes (5.35 mW of each lane's 8.26 mW in flip-flops), and 29.5 mW in the top's flip-flops, with no clock gate below the three root gates. The design review's rows 4.1 to 4.3 give the gates' hazards. |
 
 ## Building and testing
 
