@@ -53,6 +53,18 @@ $(SIMS_DIR)/cells.f: $(sims_kit_cells)
 	echo "-v $(SIMS_CELL_DIR)/empty.v" >> $@.new
 	mv $@.new $@
 
+# four-state reset on the routed netlists of both levels, clock gates included
+$(SIMS_DIR)/reset_x/netlist.f: $(SIMS_DIR)/cells.f $(flow_netlist_rro_top) $(flow_netlist_rro_lane) $(SIMS_SRAM) tests/reset_x/rro_reset_x_tb.sv
+	mkdir -p $(SIMS_DIR)/reset_x
+	cat $(SIMS_DIR)/cells.f > $@
+	printf '%s\n' $(flow_netlist_rro_top) $(flow_netlist_rro_lane) $(SIMS_SRAM) tests/reset_x/rro_reset_x_tb.sv >> $@
+
+reset-x-netlist: $(SIMS_DIR)/reset_x/netlist.f
+	$(sims_run) -f $< --top rro_reset_x_tb > $(SIMS_DIR)/reset_x/netlist.log 2>&1 \
+	  || (tail -n 40 $(SIMS_DIR)/reset_x/netlist.log; exit 1)
+	grep -q "^RESET X PASS" $(SIMS_DIR)/reset_x/netlist.log
+	grep "^control outputs\|^RESET X" $(SIMS_DIR)/reset_x/netlist.log
+
 # scan shift through the last netlist of each level, which the flow names
 # in flow_netlist_LEVEL; the top runs with the lane's netlist of the same stage
 flow_netlist_rro_lane ?= build/rro_lane/placed.v
@@ -105,6 +117,6 @@ scan-shift-$(1)-bad: $(SIMS_DIR)/$(1)/scan.f $(SIMS_DIR)/$(1)/expect.txt tests/s
 endef
 $(foreach level,$(SCAN_LEVELS),$(eval $(call scan_level,$(level))))
 
-sims: reset-x reset-x-bad $(foreach level,$(SCAN_LEVELS),scan-shift-$(level) scan-shift-$(level)-bad)
+sims: reset-x reset-x-bad reset-x-netlist $(foreach level,$(SCAN_LEVELS),scan-shift-$(level) scan-shift-$(level)-bad)
 
-.PHONY: reset-x reset-x-bad sims
+.PHONY: reset-x reset-x-bad reset-x-netlist sims
