@@ -51,7 +51,7 @@ check-floorplan: place
 
 test: $(if $(wildcard tb/bench.mk),bench)
 
-ci: test gate-compare gate-compare-bad place final-rro_lane final-rro_top check-floorplan equiv reset-x reset-x-bad scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
+ci: test gate-compare gate-compare-bad place final-rro_lane final-rro_top check-floorplan equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
 
 # every level from its netlist to GDS and views, the sign-off command at
 # each level, lane first, and the project's own checks
@@ -61,6 +61,6 @@ SIGNOFF_FLAGS ?=
 signoff: handoff
 	signoff run signoff/rro_lane.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/rro_top.toml $(SIGNOFF_FLAGS)
-	$(MAKE) targets targets-bad equiv reset-x reset-x-bad scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
+	$(MAKE) targets targets-bad equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
 
 .PHONY: floorplan place check-floorplan test ci signoff
