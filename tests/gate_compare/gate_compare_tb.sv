@@ -763,11 +763,98 @@ module gate_compare_tb;
     end
   endtask
 
+  // +sweep=pn: every key slot of every lane takes the 1,024 PNs of its window,
+  // and then each of them again, which must leave as REPLAY
+  localparam logic [3:0] STATUS_IN_ORDER = 4'h0;
+  localparam logic [3:0] STATUS_REPLAY = 4'hA;
+  string sweep = "";
+  longint unsigned sweep_records = 0;
+
+  function automatic void put_whole(logic [127:0] record);
+    beat_t beat;
+    beat_fill.push_back(record);
+    if (beat_fill.size() < 4)
+      return;
+    beat.keep = 4'hF;
+    beat.data = '0;
+    for (int k = 0; k < 4; k++)
+      beat.data[128 * k +: 128] = beat_fill[k];
+    beat_queue.push_back(beat);
+    beat_fill.delete();
+    sweep_records += 4;
+  endfunction
+
+  task automatic pn_sweep();
+    longint base[LANES][2];
+    int sn[LANES];
+    longint unsigned expected;
+
+    // keys from an even PN, agreements of the full depth, no timeout
+    for (int lane = 0; lane < LANES; lane++) begin
+      sn[lane] = random_below(4096);
+      lane_slot_id[lane][0] = random_below(4);
+      lane_slot_id[lane][1] = (lane_slot_id[lane][0] + 1 + random_below(3)) % 4;
+      axi_write(lane_register(lane, LANE_TIMEOUT), 32'h0);
+      for (int slot = 0; slot < 2; slot++) begin
+        lane_slot_valid[lane][slot] = 1;
+        base[lane][slot] = longint'(random_word() % (64'h1 << 46)) & ~longint'(1);
+        axi_write(key_register(lane, slot, 4'h0), base[lane][slot][31:0]);
+        axi_write(key_register(lane, slot, 4'h4), {16'h0, base[lane][slot][47:32]});
+        axi_write(key_register(lane, slot, 4'h8), {29'h0, 2'(lane_slot_id[lane][slot]), 1'b1}, 1);
+      end
+      lane_window[lane] = 512;
+      axi_write(lane_register(lane, LANE_AGREEMENT), {4'h0, 12'(sn[lane]), 4'h0, 11'(512), 1'b1}, 1);
+    end
+    wait_queues(5000);
+    status_count = '{default: 0};
+    sweep_records = 0;
+
+    // first pass in pairs, the higher PN held one SN ahead, so that pn_top
+    // rises by two from an even PN and the lower PN lands below it
+    for (int k = 0; k < 512; k++)
+      for (int lane = 0; lane < LANES; lane++)
+        for (int slot = 0; slot < 2; slot++) begin
+          put_whole(make_record(lane, sn[lane] + 1, base[lane][slot] + 2 * k + 2, lane_slot_id[lane][slot], 0));
+          put_whole(make_record(lane, sn[lane], base[lane][slot] + 2 * k + 1, lane_slot_id[lane][slot], 0));
+          sn[lane] += 2;
+        end
+
+    // second pass into the hole at the window start, every PN bit set
+    for (int offset = 1; offset <= 1024; offset++)
+      for (int lane = 0; lane < LANES; lane++)
+        for (int slot = 0; slot < 2; slot++)
+          put_whole(make_record(lane, sn[lane], base[lane][slot] + offset, lane_slot_id[lane][slot], 0));
+
+    wait_queues(120000);
+    step(2000);
+
+    expected = LANES * 2 * 1024;
+    $display("seed %0d, %0d root cycles, %0d core cycles", seed, cyc, core_cyc);
+    $display("sweep records %0d, beats taken %0d, beats out %0d", sweep_records, beats_taken, beats_out);
+    $display("EVENT pn_sweep_in_order %0d", status_count[STATUS_IN_ORDER]);
+    $display("EVENT pn_sweep_replay %0d", status_count[STATUS_REPLAY]);
+    if (status_count[STATUS_IN_ORDER] != expected || status_count[STATUS_REPLAY] != expected || sweep_records != 2 * expected
+        || beat_queue.size() != 0) begin
+      $display("COMPARE FAIL: the PN sweep expects %0d records IN_ORDER and %0d REPLAY", expected, expected);
+      $display("BENCH FAIL");
+      $fatal(1, "sweep incomplete");
+    end
+    $display("COMPARE PASS");
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
   initial begin
     int reset_order[$];
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", run_cycles));
     valid_only = $test$plusargs("valid_only");
+    void'($value$plusargs("sweep=%s", sweep));
+    if (sweep != "" && sweep != "pn") begin
+      $display("COMPARE FAIL: unknown sweep %s", sweep);
+      $display("BENCH FAIL");
+      $fatal(1, "unknown sweep");
+    end
     random_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
     repeat (4) void'(random_word());
     for (int tid = 0; tid < 16; tid++)
@@ -785,90 +872,94 @@ module gate_compare_tb;
     compare_on = 1;
     out_mode = 1;
     configure_globals();
-    for (int lane = 0; lane < LANES; lane++)
-      configure_lane(lane);
-    wait_queues(5000);
+    if (sweep == "pn") begin
+      pn_sweep();
+    end else begin
+      for (int lane = 0; lane < LANES; lane++)
+        configure_lane(lane);
+      wait_queues(5000);
 
-    // each reset twice, in a random order through the run
-    reset_order = '{0, 1, 2, 0, 1, 2};
-    for (int k = reset_order.size() - 1; k > 0; k--) begin
-      int other;
-      int swap;
-      other = random_below(k + 1);
-      swap = reset_order[k];
-      reset_order[k] = reset_order[other];
-      reset_order[other] = swap;
-    end
-
-    while (cyc < run_cycles) begin
-      int action;
-      action = random_below(100);
-      if (action < 55) begin
-        in_gap_percent = chance(50) ? 0 : random_below(40);
-        repeat (2 + random_below(12))
-          traffic_group();
-        flush_beat();
-        step(4 + random_below(30));
-      end else if (action < 65) begin
-        config_change();
-        repeat (2 + random_below(6))
-          traffic_group();
-        flush_beat();
-        step(8);
-      end else if (action < 72) begin
-        repeat (1 + random_below(4))
-          random_read();
-        step(8);
-      end else if (action < 80) begin
-        out_mode = random_below(3);
-        step(random_below(60));
-      end else if (action < 83) begin
-        out_mode = 1;
-        wait_queues(2000);
-        step(200 + random_below(600));
-      end else if (action < 87 && reset_order.size() > 0 && cyc > run_cycles * (7 - reset_order.size()) / 8) begin
-        mid_traffic_reset(reset_order.pop_front());
-      end else begin
-        axi_ready_percent = chance(50) ? 100 : 50 + random_below(50);
-        step(4 + random_below(20));
+      // each reset twice, in a random order through the run
+      reset_order = '{0, 1, 2, 0, 1, 2};
+      for (int k = reset_order.size() - 1; k > 0; k--) begin
+        int other;
+        int swap;
+        other = random_below(k + 1);
+        swap = reset_order[k];
+        reset_order[k] = reset_order[other];
+        reset_order[other] = swap;
       end
+
+      while (cyc < run_cycles) begin
+        int action;
+        action = random_below(100);
+        if (action < 55) begin
+          in_gap_percent = chance(50) ? 0 : random_below(40);
+          repeat (2 + random_below(12))
+            traffic_group();
+          flush_beat();
+          step(4 + random_below(30));
+        end else if (action < 65) begin
+          config_change();
+          repeat (2 + random_below(6))
+            traffic_group();
+          flush_beat();
+          step(8);
+        end else if (action < 72) begin
+          repeat (1 + random_below(4))
+            random_read();
+          step(8);
+        end else if (action < 80) begin
+          out_mode = random_below(3);
+          step(random_below(60));
+        end else if (action < 83) begin
+          out_mode = 1;
+          wait_queues(2000);
+          step(200 + random_below(600));
+        end else if (action < 87 && reset_order.size() > 0 && cyc > run_cycles * (7 - reset_order.size()) / 8) begin
+          mid_traffic_reset(reset_order.pop_front());
+        end else begin
+          axi_ready_percent = chance(50) ? 100 : 50 + random_below(50);
+          step(4 + random_below(20));
+        end
+      end
+
+      // drain, still comparing
+      out_mode = 1;
+      axi_ready_percent = 100;
+      wait_queues(20000);
+      step(2000);
+
+      $display("seed %0d, %0d root cycles, %0d core cycles", seed, cyc, core_cyc);
+      $display("records sent %0d, beats taken %0d, beats out %0d, axi accesses %0d", records_sent, beats_taken, beats_out, axi_done);
+      $write("egress statuses");
+      for (int code = 0; code < 16; code++)
+        if (status_count[code] != 0)
+          $write(" %h:%0d", code, status_count[code]);
+      $display("");
+      $display("resets asserted: core %0d, axi %0d, io %0d", reset_asserted[0], reset_asserted[1], reset_asserted[2]);
+      $display("gated macros probed %0d, reference macros %0d", gate_compare_pkg::gated_macros, gate_compare_pkg::reference_macros);
+      // the two macros of a pair see every access of the pair
+      $display("write then read at one macro %0d times", gate_compare_pkg::macro_write_read);
+      $display("EVENT pair_write_read %0d", gate_compare_pkg::macro_write_read / 2);
+      for (int k = 0; k < 3; k++)
+        $display("EVENT reset_%s_with_records %0d", reset_name[k], reset_with_records[k]);
+      $display("EVENT config_between_records %0d", config_between_records);
+      $display("EVENT retry_two_behind %0d", retry_two_behind);
+      $display("EVENT back_to_back %0d", back_to_back);
+      $display("EVENT out_ready_backpressure %0d", egress_backpressure);
+
+      if (gate_compare_pkg::gated_macros == 0 || gate_compare_pkg::macro_write_read < 2 || config_between_records == 0
+          || retry_two_behind == 0 || back_to_back == 0 || egress_backpressure == 0 || reset_with_records[0] == 0
+          || reset_with_records[1] == 0 || reset_with_records[2] == 0) begin
+        $display("COMPARE FAIL: a required event did not occur");
+        $display("BENCH FAIL");
+        $fatal(1, "missing event");
+      end
+      $display("COMPARE PASS");
+      $display("BENCH PASS");
+      $finish;
     end
-
-    // drain, still comparing
-    out_mode = 1;
-    axi_ready_percent = 100;
-    wait_queues(20000);
-    step(2000);
-
-    $display("seed %0d, %0d root cycles, %0d core cycles", seed, cyc, core_cyc);
-    $display("records sent %0d, beats taken %0d, beats out %0d, axi accesses %0d", records_sent, beats_taken, beats_out, axi_done);
-    $write("egress statuses");
-    for (int code = 0; code < 16; code++)
-      if (status_count[code] != 0)
-        $write(" %h:%0d", code, status_count[code]);
-    $display("");
-    $display("resets asserted: core %0d, axi %0d, io %0d", reset_asserted[0], reset_asserted[1], reset_asserted[2]);
-    $display("gated macros probed %0d, reference macros %0d", gate_compare_pkg::gated_macros, gate_compare_pkg::reference_macros);
-    // the two macros of a pair see every access of the pair
-    $display("write then read at one macro %0d times", gate_compare_pkg::macro_write_read);
-    $display("EVENT pair_write_read %0d", gate_compare_pkg::macro_write_read / 2);
-    for (int k = 0; k < 3; k++)
-      $display("EVENT reset_%s_with_records %0d", reset_name[k], reset_with_records[k]);
-    $display("EVENT config_between_records %0d", config_between_records);
-    $display("EVENT retry_two_behind %0d", retry_two_behind);
-    $display("EVENT back_to_back %0d", back_to_back);
-    $display("EVENT out_ready_backpressure %0d", egress_backpressure);
-
-    if (gate_compare_pkg::gated_macros == 0 || gate_compare_pkg::macro_write_read < 2 || config_between_records == 0
-        || retry_two_behind == 0 || back_to_back == 0 || egress_backpressure == 0 || reset_with_records[0] == 0
-        || reset_with_records[1] == 0 || reset_with_records[2] == 0) begin
-      $display("COMPARE FAIL: a required event did not occur");
-      $display("BENCH FAIL");
-      $fatal(1, "missing event");
-    end
-    $display("COMPARE PASS");
-    $display("BENCH PASS");
-    $finish;
   end
 
 endmodule
