@@ -1,6 +1,7 @@
 GATE_COMPARE_DIR ?= build/gate_compare
 GATE_COMPARE_SEEDS ?= 1 2 3 4 5 6 7 8
 GATE_COMPARE_CYCLES ?= 50000
+GATE_COMPARE_SWEEP_SEED ?= 12
 GATE_COMPARE_JOBS ?= 3
 GATE_COMPARE_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATE_COMPARE_CELLS ?= $(GATE_COMPARE_CELL_DIR)/dff.v \
@@ -45,7 +46,13 @@ gate-compare: gate-compare-fixture $(GATE_COMPARE_DIR)/obj/Vgate_compare_tb
 	  grep -h '^EVENT' $$log | sed 's/^/  /'; \
 	  if [ $$status -ne 0 ] || ! grep -q '^COMPARE PASS$$' $$log; then failed="$$failed $$seed"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "gate comparison failing for seeds:$$failed"; exit 1; fi
+	log=$(GATE_COMPARE_DIR)/sweep_pn.log; \
+	$(GATE_COMPARE_DIR)/obj/Vgate_compare_tb +sweep=pn +seed=$(GATE_COMPARE_SWEEP_SEED) > $$log 2>&1; \
+	status=$$?; \
+	echo "PN sweep: $$(grep -m 1 '^MISMATCH\|^COMPARE' $$log || echo 'no result line') (exit $$status)"; \
+	grep -h '^EVENT' $$log | sed 's/^/  /'; \
+	if [ $$status -ne 0 ] || ! grep -q '^COMPARE PASS$$' $$log; then failed="$$failed sweep"; fi; \
+	if [ -n "$$failed" ]; then echo "gate comparison failing for:$$failed"; exit 1; fi
 
 # each patch is applied to a copy of rtl/, and the comparison must stop on
 # a mismatch line; a failed build or a run that ends otherwise is no catch
