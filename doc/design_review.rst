@@ -121,9 +121,9 @@ The architecture plan was reviewed against the block implementation specificatio
      - Bitmap and PN-window words, key slots and ``last_pn`` rows load under a decision of the same cycle. Driving a gate from it ends the path at a clock pin one tree level ahead of the flip-flops. Registering the decision instead opens the gate a cycle late, so a retry two cycles behind its original is accepted again and back-to-back records of one TID meet a stale ``last_pn``.
      - serious
      - Each such enable is a registered superset computed one stage earlier (the words that the stage-2 record can touch, the ``last_pn`` row of the returning read), and the decision stays the multiplexer's select. No stage is added.
-     - ``make gate-compare`` with retries two core cycles behind their originals and back-to-back records of one TID. tests/cases/gate_compare_bitmap_enable_late.patch stops on a mismatch at root cycle 619 of seed 1. The gate enables' setup paths in the run record of release 1.1.
+     - ``make gate-compare`` with retries two core cycles behind their originals and back-to-back records of one TID. tests/cases/gate_compare_bitmap_enable_late.patch stops on a mismatch at root cycle 619 of seed 1. The gate enables' worst setup and hold paths in the run record "Clock gates and buffer recovery: both levels through sign-off" (lane +12.9 ps at SS from the reset port, top +116.0 ps).
    * - 4.4
      - The chains were stitched after global placement, and the clock tree later grouped leaves by location alone. Chain neighbours met other leaves, and about 8,000 hold buffers stood on SI pins.
      - serious
      - The top's chains are stitched again after the clock tree and before hold repair, leaf by leaf, and stay balanced. Hold is repaired with a margin for each endpoint class, from the measured difference between the flow's and the sign-off's hold slack.
-     - The buffer report's hold buffers by endpoint class before and after (run record of release 1.1), ``make check-floorplan`` (chain balance) and ``make scan-shift-rro_top``.
+     - The buffer report's hold buffers by endpoint class before and after (run record "Clock gates and buffer recovery: both levels through sign-off": 7,261 on scan inputs at release 1.0, 1,795 after), ``make check-floorplan`` (chain balance) and ``make scan-shift-rro_top``.

@@ -216,6 +216,53 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 0
      - 20,210.5 um2
 
+   * - rro_lane_gates
+     - 2026-12-25
+     - 0fdd124
+     - rro_lane
+     - RTL with clock gates, whole sign-off with ``--record``, SIGNOFF OPEN on the placed-cell goal alone (mutants 27 of 30)
+     - +12.3 ps
+     - 0
+     - +12.2 ps
+     - 2, with free tracks
+     - 0
+     - 4,383.2 um2
+   * - rro_top_gates_function
+     - 2026-12-25
+     - ad4b43a
+     - rro_top
+     - RTL with clock gates, design, bench, coverage and mutants only: mutants 22 of 30 with the released testbench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rro_top_gates
+     - 2026-12-25
+     - 9d463e9
+     - rro_top
+     - RTL with clock gates and the buffer recovery, whole sign-off with ``--record``, SIGNOFF OPEN on mutants (25 of 30 with the two random runs of the gate comparison), the placed-cell goal and the lane's open run (levels); faults 3 of 3, DRC clean
+     - +46.2 ps
+     - 0
+     - +13.4 ps
+     - 22, with free tracks
+     - 0
+     - 18,394.0 um2
+   * - rro_top_gates_mutants
+     - 2026-12-25
+     - 0dd855e
+     - rro_top
+     - design, bench, coverage and mutants with the gate comparison's PN sweep as a third extra bench run: mutants 26 of 30, 18 of 20 in control logic
+     -
+     -
+     -
+     -
+     -
+     -
+
 The runs at depth 512 are described in the record "Depth 512: both levels through sign-off", with the ten worst setup and hold paths of each level.
 
 The runs of release 1.0 are described in the record "Release 1.0: both levels through sign-off with the release bars".
+
+The runs after release 1.0 are described in the record "Clock gates and buffer recovery: both levels through sign-off", and the runs that found the causes of the top's buffers on release 1.0's RTL in the record "Top buffer recovery on release 1.0".

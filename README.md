@@ -4,13 +4,17 @@ Vinaros-RRO is the receive replay-and-reorder engine of a Wi-Fi 7 client chip. I
 
 ![Routed top level](doc/rro_top_layout.png)
 
-The picture shows the routed top of run rro_top_depth512_route: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east. The routed lane is pictured in the integration notes.
+The picture shows the routed top of run rro_top_gates, the build after release 1.0: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east. The routed lane is pictured in the integration notes.
 
 The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 297.0 um (122,787 um2) and each lane 75.6 um by 75.6 um.
 
 **Sign-off status: release 1.0.** Both levels say SIGNOFF PASS with the release bars (`signoff run --release`), in a clone of commit 10f9580 whose build folder started empty, where `make signoff` built both levels from synthesis to GDS, the hand-off views and the idle-power figure, and then ran both sign-off runs and `make targets` (runs rro_lane_release_1_0 and rro_top_release_1_0; the build was made at afa0e94, whose design inputs 10f9580 keeps). The clean build reproduced the layouts of runs rro_lane_depth512_route and rro_top_depth512_route byte for byte in DEF, netlist, SPEF and Liberty, so the figures below hold for both. A second DRC draw of each level (`--seed 2`) found no violation. The release notes are in [doc/releases.rst](doc/releases.rst), and the runs in the run record (runs, Release 1.0: both levels through sign-off with the release bars).
 
+**After release 1.0: release 1.1 not made.** Clock gates in the store, the lanes and the top's units, and a recovery of the top's buffers, were built at commit 9d463e9 and run whole through the sign-off at both levels (runs rro_lane_gates and rro_top_gates). Workload power fell from 302.85 mW to 146.20 mW at the top and from 7.95 mW to 2.19 mW in the lane, against goals of 220 mW and 6.0 mW. The top places 121,679 cells, against 142,170 at release 1.0 and a goal of 110,000. The lane says SIGNOFF OPEN with its placed-cell goal open, and the top says SIGNOFF OPEN, with its placed-cell goal, its mutant score and the lane's open run (levels) open. A release needs the release bars, which count only the released testbench, and that catches 22 of the top draw's 30 mutants on the gated RTL against 26. The release notes list each open item of the candidate with its reason, and the run record "Clock gates and buffer recovery: both levels through sign-off" gives the figures.
+
 ## Targets and results
+
+The rows give release 1.0's figures, except the last four, which give the build after it (the release notes compare the two in full).
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
@@ -35,6 +39,10 @@ The design is built at a window depth of 512, with each record's PN kept beside 
 | Mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | sign-off, rro_top_release_1_0 at 10f9580 |
 | Mutants caught, lane draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | sign-off, rro_lane_release_1_0 at 10f9580 |
 | Cells | about 320,000 placed | 309,173 synthesized at all levels; 382,130 placed in the routed layouts (8 x 29,995 in the lanes, 142,170 at the top; the sign-off counts no taps), 19% over 320,000 and 9% over the corrected plan of about 350,000 | sign-off, rro_lane_release_1_0 and rro_top_release_1_0 at 10f9580, and the sizing record |
+| Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | 146.20 mW after release 1.0, against 302.85 mW | sign-off, rro_top_gates at 9d463e9 |
+| Workload power, lane | at most 6.0 mW (sign-off goal) | 2.19 mW after release 1.0, against 7.95 mW | sign-off, rro_lane_gates at 0fdd124 |
+| Placed cells, top | at most 110,000 (sign-off goal) | 121,679 after release 1.0, against 142,170; open | sign-off, rro_top_gates at 9d463e9 |
+| Placed cells, block | about 350,000 | 384,255 after release 1.0 (8 x 32,822 + 121,679); open | sign-off, rro_lane_gates and rro_top_gates |
 
 `make targets` ran in the release clone at commit 10f9580, after both sign-off runs, on the layouts that the clone built; they equal those of runs rro_lane_depth512_route and rro_top_depth512_route byte for byte in DEF, netlist and SPEF.
 
@@ -59,7 +67,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench, the gate comparison, synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL, a four-state reset check and a scan-shift run through every chain. `.ci/run` calls it and then runs the sign-off command on the design, the bench, coverage and mutants, and its early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, outside CI.
+It runs the testbench, the gate comparison, synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL, a four-state reset check on the RTL and on both routed netlists and a scan-shift run through every chain. `.ci/run` calls it and then runs the sign-off command on the design, the bench, coverage and mutants, and its early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, outside CI.
 
 The gate comparison (`make gate-compare`) simulates the current RTL beside release 1.0's RTL and compares every output of the top (`in_ready`, the egress bus, every AXI4-Lite output and `scan_out`) at every `clk_root` edge, after a power-up reset that both sides share. Release 1.0's RTL is a generated copy in tests/fixtures/rtl_release_1_0, made by tests/gate_compare/make_reference.py from commit 10f9580 with its modules and package renamed from `rro_` to `ref_`. Eight seeds of 50,000 root cycles drive random records, register accesses and egress backpressure. A run fails at the first difference, and also when it has not seen a write and a read of one store pair in consecutive core cycles, each of the three resets asserted while lanes hold records, key and agreement writes between records, a retry two core cycles behind its original, back-to-back records of one TID and a stalled egress. A last run under `+sweep=pn` gives each key slot of every lane the 1,024 PNs of its window, and then each PN again into the hole at the window start. It fails unless release 1.0 returns 16,384 of these records as `IN_ORDER` and 16,384 as `REPLAY`, so a PN bitmap bit that does not hold is seen at the egress bus. `make gate-compare-bad` applies each tests/cases/gate_compare_*.patch to a copy of rtl/ and passes only if the comparison of every patched copy stops on a mismatch.
 
