@@ -223,7 +223,7 @@ Checks
 Not done or unmet
 -----------------
 
-- The top's mutant draw: the released testbench catches 22 of 30 (run rro_top_gates_function), against 26. With the gate comparison as an extra bench, two random runs and the PN sweep, the draw reaches 26 of 30 and 18 of 20 (run rro_top_gates_mutants, at the commit that added the sweep), which passes without the release bars but which a release does not count. Run rro_top_gates was started before the sweep was added and judged 25 of 30 with the two random runs. The specification (Verification) gives each survivor.
+- The top's mutant draw: the released testbench catches 22 of 30 (run rro_top_gates_function), against 26. With the gate comparison as an extra bench, two random runs and the PN sweep, the draw reaches 26 of 30 and 18 of 20 (run rro_top_gates_mutants at commit 877c0c0, in which the design, bench, coverage and mutant checks passed), which passes without the release bars but which a release does not count. Run rro_top_gates was started before the sweep was added and judged 25 of 30 with the two random runs. The specification (Verification) gives each survivor.
 - The placed-cell goals of both levels, listed in the pending file with their best figures.
 - The hold margins by endpoint class were measured on release 1.0's tree (run record "Top buffer recovery on release 1.0") and not measured again on the gated tree.
 - The lane's chains were not stitched again after its clock tree.

@@ -251,9 +251,9 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 18,394.0 um2
    * - rro_top_gates_mutants
      - 2026-12-25
-     - 0dd855e
+     - 877c0c0
      - rro_top
-     - design, bench, coverage and mutants with the gate comparison's PN sweep as a third extra bench run: mutants 26 of 30, 18 of 20 in control logic
+     - design, bench, coverage and mutants with the gate comparison's PN sweep as a third extra bench run, all five passed: mutants 26 of 30, 18 of 20 in control logic
      -
      -
      -
