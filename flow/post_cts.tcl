@@ -5,7 +5,12 @@ set_propagated_clock [all_clocks]
 
 # repair
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# The platform bars the delay cells with its other weak cells, while one
+# pads a hold path about as far as a chain of two or three buffers
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -31,6 +31,9 @@ export PLACE_DENSITY = 0.78
 # buffer the settled wires
 export GPL_KEEP_OVERFLOW = 0
 
+# clock tree: the lane's hook stitches the chains again before the shared one
+export POST_CTS_TCL = $(FLOW_DIR)/rro_lane/post_cts.tcl
+
 # clock tree and repair margins
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15

@@ -8,3 +8,6 @@ set_global_routing_layer_adjustment M3-M7 0.03
 if {[info exists ::env(ROUTER_SETTINGS)]} {
   source $::env(ROUTER_SETTINGS)
 }
+
+# delay cells for the stage's hold repair, as after the clock tree
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
