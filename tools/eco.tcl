@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # repair on the routed wires; laypnr re-extracts, resizes and buffers, and
 # routes the changed nets again in rounds that it keeps only if they gain

@@ -30,6 +30,7 @@ grt_inputs = build/$(1)/cts.odb $(wildcard flow/$(1)/global_route.tcl) $(grt_inp
 route_inputs = build/$(1)/grt.odb
 final_db = $(or $(final_db_$(1)),build/$(1)/routed.odb)
 final_inputs = $(call final_db,$(1)) flow/routed.tcl $(final_inputs_$(1))
+cts_inputs_rro_lane = flow/rro_lane/post_cts.tcl flow/scan_restitch.tcl
 cts_inputs_rro_top = flow/rro_top/pre_cts.tcl flow/rro_top/post_cts.tcl flow/rro_top/hold_classes.tcl flow/scan_restitch.tcl \
   build/rro_lane/rro_lane_ff.lib
 grt_inputs_rro_top = tools/router_settings.tcl flow/rro_top/post_global_route.tcl flow/rro_top/hold_classes.tcl
@@ -103,7 +104,7 @@ build/$(1)/cts.odb: build/$(1)/cts.inputs
 	$$(call flow_make,$(1)) do-cts > build/$(1)/cts.log 2>&1 \
 	  || (tail -n 40 build/$(1)/cts.log; exit 1)
 	cp $$(call flow_results,$(1))/4_cts.sdc build/$(1)/cts.sdc
-	$$(if $$(filter rro_top,$(1)),cp $$(call flow_reports,$(1))/scan_chains.txt build/$(1)/scan_chains.txt)
+	cp $$(call flow_reports,$(1))/scan_chains.txt build/$(1)/scan_chains.txt
 	cp $$(call flow_results,$(1))/4_cts.odb $$@
 
 # the router reports edges over their reserved capacity as GRT-9010 and goes
