@@ -10,6 +10,11 @@ proc restitch_buffer {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
+# setup repair may drive a scan input through a pair of inverters
+proc restitch_repeater {inst} {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
 proc restitch_center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -69,7 +74,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
         incr segments
         set nets [list $head]
         break
-      } elseif {[restitch_buffer $inst]} {
+      } elseif {[restitch_repeater $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -300,7 +305,7 @@ while {[llength $freed] > 0} {
       incr loads
     }
   }
-  if {$loads > 0 || $driver eq "" || ![restitch_buffer $driver] || [$driver isDoNotTouch]} continue
+  if {$loads > 0 || $driver eq "" || ![restitch_repeater $driver] || [$driver isDoNotTouch]} continue
   foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal]} {
       lappend freed [$iterm getNet]
