@@ -17,6 +17,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export OR_SEED = 7
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repaired.tcl
 
 # clock tree: timing repair waits for the hook, which reads the constraints
 # again so that port delays follow the built tree

@@ -1,0 +1,1 @@
+unset_path_exceptions -hold -from [all_clocks]
