@@ -17,12 +17,14 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_common = flow/common.mk flow/$(1)/config.mk tools/flow.mk
 floorplan_inputs_rro_lane = build/rro_lane/synth/rro_lane.v constraints/rro_lane.func.sdc \
   flow/rro_lane/floorplan.tcl flow/rro_lane/pdn.tcl flow/scan_swap.tcl
-place_inputs_rro_lane = build/rro_lane/floorplan.odb flow/rro_lane/pins.tcl flow/scan_stitch.tcl flow/placed.tcl
+place_inputs_rro_lane = build/rro_lane/floorplan.odb flow/rro_lane/pins.tcl flow/scan_stitch.tcl flow/placed.tcl \
+  flow/place_repair.tcl flow/place_repaired.tcl
 floorplan_inputs_rro_top = build/rro_top/synth/rro_top.v constraints/rro_top.func.sdc \
   build/rro_lane/rro_lane.lef build/rro_lane/rro_lane_ss.lib flow/rro_top/sizes.tcl \
   flow/rro_top/floorplan.tcl flow/rro_top/macros.tcl flow/rro_top/pins.tcl flow/rro_top/pdn.tcl \
   flow/scan_swap.tcl
 place_inputs_rro_top = build/rro_top/floorplan.odb flow/rro_top/clock_root.tcl flow/rro_top/decision.tcl \
+  flow/place_repair.tcl flow/place_repaired.tcl \
   flow/scan_stitch.tcl flow/placed.tcl
 floorplan_order_rro_top = build/rro_lane/rro_lane.lef
 cts_inputs = build/$(1)/placed.odb constraints/$(1).func.sdc flow/pre_cts.tcl flow/post_cts.tcl $(cts_inputs_$(1))
