@@ -58,9 +58,10 @@ export CTS_ARGS = -max_skew 110
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
-# slew: the reset tree ended 5 ps over the 320 ps limit at SS on extracted
-# wires, so repair with a tenth of each limit in hand
-export SLEW_MARGIN = 10
+# Slew is repaired to the limits after placement, and with a tenth of each
+# limit in hand at global route, where the reset tree had ended 5 ps over
+# the 320 ps limit at SS on extracted wires
+export SLEW_MARGIN = 0
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rro_top/global_route.tcl
