@@ -5,6 +5,3 @@
 # above it, no edge is over capacity after the repairs at global route
 set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M3-M6 0.08
-
-# delay cells for the stage's hold repair, as after the clock tree
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

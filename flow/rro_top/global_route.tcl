@@ -9,8 +9,5 @@ if {[info exists ::env(ROUTER_SETTINGS)]} {
   source $::env(ROUTER_SETTINGS)
 }
 
-# delay cells for the stage's hold repair, as after the clock tree
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
 # a tenth of each slew limit in hand from here on (see config.mk)
 set ::env(SLEW_MARGIN) 10
