@@ -96,6 +96,66 @@ power-report-bad: power-report-rro_lane
 	  $(REPORT_TOOL) scripts/power_report.tcl,$(REPORT_OUT)/bad_power.log,power_report.tcl,FAIL  rro_top_power_report_workload_clock_gates: clock gate u_clocks.u_half_gate.u_cell has no simulated output)
 	grep "^FAIL" $(REPORT_OUT)/bad_power.log
 
-reports-bad: buffer-report-bad power-report-bad
+reports-bad: buffer-report-bad power-report-bad hold-compare-bad
 
 .PHONY: buffer-report-bad power-report-bad reports-bad report-activity power-report-rro_lane power-report-rro_top
+
+# Hold slack at FF of each endpoint class, in the flow's views against the
+# sign-off's. The sign-off judges the level's files under build/, so the
+# comparison fails unless REPORT_DB holds the same DEF. Each step is kept
+# until its inputs change, because the sign-off's run takes up to 20
+# minutes at the top, and each level's run has a folder of its own, because
+# a run empties it first. The layout is named through its DEF, which no
+# flow rule makes, so that no flow stage starts.
+HOLD_SIGNOFF_FLAGS ?= -j 4
+hold_work = $(abspath $(REPORT_OUT))/hold/$(1)
+hold_results = $(call hold_work,$(1))/flow/results/asap7/$(1)/base
+hold_db = $(abspath $(REPORT_DB))
+
+define hold_compare_level
+$(call hold_work,$(1))/flow_slack.txt: $(wildcard $(REPORT_DB)/$(1)/final/$(1).def) scripts/hold_flow_slack.tcl \
+  flow/rro_top/hold_classes.tcl constraints/$(1).func.sdc
+	mkdir -p $(call hold_results,$(1))
+	ln -sf $(hold_db)/$(1)/final/$(1).odb $(call hold_results,$(1))/6_final.odb
+	ln -sf $(hold_db)/$(1)/final/$(1).sdc $(call hold_results,$(1))/6_final.sdc
+	OUT=$$@ $(call flow_make,$(1)) WORK_HOME=$(call hold_work,$(1))/flow \
+	  LANE_LEF=$(hold_db)/rro_lane/rro_lane.lef LANE_LIB=$(hold_db)/rro_lane/rro_lane_ss.lib \
+	  LANE_LIB_FAST=$(hold_db)/rro_lane/rro_lane_ff.lib LANE_GDS=$(hold_db)/rro_lane/final/rro_lane_merge.gds \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/hold_flow_slack.tcl > $(call hold_work,$(1))/flow_slack.log 2>&1 \
+	  || (grep FAIL $(call hold_work,$(1))/flow_slack.log || tail -n 20 $(call hold_work,$(1))/flow_slack.log; exit 1)
+
+# a failed slack check still leaves the slack to compare
+$(call hold_work,$(1))/signoff/report.json: $(wildcard build/$(1)/final/$(1).def)
+	mkdir -p $(call hold_work,$(1))
+	signoff run signoff/$(1).toml --only slack $(HOLD_SIGNOFF_FLAGS) --out $(call hold_work,$(1))/signoff \
+	  > $(call hold_work,$(1))/signoff.log 2>&1 || tail -n 5 $(call hold_work,$(1))/signoff.log
+
+$(call hold_work,$(1))/signoff_slack.txt: $(call hold_work,$(1))/signoff/report.json $(wildcard $(REPORT_DB)/$(1)/final/$(1).v) \
+  scripts/hold_signoff_slack.tcl
+	LEVEL=$(1) SIGNOFF=$(call hold_work,$(1))/signoff NETLIST=$(REPORT_DB)/$(1)/final/$(1).v \
+	  LANE_LIB_FAST=$(REPORT_DB)/rro_lane/rro_lane_ff.lib OUT=$$@ FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_init -no_splash -exit scripts/hold_signoff_slack.tcl > $(call hold_work,$(1))/signoff_slack.log 2>&1 \
+	  || (grep FAIL $(call hold_work,$(1))/signoff_slack.log || tail -n 5 $(call hold_work,$(1))/signoff_slack.log; exit 1)
+
+hold-compare-$(1): $(call hold_work,$(1))/flow_slack.txt $(call hold_work,$(1))/signoff_slack.txt
+	python3 scripts/hold_compare.py --level $(1) --flow $(call hold_work,$(1))/flow_slack.txt \
+	  --signoff $(call hold_work,$(1))/signoff_slack.txt --report $(call hold_work,$(1))/signoff/report.json \
+	  --def $(REPORT_DB)/$(1)/final/$(1).def > $(REPORT_OUT)/$(1)_hold_compare.txt; \
+	  status=$$$$?; cat $(REPORT_OUT)/$(1)_hold_compare.txt; exit $$$$status
+endef
+$(foreach level,rro_lane rro_top,$(eval $(call hold_compare_level,$(level))))
+
+# sign-off slack lists with one line cut short and with one endpoint lost
+hold_compare_bad = python3 scripts/hold_compare.py --level rro_lane --flow $(call hold_work,rro_lane)/flow_slack.txt \
+  --signoff $(REPORT_OUT)/bad_signoff_$(1).txt --report $(call hold_work,rro_lane)/signoff/report.json \
+  --def $(REPORT_DB)/rro_lane/final/rro_lane.def
+
+hold-compare-bad: hold-compare-rro_lane
+	sed -f tests/cases/hold_compare_cut_slack.sed $(call hold_work,rro_lane)/signoff_slack.txt > $(REPORT_OUT)/bad_signoff_cut.txt
+	$(call expect_failure,$(call hold_compare_bad,cut),$(REPORT_OUT)/bad_hold_compare_cut.log,hold_compare.py,FAIL  hold_compare: .* can't parse 'slack signoff )
+	grep "^FAIL" $(REPORT_OUT)/bad_hold_compare_cut.log
+	sed -f tests/cases/hold_compare_lost_endpoint.sed $(call hold_work,rro_lane)/signoff_slack.txt > $(REPORT_OUT)/bad_signoff_lost.txt
+	$(call expect_failure,$(call hold_compare_bad,lost),$(REPORT_OUT)/bad_hold_compare_lost.log,hold_compare.py,FAIL  hold_compare: .* none from the sign-off)
+	grep "^FAIL" $(REPORT_OUT)/bad_hold_compare_lost.log
+
+.PHONY: hold-compare-rro_lane hold-compare-rro_top hold-compare-bad
