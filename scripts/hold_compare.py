@@ -96,7 +96,15 @@ def read_signoff(path):
     return slacks, masters, worst
 
 
-def read_report(path, level, layout):
+def sha256(path):
+    try:
+        with open(path, "rb") as file:
+            return hashlib.sha256(file.read()).hexdigest()
+    except OSError as error:
+        fail(f"can't read {path} ({error.strerror})")
+
+
+def read_report(path, level, database):
     try:
         with open(path) as file:
             report = json.load(file)
@@ -105,15 +113,12 @@ def read_report(path, level, layout):
     except ValueError as error:
         fail(f"can't parse {path} ({error})")
 
-    # the sign-off reads the project's build folder, the flow's session REPORT_DB
-    try:
-        with open(layout, "rb") as file:
-            digest = hashlib.sha256(file.read()).hexdigest()
-    except OSError as error:
-        fail(f"can't read {layout} ({error.strerror})")
-    judged = report.get("inputs", {}).get(f"build/{level}/final/{level}.def")
-    if judged != digest:
-        fail(f"the sign-off judged build/{level}/final/{level}.def ({judged}), not {layout} ({digest})")
+    # the sign-off reads the project's build folder, and the two sessions REPORT_DB
+    judged = [f"{level}/final/{level}.def"] + (["rro_lane/rro_lane_ff.lib"] if level == "rro_top" else [])
+    for name in judged:
+        digest = report.get("inputs", {}).get(f"build/{name}")
+        if digest != sha256(f"{database}/{name}"):
+            fail(f"the sign-off judged another build/{name} than {database}/{name}")
 
     items = {item["name"]: item for item in report.get("checks", {}).get("slack", {}).get("items", [])}
     found = {}
@@ -143,7 +148,7 @@ def check_worst(worst, reported):
 
 def pair(classes, flow, signoff, masters, missing):
     unclassed = 0
-    for name, slack in signoff.items():
+    for name in signoff:
         if name in classes:
             continue
         pin = name.rsplit("/", 1)[-1]
@@ -178,9 +183,11 @@ def table(level, classes, pairs):
             if not found:
                 fail(f"class {title} has no endpoints in the {view_title} view")
             near = [flow - signoff for flow, signoff in found.values() if NEAR_PS[0] <= flow <= NEAR_PS[1]]
-            median = f"{statistics.median(near):+.1f}" if near else "-"
-            largest = f"{max(near):+.1f}" if near else "-"
-            rows.append(f"{title:<32} {view_title:<13} {len(found):>9} {len(near):>6} {median:>7} {largest:>8}")
+            counted = near or [flow - signoff for flow, signoff in found.values()]
+            mark = "" if near else " (all)"
+            median = f"{statistics.median(counted):+.1f}{mark}"
+            largest = f"{max(counted):+.1f}{mark}"
+            rows.append(f"{title:<32} {view_title:<13} {len(found):>9} {len(near):>6} {median:>13} {largest:>13}")
     return rows
 
 
@@ -190,22 +197,23 @@ def main():
     parser.add_argument("--flow", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--db", required=True)
     parser.add_argument("--missing", action="append", default=[])
     args = parser.parse_args()
 
     classes, flow = read_flow(args.flow)
     signoff, masters, worst = read_signoff(args.signoff)
-    reported = read_report(args.report, args.level, args.layout)
+    reported = read_report(args.report, args.level, args.db)
     worst_lines = check_worst(worst, reported)
     pairs, unclassed = pair(classes, flow, signoff, masters, set(args.missing))
     rows = table(args.level, classes, pairs)
 
     print(f"{args.level}: hold slack at FF in the flow's views less the sign-off's, in ps")
     print(f"Positive is optimism in the flow. Near counts the endpoints whose flow slack lies between "
-          f"{NEAR_PS[0]:.0f} and {NEAR_PS[1]:.0f} ps, and the median and largest are taken over them.")
+          f"{NEAR_PS[0]:.0f} and {NEAR_PS[1]:.0f} ps, and the median and largest are taken over them, "
+          f"or over all endpoints of the class (all) where none is near.")
     print()
-    print(f"{'class':<32} {'view':<13} {'endpoints':>9} {'near':>6} {'median':>7} {'largest':>8}")
+    print(f"{'class':<32} {'view':<13} {'endpoints':>9} {'near':>6} {'median':>13} {'largest':>13}")
     for row in rows:
         print(row)
     print()

@@ -46,18 +46,20 @@ set masters [dict create]
 set inner {inf {}}
 set outputs {inf {}}
 foreach end [find_timing_paths -path_delay min -group_path_count 100000000 -endpoint_path_count 1] {
+  set role [$end check_role]
+  if {$role ni {hold "output hold"}} continue
   set pin [get_property $end endpoint]
   set name [string map {\\ {}} [get_full_name $pin]]
   set slack [expr {[$end slack] * 1e12}]
   if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
     dict set worst $name $slack
   }
-  if {[get_property $pin is_port]} {
+  if {$role eq "hold"} {
+    dict set masters $name [get_property [get_cells -of_objects $pin] ref_name]
+    if {$slack < [lindex $inner 0]} { set inner [list $slack $name] }
+  } else {
     dict set masters $name port
     if {$slack < [lindex $outputs 0]} { set outputs [list $slack $name] }
-  } else {
-    dict set masters $name [get_property [get_cells -of_objects $pin] ref_name]
-    if {[$end check_role] eq "hold" && $slack < [lindex $inner 0]} { set inner [list $slack $name] }
   }
 }
 

@@ -102,7 +102,7 @@ reports-bad: buffer-report-bad power-report-bad hold-compare-bad
 
 # Hold slack at FF of each endpoint class, in the flow's views against the
 # sign-off's. The sign-off judges the level's files under build/, so the
-# comparison fails unless REPORT_DB holds the same DEF. Each step is kept
+# comparison fails unless REPORT_DB holds the same DEF and lane view. Each step is kept
 # until its inputs change, because the sign-off's run takes up to 20
 # minutes at the top, and each level's run has a folder of its own, because
 # a run empties it first. The layout is named through its DEF, which no
@@ -134,13 +134,13 @@ $(call hold_work,$(1))/signoff_slack.txt: $(call hold_work,$(1))/signoff/report.
   scripts/hold_signoff_slack.tcl
 	LEVEL=$(1) SIGNOFF=$(call hold_work,$(1))/signoff NETLIST=$(REPORT_DB)/$(1)/final/$(1).v \
 	  LANE_LIB_FAST=$(REPORT_DB)/rro_lane/rro_lane_ff.lib OUT=$$@ FLOW_HOME=$(FLOW_HOME) \
-	  sta -no_init -no_splash -exit scripts/hold_signoff_slack.tcl > $(call hold_work,$(1))/signoff_slack.log 2>&1 \
+	  sta -no_init -no_splash -threads 4 -exit scripts/hold_signoff_slack.tcl > $(call hold_work,$(1))/signoff_slack.log 2>&1 \
 	  || (grep FAIL $(call hold_work,$(1))/signoff_slack.log || tail -n 5 $(call hold_work,$(1))/signoff_slack.log; exit 1)
 
 hold-compare-$(1): $(call hold_work,$(1))/flow_slack.txt $(call hold_work,$(1))/signoff_slack.txt
 	python3 scripts/hold_compare.py --level $(1) --flow $(call hold_work,$(1))/flow_slack.txt \
 	  --signoff $(call hold_work,$(1))/signoff_slack.txt --report $(call hold_work,$(1))/signoff/report.json \
-	  --def $(REPORT_DB)/$(1)/final/$(1).def > $(REPORT_OUT)/$(1)_hold_compare.txt; \
+	  --db $(REPORT_DB) > $(REPORT_OUT)/$(1)_hold_compare.txt; \
 	  status=$$$$?; cat $(REPORT_OUT)/$(1)_hold_compare.txt; exit $$$$status
 endef
 $(foreach level,rro_lane rro_top,$(eval $(call hold_compare_level,$(level))))
@@ -148,7 +148,7 @@ $(foreach level,rro_lane rro_top,$(eval $(call hold_compare_level,$(level))))
 # sign-off slack lists with one line cut short and with one endpoint lost
 hold_compare_bad = python3 scripts/hold_compare.py --level rro_lane --flow $(call hold_work,rro_lane)/flow_slack.txt \
   --signoff $(REPORT_OUT)/bad_signoff_$(1).txt --report $(call hold_work,rro_lane)/signoff/report.json \
-  --def $(REPORT_DB)/rro_lane/final/rro_lane.def
+  --db $(REPORT_DB)
 
 hold-compare-bad: hold-compare-rro_lane
 	sed -f tests/cases/hold_compare_cut_slack.sed $(call hold_work,rro_lane)/signoff_slack.txt > $(REPORT_OUT)/bad_signoff_cut.txt
