@@ -75,6 +75,8 @@ The top's sign-off also runs the comparison as an extra bench, for coverage and 
 
 Two reports describe a routed level and run outside CI. `make buffer-report-LEVEL` counts every buffer of the final database by the stage that added it, by its class (hold, setup, slew, length, ports, clock) and by the pins at the end of its chain, and draws the buffers on the die. `make power-report-LEVEL` splits the workload's power at TT into flip-flops, clock tree, clock gates, buffers, logic and macros; the top adds the memories' fixed power and each lane from the lane's own analysis. Both read the folder `REPORT_DB` (default `build`, with one folder a level), the power report also the testbench's activity in `REPORT_BENCH`, and both write to `build/reports`. `make reports-bad` shows each of them failing on a broken input. The rules are in `scripts/reports.mk`.
 
+`make hold-compare-LEVEL` measures how far the flow's hold slack at FF lies from the sign-off's, by the endpoint classes of the top's hold repair (register D pins, D pins behind input ports, SI pins, memory inputs, lane inputs and output ports). The final database of `REPORT_DB` is read in the flow's own session with both corners, on placement estimates, on global routes and on the flow's extraction. The sign-off command's slack check runs into a folder of its own, and the final netlist is then timed on its FF parasitics. For each class and view, `build/reports/LEVEL_hold_compare.txt` gives the endpoints, those whose flow slack lies between 0 and 30 ps, and the median and largest difference over these, or over the whole class where none lies there. The target fails unless every endpoint is found in both lists and the worst one matches the sign-off's report within 1 ps. The sign-off reads the level's files under `build/`, so `REPORT_DB` must hold the same DEF. `make hold-compare-bad` is part of `make reports-bad`.
+
 The project needs the machine's sign-off command, `signoff`, which judges every level from its configuration in `signoff/`. Only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each one runs are listed in [tools/README.rst](tools/README.rst). `build/` is never committed. CI starts from an empty `build/` in a clean checkout, so a green CI shows that both levels rebuild from committed files; a working checkout may link `build/` to a folder under `/var/cache` by hand, since every stage is stamped by the content of its inputs. CI carries the testbench, both levels through detailed routing and GDS, the floorplan, equivalence, reset and scan checks, the sign-off command's design, bench, coverage and mutant checks of the top and its early checks of both placed levels. `make signoff` adds the hand-off views, the whole sign-off runs of both levels (DRC alone takes over an hour at the top) and `make targets`. The time of a cold CI run is recorded in [tools/README.rst](tools/README.rst).
 
 ## Documents
