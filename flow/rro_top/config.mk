@@ -52,11 +52,17 @@ export PRE_CTS_TCL = $(FLOW_DIR)/rro_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/rro_top/post_cts.tcl
 export CTS_ARGS = -max_skew 110
 
-# Repair margins. Hold is repaired to 10 ps on register data pins and output
-# ports, and the clock tree and global route hooks take data pins behind
-# input ports on to 20 ps and scan and lane inputs to 15 ps (hold_classes.tcl)
+# Repair margins. Hold is repaired to 5 ps on register data pins, clock gate
+# enables and output ports, and the clock tree and global route hooks take
+# memory and scan inputs on to 12 ps, lane inputs to 15 ps and data pins
+# behind input ports to 20 ps (hold_classes.tcl). Each covers the flow's
+# largest optimism against the sign-off's hold at FF in its class on the
+# gated build (make hold-compare-rro_top): +3.0 ps on data pins, +10.2 ps on
+# memory inputs and +8.4 ps on scan inputs. Data pins behind input ports
+# keep 20 ps for the shift mode, which times the inputs from the mean
+# arrival of scan_clk at every register
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # Slew is repaired to the limits after placement, and with a tenth of each
 # limit in hand at global route, where the reset tree had ended 5 ps over

@@ -1,9 +1,10 @@
 # Hold repair by endpoint class. The stage's own repair keeps
-# HOLD_SLACK_MARGIN, which is set for the register data pins and the output
-# ports, and each class below that needs more gets a further pass with the
-# other endpoints' hold checks set aside. Data pins behind input ports form
-# a class of their own, because the shift constraints time the inputs from
-# the mean arrival of scan_clk at every register, not at the port registers
+# HOLD_SLACK_MARGIN, which is set for the register data pins, the clock gate
+# enables and the output ports, and each class below that needs more gets a
+# further pass with the other endpoints' hold checks set aside. Data pins
+# behind input ports form a class of their own, because the shift
+# constraints time the inputs from the mean arrival of scan_clk at every
+# register, not at the port registers
 
 proc hold_class_pins {} {
   set from_ports [dict create]
@@ -27,7 +28,7 @@ proc hold_class_pins {} {
         dict lappend classes scan $name
       } elseif {$register && $pin eq "D" && [dict exists $from_ports [string map {\\ {}} $name]]} {
         dict lappend classes ports $name
-      } elseif {$register && $pin eq "D"} {
+      } elseif {$register} {
         dict lappend classes data $name
       }
     }

@@ -63,7 +63,7 @@ source [file join [file dirname [info script]] .. post_cts.tcl]
 
 # hold classes that need more than the stage's margin
 source [file join [file dirname [info script]] hold_classes.tcl]
-repair_hold_classes {ports 20 scan 15 lane 15}
+repair_hold_classes {memory 12 ports 20 scan 12 lane 15}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] hold_classes.tcl]
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_hold_classes {ports 20 scan 15 lane 15}
+repair_hold_classes {memory 12 ports 20 scan 12 lane 15}
 
 # scan_en is a constant in both modes, so the repairs take its tree for a
 # quiet net, while the sign-off still holds its pins to the slew limit. On
