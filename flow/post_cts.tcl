@@ -10,7 +10,13 @@ repair_timing_helper -setup
 # The platform bars the delay cells with its other weak cells, while one
 # pads a hold path about as far as a chain of two or three buffers
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper -hold
+
+# the router's own hold options stay with the tools
+set ::hold_repair_options {}
+if {[info exists ::env(ROUTER_HOLD)]} {
+  source $::env(ROUTER_HOLD)
+}
+repair_timing_helper -hold {*}$::hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -73,5 +73,9 @@ export SLEW_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rro_top/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rro_top/post_global_route.tcl
 
+# The hook repairs in place of the stage, which sets its cell list again
+# before its repair and so bars the delay cells
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # final report: the platform gives M8 and M9 no resistance
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rro_top/final_report.tcl

@@ -8,6 +8,3 @@ set_global_routing_layer_adjustment M3-M7 0.03
 if {[info exists ::env(ROUTER_SETTINGS)]} {
   source $::env(ROUTER_SETTINGS)
 }
-
-# a tenth of each slew limit in hand from here on (see config.mk)
-set ::env(SLEW_MARGIN) 10

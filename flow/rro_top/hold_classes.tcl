@@ -47,7 +47,7 @@ proc repair_hold_classes {margins} {
     }
     puts "hold class $class: [llength [get_pins -quiet [dict get $classes $class]]] endpoints to $margin ps"
     set_false_path -hold -to $aside
-    repair_timing -hold -hold_margin $margin -verbose
+    repair_timing -hold -hold_margin $margin -verbose {*}$::hold_repair_options
     unset_path_exceptions -hold -to $aside
   }
 }

@@ -1,7 +1,25 @@
-# hold classes that need more than the stage's margin, on the global routes
+# the stage's repair on the global routes, with the delay cells for hold
 source [file join [file dirname [info script]] hold_classes.tcl]
+set ::hold_repair_options {}
+if {[info exists ::env(ROUTER_HOLD)]} {
+  source $::env(ROUTER_HOLD)
+}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# a tenth of each slew limit in hand from here on (see config.mk)
+set ::env(SLEW_MARGIN) 10
 global_route -start_incremental
 estimate_parasitics -global_routing
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing_helper -setup
+repair_timing_helper -hold {*}$::hold_repair_options
+
+# hold classes that need more than the stage's margin
 repair_hold_classes {memory 12 ports 20 scan 12 lane 15}
 
 # scan_en is a constant in both modes, so the repairs take its tree for a
