@@ -5,8 +5,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # repair on the routed wires; laypnr re-extracts, resizes and buffers, and
-# routes the changed nets again in rounds that it keeps only if they gain
-repair_routed_timing -setup_margin 5 -hold_margin 10 -design_args {-slew_margin 10} -extract_args "-ext_model_file $::env(RCX_RULES)"
+# routes the changed nets again in rounds that it keeps only if they gain.
+# Hold keeps 6 ps, over the routed view's largest optimism against the
+# sign-off (+4.8 ps on memory inputs), and stops at the margin: with one
+# end 2 ps under it, the repair had put in 2,663 buffers
+repair_routed_timing -setup_margin 5 -hold_margin 6 -hold_args {-hold_missed_only} -design_args {-slew_margin 10} -extract_args "-ext_model_file $::env(RCX_RULES)"
 
 # figures on a full extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -11,7 +11,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS) \
   LANE_LEF=$(CURDIR)/build/rro_lane/rro_lane.lef LANE_LIB=$(CURDIR)/build/rro_lane/rro_lane_ss.lib \
   LANE_LIB_FAST=$(CURDIR)/build/rro_lane/rro_lane_ff.lib LANE_GDS=$(CURDIR)/build/rro_lane/final/rro_lane_merge.gds \
-  ROUTER_SETTINGS=$(CURDIR)/tools/router_settings.tcl
+  ROUTER_SETTINGS=$(CURDIR)/tools/router_settings.tcl ROUTER_HOLD=$(CURDIR)/tools/router_hold.tcl
 
 # inputs of each stage, hashed into a stamp that changes only with their content
 flow_common = flow/common.mk flow/$(1)/config.mk tools/flow.mk
@@ -27,7 +27,7 @@ place_inputs_rro_top = build/rro_top/floorplan.odb flow/rro_top/clock_root.tcl f
   flow/place_repair.tcl flow/place_repaired.tcl \
   flow/scan_stitch.tcl flow/placed.tcl
 floorplan_order_rro_top = build/rro_lane/rro_lane.lef
-cts_inputs = build/$(1)/placed.odb constraints/$(1).func.sdc flow/pre_cts.tcl flow/post_cts.tcl $(cts_inputs_$(1))
+cts_inputs = build/$(1)/placed.odb constraints/$(1).func.sdc flow/pre_cts.tcl flow/post_cts.tcl tools/router_hold.tcl $(cts_inputs_$(1))
 grt_inputs = build/$(1)/cts.odb $(wildcard flow/$(1)/global_route.tcl) $(grt_inputs_$(1))
 route_inputs = build/$(1)/grt.odb
 final_db = $(or $(final_db_$(1)),build/$(1)/routed.odb)
@@ -35,7 +35,7 @@ final_inputs = $(call final_db,$(1)) flow/routed.tcl $(final_inputs_$(1))
 cts_inputs_rro_lane = flow/rro_lane/post_cts.tcl flow/scan_restitch.tcl
 cts_inputs_rro_top = flow/rro_top/pre_cts.tcl flow/rro_top/post_cts.tcl flow/rro_top/hold_classes.tcl flow/scan_restitch.tcl \
   build/rro_lane/rro_lane_ff.lib
-grt_inputs_rro_top = tools/router_settings.tcl flow/rro_top/post_global_route.tcl flow/rro_top/hold_classes.tcl
+grt_inputs_rro_top = tools/router_settings.tcl tools/router_hold.tcl flow/rro_top/post_global_route.tcl flow/rro_top/hold_classes.tcl
 final_inputs_rro_top = flow/rro_top/final_report.tcl build/rro_lane/final/rro_lane_merge.gds flow/rro_top/lane_gds.py
 final_db_rro_top = build/rro_top/eco.odb
 views_inputs = build/rro_lane/final/rro_lane.odb constraints/rro_lane.func.sdc flow/views.tcl
