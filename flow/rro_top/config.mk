@@ -39,7 +39,10 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/rro_top/clock_root.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rro_top/decision.tcl
-export PLACE_DENSITY = 0.62
+# The top's cells fill 35% of the room between the macros and lanes. At a
+# target density of 0.62 the placer spread them along the band, and the slew
+# repair after placement then took 13,000 buffers on the long nets
+export PLACE_DENSITY = 0.75
 
 # Timing-driven placement keeps the buffers of its repair passes by default.
 # At the top they were inserted at an overflow of 0.3, before the cells had
