@@ -260,9 +260,33 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      -
      -
      -
+   * - rro_lane_recovery
+     - 2026-12-25
+     - 8c1af67
+     - rro_lane
+     - hold and buffer recovery of the gated build, whole sign-off with ``--record``, SIGNOFF OPEN on the placed-cell goal alone (31,494 cells; mutants 27 of 30)
+     - +26.1 ps
+     - 0
+     - +12.2 ps
+     - 1, with free tracks
+     - 0
+     - 4,280.8 um2
+   * - rro_top_recovery
+     - 2026-12-25
+     - 8c1af67
+     - rro_top
+     - hold and buffer recovery of the gated build, whole sign-off with ``--record``, SIGNOFF OPEN on the lane's open run (levels) alone; goals passed with 109,543 placed cells and 146.26 mW, mutants 26 of 30, faults 3 of 3, DRC clean
+     - +54.8 ps
+     - 0
+     - +4.3 ps
+     - 86, with free tracks
+     - 0
+     - 17,411.6 um2
 
 The runs at depth 512 are described in the record "Depth 512: both levels through sign-off", with the ten worst setup and hold paths of each level.
 
 The runs of release 1.0 are described in the record "Release 1.0: both levels through sign-off with the release bars".
 
 The runs after release 1.0 are described in the record "Clock gates and buffer recovery: both levels through sign-off", and the runs that found the causes of the top's buffers on release 1.0's RTL in the record "Top buffer recovery on release 1.0".
+
+The runs of the hold and buffer recovery, from the rebuilt gated build to the candidate of release 1.1, are described in the record "Hold and buffer recovery on the gated build".
