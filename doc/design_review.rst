@@ -125,5 +125,5 @@ The architecture plan was reviewed against the block implementation specificatio
    * - 4.4
      - The chains were stitched after global placement, and the clock tree later grouped leaves by location alone. Chain neighbours met other leaves, and about 8,000 hold buffers stood on SI pins.
      - serious
-     - The top's chains are stitched again after the clock tree and before hold repair, leaf by leaf, and stay balanced. Hold is repaired with a margin for each endpoint class, from the measured difference between the flow's and the sign-off's hold slack.
-     - The buffer report's hold buffers by endpoint class before and after (run record "Clock gates and buffer recovery: both levels through sign-off": 7,261 on scan inputs at release 1.0, 1,795 after), ``make check-floorplan`` (chain balance) and ``make scan-shift-rro_top``.
+     - The chains of both levels are stitched again after the clock tree and before hold repair, leaf by leaf, and stay balanced. Hold is repaired with a margin for each endpoint class, from the measured difference between the flow's and the sign-off's hold slack at FF on the gated tree.
+     - The buffer report's hold buffers by endpoint class before and after (run record "Clock gates and buffer recovery: both levels through sign-off": 7,261 on scan inputs at release 1.0, 1,795 after; run record "Hold and buffer recovery on the gated build": 1,795 to 652 on the top's scan inputs and 1,589 to 98 on the lane's), ``make hold-compare-rro_top`` for the margins, ``make check-floorplan`` (chain balance) and ``make scan-shift-rro_lane`` and ``make scan-shift-rro_top`` on the routed netlists.

@@ -4,17 +4,17 @@ Vinaros-RRO is the receive replay-and-reorder engine of a Wi-Fi 7 client chip. I
 
 ![Routed top level](doc/rro_top_layout.png)
 
-The picture shows the routed top of run rro_top_gates, the build after release 1.0: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east. The routed lane is pictured in the integration notes.
+The picture shows the routed top of run rro_top_recovery, the latest build after release 1.0: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east. The routed lane is pictured in the integration notes.
 
 The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 297.0 um (122,787 um2) and each lane 75.6 um by 75.6 um.
 
 **Sign-off status: release 1.0.** Both levels say SIGNOFF PASS with the release bars (`signoff run --release`), in a clone of commit 10f9580 whose build folder started empty, where `make signoff` built both levels from synthesis to GDS, the hand-off views and the idle-power figure, and then ran both sign-off runs and `make targets` (runs rro_lane_release_1_0 and rro_top_release_1_0; the build was made at afa0e94, whose design inputs 10f9580 keeps). The clean build reproduced the layouts of runs rro_lane_depth512_route and rro_top_depth512_route byte for byte in DEF, netlist, SPEF and Liberty, so the figures below hold for both. A second DRC draw of each level (`--seed 2`) found no violation. The release notes are in [doc/releases.rst](doc/releases.rst), and the runs in the run record (runs, Release 1.0: both levels through sign-off with the release bars).
 
-**After release 1.0: release 1.1 not made.** Clock gates in the store, the lanes and the top's units, and a recovery of the top's buffers, were built at commit 9d463e9 and run whole through the sign-off at both levels (runs rro_lane_gates and rro_top_gates). Workload power fell from 302.85 mW to 146.20 mW at the top and from 7.95 mW to 2.19 mW in the lane, against goals of 220 mW and 6.0 mW. The top places 121,679 cells, against 142,170 at release 1.0 and a goal of 110,000. The lane says SIGNOFF OPEN with its placed-cell goal open, and the top says SIGNOFF OPEN, with its placed-cell goal, its mutant score and the lane's open run (levels) open. A release needs the release bars, which count only the released testbench, and that catches 22 of the top draw's 30 mutants on the gated RTL against 26. The release notes list each open item of the candidate with its reason, and the run record "Clock gates and buffer recovery: both levels through sign-off" gives the figures.
+**After release 1.0: release 1.1 not made.** Clock gates in the store, the lanes and the top's units were built at commit 9d463e9 (runs rro_lane_gates and rro_top_gates), and the hold and buffer recovery that followed at commit 8c1af67, whose layouts were run whole through the sign-off at both levels with the figures recorded (runs rro_lane_recovery and rro_top_recovery). Workload power fell from 302.85 mW to 146.26 mW at the top and from 7.95 mW to 2.25 mW in the lane, against goals of 220 mW and 6.0 mW. The top places 109,543 cells, against 142,170 at release 1.0 and a goal of 110,000, and the lane 31,494 against its share of 30,000. The lane says SIGNOFF OPEN on its placed-cell goal alone, and the top says SIGNOFF OPEN on the lane's open run (levels) alone. A release needs the release bars, which count only the released testbench, and that catches 22 of the top draw's 30 mutants on the gated RTL against 26. The release notes list each open item with its reason, and the run record "Hold and buffer recovery on the gated build" gives the figures.
 
 ## Targets and results
 
-The rows give release 1.0's figures, except the last four, which give the build after it (the release notes compare the two in full).
+The rows give release 1.0's figures, except the last five, which give the latest build after it (the release notes compare the two in full).
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
@@ -39,10 +39,11 @@ The rows give release 1.0's figures, except the last four, which give the build 
 | Mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | sign-off, rro_top_release_1_0 at 10f9580 |
 | Mutants caught, lane draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | sign-off, rro_lane_release_1_0 at 10f9580 |
 | Cells | about 320,000 placed | 309,173 synthesized at all levels; 382,130 placed in the routed layouts (8 x 29,995 in the lanes, 142,170 at the top; the sign-off counts no taps), 19% over 320,000 and 9% over the corrected plan of about 350,000 | sign-off, rro_lane_release_1_0 and rro_top_release_1_0 at 10f9580, and the sizing record |
-| Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | 146.20 mW after release 1.0, against 302.85 mW | sign-off, rro_top_gates at 9d463e9 |
-| Workload power, lane | at most 6.0 mW (sign-off goal) | 2.19 mW after release 1.0, against 7.95 mW | sign-off, rro_lane_gates at 0fdd124 |
-| Placed cells, top | at most 110,000 (sign-off goal) | 121,679 after release 1.0, against 142,170; open | sign-off, rro_top_gates at 9d463e9 |
-| Placed cells, block | about 350,000 | 384,255 after release 1.0 (8 x 32,822 + 121,679); open | sign-off, rro_lane_gates and rro_top_gates |
+| Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | 146.26 mW after release 1.0, against 302.85 mW | sign-off, rro_top_recovery at 8c1af67 |
+| Workload power, lane | at most 6.0 mW (sign-off goal) | 2.25 mW after release 1.0, against 7.95 mW | sign-off, rro_lane_recovery at 8c1af67 |
+| Placed cells, top | at most 110,000 (sign-off goal) | 109,543 after release 1.0, against 142,170 | sign-off, rro_top_recovery at 8c1af67 |
+| Placed cells, lane | at most 30,000 (sign-off goal) | 31,494 after release 1.0, against 29,995; open | sign-off, rro_lane_recovery at 8c1af67 |
+| Placed cells, block | about 350,000 | 361,495 after release 1.0 (8 x 31,494 + 109,543), 3% over; open | sign-off, rro_lane_recovery and rro_top_recovery |
 
 `make targets` ran in the release clone at commit 10f9580, after both sign-off runs, on the layouts that the clone built; they equal those of runs rro_lane_depth512_route and rro_top_depth512_route byte for byte in DEF, netlist and SPEF.
 
