@@ -4,63 +4,62 @@ Releases
 Release 1.1, not made
 ---------------------
 
-Release 1.1 is the power and area recovery after release 1.0: clock gates in the store, in the lanes and in the top's units, the top's chains stitched again after the clock tree, and hold repaired with a margin for each endpoint class. Its function, clocks, ports, outline and testbench are release 1.0's. The candidate is the build of commit 9d463e9 of ``main``, whose RTL, constraints and flow the later commits keep. Its layouts were run whole through the sign-off command at both levels (runs rro_lane_gates and rro_top_gates, with the figures recorded). It was not released, because the release bars count the released testbench alone, and that catches 22 of the top draw's 30 mutants against 26 on the RTL with gates. With the gate comparison as an extra bench the draw reaches 26 of 30, which passes without the release bars. Release 1.0 stays the released block.
+Release 1.1 is the power and area recovery after release 1.0: clock gates in the store, in the lanes and in the top's units, the chains of both levels stitched again after the clock tree, hold repaired with a margin for each endpoint class, and the hold and buffer recovery of the gated build. Its function, clocks, ports, outline and testbench are release 1.0's. The candidate is the build of commit 8c1af67 of ``main``, whose RTL, constraints and flow the later commits keep. Its layouts were run whole through the sign-off command at both levels with the figures recorded (runs rro_lane_recovery and rro_top_recovery). The top meets its goals of 110,000 placed cells and 220 mW, and the lane its goal of 6.0 mW but not its 30,000 placed cells. It was not released, because the release bars count the released testbench alone, and that catches 22 of the top draw's 30 mutants against 26 on the RTL with gates. With the gate comparison as an extra bench the draw reaches 26 of 30, which passes without the release bars. Release 1.0 stays the released block.
 
 .. list-table:: Release 1.0 against the candidate
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (10f9580)
-     - Candidate
+     - Candidate (8c1af67)
    * - Placed cells, lane and top
      - 29,995 and 142,170
-     - 32,822 and 121,679
+     - 31,494 and 109,543
    * - Placed cells, block
      - 382,130
-     - 384,255
-   * - Buffers at the top: hold, setup, slew, other
-     - 16,323, 4,712, 28,304, 2,866
-     - 14,895, 10,834, 10,161, 4,821
+     - 361,495
+   * - Buffers at the top: hold, setup, slew and length, ports and clock tree
+     - 16,323, 4,712, 29,016, 2,154
+     - 4,408, 8,232, 12,704, 3,276
    * - Workload power, lane (sign-off)
      - 7.95 mW
-     - 2.19 mW
+     - 2.25 mW
    * - Workload power, top with lanes and memories (sign-off)
      - 302.85 mW
-     - 146.20 mW
+     - 146.26 mW
    * - Top power by class (own analysis): memories' Liberty, lanes, flip-flops, clock tree, buffers, logic
      - 94.7, 66.1, 29.5, 13.1, 11.2, 2.9 mW
-     - 13.7, 19.0, 11.9, 6.8, 8.8, 3.2 mW
+     - POWER_CLASSES
    * - Setup at SS and hold at FF, lane
      - +33.0 ps, +9.9 ps
-     - +12.3 ps, +12.2 ps
+     - +26.1 ps, +12.2 ps
    * - Setup at SS and hold at FF, top
      - +64.0 ps, +5.4 ps
-     - +46.2 ps, +13.4 ps
+     - +54.8 ps, +4.3 ps
    * - Skew within ``clk_core`` at SS, top
      - 71.8 ps
-     - 95.2 ps
+     - 116.9 ps
    * - Insertion at SS, core, half, quarter
      - 520.6, 510.6, 492.4 ps
-     - 572.7, 559.6, 538.5 ps
+     - 576.0, 551.5, 542.3 ps
    * - Static IR drop, lane and top
      - 0.16%, 1.41%
-     - 0.14%, 1.09%
+     - 0.15%, 1.08%
    * - SLVT share, lane and top
      - 4.0%, 11.5%
-     - 7.2%, 5.1%
+     - 8.2%, 5.6%
    * - Idle standard-cell power, share of full load
      - 3.4%
      - 3.7%
 
-The run record "Clock gates and buffer recovery: both levels through sign-off" gives the sources of these figures.
+The run records "Clock gates and buffer recovery: both levels through sign-off" and "Hold and buffer recovery on the gated build" give the sources of these figures.
 
 Open items of the candidate, each with its reason:
 
 - The top's mutant draw with the released testbench, 22 of 30 against 26. The draw moved into the gating logic, and the testbench is locked as released. The survivors and the better test that catches four of them are in the specification (Verification).
-- The top places 121,679 cells against 110,000, and the block 384,255 against about 350,000, after three attempts (the run record). Setup repair on the nets that cross the band limits the count, and the RTL copies of the crossbar's write word and the dispatcher's take that would shorten them were not made.
-- The lane places 32,822 cells against its share of 30,000, for its 114 gates, their enable registers and the trees below them, and its chains are not yet stitched again after its clock tree (1,589 hold buffers on scan inputs, against 304 in release 1.0).
+- The lane places 31,494 cells against its share of 30,000. Its netlist synthesizes to 28,744 cells with its 114 gates and their enable registers, which leaves 1,256 for buffers, and its setup repair alone keeps 1,562 at a setup slack of +26.1 ps. The block places 361,495 cells against about 350,000.
 - The lane's starting utilization in release 1.0's outline is 69.8%, against the plan's 68%.
-- The hold margins by endpoint class were measured on release 1.0's tree, not on the gated tree.
+- The top's skew within ``clk_core`` at SS is 116.9 ps against the limit of 120 ps, and its hold at FF +4.3 ps. Both pass with little in hand.
 
 Release 1.0
 -----------

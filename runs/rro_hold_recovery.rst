@@ -1,13 +1,13 @@
 Hold and buffer recovery on the gated build
 ===========================================
 
-The gated build of commit 9d463e9 was rebuilt on a new machine from its committed files (``make final-rro_lane final-rro_top`` at six flow threads) and gave the same counts as runs rro_lane_gates and rro_top_gates within a few cells: 32,820 routed cells in the lane and 121,671 at the top, by the flow's own count. Hold was then the largest buffer class at the top, with 14,895 buffers, and the lane's hold buffers had grown from 478 to 1,837. Each fix below was judged on the routed top of a flow run that starts from the same netlists, by the buffer report (``make buffer-report-LEVEL``) and the flow's own timing. The flow's runs repeat exactly at a fixed thread count, but any change in the lane moves the top's placement through the lane's views, and runs that differ only in the lane spread by about 1,500 cells at the top. Each change was therefore judged by the class and stage that it acts on, not by the total alone.
+The gated build of commit 9d463e9 was rebuilt on a new machine from its committed files (``make final-rro_lane final-rro_top`` at six flow threads) and gave the same counts as runs rro_lane_gates and rro_top_gates within a few cells: 32,820 routed cells in the lane and 121,671 at the top, by the flow's own count. Hold was then the largest buffer class at the top, with 14,895 buffers, and the lane's hold buffers had grown from 478 to 1,837. Each fix below was judged on the routed top of a flow run that starts from the same netlists, by the buffer report (``make buffer-report-LEVEL``) and the flow's own timing. The flow's runs repeat exactly at a fixed thread count, but a change in the lane's flow also moves the top's placement through the lane's views, and one such change moved the top by 1,500 cells in one run and by 2,500 in the other direction in another (G6 and G8 below). Each change was therefore judged by the class and stage that it acts on, not by the total alone.
 
 Causes
 ------
 
 - Hold repair after placement ran with ideal clocks and put 2,005 buffers on 1,346 endpoints of the top before the tree had set the skew that decides which of them miss.
-- The platform bars the delay cells ``HB1xp67`` to ``HB4xp67`` together with its weak cells, so hold was padded with chains of ``BUFx2``.
+- The platform bars the delay cells ``HB1xp67`` to ``HB4xp67`` together with its weak cells, so hold was padded with chains of ``BUFx2`` and ``HB1xp67``, the one delay cell that the repair took all the same.
 - The router's hold repair goes on padding endpoints that already meet the margin. At the top's global route it reached the 5 ps margin with 1,122 buffers and then added 3,922 more, while the worst endpoint stayed at +6.7 ps::
 
       Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
