@@ -29,7 +29,7 @@ Release 1.1 is the power and area recovery after release 1.0: clock gates in the
      - 146.26 mW
    * - Top power by class (own analysis): memories' Liberty, lanes, flip-flops, clock tree, buffers, logic
      - 94.7, 66.1, 29.5, 13.1, 11.2, 2.9 mW
-     - POWER_CLASSES
+     - 13.7, 19.4, 11.9, 7.0, 7.7, 3.4 mW
    * - Setup at SS and hold at FF, lane
      - +33.0 ps, +9.9 ps
      - +26.1 ps, +12.2 ps

@@ -278,6 +278,8 @@ The lock check was not applicable in that checkout, which has no lock beside it.
      - 25 of 30 (two extra bench runs)
      - 26 of 30, 18 of 20
 
+The power report of the project's own analysis (``make power-report-rro_top``, the testbench's activity at TT) gives the top 159.17 mW, against 159.48 mW on the gated build: 13.66 mW in the memories' Liberty, 96.00 mW fixed in the memories, 19.41 mW in the eight lanes, 11.91 mW in flip-flops, 7.01 mW in the clock tree, 7.68 mW in buffers, 3.41 mW in logic and 0.08 mW in clock gates. Buffers fell by 1.13 mW and the clock tree rose by 0.20 mW.
+
 The top's worst hold is a register data pin in the ingress, ``u_ingress.g_entry[0].data_q[257]`` to ``u_ingress.rest_data[129]`` D, at +4.3 ps in both modes, where the repairs kept 5 ps in the flow's view. Before the routed ECO stopped at its margin, the sign-off's slack check on G7's layout had read +3.2 ps on a data pin of the egress. The released testbench alone catches 22 of the top draw's 30 mutants, which the release bars count.
 
 From ``make targets`` on the same layouts:
