@@ -74,7 +74,7 @@ The gate comparison (`make gate-compare`) simulates the current RTL beside relea
 
 The top's sign-off also runs the comparison as an extra bench, for coverage and mutants, with seed 4 over 20,000 root cycles, seed 8 over 40,000 and the PN sweep with seed 12. The sign-off starts every register at a random value, so the two sides can disagree in registers without a reset. Under `+valid_only` the egress data and keep are therefore compared only while `out_valid` is high, and `axi_rdata`, `axi_rresp` and `axi_bresp` only while their valid is high. The handshake outputs and `scan_out` are still compared at every edge. `make gate-compare` starts both sides from zero and compares everything at every edge.
 
-Two reports describe a routed level and run outside CI. `make buffer-report-LEVEL` counts every buffer of the final database by the stage that added it, by its class (hold, setup, slew, length, ports, clock) and by the pins at the end of its chain, and draws the buffers on the die. `make power-report-LEVEL` splits the workload's power at TT into flip-flops, clock tree, clock gates, buffers, logic and macros; the top adds the memories' fixed power and each lane from the lane's own analysis. Both read the folder `REPORT_DB` (default `build`, with one folder a level), the power report also the testbench's activity in `REPORT_BENCH`, and both write to `build/reports`. `make reports-bad` shows each of them failing on a broken input. The rules are in `scripts/reports.mk`.
+Three reports describe a routed level and run outside CI. `make buffer-report-LEVEL` counts every buffer of the final database by the stage that added it, by its class (hold, setup, slew, length, ports, clock) and by the pins at the end of its chain, and draws the buffers on the die. `make power-report-LEVEL` splits the workload's power at TT into flip-flops, clock tree, clock gates, buffers, logic and macros; the top adds the memories' fixed power and each lane from the lane's own analysis. Both read the folder `REPORT_DB` (default `build`, with one folder a level), the power report also the testbench's activity in `REPORT_BENCH`, and both write to `build/reports`. The third, the hold comparison, is described below. `make reports-bad` shows each of them failing on a broken input. The rules are in `scripts/reports.mk`.
 
 `make hold-compare-LEVEL` measures how far the flow's hold slack at FF lies from the sign-off's, by the endpoint classes of the top's hold repair (register D pins, D pins behind input ports, SI pins, memory inputs, lane inputs and output ports). The final database of `REPORT_DB` is read in the flow's own session with both corners, on placement estimates, on global routes and on the flow's extraction. The sign-off command's slack check runs into a folder of its own, and the final netlist is then timed on its FF parasitics. For each class and view, `build/reports/LEVEL_hold_compare.txt` gives the endpoints, those whose flow slack lies between 0 and 30 ps, and the median and largest difference over these, or over the whole class where none lies there. The target fails unless every endpoint is found in both lists and the worst one matches the sign-off's report within 1 ps. The sign-off reads the level's files under `build/`, so `REPORT_DB` must hold the same DEF. `make hold-compare-bad` is part of `make reports-bad`.
 
