@@ -372,5 +372,5 @@ Not done or unmet
 -----------------
 
 - The lane's placed cells stay over its share of 30,000.
-- The comparison of hold slack was made on the gated build's layout, before these fixes. It was not run again on the final layouts, whose hold the sign-off judges.
+- The comparison of hold slack was made on the gated build's layout, before these fixes. Run again on the final top (``make hold-compare-rro_top``), it failed its own check and gave no table: its session reads the worst output hold at ``scan_out[5]`` as +49.26 ps, against +50.30 ps in the sign-off's report, 1.04 ps apart where it allows 1 ps. The cause of that difference was not found, and the margins were not checked on the final layouts except through the sign-off's hold.
 - Each change was tried in one flow run. No change was judged over several placements.
