@@ -7,11 +7,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $microns / $microns}]
 }
 
-# the outline is release 1.0's, which the top and chip integration place;
-# it came from a square core at 68% starting utilization, snapped so that
-# the eight copies at the top sit on rows and tracks in either orientation
-set width 73.440
-set height 73.440
+# a square core at no more than 68% starting utilization with the clock
+# gates, snapped to 1.08 um so that the eight copies at the top sit on rows
+# and tracks in either orientation; release 1.0's 73.44 um core held the
+# gated netlist at 69.8%
+set width 74.520
+set height 74.520
 set margin $::env(CORE_MARGIN)
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
