@@ -54,11 +54,12 @@ names = ["test_mode"]
 reason = "the lane's clock gates take scan_en as their test enable, and the lane has no clock mux or reset bypass of its own, so only the top's clock and reset cells read test_mode; the pin stays so that the lane's scan interface matches the top's"
 
 # power and area after release 1.0: the lane's share of the block's
-# 350,000 placed cells is 8 x 30,000, and the top's 110,000
+# 366,000 placed cells is 8 x 32,000 with its clock gates, and the top's
+# 110,000
 [[goal]]
 figure = "power_mw"
 max = 6.0
 
 [[goal]]
 figure = "placed_cells"
-max = 30000
+max = 32000
