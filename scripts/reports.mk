@@ -96,9 +96,23 @@ power-report-bad: power-report-rro_lane
 	  $(REPORT_TOOL) scripts/power_report.tcl,$(REPORT_OUT)/bad_power.log,power_report.tcl,FAIL  rro_top_power_report_workload_clock_gates: clock gate u_clocks.u_half_gate.u_cell has no simulated output)
 	grep "^FAIL" $(REPORT_OUT)/bad_power.log
 
-reports-bad: buffer-report-bad power-report-bad hold-compare-bad
+# area of the lane's clock gates and of the cells that serve only their
+# enables, by class of gate, on the floorplan's netlist
+gate-area-rro_lane: build/rro_lane/floorplan.odb
+	mkdir -p $(REPORT_OUT)
+	ODB=$< $(REPORT_TOOL) scripts/gate_area.tcl > $(REPORT_OUT)/rro_lane_gate_area.log 2>&1 \
+	  || (grep FAIL $(REPORT_OUT)/rro_lane_gate_area.log || tail -n 5 $(REPORT_OUT)/rro_lane_gate_area.log; exit 1)
+	sed -n '/^class/,/^total/p' $(REPORT_OUT)/rro_lane_gate_area.log | tee $(REPORT_OUT)/rro_lane_gate_area.txt
 
-.PHONY: buffer-report-bad power-report-bad reports-bad report-activity power-report-rro_lane power-report-rro_top
+# the top's floorplan, whose gates fall in no class of the lane's
+gate-area-bad: build/rro_top/floorplan.odb
+	mkdir -p $(REPORT_OUT)
+	$(call expect_failure,ODB=$< $(REPORT_TOOL) scripts/gate_area.tcl,$(REPORT_OUT)/bad_gate_area.log,gate_area.tcl,FAIL  gate_area: .* of no class)
+	grep "^FAIL" $(REPORT_OUT)/bad_gate_area.log
+
+reports-bad: buffer-report-bad power-report-bad hold-compare-bad gate-area-bad
+
+.PHONY: buffer-report-bad power-report-bad reports-bad gate-area-rro_lane gate-area-bad report-activity power-report-rro_lane power-report-rro_top
 
 # Hold slack at FF of each endpoint class, in the flow's views against the
 # sign-off's. The sign-off judges the level's files under build/, so the
