@@ -1,3 +1,8 @@
+# Set the platform's cell list again before the repair. The stage's own
+# script sets none, so the delay cells and the other barred cells were free
+# to it, and chains of HB1xp67 crossed the band at about 120 ps a stage
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Hold waits for the clock tree. With ideal clocks the repair after
 # placement padded 1,346 endpoints with 2,005 buffers at the top, before the
 # tree had set the skew that decides which of them miss
