@@ -24,7 +24,7 @@ floorplan_inputs_rro_top = build/rro_top/synth/rro_top.v constraints/rro_top.fun
   flow/rro_top/floorplan.tcl flow/rro_top/macros.tcl flow/rro_top/pins.tcl flow/rro_top/pdn.tcl \
   flow/scan_swap.tcl
 place_inputs_rro_top = build/rro_top/floorplan.odb flow/rro_top/clock_root.tcl flow/rro_top/decision.tcl \
-  flow/place_repair.tcl flow/place_repaired.tcl \
+  flow/place_repair.tcl flow/place_repaired.tcl build/rro_lane/rro_lane_ss.lib \
   flow/scan_stitch.tcl flow/placed.tcl
 floorplan_order_rro_top = build/rro_lane/rro_lane.lef
 cts_inputs = build/$(1)/placed.odb constraints/$(1).func.sdc flow/pre_cts.tcl flow/post_cts.tcl tools/router_hold.tcl $(cts_inputs_$(1))
