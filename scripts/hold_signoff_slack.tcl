@@ -31,6 +31,30 @@ read_verilog $::env(NETLIST)
 link_design $level
 read_spef $spef
 
+# Name the top's blocks to the constraints' helper, which leaves blocks out of
+# each clock's mean arrival by the masters of a layout database that this
+# timer does not read. Counted in, the clock pins of the lanes and memories
+# move the mean of clk_core, and its ports take another reference register
+# than in the sign-off
+set blocks [expr {$level eq "rro_top" ? {fakeram_256x64 rro_lane} : {}}]
+namespace eval ::ord {}
+proc ::ord::get_db {} { return block_library }
+proc block_library {method} {
+  switch $method {
+    getLibs { return block_library }
+    getMasters { return [lmap name $::blocks { set name block_$name }] }
+  }
+}
+proc block_master {name method} {
+  switch $method {
+    isBlock { return 1 }
+    getName { return $name }
+  }
+}
+foreach name $blocks {
+  interp alias {} block_$name {} block_master $name
+}
+
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
