@@ -20,10 +20,13 @@ source [file join [file dirname [info script]] .. flow rro_top hold_classes.tcl]
 set out $::env(OUT)
 set file [open $out.new w]
 
-# worst fast-corner hold slack over the clocks of every classed endpoint
+# worst fast-corner hold slack over the clocks of every classed endpoint.
+# Removal checks stay out, as in the sign-off's session, although the class
+# of register data pins holds the reset synchronizers' RESETN pins
 proc write_slacks {file view names} {
   set worst [dict create]
   foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000000 -endpoint_path_count 1] {
+    if {[$end check_role] ni {hold "output hold"}} continue
     set name [string map {\\ {}} [get_full_name [get_property $end endpoint]]]
     if {![dict exists $names $name]} continue
     set slack [expr {[$end slack] * 1e12}]
