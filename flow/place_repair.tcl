@@ -1,7 +1,6 @@
-# Set the platform's cell list again before the repair. The stage's own
-# script sets none, so the delay cells and the other barred cells were free
-# to it, and chains of HB1xp67 crossed the band at about 120 ps a stage
-set_dont_use $::env(DONT_USE_CELLS)
+# The stage's own script sets no cell list, so the delay cells were free to
+# the repair, and chains of HB1xp67 crossed the band at about 120 ps a stage
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Hold waits for the clock tree. With ideal clocks the repair after
 # placement padded 1,346 endpoints with 2,005 buffers at the top, before the
