@@ -38,6 +38,7 @@ cts_inputs_rro_top = flow/rro_top/pre_cts.tcl flow/rro_top/post_cts.tcl flow/rro
 grt_inputs_rro_top = tools/router_settings.tcl tools/router_hold.tcl flow/rro_top/post_global_route.tcl flow/rro_top/hold_classes.tcl
 final_inputs_rro_top = flow/rro_top/final_report.tcl build/rro_lane/final/rro_lane_merge.gds flow/rro_top/lane_gds.py
 final_db_rro_top = build/rro_top/eco.odb
+final_db_rro_lane = build/rro_lane/eco.odb
 views_inputs = build/rro_lane/final/rro_lane.odb constraints/rro_lane.func.sdc flow/views.tcl
 
 define flow_stamp
@@ -170,6 +171,21 @@ build/rro_top/eco.odb: build/rro_top/eco.inputs
 
 eco-rro_top: build/rro_top/eco.odb
 .PHONY: eco-rro_top
+
+# the lane's slew on the extracted wires, mended by flavor swaps alone
+build/rro_lane/eco.inputs: flow-stamp-check | build/rro_lane/routed.odb
+	$(call flow_stamp,build/rro_lane/routed.odb flow/rro_lane/eco.tcl $(call flow_common,rro_lane))
+
+build/rro_lane/eco.odb: build/rro_lane/eco.inputs
+	mkdir -p $(call flow_results,rro_lane)
+	cp build/rro_lane/routed.odb $(call flow_results,rro_lane)/5_route.odb
+	cp build/rro_lane/routed.sdc $(call flow_results,rro_lane)/5_route.sdc
+	OUT=build/rro_lane $(call flow_make,rro_lane) run RUN_SCRIPT=$(CURDIR)/flow/rro_lane/eco.tcl > build/rro_lane/eco.log 2>&1 \
+	  || (grep FAIL build/rro_lane/eco.log || tail -n 40 build/rro_lane/eco.log; exit 1)
+	cp $(call flow_results,rro_lane)/5_route_eco.odb $@
+
+eco-rro_lane: build/rro_lane/eco.odb
+.PHONY: eco-rro_lane
 
 # the lane's abstract and one timing view a corner for the top, each
 # corner in a session of its own, from constraints without the driving
