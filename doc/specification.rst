@@ -547,7 +547,7 @@ The band between the two lane rows holds the top's logic in the order of the dat
 
 The lane pins stand on the south edge in groups that follow the band from west to east: records, configuration, decisions, status, then releases with their checks, and the scan pins at both ends. The decision pins are at the middle of the edge, so that over the eight lanes they center on the die center. The dispatcher's grant registers, decision mux and decision registers are held there, between the clock root and the north lane row. Left to the placer, the mux spread over the middle of the die while the decision registers stayed with the tag buffer in the west, and the nearest lane's decision was the top's worst path.
 
-At a ``WINDOW_DEPTH`` of 512 each lane is 75.6 um by 75.6 um and the die is 413.424 um by 297.0 um (122,787 um2). The die width is set by the memory groups, with a center gap of 20 um and edge gaps of 10 um, and not by the lane rows, which span 334.8 um.
+At a ``WINDOW_DEPTH`` of 512, with the clock gates, each lane is 76.68 um by 76.68 um (a core of 74.52 um square at 67.8% starting utilization) and the die is 413.424 um by 295.92 um (122,340 um2). Release 1.0's lane, without the gates, was 75.6 um square. The die width is set by the memory groups, with a center gap of 20 um and edge gaps of 10 um, and not by the lane rows, which span 339.12 um.
 
 The sizes are derived as follows. The figures follow from the synthesis recorded in the run record Trial synthesis and window depth.
 

@@ -56,7 +56,9 @@ The block places 361,739 cells without taps against the plan's 320,000, so it is
 
 Correction after release 1.0. The column "taps left out" above is wrong. The sign-off's ``placed_cells`` counts only the cells in rows that have signal pins, so its figures (29,995 a lane and 142,170 at the top in runs rro_lane_release_1_0 and rro_top_release_1_0) never held the taps, and the taps were subtracted from a count that did not contain them. Release 1.0 places 382,130 cells (8 x 29,995 + 142,170), which is 19% over the specification's estimate of 320,000, not 13%. The plan's budgets, corrected after trial synthesis and the PN path, are about 30,000 placed cells a lane, at most 110,000 at the top, and about 350,000 for the block with its 32 SRAMs. Against that planned size release 1.0 is 9% over, and all of the excess is at the top, where 52,205 of the 142,170 cells are buffers.
 
-The lane is 75.6 um by 75.6 um. The first die at depth 512 was 433.512 um by 290.52 um (125,944 um2), over the die-area goal of 124,071.1 um2, because the band grew for the top's logic while the width stayed set by the memory groups and three gaps of 20 um. With a center gap of 20 um and edge gaps of 10 um the die is 413.424 um by 297.0 um (122,787 um2).
+Correction after the clock gates. The gated lane synthesizes to about 28,700 cells (28,744 in run rro_lane_recovery), and its buffers have stayed near 10% of its placed cells, so a lane with its gates places up to about 32,000 cells and not 30,000. The plan's budgets are therefore at most 32,000 placed cells a lane, at most 110,000 at the top, and at most about 366,000 for the block (8 x 32,000 + 110,000) with its 32 SRAMs. The lane's sign-off goal follows the new budget. The gates also raised the lane's synthesized area from about 3,635 um2 (67.4% of release 1.0's core of 73.44 um square) to 3,766 um2 (69.8%), so the lane's core grows to 74.52 um square (67.8%) and its outline to 76.68 um square. The die grows by 1.08 um for each lane row, from 413.424 um by 293.76 um to 413.424 um by 295.92 um (122,340 um2), within the die goal of 124,071.1 um2, and the channels between lanes stay at 10.8 um (run record "Release 1.1").
+
+The lane was 75.6 um by 75.6 um at release 1.0. The first die at depth 512 was 433.512 um by 290.52 um (125,944 um2), over the die-area goal of 124,071.1 um2, because the band grew for the top's logic while the width stayed set by the memory groups and three gaps of 20 um. With a center gap of 20 um and edge gaps of 10 um the die is 413.424 um by 297.0 um (122,787 um2).
 
 .. list-table:: Flow figures of the routed levels
    :header-rows: 1
