@@ -1549,6 +1549,89 @@ module rro_tb;
     pn_floor_cases();
     final_check();
     check_all_counters();
+
+    last_pn_rows();
+    pn_window_sweep();
+    final_check();
+    check_all_counters();
+  endtask
+
+  // last_pn of every lane, key slot and generation as its key write sets it: the starting PN itself fails the check at
+  // release and the next PN passes. The starting PNs climb above every PN used before, so a row that misses its key
+  // write passes the starting PN, and they alternate odd and even so that no bit of a row's low end stays untried
+  task automatic last_pn_rows();
+    longint pn;
+    int id[2];
+    logic [127:0] record;
+    for (int tid = 0; tid < LANES; tid++)
+      restart_lane(tid, 64, 16 * tid, stimulus.lane_key[tid], stimulus.pn_next[stimulus.lane_key[tid]]);
+
+    for (int slot = 0; slot < 2; slot++)
+      for (int write = 0; write < 2; write++) begin
+        for (int tid = 0; tid < LANES; tid++) begin
+          id[0] = stimulus.lane_key[tid];
+          id[1] = (id[0] + 1) % 4;
+          pn = (longint'(1) << 40) + 64'(tid) * 48'h10_0000 + 64'(2 * slot + write) * 48'h1_0000 + 64'(write == 0);
+          set_key(tid, slot, 1, id[slot], pn);
+        end
+        for (int tid = 0; tid < LANES; tid++) begin
+          id[0] = stimulus.lane_key[tid];
+          id[1] = (id[0] + 1) % 4;
+          pn = (longint'(1) << 40) + 64'(tid) * 48'h10_0000 + 64'(2 * slot + write) * 48'h1_0000 + 64'(write == 0);
+          record = stimulus.make_record(tid, int'(stimulus.sn_next[tid]++), pn, id[slot]);
+          fix(record, RM_RELEASE_REPLAY, $sformatf("starting PN of key slot %0d, write %0d", slot, write));
+          stimulus.put(record);
+          record = stimulus.make_record(tid, int'(stimulus.sn_next[tid]++), pn + 1, id[slot]);
+          fix(record, ST_IN_ORDER, $sformatf("PN after the start of key slot %0d, write %0d", slot, write));
+          stimulus.put(record);
+        end
+        drain();
+      end
+  endtask
+
+  // every PN window bit of every lane and key slot: the 1,024 PNs of the window in pairs, the higher PN one SN ahead so
+  // that pn_top rises by two and the lower PN lands below it, then each PN again into the hole at win_start as REPLAY
+  task automatic pn_window_sweep();
+    longint base[LANES][2];
+    int id[LANES][2];
+    int sn[LANES];
+    logic [127:0] record;
+    watchdog_cycles = cyc + 80000;
+    for (int tid = 0; tid < LANES; tid++) begin
+      id[tid][0] = stimulus.lane_key[tid];
+      id[tid][1] = (id[tid][0] + 1) % 4;
+      for (int slot = 0; slot < 2; slot++) begin
+        base[tid][slot] = (longint'(1) << 41) + 64'(tid) * 48'h10_0000 + 64'(slot) * 48'h8_0000;
+        set_key(tid, slot, 1, id[tid][slot], base[tid][slot]);
+      end
+      sn[tid] = int'(stimulus.sn_next[tid]);
+    end
+
+    for (int k = 0; k < PN_WINDOW / 2; k++)
+      for (int tid = 0; tid < LANES; tid++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          stimulus.put(stimulus.make_record(tid, (sn[tid] + 1) % 4096, base[tid][slot] + 2 * k + 2, id[tid][slot]));
+          stimulus.put(stimulus.make_record(tid, sn[tid] % 4096, base[tid][slot] + 2 * k + 1, id[tid][slot]));
+          sn[tid] += 2;
+        end
+      end
+    wait_sent();
+    step(200);
+
+    for (int offset = 1; offset <= PN_WINDOW; offset++)
+      for (int tid = 0; tid < LANES; tid++)
+        for (int slot = 0; slot < 2; slot++) begin
+          record = stimulus.make_record(tid, sn[tid] % 4096, base[tid][slot] + offset, id[tid][slot]);
+          fix(record, ST_REPLAY, "PN window bit set by the sweep");
+          stimulus.put(record);
+        end
+
+    // the holes filled
+    for (int tid = 0; tid < LANES; tid++) begin
+      stimulus.put(stimulus.make_record(tid, sn[tid] % 4096, base[tid][0] + PN_WINDOW + 1, id[tid][0]));
+      stimulus.sn_next[tid] = (sn[tid] + 1) % 4096;
+    end
+    drain(40000);
   endtask
 
   // design review row 2.2 and row 1.5: SN 101 with PN 1001 and SN 103 with PN 3000 accepted, PN 1001 again with its SN
