@@ -1403,6 +1403,10 @@ module rro_tb;
       allow_alternative(retries[index], 0, ST_DUPLICATE);
     final_check();
     check_all_counters();
+
+    queued_move_after_timeout();
+    final_check();
+    check_all_counters();
   endtask
 
   // a window move onto a held record, then a BAR 2048 past the new win_start, which the scanner's advance brings in range
@@ -1460,6 +1464,56 @@ module rro_tb;
       end
       // a held record after a hole, a move onto it, and in the next cycle a BAR 2048 past the held record, which
       // the scanner's advance over the held record brings in range (as in move_behind_move)
+      held_sn = start + 1;
+      stimulus.put(stimulus.make_record(0, held_sn, stimulus.pn_next[0]++, 0));
+      wait_sent();
+      step(10);
+      stimulus.put(stimulus.make_record(0, held_sn + 7, stimulus.pn_next[0]++, 0));
+      stimulus.put(stimulus.make_record(0, held_sn + 2048, stimulus.pn_next[0]++, 0, 1));
+      wait_sent();
+      step(10);
+      out_mode = 1;
+      drain();
+      base = (held_sn + 2048 + 20) % 4096;
+    end
+  endtask
+
+  // The queued moves again behind a timeout skip, whose TIMEOUT region shifts both regions of one cycle by one place,
+  // so that the second reaches the even places of the region queue. The timeout is long enough for the move onto the
+  // held record to come first.
+  task automatic queued_move_after_timeout();
+    int base;
+    int start;
+    int held_sn;
+    base = 3500;
+    for (int queued = 0; queued < 14; queued += 2) begin
+      restart_lane(0, 8, base, 0, stimulus.pn_next[0], 60);
+      stall_egress();
+      for (int sn = base; sn < base + 40; sn++)
+        stimulus.put(stimulus.make_record(0, sn, stimulus.pn_next[0]++, 0));
+      wait_sent();
+      step(20);
+      start = base + 40;
+
+      // timeout skip over the hole at the start
+      stimulus.put(stimulus.make_record(0, start + 1, stimulus.pn_next[0]++, 0));
+      wait_sent();
+      step(200);
+      model.expire(0);
+      wait_window(0);
+      start = start + 2;
+
+      for (int region = 0; region < queued; region++) begin
+        if (region % 2 == 0) begin
+          start = start + 1;
+          stimulus.put(stimulus.make_record(0, start, stimulus.pn_next[0]++, 0, 1));
+        end else begin
+          stimulus.put(stimulus.make_record(0, start, stimulus.pn_next[0]++, 0));
+          start = start + 1;
+        end
+        wait_sent();
+        step(10);
+      end
       held_sn = start + 1;
       stimulus.put(stimulus.make_record(0, held_sn, stimulus.pn_next[0]++, 0));
       wait_sent();
