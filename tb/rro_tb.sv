@@ -2373,6 +2373,51 @@ module rro_tb;
     for (int tid = 0; tid < 6; tid++)
       if (tid != 4)
         check_window(tid);
+
+    held_range_walk();
+    final_check();
+    check_all_counters();
+  endtask
+
+  // Every slot of the held range as the only held record, one slot above a hole at win_start, on every lane: a first
+  // pass with the holes at even slots, a second one slot further. The hole's own SN follows in the next beats, after
+  // the timeout, and must be OLD: a range that misses the slot holds back the skip, and the late record fills the hole.
+  // The model takes each skip as soon as the held record is in, ahead of the lane, so that the egress finds it decided.
+  task automatic held_range_walk();
+    int id;
+    int start;
+    bit pending;
+    write_register(REG_TICK, 0);
+    for (int tid = 0; tid < LANES; tid++) begin
+      id = stimulus.lane_key[tid];
+      restart_lane(tid, 64, 0, id, stimulus.pn_next[id], 1);
+    end
+    start = 0;
+    pending = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int count = 0; count < RM_DEPTH / 2; count++) begin
+        for (int tid = 0; tid < LANES; tid++) begin
+          id = stimulus.lane_key[tid];
+          if (pending)
+            stimulus.put(stimulus.make_record(tid, start - 2, stimulus.pn_next[id]++, id));
+          if (pass == 1 && count == 0)
+            stimulus.put(stimulus.make_record(tid, start, stimulus.pn_next[id]++, id));
+          stimulus.put(stimulus.make_record(tid, start + 1 + int'(pass == 1 && count == 0), stimulus.pn_next[id]++, id));
+        end
+        wait_sent();
+        for (int tid = 0; tid < LANES; tid++)
+          model.expire(tid);
+        step(20);
+        if (pass == 1 && count == 0)
+          start++;
+        start += 2;
+        pending = 1;
+      end
+    for (int tid = 0; tid < LANES; tid++)
+      stimulus.put(stimulus.make_record(tid, start - 2, stimulus.pn_next[stimulus.lane_key[tid]]++, stimulus.lane_key[tid]));
+    for (int tid = 0; tid < LANES; tid++)
+      stimulus.sn_next[tid] = start;
+    drain();
   endtask
 
   // lane 0 timeouts against a slower timebase: a retry well inside the timeout, then the skip
