@@ -647,8 +647,15 @@ These were found by mutants and planted faults, and stand until a better test ca
 
 - Mutants of the top's draw at depth 512 that survive (26 of 30 caught, the bar; 18 of 20 in control logic against 14): 19 (the select of the root reset synchronizer's bypass mux inverted, so the reset pin reaches the root registers without its two synchronizing stages, which no run observes at the ports), 21 (the idle flag kept with only the egress term: whenever ingress, dispatcher, crossbar or merger hold work for 64 cycles, a lane or the egress holds some too), 23 (the held range of lane 6 misses slot group 30 when the window start lies in it) and 26 (lane 1 clears the PN bitmap bit of the key's top on a jump from an even top). The runs aimed at 23 and 26 in ``test=lanes`` miss them, for two reasons found after the draw: a new agreement leaves ``rd_ptr`` where the old window left it, so the held range is not the one the test meant, and an in-order record at the window start raises ``pn_floor`` to its PN, so the top's PN sent again is dropped by the floor before the bitmap is read. A BAR in place of the new agreement, and held records in place of in-order ones, would reach them; they were not run. The release run rro_top_release_1_0 gives the same score; in control logic its survivors are 96 (lane 7's decision queue keeping its entries in place on a pop) and 101 (lane 3 taking a slot's bitmap bit as the SN's even when the SN lies a window depth or more past ``rd_ptr``).
 - Mutants of the lane's draw at depth 512 that survive (27 of 30 caught, the bar being 26; 17 of 20 in control logic against 14; run rro_lane_release_1_0): 8 (a counter's bit 21, which no short run reaches), 15 (the second region pushed into the release regions in one cycle is lost at place 9 of the region queue, counted from 0) and 18 (equivalent by reasoning, since the region queue fills from entry 0 upward). The queued-move sweep of ``test=stage3`` pushes both regions of one cycle behind a queue of 0 to 13 regions, but every region that it queues turns the open status between ``IN_ORDER`` and ``MOVED``, so both regions always meet an odd number of queued regions and the second never lands at place 9; a ``TIMEOUT`` region in front of them would reach the even places, and was not run. The same sweep catches mutant 25 (the loss at place 12), and a timeout skip with ``rd_ptr`` in the first sixteen slots in ``test=rules`` catches mutant 28 (the held range missing the first slot group below ``rd_ptr``, which stopped the skip). In control logic 92 (stage 3's stall class taken without the scanner's advance), 96 (the lane's drained flag ignoring its input queue) and 107 (an agreement start always taken as ahead of ``win_start``) survive.
-- The draws of the RTL with clock gates moved into the gating logic. In the lane's draw (run rro_lane_gates) the released testbench catches 27 of 30 and 16 of 20 in control logic. Its survivors are 4 (a queue gate's test enable stuck at 1, which shows only in shift), 17 and 20 (the second region of one cycle and a free place of the region queue, as mutants 15 and 18 of release 1.0's draw), and in control logic 91 (stage 3's stall class taken without the scanner's advance), 97 (the drained flag ignoring the input queue), 106 (an agreement start always taken as ahead) and 111 (a PN window word's gate enable stuck at 1, which changes only power).
-- In the top's draw the released testbench catches 22 of 30, against 26 (run rro_top_gates_function, at ad4b43a), and 16 of 20 in control logic. The gate comparison, declared as an extra bench of the top with two random runs and a sweep of every PN window bit of every lane and key slot (``+sweep=pn``), adds 3, 9, 24, 31, 98 and 104 and brings the draw to 26 of 30 and 18 of 20 (run rro_top_gates_mutants). It misses 13 (one PN window word's gate clocked on the falling edge, which loads the same values half a cycle early), 20 (the root reset synchronizer's bypass select inverted, which releases ``u_idle`` a few root cycles early), 21 (the idle flag kept with only the egress term) and 27, which is equivalent by reasoning: only the comparator of start 19 changes, and it differs from the original only for a start of 20, which the stuck bit cannot produce. In control logic 91 and 107 (the gate of a key slot's check counts held open or inverted, which changes power, or the counts only when a key write meets checks of the generation that it reuses) survive. The extra bench does not count at a release, so the release bars see 22 of 30.
+- The draws of the RTL with clock gates moved into the gating logic. In the lane's draw (run rro_lane_gates) the released testbench catches 27 of 30 and 16 of 20 in control logic. The current testbench adds 17 (the second region of one cycle lost at place 9 of the region queue): ``test=stage3`` repeats its queued moves behind a timeout skip, whose ``TIMEOUT`` region moves both regions of one cycle by one place, so that the second reaches the even places. In runs of the sign-off's mutant build against this testbench, outside the sign-off, the lane's draw is 28 of 30 and 16 of 20 in control logic. The survivors are 4 (a queue gate's test enable stuck at 1, which shows only in shift), 20 (a free place of the region queue, equivalent as mutant 18 of release 1.0's draw), and in control logic 91 (stage 3's stall class taken without the scanner's advance), 97 (the drained flag ignoring the input queue), 106 (an agreement start always taken as ahead) and 111 (a PN window word's gate enable stuck at 1, which changes only power).
+- In the top's draw the released testbench catches 22 of 30, against 26 (run rro_top_gates_function, at ad4b43a), and 16 of 20 in control logic. The gate comparison, declared as an extra bench of the top with two random runs and a sweep of every PN window bit of every lane and key slot (``+sweep=pn``), adds 3, 9, 24, 31, 98 and 104 (run rro_top_gates_mutants). The extra bench does not count at a release, and the current testbench catches 3, 9, 24 and 31 itself. In runs of the sign-off's mutant build against this testbench, outside the sign-off, the top's draw is 26 of 30 and 16 of 20 in control logic. The phases that add them are these:
+
+  - ``test=pn`` writes both key slots of every lane twice, so that a key write sets ``last_pn`` of each generation, and sends the starting PN, which must fail the check at release, and the next PN, which must pass. This catches 3 (the ``last_pn`` row of lane 5, key slot 1, generation 0 loaded with bit 0 inverted) and 31 (no row loaded by a key write).
+  - ``test=pn`` then sets every PN of the window of every lane and key slot and sends each again into the hole at ``win_start``, where it must be dropped as ``REPLAY``. This catches 9 (one bit of a window word stuck at 0).
+  - ``test=rules`` makes every slot of the held range the only held record of every lane, one slot above a hole at ``win_start``, and sends the hole's own SN after the timeout, which must be dropped as ``OLD``. A range that misses the slot holds back the timeout skip, and the late record fills the hole. This catches 24 (the held range of lane 6 missing slot 484 while ``win_start`` lies in slots 480 to 483).
+
+  Four survive, and none changes an output in function mode. 13 clocks one PN window word's gate on the falling edge, which loads the same values half a cycle early. Only stage 2 reads the word in that half cycle, for the record that stage 3 decides next, and stage 3 takes the bit from the record ahead wherever that record wrote or cleared it. 20 inverts the root reset synchronizer's bypass select, which releases ``u_idle`` at the pin's edge in place of two root cycles later. The idle count stays cleared until the core's own synchronized reset is released, so the gate closes in the same cycle. With ``test_mode`` high the mutant holds ``u_idle`` in reset, and the testbench never raises ``test_mode``. 21 keeps only the egress term of the idle flag. No stimulus was found that holds work in the ingress, dispatcher, crossbar or merger for 64 core cycles while every lane and the egress are idle. 27 is equivalent by reasoning: only the comparator of start 19 changes, and it differs from the original only for a start of 20, which the stuck bit cannot produce. In control logic 91 and 107 (the gate of a key slot's check counts held open or inverted, which changes power, or the counts only when a key write meets checks of the generation that it reuses), 98 (lane 7's decision queue keeping its entries in place on a pop) and 104 (lane 3 taking a slot's bitmap bit as the SN's even when the SN lies a window depth or more past ``rd_ptr``) survive. Only the long random runs of the gate comparison reach 98 and 104.
+- The phases added for these draws lengthen the twelve runs from 356,389 to 423,753 root cycles together. The PN window sweep of ``test=pn`` takes most of it, since every bit needs a record that sets it and one that replays it, and the ingress takes one record a root cycle.
 - Mutant 104 of the lane makes an ``AGREEMENT`` write whose starting SN equals ``win_start`` act as a window move. The Interface document now states the status of a record after a timeout climb that the window-start rule stops, and ``test=rules`` judges that case with and without such a write, but the mutant changes no status or order seen at the ports there, and it survives.
 - The ``PASSED`` register is not compared after an io reset, because the records of the lost beat may have been counted.
 - The reference model applies a key write at once. A write that must wait for held records of the generation that it reuses is rejected as stimulus, and the wait for records that await the check at release is judged only by the statuses of the records that follow.
