@@ -1403,6 +1403,10 @@ module rro_tb;
       allow_alternative(retries[index], 0, ST_DUPLICATE);
     final_check();
     check_all_counters();
+
+    queued_move_after_timeout();
+    final_check();
+    check_all_counters();
   endtask
 
   // a window move onto a held record, then a BAR 2048 past the new win_start, which the scanner's advance brings in range
@@ -1460,6 +1464,56 @@ module rro_tb;
       end
       // a held record after a hole, a move onto it, and in the next cycle a BAR 2048 past the held record, which
       // the scanner's advance over the held record brings in range (as in move_behind_move)
+      held_sn = start + 1;
+      stimulus.put(stimulus.make_record(0, held_sn, stimulus.pn_next[0]++, 0));
+      wait_sent();
+      step(10);
+      stimulus.put(stimulus.make_record(0, held_sn + 7, stimulus.pn_next[0]++, 0));
+      stimulus.put(stimulus.make_record(0, held_sn + 2048, stimulus.pn_next[0]++, 0, 1));
+      wait_sent();
+      step(10);
+      out_mode = 1;
+      drain();
+      base = (held_sn + 2048 + 20) % 4096;
+    end
+  endtask
+
+  // The queued moves again behind a timeout skip, whose TIMEOUT region shifts both regions of one cycle by one place,
+  // so that the second reaches the even places of the region queue. The timeout is long enough for the move onto the
+  // held record to come first.
+  task automatic queued_move_after_timeout();
+    int base;
+    int start;
+    int held_sn;
+    base = 3500;
+    for (int queued = 0; queued < 14; queued += 2) begin
+      restart_lane(0, 8, base, 0, stimulus.pn_next[0], 60);
+      stall_egress();
+      for (int sn = base; sn < base + 40; sn++)
+        stimulus.put(stimulus.make_record(0, sn, stimulus.pn_next[0]++, 0));
+      wait_sent();
+      step(20);
+      start = base + 40;
+
+      // timeout skip over the hole at the start
+      stimulus.put(stimulus.make_record(0, start + 1, stimulus.pn_next[0]++, 0));
+      wait_sent();
+      step(200);
+      model.expire(0);
+      wait_window(0);
+      start = start + 2;
+
+      for (int region = 0; region < queued; region++) begin
+        if (region % 2 == 0) begin
+          start = start + 1;
+          stimulus.put(stimulus.make_record(0, start, stimulus.pn_next[0]++, 0, 1));
+        end else begin
+          stimulus.put(stimulus.make_record(0, start, stimulus.pn_next[0]++, 0));
+          start = start + 1;
+        end
+        wait_sent();
+        step(10);
+      end
       held_sn = start + 1;
       stimulus.put(stimulus.make_record(0, held_sn, stimulus.pn_next[0]++, 0));
       wait_sent();
@@ -1549,6 +1603,89 @@ module rro_tb;
     pn_floor_cases();
     final_check();
     check_all_counters();
+
+    last_pn_rows();
+    pn_window_sweep();
+    final_check();
+    check_all_counters();
+  endtask
+
+  // last_pn of every lane, key slot and generation as its key write sets it: the starting PN itself fails the check at
+  // release and the next PN passes. The starting PNs climb above every PN used before, so a row that misses its key
+  // write passes the starting PN, and they alternate odd and even so that no bit of a row's low end stays untried
+  task automatic last_pn_rows();
+    longint pn;
+    int id[2];
+    logic [127:0] record;
+    for (int tid = 0; tid < LANES; tid++)
+      restart_lane(tid, 64, 16 * tid, stimulus.lane_key[tid], stimulus.pn_next[stimulus.lane_key[tid]]);
+
+    for (int slot = 0; slot < 2; slot++)
+      for (int write = 0; write < 2; write++) begin
+        for (int tid = 0; tid < LANES; tid++) begin
+          id[0] = stimulus.lane_key[tid];
+          id[1] = (id[0] + 1) % 4;
+          pn = (longint'(1) << 40) + 64'(tid) * 48'h10_0000 + 64'(2 * slot + write) * 48'h1_0000 + 64'(write == 0);
+          set_key(tid, slot, 1, id[slot], pn);
+        end
+        for (int tid = 0; tid < LANES; tid++) begin
+          id[0] = stimulus.lane_key[tid];
+          id[1] = (id[0] + 1) % 4;
+          pn = (longint'(1) << 40) + 64'(tid) * 48'h10_0000 + 64'(2 * slot + write) * 48'h1_0000 + 64'(write == 0);
+          record = stimulus.make_record(tid, int'(stimulus.sn_next[tid]++), pn, id[slot]);
+          fix(record, RM_RELEASE_REPLAY, $sformatf("starting PN of key slot %0d, write %0d", slot, write));
+          stimulus.put(record);
+          record = stimulus.make_record(tid, int'(stimulus.sn_next[tid]++), pn + 1, id[slot]);
+          fix(record, ST_IN_ORDER, $sformatf("PN after the start of key slot %0d, write %0d", slot, write));
+          stimulus.put(record);
+        end
+        drain();
+      end
+  endtask
+
+  // every PN window bit of every lane and key slot: the 1,024 PNs of the window in pairs, the higher PN one SN ahead so
+  // that pn_top rises by two and the lower PN lands below it, then each PN again into the hole at win_start as REPLAY
+  task automatic pn_window_sweep();
+    longint base[LANES][2];
+    int id[LANES][2];
+    int sn[LANES];
+    logic [127:0] record;
+    watchdog_cycles = cyc + 80000;
+    for (int tid = 0; tid < LANES; tid++) begin
+      id[tid][0] = stimulus.lane_key[tid];
+      id[tid][1] = (id[tid][0] + 1) % 4;
+      for (int slot = 0; slot < 2; slot++) begin
+        base[tid][slot] = (longint'(1) << 41) + 64'(tid) * 48'h10_0000 + 64'(slot) * 48'h8_0000;
+        set_key(tid, slot, 1, id[tid][slot], base[tid][slot]);
+      end
+      sn[tid] = int'(stimulus.sn_next[tid]);
+    end
+
+    for (int k = 0; k < PN_WINDOW / 2; k++)
+      for (int tid = 0; tid < LANES; tid++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          stimulus.put(stimulus.make_record(tid, (sn[tid] + 1) % 4096, base[tid][slot] + 2 * k + 2, id[tid][slot]));
+          stimulus.put(stimulus.make_record(tid, sn[tid] % 4096, base[tid][slot] + 2 * k + 1, id[tid][slot]));
+          sn[tid] += 2;
+        end
+      end
+    wait_sent();
+    step(200);
+
+    for (int offset = 1; offset <= PN_WINDOW; offset++)
+      for (int tid = 0; tid < LANES; tid++)
+        for (int slot = 0; slot < 2; slot++) begin
+          record = stimulus.make_record(tid, sn[tid] % 4096, base[tid][slot] + offset, id[tid][slot]);
+          fix(record, ST_REPLAY, "PN window bit set by the sweep");
+          stimulus.put(record);
+        end
+
+    // the holes filled
+    for (int tid = 0; tid < LANES; tid++) begin
+      stimulus.put(stimulus.make_record(tid, sn[tid] % 4096, base[tid][0] + PN_WINDOW + 1, id[tid][0]));
+      stimulus.sn_next[tid] = (sn[tid] + 1) % 4096;
+    end
+    drain(40000);
   endtask
 
   // design review row 2.2 and row 1.5: SN 101 with PN 1001 and SN 103 with PN 3000 accepted, PN 1001 again with its SN
@@ -2236,6 +2373,51 @@ module rro_tb;
     for (int tid = 0; tid < 6; tid++)
       if (tid != 4)
         check_window(tid);
+
+    held_range_walk();
+    final_check();
+    check_all_counters();
+  endtask
+
+  // Every slot of the held range as the only held record, one slot above a hole at win_start, on every lane: a first
+  // pass with the holes at even slots, a second one slot further. The hole's own SN follows in the next beats, after
+  // the timeout, and must be OLD: a range that misses the slot holds back the skip, and the late record fills the hole.
+  // The model takes each skip as soon as the held record is in, ahead of the lane, so that the egress finds it decided.
+  task automatic held_range_walk();
+    int id;
+    int start;
+    bit pending;
+    write_register(REG_TICK, 0);
+    for (int tid = 0; tid < LANES; tid++) begin
+      id = stimulus.lane_key[tid];
+      restart_lane(tid, 64, 0, id, stimulus.pn_next[id], 1);
+    end
+    start = 0;
+    pending = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int count = 0; count < RM_DEPTH / 2; count++) begin
+        for (int tid = 0; tid < LANES; tid++) begin
+          id = stimulus.lane_key[tid];
+          if (pending)
+            stimulus.put(stimulus.make_record(tid, start - 2, stimulus.pn_next[id]++, id));
+          if (pass == 1 && count == 0)
+            stimulus.put(stimulus.make_record(tid, start, stimulus.pn_next[id]++, id));
+          stimulus.put(stimulus.make_record(tid, start + 1 + int'(pass == 1 && count == 0), stimulus.pn_next[id]++, id));
+        end
+        wait_sent();
+        for (int tid = 0; tid < LANES; tid++)
+          model.expire(tid);
+        step(20);
+        if (pass == 1 && count == 0)
+          start++;
+        start += 2;
+        pending = 1;
+      end
+    for (int tid = 0; tid < LANES; tid++)
+      stimulus.put(stimulus.make_record(tid, start - 2, stimulus.pn_next[stimulus.lane_key[tid]]++, stimulus.lane_key[tid]));
+    for (int tid = 0; tid < LANES; tid++)
+      stimulus.sn_next[tid] = start;
+    drain();
   endtask
 
   // lane 0 timeouts against a slower timebase: a retry well inside the timeout, then the skip
