@@ -56,7 +56,9 @@ ci: test bench-bad gate-compare gate-compare-bad place final-rro_lane final-rro_
 
 # every level from its netlist to GDS and views, the sign-off command at
 # each level, lane first, and the project's own checks
-# SIGNOFF_FLAGS passes options to both runs, such as --release --record or -j N
+# SIGNOFF_FLAGS passes options to both runs, such as --record or -j N; a
+# release is a second pass with --release, since a run can't record and
+# apply the release bars at once
 SIGNOFF_FLAGS ?=
 
 signoff: handoff
