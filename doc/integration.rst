@@ -154,4 +154,4 @@ Layout
 
 Both pictures are drawn by ``make picture-rro_top`` and ``make picture-rro_lane`` from the layouts of runs rro_top_depth512_route and rro_lane_depth512_route.
 
-The die is 413.424 um by 297.0 um (122,787 um2), and each lane 75.6 um by 75.6 um (run rro_top_depth512_route). The pin positions are in the hand-off DEF and LEF. The budgets of ``div_align`` and the test ports are the constraints' own choices and are still to be agreed with chip integration.
+For release 1.0 the die is 413.424 um by 297.0 um (122,787 um2), and each lane 75.6 um by 75.6 um (run rro_top_depth512_route). The candidate of release 1.1 (commit 49600f4, not released) has a lane of 76.68 um by 76.68 um and a die of 413.424 um by 295.92 um (122,340 um2), with the same pin order and edges. The pin positions are in the hand-off DEF and LEF. The budgets of ``div_align`` and the test ports are the constraints' own choices and are still to be agreed with chip integration.

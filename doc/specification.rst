@@ -647,8 +647,8 @@ These were found by mutants and planted faults, and stand until a better test ca
 
 - Mutants of the top's draw at depth 512 that survive (26 of 30 caught, the bar; 18 of 20 in control logic against 14): 19 (the select of the root reset synchronizer's bypass mux inverted, so the reset pin reaches the root registers without its two synchronizing stages, which no run observes at the ports), 21 (the idle flag kept with only the egress term: whenever ingress, dispatcher, crossbar or merger hold work for 64 cycles, a lane or the egress holds some too), 23 (the held range of lane 6 misses slot group 30 when the window start lies in it) and 26 (lane 1 clears the PN bitmap bit of the key's top on a jump from an even top). The runs aimed at 23 and 26 in ``test=lanes`` miss them, for two reasons found after the draw: a new agreement leaves ``rd_ptr`` where the old window left it, so the held range is not the one the test meant, and an in-order record at the window start raises ``pn_floor`` to its PN, so the top's PN sent again is dropped by the floor before the bitmap is read. A BAR in place of the new agreement, and held records in place of in-order ones, would reach them; they were not run. The release run rro_top_release_1_0 gives the same score; in control logic its survivors are 96 (lane 7's decision queue keeping its entries in place on a pop) and 101 (lane 3 taking a slot's bitmap bit as the SN's even when the SN lies a window depth or more past ``rd_ptr``).
 - Mutants of the lane's draw at depth 512 that survive (27 of 30 caught, the bar being 26; 17 of 20 in control logic against 14; run rro_lane_release_1_0): 8 (a counter's bit 21, which no short run reaches), 15 (the second region pushed into the release regions in one cycle is lost at place 9 of the region queue, counted from 0) and 18 (equivalent by reasoning, since the region queue fills from entry 0 upward). The queued-move sweep of ``test=stage3`` pushes both regions of one cycle behind a queue of 0 to 13 regions, but every region that it queues turns the open status between ``IN_ORDER`` and ``MOVED``, so both regions always meet an odd number of queued regions and the second never lands at place 9; a ``TIMEOUT`` region in front of them would reach the even places, and was not run. The same sweep catches mutant 25 (the loss at place 12), and a timeout skip with ``rd_ptr`` in the first sixteen slots in ``test=rules`` catches mutant 28 (the held range missing the first slot group below ``rd_ptr``, which stopped the skip). In control logic 92 (stage 3's stall class taken without the scanner's advance), 96 (the lane's drained flag ignoring its input queue) and 107 (an agreement start always taken as ahead of ``win_start``) survive.
-- The draws of the RTL with clock gates moved into the gating logic. In the lane's draw (run rro_lane_gates) the released testbench catches 27 of 30 and 16 of 20 in control logic. The current testbench adds 17 (the second region of one cycle lost at place 9 of the region queue): ``test=stage3`` repeats its queued moves behind a timeout skip, whose ``TIMEOUT`` region moves both regions of one cycle by one place, so that the second reaches the even places. In runs of the sign-off's mutant build against this testbench, outside the sign-off, the lane's draw is 28 of 30 and 16 of 20 in control logic. The survivors are 4 (a queue gate's test enable stuck at 1, which shows only in shift), 20 (a free place of the region queue, equivalent as mutant 18 of release 1.0's draw), and in control logic 91 (stage 3's stall class taken without the scanner's advance), 97 (the drained flag ignoring the input queue), 106 (an agreement start always taken as ahead) and 111 (a PN window word's gate enable stuck at 1, which changes only power).
-- In the top's draw the released testbench catches 22 of 30, against 26 (run rro_top_gates_function, at ad4b43a), and 16 of 20 in control logic. The gate comparison, declared as an extra bench of the top with two random runs and a sweep of every PN window bit of every lane and key slot (``+sweep=pn``), adds 3, 9, 24, 31, 98 and 104 (run rro_top_gates_mutants). The extra bench does not count at a release, and the current testbench catches 3, 9, 24 and 31 itself. In runs of the sign-off's mutant build against this testbench, outside the sign-off, the top's draw is 26 of 30 and 16 of 20 in control logic. The phases that add them are these:
+- The draws of the RTL with clock gates moved into the gating logic. In the lane's draw (run rro_lane_gates) the released testbench catches 27 of 30 and 16 of 20 in control logic. The current testbench adds 17 (the second region of one cycle lost at place 9 of the region queue): ``test=stage3`` repeats its queued moves behind a timeout skip, whose ``TIMEOUT`` region moves both regions of one cycle by one place, so that the second reaches the even places. The sign-off gives the lane's draw 28 of 30 and 16 of 20 in control logic with this testbench alone (run rro_lane_release_1_1). The survivors are 4 (a queue gate's test enable stuck at 1, which shows only in shift), 20 (a free place of the region queue, equivalent as mutant 18 of release 1.0's draw), and in control logic 91 (stage 3's stall class taken without the scanner's advance), 97 (the drained flag ignoring the input queue), 106 (an agreement start always taken as ahead) and 111 (a PN window word's gate enable stuck at 1, which changes only power).
+- In the top's draw the released testbench catches 22 of 30, against 26 (run rro_top_gates_function, at ad4b43a), and 16 of 20 in control logic. The gate comparison, declared as an extra bench of the top with two random runs and a sweep of every PN window bit of every lane and key slot (``+sweep=pn``), adds 3, 9, 24, 31, 98 and 104 (run rro_top_gates_mutants). The extra bench does not count at a release, and the current testbench catches 3, 9, 24 and 31 itself. The sign-off gives the top's draw 26 of 30 and 16 of 20 in control logic with this testbench alone (run rro_top_release_1_1). The phases that add them are these:
 
   - ``test=pn`` writes both key slots of every lane twice, so that a key write sets ``last_pn`` of each generation, and sends the starting PN, which must fail the check at release, and the next PN, which must pass. This catches 3 (the ``last_pn`` row of lane 5, key slot 1, generation 0 loaded with bit 0 inverted) and 31 (no row loaded by a key write).
   - ``test=pn`` then sets every PN of the window of every lane and key slot and sends each again into the hole at ``win_start``, where it must be dropped as ``REPLAY``. This catches 9 (one bit of a window word stuck at 0).
