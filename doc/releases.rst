@@ -4,62 +4,90 @@ Releases
 Release 1.1, not made
 ---------------------
 
-Release 1.1 is the power and area recovery after release 1.0: clock gates in the store, in the lanes and in the top's units, the chains of both levels stitched again after the clock tree, hold repaired with a margin for each endpoint class, and the hold and buffer recovery of the gated build. Its function, clocks, ports, outline and testbench are release 1.0's. The candidate is the build of commit 8c1af67 of ``main``, whose RTL, constraints and flow the later commits keep. Its layouts were run whole through the sign-off command at both levels with the figures recorded (runs rro_lane_recovery and rro_top_recovery). The top meets its goals of 110,000 placed cells and 220 mW, and the lane its goal of 6.0 mW but not its 30,000 placed cells. It was not released, because the release bars count the released testbench alone, and that catches 22 of the top draw's 30 mutants against 26 on the RTL with gates. With the gate comparison as an extra bench the draw reaches 26 of 30, which passes without the release bars. Release 1.0 stays the released block.
+Release 1.1 is the power and area recovery after release 1.0: clock gates in the store, in the lanes and in the top's units, the hold and buffer recovery of the gated build, a lane outline that holds the gated lane at 68% starting utilization, the delay cells barred in the timing repair after placement, a slew ECO on the lane's routed database, and testbench additions that reach the gated mutant draws. Its candidate is commit 49600f4 of ``main``, whose RTL, bench, constraints, flow scripts and sign-off configuration the later commits keep; they change documents and run records only. The candidate was cloned into a checkout whose build folder started empty, built from synthesis to GDS and the hand-off views, and run whole through the sign-off command at both levels, first with ``--record`` and then with ``--release`` on the same layouts (runs rro_lane_release_1_1 and rro_top_release_1_1). Both levels say SIGNOFF PASS in both runs, with the release bars in the second (lane: 27 and 28 checks passed; top: 30 and 31 passed, with levels, goals, faults and the record).
 
-.. list-table:: Release 1.0 against the candidate
+It was not released, because ``make targets`` on the same layouts fails one of the specification's clock-tree targets: the skew within ``clk_core`` at SS at the top is 133.7 ps against 120 ps. Its earliest sink is the clock pin of a memory of bank 3 (474.0 ps, early arrival) and its latest the read data registers of bank 5's second pair behind their read gate (607.7 ps). Every other target of ``make targets`` passed, the sign-off's own clock check passed (it counts registers and not the memories' clock pins), and the candidate of 8c1af67 had 116.9 ps. Release 1.0 stays the released block.
+
+What the candidate holds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL with clock gates (the specification, Clock gates and Store clock gates), unchanged since the gates. Function, clocks and ports are release 1.0's, the latency stays 24 core cycles and the throughput one record a cycle. The lane reached 68% starting utilization through its outline, not by taking gates out (the run record "Release 1.1", Lane utilization).
+- A lane outline of 76.68 um square (a core of 74.52 um at 67.8% starting utilization, against 75.6 um at release 1.0) and a die of 413.424 um by 295.92 um (122,340 um2). Pin order, pin edges, the 10.8 um channels and the bump plan are unchanged. Chip integration places the new outline.
+- The testbench of release 1.0 with additions only, each in the run whose subject it is, and ``test=workload`` unchanged:
+
+  - ``test=pn``: a key write sets ``last_pn`` of every lane, key slot and generation, checked with the starting PN and the next one, and every PN-window bit of every lane and key slot is set and then replayed into the hole at ``win_start``.
+  - ``test=rules``: every slot of the held range is tried as the only held record on every lane, and the hole's own SN, sent after the timeout, must come back ``OLD``.
+  - ``test=stage3``: the queued window moves are repeated behind a timeout skip, so that the second region of one cycle reaches the even places of the region queue.
+  - The other nine runs are unchanged. ``make bench-bad`` shows each new check failing on a planted fault of its kind.
+  - By the bench alone the top's draw went from 22 of 30 to 26 of 30, and the lane's from 27 of 30 to 28 of 30; control logic stays at 16 of 20 at both levels.
+
+- The gate comparison with release 1.0's RTL, kept as an extra bench and in CI.
+
+Release 1.0 against the candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (10f9580)
-     - Candidate (8c1af67)
+     - Candidate (49600f4)
    * - Placed cells, lane and top
      - 29,995 and 142,170
-     - 31,494 and 109,543
+     - 31,560 and 109,296
    * - Placed cells, block
      - 382,130
-     - 361,495
+     - 361,776
+   * - Lane outline and die
+     - 75.6 um; 413.424 by 297.0 um
+     - 76.68 um; 413.424 by 295.92 um
    * - Buffers at the top: hold, setup, slew and length, ports and clock tree
      - 16,323, 4,712, 29,016, 2,154
-     - 4,408, 8,232, 12,704, 3,276
+     - 4,507, 6,384, 14,470, 3,056
    * - Workload power, lane (sign-off)
      - 7.95 mW
-     - 2.25 mW
+     - 2.31 mW
    * - Workload power, top with lanes and memories (sign-off)
      - 302.85 mW
-     - 146.26 mW
-   * - Top power by class (own analysis): memories' Liberty, lanes, flip-flops, clock tree, buffers, logic
-     - 94.7, 66.1, 29.5, 13.1, 11.2, 2.9 mW
-     - 13.7, 19.4, 11.9, 7.0, 7.7, 3.4 mW
+     - 146.63 mW
    * - Setup at SS and hold at FF, lane
      - +33.0 ps, +9.9 ps
-     - +26.1 ps, +12.2 ps
+     - +17.5 ps, +14.8 ps
    * - Setup at SS and hold at FF, top
      - +64.0 ps, +5.4 ps
-     - +54.8 ps, +4.3 ps
-   * - Skew within ``clk_core`` at SS, top
-     - 71.8 ps
-     - 116.9 ps
+     - +51.7 ps, +5.9 ps
+   * - Skew within ``clk_core`` at SS, top and lane
+     - 71.8 ps, 27.8 ps
+     - 133.7 ps (over 120), 65.6 ps
    * - Insertion at SS, core, half, quarter
      - 520.6, 510.6, 492.4 ps
-     - 576.0, 551.5, 542.3 ps
+     - 607.7, 592.6, 570.1 ps
+   * - Skew at crossings at SS, half and quarter
+     - 51.6, 44.4 ps
+     - 95.9, 75.2 ps
    * - Static IR drop, lane and top
      - 0.16%, 1.41%
-     - 0.15%, 1.08%
+     - 0.12%, 1.22%
    * - SLVT share, lane and top
      - 4.0%, 11.5%
-     - 8.2%, 5.6%
+     - 7.7%, 7.6%
    * - Idle standard-cell power, share of full load
      - 3.4%
-     - 3.7%
+     - 3.8% (1.5% vectorless)
+   * - Mutants by the bench alone, top and lane
+     - 26 of 30 and 27 of 30
+     - 26 of 30 and 28 of 30
 
-The run records "Clock gates and buffer recovery: both levels through sign-off" and "Hold and buffer recovery on the gated build" give the sources of these figures.
+The run records "Release 1.1" and "Hold and buffer recovery on the gated build" give the sources of these figures.
 
 Open items of the candidate, each with its reason:
 
-- The top's mutant draw with the released testbench, 22 of 30 against 26. The draw moved into the gating logic, and the testbench is locked as released. The survivors and the better test that catches four of them are in the specification (Verification).
-- The lane places 31,494 cells against its share of 30,000. Its netlist synthesizes to 28,744 cells with its 114 gates and their enable registers, which leaves 1,256 for buffers, and its setup repair alone keeps 1,562 at a setup slack of +26.1 ps. The block places 361,495 cells against about 350,000.
-- The lane's starting utilization in release 1.0's outline is 69.8%, against the plan's 68%.
-- The top's skew within ``clk_core`` at SS is 116.9 ps against the limit of 120 ps, and its hold at FF +4.3 ps. Both pass with little in hand.
+- The top's skew within ``clk_core`` at SS, 133.7 ps against 120 ps (above). The read data registers of bank 5's second pair arrive 14 ps after the next latest group, behind their pair's read gate, and the memories of bank 3 arrive first. The tree is left as the tree builder made it; a faster flavor for the tree buffers behind that read gate, which has the same footprint, was not tried on a layout.
+- The top's placed-cell goal is met by 704 cells in one run, and runs that differed only in the lane's views moved the top by about 2,000 cells.
+- The twelve bench runs take close to the specification's 40 s (31.4 s to 39.8 s by the sign-off's timing, 41 s in a cold CI run beside two sign-off runs).
+- The flow's hold on register data pins of the routed top is up to 10.7 ps more optimistic than the sign-off's, over the repairs' margins of 5 and 6 ps; the hold of the candidate rests on the sign-off's own positive slack.
+- The replay check at release leaves the two residuals of release 1.0 (the specification, Replay check at release), and the testbench's known weaknesses and surviving mutants stand in the specification (Verification).
+- The budgets of ``div_align`` and of the test ports, the empty SRAM cell in the top's GDS, one extraction for all corners, the flow's ``make lvs`` and the test patterns stand as in release 1.0.
 
 Release 1.0
 -----------

@@ -282,6 +282,28 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 86, with free tracks
      - 0
      - 17,411.6 um2
+   * - rro_lane_release_1_1
+     - 2026-12-25
+     - 49600f4
+     - rro_lane
+     - release 1.1: lane outline 76.68 um, delay cells barred after placement, slew ECO; whole sign-off with ``--record`` in a clone built from an empty build folder, then with ``--release``, SIGNOFF PASS both (31,560 placed cells, 2.31 mW, mutants 28 of 30 and 16 of 20)
+     - +17.5 ps
+     - 0
+     - +14.8 ps
+     - 2, with free tracks
+     - 0
+     - 4,279.4 um2
+   * - rro_top_release_1_1
+     - 2026-12-25
+     - 49600f4
+     - rro_top
+     - release 1.1 candidate on the same layouts as R3 with the lane's ECO; whole sign-off with ``--record`` in a clone built from an empty build folder, SIGNOFF PASS (109,296 placed cells, 146.63 mW, mutants 26 of 30 and 16 of 20 by the bench alone, faults 3 of 3, DRC clean), then with ``--release``: SIGNOFF PASS
+     - +51.7 ps
+     - 0
+     - +5.9 ps
+     - 92, with free tracks
+     - 0
+     - 17,377.5 um2
 
 The runs at depth 512 are described in the record "Depth 512: both levels through sign-off", with the ten worst setup and hold paths of each level.
 
@@ -290,3 +312,5 @@ The runs of release 1.0 are described in the record "Release 1.0: both levels th
 The runs after release 1.0 are described in the record "Clock gates and buffer recovery: both levels through sign-off", and the runs that found the causes of the top's buffers on release 1.0's RTL in the record "Top buffer recovery on release 1.0".
 
 The runs of the hold and buffer recovery, from the rebuilt gated build to the candidate of release 1.1, are described in the record "Hold and buffer recovery on the gated build".
+
+The runs of release 1.1 (R1 to R4, and the release runs) are described in the record "Release 1.1".

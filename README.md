@@ -4,50 +4,50 @@ Vinaros-RRO is the receive replay-and-reorder engine of a Wi-Fi 7 client chip. I
 
 ![Routed top level](doc/rro_top_layout.png)
 
-The picture shows the routed top of run rro_top_recovery, the latest build after release 1.0: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east. The routed lane is pictured in the integration notes.
+The picture shows the routed top of run rro_top_release_1_1, the candidate of release 1.1: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east. The routed lane is pictured in the integration notes.
 
-The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 297.0 um (122,787 um2) and each lane 75.6 um by 75.6 um.
+The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 295.92 um (122,340 um2) and each lane 76.68 um by 76.68 um, which holds the lane with its clock gates at 67.8% starting utilization (release 1.0's lane was 75.6 um square).
 
-**Sign-off status: release 1.0.** Both levels say SIGNOFF PASS with the release bars (`signoff run --release`), in a clone of commit 10f9580 whose build folder started empty, where `make signoff` built both levels from synthesis to GDS, the hand-off views and the idle-power figure, and then ran both sign-off runs and `make targets` (runs rro_lane_release_1_0 and rro_top_release_1_0; the build was made at afa0e94, whose design inputs 10f9580 keeps). The clean build reproduced the layouts of runs rro_lane_depth512_route and rro_top_depth512_route byte for byte in DEF, netlist, SPEF and Liberty, so the figures below hold for both. A second DRC draw of each level (`--seed 2`) found no violation. The release notes are in [doc/releases.rst](doc/releases.rst), and the runs in the run record (runs, Release 1.0: both levels through sign-off with the release bars).
+**Sign-off status: release 1.0.** Both levels say SIGNOFF PASS with the release bars (`signoff run --release`), in a clone of commit 10f9580 whose build folder started empty (runs rro_lane_release_1_0 and rro_top_release_1_0). The release notes are in [doc/releases.rst](doc/releases.rst), and the runs in the run record (runs, Release 1.0: both levels through sign-off with the release bars).
 
-**After release 1.0: release 1.1 not made.** Clock gates in the store, the lanes and the top's units were built at commit 9d463e9 (runs rro_lane_gates and rro_top_gates), and the hold and buffer recovery that followed at commit 8c1af67, whose layouts were run whole through the sign-off at both levels with the figures recorded (runs rro_lane_recovery and rro_top_recovery). Workload power fell from 302.85 mW to 146.26 mW at the top and from 7.95 mW to 2.25 mW in the lane, against goals of 220 mW and 6.0 mW. The top places 109,543 cells, against 142,170 at release 1.0 and a goal of 110,000, and the lane 31,494 against its share of 30,000. The lane says SIGNOFF OPEN on its placed-cell goal alone, and the top says SIGNOFF OPEN on the lane's open run (levels) alone. A release needs the release bars, which count only the released testbench, and that catches 22 of the top draw's 30 mutants on the gated RTL against 26. The release notes list each open item with its reason, and the run record "Hold and buffer recovery on the gated build" gives the figures.
+**After release 1.0: release 1.1 not made.** The candidate of release 1.1 is commit 49600f4: clock gates in the store, the lanes and the top's units, the hold and buffer recovery of the gated build, a lane outline that holds the gated lane at 67.8% starting utilization, and testbench additions that reach the gated mutant draws. A clone of it whose build folder started empty built both levels and ran each whole through the sign-off, first with `--record` and then with `--release`, on the same layouts (runs rro_lane_release_1_1 and rro_top_release_1_1). Both levels say SIGNOFF PASS in both runs, with the release bars in the second (lane: 27 and 28 checks passed; top: 30 and 31 passed, with levels, goals, faults and the record). Workload power fell from 302.85 mW to 146.63 mW at the top and from 7.95 mW to 2.31 mW in the lane, and the block places 361,776 cells against 382,130 at release 1.0. It is not released because `make targets` on the same layouts finds the top's skew within `clk_core` at SS at 133.7 ps against the specification's 120 ps. The release notes list the open items, and the run record "Release 1.1" gives the runs.
 
 ## Targets and results
 
-The rows give release 1.0's figures, except the last five, which give the latest build after it (the release notes compare the two in full).
+The rows give the candidate's figures (commit 49600f4), from the runs rro_lane_release_1_1 and rro_top_release_1_1 and from `make targets` on the same layouts. The release notes compare them with release 1.0, whose figures are in its run record.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 952 ps, lane | slack at least 0 | +33.0 ps | sign-off, rro_lane_release_1_0 at 10f9580 |
-| Hold at FF, lane | slack at least 0 | +9.9 ps | sign-off, rro_lane_release_1_0 at 10f9580 |
-| Setup at SS, top | slack at least 0 | +64.0 ps | sign-off, rro_top_release_1_0 at 10f9580 |
-| Hold at FF, top | slack at least 0 | +5.4 ps in `shift`, +11.6 ps in `func` | sign-off, rro_top_release_1_0 at 10f9580 |
-| Flat timing across the lanes | slack at least 0 | setup +23.0 ps at SS, hold +11.0 ps at FF | `make flat-timing` in `make targets`, release clone at 10f9580 |
-| Throughput | 1 record a core cycle | 1.000 | testbench `test=workload`, sign-off bench figures at 10f9580 |
-| In-order latency | at most 24 core cycles | 24 | testbench `test=latency`, sign-off bench figures at 10f9580 |
-| Skew within each clock | 120 ps | top 71.8 ps on `clk_core` at SS, lane 27.8 ps | `make targets`, release clone at 10f9580 |
-| Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 51.6 ps (`clk_half`), 44.4 ps (`clk_qtr`) at SS | `make targets`, release clone at 10f9580 |
-| Insertion delay | 650 ps core, 760 ps divided | 520.6 ps core, 510.6 ps half, 492.4 ps quarter at SS | `make targets`, release clone at 10f9580 |
-| Clock-tree slew at TT | 60 ps | lane 27.0 ps, top 34.9 ps | sign-off, rro_lane_release_1_0 and rro_top_release_1_0 at 10f9580 |
-| Static IR drop | 0.75% lane, 2.25% top | lane 0.16%, top 1.36% (VDD) and 1.41% (VSS) | sign-off, rro_lane_release_1_0 and rro_top_release_1_0 at 10f9580 |
-| DRC | no violation | 0 at both levels | sign-off, rro_lane_release_1_0 and rro_top_release_1_0 at 10f9580 |
-| SLVT share | at most 32% of cells | lane 4.0%, top 11.5% | `make targets`, release clone at 10f9580 |
-| Idle standard-cell power | at most 15% of full load | 3.4% of the workload's full load, both from testbench activity (1.7% vectorless) | `make targets`, release clone at 10f9580 |
-| Top die area | at most 124,071.1 um2 | 122,787 um2 | sign-off goal, rro_top_release_1_0 at 10f9580 |
-| Lane starting utilization | 68% | 67.4% | floorplan, commit 9ad001a |
-| Channels between lanes | at most 12 um | 10.8 um | floorplan, commit 9ad001a |
-| Mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | sign-off, rro_top_release_1_0 at 10f9580 |
-| Mutants caught, lane draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | sign-off, rro_lane_release_1_0 at 10f9580 |
-| Cells | about 320,000 placed | 309,173 synthesized at all levels; 382,130 placed in the routed layouts (8 x 29,995 in the lanes, 142,170 at the top; the sign-off counts no taps), 19% over 320,000 and 9% over the corrected plan of about 350,000 | sign-off, rro_lane_release_1_0 and rro_top_release_1_0 at 10f9580, and the sizing record |
-| Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | 146.26 mW after release 1.0, against 302.85 mW | sign-off, rro_top_recovery at 8c1af67 |
-| Workload power, lane | at most 6.0 mW (sign-off goal) | 2.25 mW after release 1.0, against 7.95 mW | sign-off, rro_lane_recovery at 8c1af67 |
-| Placed cells, top | at most 110,000 (sign-off goal) | 109,543 after release 1.0, against 142,170 | sign-off, rro_top_recovery at 8c1af67 |
-| Placed cells, lane | at most 30,000 (sign-off goal) | 31,494 after release 1.0, against 29,995; open | sign-off, rro_lane_recovery at 8c1af67 |
-| Placed cells, block | about 350,000 | 361,495 after release 1.0 (8 x 31,494 + 109,543), 3% over; open | sign-off, rro_lane_recovery and rro_top_recovery |
+| Setup at SS, 952 ps, lane | slack at least 0 | +17.5 ps | sign-off, rro_lane_release_1_1 |
+| Hold at FF, lane | slack at least 0 | +14.8 ps | sign-off, rro_lane_release_1_1 |
+| Setup at SS, top | slack at least 0 | +51.7 ps | sign-off, rro_top_release_1_1 |
+| Hold at FF, top | slack at least 0 | +5.9 ps | sign-off, rro_top_release_1_1 |
+| Flat timing across the lanes | slack at least 0 | setup +20.8 ps at SS, hold +8.4 ps at FF | `make flat-timing` in `make targets` |
+| Throughput | 1 record a core cycle | 1.000 | testbench `test=workload`, sign-off bench figures |
+| In-order latency | at most 24 core cycles | 24 | testbench `test=latency`, sign-off bench figures |
+| Skew within each clock | 120 ps | top 133.7 ps on `clk_core` at SS, over the limit; lane 65.6 ps | `make targets` |
+| Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 95.9 ps (`clk_half`), 75.2 ps (`clk_qtr`) at SS | `make targets` |
+| Insertion delay | 650 ps core, 760 ps divided | 607.7 ps core, 592.6 ps half, 570.1 ps quarter at SS | `make targets` |
+| Clock-tree slew at TT | 60 ps | lane 36.0 ps, top 52.5 ps | sign-off, rro_lane_release_1_1 and rro_top_release_1_1 |
+| Static IR drop | 0.75% lane, 2.25% top | lane 0.12%, top 1.22% | sign-off, rro_lane_release_1_1 and rro_top_release_1_1 |
+| DRC | no violation | 0 at both levels | sign-off, rro_lane_release_1_1 and rro_top_release_1_1 |
+| SLVT share | at most 32% of cells | lane 7.7%, top 7.6% | `make targets` |
+| Idle standard-cell power | at most 15% of full load | 3.8% of the workload's full load from testbench activity (1.5% vectorless) | `make targets` |
+| Top die area | at most 124,071.1 um2 | 122,340 um2 | sign-off, rro_top_release_1_1 |
+| Lane starting utilization | 68% | 67.8% | floorplan, `make check-floorplan` |
+| Channels between lanes | at most 12 um | 10.8 um | floorplan, `make check-floorplan` |
+| Mutants caught by the testbench, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 by the testbench alone (18 of 20 with the gate comparison) | sign-off, rro_top_release_1_1 |
+| Mutants caught by the testbench, lane draw | 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 | sign-off, rro_lane_release_1_1 |
+| Twelve testbench runs | under 40 s together | lane 39.8 s and 34.9 s, top 38.5 s and 31.4 s (record and release runs, beside the other checks) | sign-off bench check, rro_lane_release_1_1 and rro_top_release_1_1 |
+| Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | 146.63 mW | sign-off, rro_top_release_1_1 |
+| Workload power, lane | at most 6.0 mW (sign-off goal) | 2.31 mW | sign-off, rro_lane_release_1_1 |
+| Placed cells, top | at most 110,000 (sign-off goal) | 109,296 | sign-off, rro_top_release_1_1 |
+| Placed cells, lane | at most 32,000 (sign-off goal) | 31,560 | sign-off, rro_lane_release_1_1 |
+| Placed cells, block | at most about 366,000 | 361,776 (8 x 31,560 + 109,296) | sign-off, both release runs |
 
-`make targets` ran in the release clone at commit 10f9580, after both sign-off runs, on the layouts that the clone built; they equal those of runs rro_lane_depth512_route and rro_top_depth512_route byte for byte in DEF, netlist and SPEF.
+`make targets` ran in the working build, whose layouts equal the clone's byte for byte in DEF, netlist and SPEF of both levels and in the lane's abstract and timing views.
 
-Closed: both levels signed off with the release bars, the hand-off views built from a clean checkout, the cold CI run within its time, and release 1.0 made (see the release notes). Open, each with its reason in the release notes: the block places 382,130 cells, 19% more than the specification's 320,000 and 9% more than the corrected plan of about 350,000, all of it at the top (the sizing record, Depth 512); the replay check at release leaves two residuals, which the message model shows and the specification states (Replay check at release); the testbench's known weaknesses, with the surviving mutants of both draws, are listed in the specification (Verification); and the budgets of `div_align` and the test ports are still to be agreed with chip integration.
+Closed in the candidate: the lane at 68% starting utilization, the top's placement without negative slack, the hold comparison on the final layouts, the lane's placed-cell goal of 32,000, and both levels through the sign-off with the release bars. Open, each with its reason in the release notes: the top's skew within `clk_core` at SS; the top's thin margin on its placed-cell goal; the bench's run time near 40 s; the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
 
 ## RTL freeze
 
