@@ -156,14 +156,40 @@ endef
 $(eval $(call flow_route_level,rro_lane))
 $(eval $(call flow_route_level,rro_top))
 
+# the top's skew within clk_core, mended on the routed database by flavor
+# swaps in a session with the slow corner alone
+build/rro_top/skew.inputs: flow-stamp-check | build/rro_top/routed.odb
+	$(call flow_stamp,build/rro_top/routed.odb flow/rro_top/clock_skew.tcl scripts/tree_path.tcl $(call flow_common,rro_top))
+
+build/rro_top/skew.odb: build/rro_top/skew.inputs
+	mkdir -p $(call flow_results,rro_top)
+	cp build/rro_top/routed.odb $(call flow_results,rro_top)/5_route.odb
+	cp build/rro_top/routed.sdc $(call flow_results,rro_top)/5_route.sdc
+	OUT=build/rro_top $(call flow_make,rro_top) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/rro_top/clock_skew.tcl > build/rro_top/skew.log 2>&1 \
+	  || (grep FAIL build/rro_top/skew.log || tail -n 40 build/rro_top/skew.log; exit 1)
+	cp $(call flow_results,rro_top)/5_route_skew.odb $@
+
+skew-rro_top: build/rro_top/skew.odb
+
+# the stage must fail where the swaps can't reach its limit
+skew-bad-rro_top: build/rro_top/skew.odb
+	mkdir -p build/rro_top/skew_bad
+	cp build/rro_top/routed.odb $(call flow_results,rro_top)/5_route.odb
+	cp build/rro_top/routed.sdc $(call flow_results,rro_top)/5_route.sdc
+	if OUT=build/rro_top/skew_bad SKEW_BAD_LIMIT=60 $(call flow_make,rro_top) CORNERS=slow run \
+	  RUN_SCRIPT=$(CURDIR)/flow/rro_top/clock_skew.tcl > build/rro_top/skew_bad.log 2>&1; then \
+	  echo "the skew stage passed an unreachable limit"; exit 1; fi
+	grep -q "FAIL  clock_skew: clk_core" build/rro_top/skew_bad.log || (tail -n 20 build/rro_top/skew_bad.log; exit 1)
+.PHONY: skew-rro_top skew-bad-rro_top
+
 # the top's last timing misses, repaired on the routed database by the
 # router's own ECO round before the final stage
-build/rro_top/eco.inputs: flow-stamp-check | build/rro_top/routed.odb
-	$(call flow_stamp,build/rro_top/routed.odb tools/eco.tcl $(call flow_common,rro_top))
+build/rro_top/eco.inputs: flow-stamp-check | build/rro_top/skew.odb
+	$(call flow_stamp,build/rro_top/skew.odb tools/eco.tcl $(call flow_common,rro_top))
 
 build/rro_top/eco.odb: build/rro_top/eco.inputs
 	mkdir -p $(call flow_results,rro_top)
-	cp build/rro_top/routed.odb $(call flow_results,rro_top)/5_route.odb
+	cp build/rro_top/skew.odb $(call flow_results,rro_top)/5_route.odb
 	cp build/rro_top/routed.sdc $(call flow_results,rro_top)/5_route.sdc
 	OUT=build/rro_top $(call flow_make,rro_top) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl > build/rro_top/eco.log 2>&1 \
 	  || (tail -n 40 build/rro_top/eco.log; exit 1)
