@@ -89,7 +89,7 @@ exceptions-bad:
 	grep -q "can't parse (option -through has no value)" $(TARGETS_OUT)/bad_exceptions.log
 	grep "^FAIL" $(TARGETS_OUT)/bad_exceptions.log
 
-targets-bad: exceptions-bad $(power_activity)
+targets-bad: exceptions-bad skew-bad-rro_top $(power_activity)
 	mkdir -p $(TARGETS_OUT)
 	sed -f tests/cases/clock_targets_bad_lane.sed constraints/rro_lane.func.sdc > $(TARGETS_OUT)/bad_lane.func.sdc
 	$(call expect_failure,LEVEL=rro_lane CORNER=ss SDC=$(TARGETS_OUT)/bad_lane.func.sdc FLOW_HOME=$(FLOW_HOME) $(TARGETS_STA) scripts/clock_targets.tcl,$(TARGETS_OUT)/bad_clock.log,clock_targets.tcl,FAIL  rro_lane_ss_func_insertion_clk_core)
