@@ -1,15 +1,17 @@
 Releases
 ========
 
-Release 1.1, not made
----------------------
+Release 1.1
+-----------
 
-Release 1.1 is the power and area recovery after release 1.0: clock gates in the store, in the lanes and in the top's units, the hold and buffer recovery of the gated build, a lane outline that holds the gated lane at 68% starting utilization, the delay cells barred in the timing repair after placement, a slew ECO on the lane's routed database, and testbench additions that reach the gated mutant draws. Its candidate is commit 49600f4 of ``main``, whose RTL, bench, constraints, flow scripts and sign-off configuration the later commits keep; they change documents and run records only. The candidate was cloned into a checkout whose build folder started empty, built from synthesis to GDS and the hand-off views, and run whole through the sign-off command at both levels, first with ``--record`` and then with ``--release`` on the same layouts (runs rro_lane_release_1_1 and rro_top_release_1_1). Both levels say SIGNOFF PASS in both runs, with the release bars in the second (lane: 27 and 28 checks passed; top: 30 and 31 passed, with levels, goals, faults and the record).
+Release 1.1 is commit 0add2f7 of ``main``. Its RTL, bench, constraints, flow scripts and sign-off configuration are those of commit 15ce115; the later commits change documents, tools notes and run records only. It is the power and area recovery after release 1.0: clock gates in the store, in the lanes and in the top's units, the hold and buffer recovery of the gated build, a lane outline that holds the gated lane at 68% starting utilization, the delay cells barred in the timing repair after placement, a slew ECO on the lane's routed database, a skew stage on the top's routed database, and testbench additions that reach the gated mutant draws.
 
-It was not released, because ``make targets`` on the same layouts fails one of the specification's clock-tree targets: the skew within ``clk_core`` at SS at the top is 133.7 ps against 120 ps. Its earliest sink is the clock pin of a memory of bank 3 (474.0 ps, early arrival) and its latest the read data registers of bank 5's second pair behind their read gate (607.7 ps). Every other target of ``make targets`` passed, the sign-off's own clock check passed (it counts registers and not the memories' clock pins), and the candidate of 8c1af67 had 116.9 ps. Release 1.0 stays the released block.
+A clone of the candidate 49600f4, whose build folder had started empty, was moved to 15ce115. The flow's make include changed, so every flow stage of both levels ran again, and the lane's layout and views came out as the candidate's. Each level was then run whole through the sign-off command, first with ``--record`` and then with ``--release``, on the same layouts (runs rro_lane_release_1_1b and rro_top_release_1_1b). Both levels say SIGNOFF PASS in both runs, with the release bars in the second (lane: 27 and 28 checks passed; top: 30 and 31 passed, with levels, goals, faults and the record). ``make targets`` passes on the same layouts, with the top's skew within ``clk_core`` at SS at 107.8 ps.
 
-What the candidate holds
-~~~~~~~~~~~~~~~~~~~~~~~~
+The candidate 49600f4 (runs rro_lane_release_1_1 and rro_top_release_1_1) said SIGNOFF PASS at both levels but was not released, because ``make targets`` found the top's skew within ``clk_core`` at SS at 133.7 ps against 120 ps: the memories' clock pins arrive first, and the read registers behind their pairs' read gates last. The skew stage between routing and the ECO swaps the clock buffers and gates whose whole fanout is late into the fastest flavor of the same footprint (123 cells at the top; no cell moves and no wire changes), and the ECO after it added 5 hold buffers. The run record "Release 1.1" (Skew stage) gives the cause and the figures.
+
+What it holds
+~~~~~~~~~~~~~
 
 - The RTL with clock gates (the specification, Clock gates and Store clock gates), unchanged since the gates. Function, clocks and ports are release 1.0's, the latency stays 24 core cycles and the throughput one record a cycle. The lane reached 68% starting utilization through its outline, not by taking gates out (the run record "Release 1.1", Lane utilization).
 - A lane outline of 76.68 um square (a core of 74.52 um at 67.8% starting utilization, against 75.6 um at release 1.0) and a die of 413.424 um by 295.92 um (122,340 um2). Pin order, pin edges, the 10.8 um channels and the bump plan are unchanged. Chip integration places the new outline.
@@ -22,55 +24,56 @@ What the candidate holds
   - By the bench alone the top's draw went from 22 of 30 to 26 of 30, and the lane's from 27 of 30 to 28 of 30; control logic stays at 16 of 20 at both levels.
 
 - The gate comparison with release 1.0's RTL, kept as an extra bench and in CI.
+- The skew stage on the routed top (``flow/rro_top/clock_skew.tcl``), which fails if a clock keeps over 120 ps, and ``make skew-bad-rro_top``, which sees it fail on a limit that it can't reach.
 
-Release 1.0 against the candidate
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.0 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (10f9580)
-     - Candidate (49600f4)
+     - Release 1.1 (0add2f7)
    * - Placed cells, lane and top
      - 29,995 and 142,170
-     - 31,560 and 109,296
+     - 31,560 and 109,295
    * - Placed cells, block
      - 382,130
-     - 361,776
+     - 361,775
    * - Lane outline and die
      - 75.6 um; 413.424 by 297.0 um
      - 76.68 um; 413.424 by 295.92 um
    * - Buffers at the top: hold, setup, slew and length, ports and clock tree
      - 16,323, 4,712, 29,016, 2,154
-     - 4,507, 6,384, 14,470, 3,056
+     - 4,506, 6,384, 14,470, 3,056
    * - Workload power, lane (sign-off)
      - 7.95 mW
      - 2.31 mW
    * - Workload power, top with lanes and memories (sign-off)
      - 302.85 mW
-     - 146.63 mW
+     - 146.68 mW
    * - Setup at SS and hold at FF, lane
      - +33.0 ps, +9.9 ps
      - +17.5 ps, +14.8 ps
    * - Setup at SS and hold at FF, top
      - +64.0 ps, +5.4 ps
-     - +51.7 ps, +5.9 ps
+     - +51.5 ps, +5.0 ps at FF (+3.5 ps, the least of all hold-type checks, on a reset removal in shift at SS)
    * - Skew within ``clk_core`` at SS, top and lane
      - 71.8 ps, 27.8 ps
-     - 133.7 ps (over 120), 65.6 ps
+     - 107.8 ps, 65.6 ps
    * - Insertion at SS, core, half, quarter
      - 520.6, 510.6, 492.4 ps
-     - 607.7, 592.6, 570.1 ps
+     - 581.9, 592.6, 570.1 ps
    * - Skew at crossings at SS, half and quarter
      - 51.6, 44.4 ps
-     - 95.9, 75.2 ps
+     - 109.3, 66.6 ps
    * - Static IR drop, lane and top
      - 0.16%, 1.41%
      - 0.12%, 1.22%
    * - SLVT share, lane and top
      - 4.0%, 11.5%
-     - 7.7%, 7.6%
+     - 7.7%, 7.7%
    * - Idle standard-cell power, share of full load
      - 3.4%
      - 3.8% (1.5% vectorless)
@@ -80,12 +83,12 @@ Release 1.0 against the candidate
 
 The run records "Release 1.1" and "Hold and buffer recovery on the gated build" give the sources of these figures.
 
-Open items of the candidate, each with its reason:
+Open items of release 1.1, each with its reason:
 
-- The top's skew within ``clk_core`` at SS, 133.7 ps against 120 ps (above). The read data registers of bank 5's second pair arrive 14 ps after the next latest group, behind their pair's read gate, and the memories of bank 3 arrive first. The tree is left as the tree builder made it; a faster flavor for the tree buffers behind that read gate, which has the same footprint, was not tried on a layout.
-- The top's placed-cell goal is met by 704 cells in one run, and runs that differed only in the lane's views moved the top by about 2,000 cells.
-- The twelve bench runs take close to the specification's 40 s (31.4 s to 39.8 s by the sign-off's timing, 41 s in a cold CI run beside two sign-off runs).
-- The flow's hold on register data pins of the routed top is up to 10.7 ps more optimistic than the sign-off's, over the repairs' margins of 5 and 6 ps; the hold of the candidate rests on the sign-off's own positive slack.
+- The top's placed-cell goal is met by 705 cells, and runs that differed only in the lane's views moved the top by about 2,000 cells.
+- The twelve bench runs take over the specification's 40 s beside the sign-off's other checks: 42 s and 41 s in the lane's runs and 47 s and 50 s in the top's runs of release 1.1, by the sign-off's timing (31.4 s to 39.8 s in the candidate's runs, 38.5 s in a bench-only run on a lightly loaded machine). The sign-off's bench check passes with a note. Nothing was taken out of the bench for time.
+- The flow's hold on register data pins of the routed top is up to 10.6 ps more optimistic than the sign-off's, over the repairs' margins of 5 and 6 ps; the top's hold rests on the sign-off's own positive slack: +5.0 ps at FF, and +3.5 ps on a reset removal in shift at SS, the least of all hold-type checks.
+- The skew stage leaves the skew at the crossing with ``clk_half`` at 109.3 ps against 120 ps, since it moved the lanes' clock pins earlier.
 - The replay check at release leaves the two residuals of release 1.0 (the specification, Replay check at release), and the testbench's known weaknesses and surviving mutants stand in the specification (Verification).
 - The budgets of ``div_align`` and of the test ports, the empty SRAM cell in the top's GDS, one extraction for all corners, the flow's ``make lvs`` and the test patterns stand as in release 1.0.
 

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is the gated build of the power and area recovery (run record "Hold and buffer recovery on the gated build") with three changes: the lane's outline grows to hold the gated lane at 68% starting utilization, the timing repair after placement no longer uses the delay cells as buffers, and the testbench gains checks for the gated draws. The hold comparison's own sessions were also mended. Runs R1 to R3 below start from the netlists of commit 8c1af67 and run at six flow threads.
+Release 1.1 is the gated build of the power and area recovery (run record "Hold and buffer recovery on the gated build") with three changes: the lane's outline grows to hold the gated lane at 68% starting utilization, the timing repair after placement no longer uses the delay cells as buffers, and the testbench gains checks for the gated draws. The hold comparison's own sessions were also mended. Runs R1 to R5 below start from the netlists of commit 8c1af67 and run at six flow threads. R5, at commit 15ce115, adds a skew stage on the top's routed database, and is release 1.1.
 
 Lane utilization
 ----------------
@@ -47,7 +47,16 @@ Skew within ``clk_core``
 
 The top's skew within ``clk_core`` at SS was 116.9 ps on the candidate, against 120 ps and 95.2 ps before the hold and buffer recovery. Its earliest sinks are the clock pins of the memories of bank 0 pair 1 and bank 1 pair 0, at 459 to 462 ps, behind their pair macro gates, and its latest are the registers of the merger's drop buffer behind their own gates, at 576.0 ps. The tree builder put the clock pins of both kinds of gate at about the same arrival (358 and 354 ps), yet 79 ps lie behind a macro gate (two buffers for two memory pins) and 168 ps behind a drop-buffer gate (three levels across 125 um). Without the 32 memory pins the skew is 88.1 ps. The spread is the tree's own: 107.9 ps on placement estimates just after the tree was built, 109.8 ps after the chain re-stitch, the setup sizing and the hold repairs, which resized no tree buffer, and routing added 7.1 ps, mostly by clocking the memories earlier. Against the gated build the latest sink moved by 3.3 ps and the earliest by 18.3 ps.
 
-Two fixes were tried on the tree stage of the candidate alone. A skew bound of 80 ps for the tree builder gave 85.9 ps, but the stage then took 5,085 hold buffers against 3,490, mostly on memory data inputs, and 4,230 more setup buffers. A buffer ahead of each pair's macro gate gave 81.9 ps with a similar hold cost, since 1,574 of the 2,368 memory inputs hold less than 27 ps at FF. Neither was carried to a routed layout, and the tree is left as built. On the release layouts the skew is 133.7 ps (see Sign-off).
+Two fixes were tried on the tree stage of the candidate alone. A skew bound of 80 ps for the tree builder gave 85.9 ps, but the stage then took 5,085 hold buffers against 3,490, mostly on memory data inputs, and 4,230 more setup buffers. A buffer ahead of each pair's macro gate gave 81.9 ps with a similar hold cost, since 1,574 of the 2,368 memory inputs hold less than 27 ps at FF. Neither was carried to a routed layout. On the layouts of R3 with the lane's ECO the skew is 133.7 ps (see Skew stage below).
+
+Skew stage (R5)
+~~~~~~~~~~~~~~~
+
+On R3 with the lane's ECO, ``make targets`` measured 133.7 ps, from the clock pin of a memory of bank 3 at 474.0 ps (early arrival) to the read registers of bank 5's second pair at 607.7 ps (late arrival). A walk up the tree from both sinks, in a timing session on the final DEF and SPEF at SS with the derates off, shows every stage's early delay shorter than its late one: the router's reading of the extracted wires gives each net a smaller load on the early side (the buffer behind bank 3's first macro gate drives a pi model of 3.29 fF early against 4.39 fF late), so the two arrivals of one pin part by about 6% of its insertion, 473.8 and 507.2 ps at that memory. The 32 memories are the earliest sinks (474 to 508 ps early), 14 ps or more before the first register (522.2 ps). On the late side 1,046 registers arrive after 590 ps, 224 after 595 ps and 16 after 600 ps, the last behind the read gates. The memories' inputs hold 8.5 to 31.6 ps at FF in the sign-off's constraints, so moving the memories later would cost hold buffers again, as both tree-stage trials above did; the late sinks are made earlier instead.
+
+A stage between routing and the ECO (``flow/rro_top/clock_skew.tcl``) opens the routed database in a session with the slow corner alone, reads its own extraction back, and takes the derates off, as the clock-target script does. With a cap at the earliest sink's arrival plus 108 ps, each sink over the cap takes the highest buffer or clock gate above it whose whole fanout arrives no more than 6 ps under the cap, in the fastest flavor. The flavors share one footprint, so no cell moves and no wire changes, and no early sink moves. On R3 three rounds swapped 123 cells, 115 tree buffers and 8 clock gates (the read gates of four pairs, two tag gates of the dispatcher, one buffer gate of the crossbar and one output gate of the merger), and the stage's own measure fell from 133.7 ps to 107.8 ps. The ECO after it inserted 5 hold buffers against 6 before, and ended at +30.7 ps setup at SS and +6.8 ps hold at FF in the flow's timing (+35.4 ps and +8.4 ps before). The stage fails if a clock keeps over 120 ps; ``make skew-bad-rro_top`` runs it with a limit of 60 ps, which the swaps can't reach, and requires the failure.
+
+``make targets`` on R5 passes every target, the top's skew within ``clk_core`` at SS at 107.8 ps (474.1 ps at the same memory, 581.9 ps at a register of the merger's last-lane rows), 81.7 ps at TT and 66.2 ps at FF. The skew at the crossing with ``clk_half`` grew from 95.9 ps to 109.3 ps: the trees above lanes 0, 3, 4, 5 and 7, whose late sides with their own trees were over the cap, were swapped, which moved each lane's early side about 20 ps earlier, and lane 7 now arrives at 483.3 ps against a ``clk_half`` register at 592.6 ps. The lanes stay later than the earliest memory.
 
 Hold comparison
 ---------------
@@ -110,7 +119,14 @@ Cells are the flow's count of the routed layouts. Slack is the flow's own at SS 
      - +35.6 ps
      - 109,286
      - +35.4 ps, +8.4 ps
-     - yes, the candidate
+     - yes, the candidate 49600f4
+   * - R5
+     - R3 with the lane's ECO, the top's skew stage
+     - 31,558
+     - +35.6 ps
+     - 109,285
+     - +30.7 ps, +6.8 ps
+     - yes, release 1.1
 
 In R2 the lane's ``rec_ready`` left the lane 30 ps later in its slow view (346 ps against 316 ps on the candidate), and the top's repair after the tree spent 3,005 buffers on the ingress's record enable behind it, with 1,133 setup buffers in the ``scan_en`` tree besides. The top's count moves by about 2,000 cells between runs that differ only in the lane's views (R1 against the candidate), so R3's margin of 714 cells under the goal rests on one run.
 
@@ -137,42 +153,42 @@ Survivors and their causes are in the specification (Verification, Known weaknes
 Checks on the release layouts
 -----------------------------
 
-The layouts of the release clone equal those of R3 with the lane's ECO byte for byte (DEF, netlist and SPEF of both levels, and the lane's LEF and Liberty views), so the reports below, made in the working build, hold for the release.
+The layouts of the release clone equal those of the working build byte for byte (DEF, netlist and SPEF of both levels, and the lane's LEF and Liberty views), so the reports below, made in the working build on R5, hold for the release.
 
-- ``make gate-compare`` (eight seeds and the PN sweep) and ``make gate-compare-bad``, ``make equiv`` on both routed netlists, ``make reset-x``, ``make reset-x-netlist``, the scan-shift runs of both levels through every chain, and ``make check-floorplan`` passed, in the working build and again in a cold run of ``.ci/run`` on a clean clone.
-- ``make hold-compare-rro_top`` passed its own check on the release top. The flow's hold slack at FF on the routed view, less the sign-off's, has a median of -0.4 ps and a largest value of +10.7 ps on register data pins, +7.4 ps on scan inputs and +8.5 ps on memory inputs; the sign-off's worst hold is +7.39 ps at a memory data input (``u_store.g_bank[2].g_macro[3]``, ``wd_in[32]``), the same endpoint and slack in both sessions. The lane's comparison passed too, with its worst hold +14.77 ps on a scan input in both sessions. The optimism on register data pins exceeds the 5 ps margin of the top's repairs and the 6 ps of its ECO, so those margins rest on the sign-off's positive hold and not on the comparison.
-- ``make buffer-report-rro_top``: 28,417 buffer-type cells in 109,296 (hold 4,507, setup 6,384, slew 12,533, length 1,937, ports 1,116, clock 1,940), against 28,620 on the candidate. The lane holds 2,989 (hold 400, setup 1,519, slew 552, ports 232, clock 286).
+- ``make equiv-rro_top`` on the routed top, ``make reset-x-netlist``, the scan-shift run of the top through every chain with its bad-input run, and ``make skew-bad-rro_top`` passed on R5. The lane's layout is the candidate's, whose gate comparison, equivalence, four-state reset and scan-shift runs and floorplan check passed in the working build and in a cold run of ``.ci/run`` on a clean clone; the cold CI run at release 1.1 is listed under Not done.
+- ``make hold-compare-rro_top`` passed its own check on R5. The flow's hold slack at FF on the routed view, less the sign-off's, has a median of -0.3 ps and a largest value of +10.6 ps on register data pins, +7.6 ps on scan inputs and +8.5 ps on memory inputs. The sign-off's worst hold is +4.96 ps at a register of the merger's output buffer (``u_merge.g_out[7].entry_q[2]``), the same endpoint and slack in both sessions; on the candidate it was +7.39 ps at a memory data input. The skew stage made the merger's drop-buffer and output registers launch earlier. The optimism on register data pins exceeds the 5 ps margin of the top's repairs and the 6 ps of its ECO, so those margins rest on the sign-off's positive hold and not on the comparison.
+- ``make buffer-report-rro_top``: 28,416 buffer-type cells (hold 4,506, setup 6,384, slew 12,533, length 1,937, ports 1,116, clock 1,940), against 28,417 on the candidate's layouts. The lane holds 2,989 (hold 400, setup 1,519, slew 552, ports 232, clock 286).
 
 Worst paths
 -----------
 
-``make worst-paths`` on the release layouts, in the flow's extraction with the lanes flat, at SS for setup and FF for hold::
+``make worst-paths`` on the layouts of R5, in the flow's extraction with the lanes flat, at SS for setup and FF for hold (the lane's lists are those of the candidate's layouts, which R5 leaves unchanged)::
 
     rro_top ss setup, not inside one lane: the 10 worst endpoints (slack in ps, startpoint, endpoint)
-         35.4  u_xbar.write_data_q[9]$_DFF_P_/QN -> u_store.g_bank[2].g_macro[0].u_sram.wdata_q[9]$_DFFE_PP_/D
-         38.4  u_dispatch.head_ptr[3]$_SDFF_PP0_/QN -> u_dispatch.drop_tid[3]$_DFF_P_/D
-         40.9  u_xbar.out_select_q[1]$_DFF_P_/QN -> u_xbar.rd_data[111]$_DFF_P_/D
-         52.9  u_merge.gather_q[19]$_SDFF_PP0_/QN -> u_merge.drop_head[123]$_DFF_P_/D
-         54.6  u_dispatch.head_ptr[1]$_SDFF_PP0_/QN -> u_dispatch.drop_desc[59]$_DFF_P_/D
-         55.1  u_xbar.read_addr_q[42]$_DFFE_PP_/QN -> u_xbar.return_data_q[61]$_DFFE_PP_/D
-         55.8  u_xbar.read_addr_q[57]$_DFFE_PP_/QN -> u_xbar.return_data_q[14]$_DFFE_PP_/D
-         55.8  u_store.g_bank[0].g_macro[0].u_sram.rdata[13]$_DFF_P_/QN -> u_xbar.rd_data[13]$_DFF_P_/D
-         56.4  u_dispatch.head_ptr[3]$_SDFF_PP0_/QN -> u_dispatch.drop_sn[1]$_DFF_P_/D
-         56.9  u_dispatch.head_ptr[3]$_SDFF_PP0_/QN -> u_dispatch.drop_sn[10]$_DFF_P_/D
+         30.7  u_xbar.out_select_q[1]$_DFF_P_/QN -> u_xbar.rd_data[111]$_DFF_P_/D
+         35.7  u_xbar.write_data_q[9]$_DFF_P_/QN -> u_store.g_bank[2].g_macro[0].u_sram.wdata_q[9]$_DFFE_PP_/D
+         38.1  u_dispatch.head_ptr[3]$_SDFF_PP0_/QN -> u_dispatch.drop_tid[3]$_DFF_P_/D
+         44.2  u_xbar.read_addr_q[42]$_DFFE_PP_/QN -> u_xbar.return_data_q[61]$_DFFE_PP_/D
+         44.8  u_xbar.read_addr_q[57]$_DFFE_PP_/QN -> u_xbar.return_data_q[14]$_DFFE_PP_/D
+         45.7  u_store.g_bank[0].g_macro[0].u_sram.rdata[13]$_DFF_P_/QN -> u_xbar.rd_data[13]$_DFF_P_/D
+         49.5  u_xbar.read_addr_q[57]$_DFFE_PP_/QN -> u_xbar.return_data_q[12]$_DFFE_PP_/D
+         50.8  u_xbar.read_addr_q[57]$_DFFE_PP_/QN -> u_xbar.return_data_q[19]$_DFFE_PP_/D
+         53.3  u_xbar.read_addr_q[57]$_DFFE_PP_/QN -> u_xbar.return_data_q[66]$_DFFE_PP_/D
+         53.5  u_xbar.read_addr_q[42]$_DFFE_PP_/QN -> u_xbar.return_data_q[85]$_DFFE_PP_/D
     rro_top ff hold: the 10 worst endpoints (slack in ps, startpoint, endpoint)
-          8.4  u_store.g_bank[7].g_macro[1].u_sram.wdata_q[46]$_DFFE_PP_/QN -> u_store.g_bank[7].g_macro[1].u_sram.u_macro/wd_in[46]
+          6.8  u_merge.drop_head[103]$_DFF_P_/QN -> u_merge.rebuilt[52]$_DFF_P_/D
+          7.5  u_merge.g_drop[3].entry_q[74]$_DFF_P_/QN -> u_merge.g_drop[12].entry_q[86]$_DFF_P_/SI
+          8.1  u_merge.drop_head[121]$_DFF_P_/QN -> u_merge.rebuilt[70]$_DFF_P_/D
+          8.4  u_merge.gather_q[7]$_SDFF_PP0_/QN -> u_merge.rebuilt[71]$_DFF_P_/D
+          8.5  u_store.g_bank[7].g_macro[1].u_sram.wdata_q[46]$_DFFE_PP_/QN -> u_store.g_bank[7].g_macro[1].u_sram.u_macro/wd_in[46]
+          8.7  u_merge.g_drop[4].entry_q[64]$_DFF_P_/QN -> u_merge.drop_head[64]$_DFF_P_/D
+          8.8  u_merge.g_drop[13].entry_q[26]$_DFF_P_/QN -> u_xbar.out_data_q[66]$_DFF_P_/SI
           9.1  u_store.g_bank[7].g_macro[3].u_sram.wdata_q[38]$_DFFE_PP_/QN -> u_store.g_bank[7].g_macro[3].u_sram.u_macro/wd_in[38]
-          9.2  u_merge.drop_head[132]$_DFF_P_/QN -> u_merge.rebuilt[81]$_DFF_P_/D
-          9.2  u_store.g_bank[2].g_macro[3].u_sram.wdata_q[32]$_DFFE_PP_/QN -> u_store.g_bank[2].g_macro[3].u_sram.u_macro/wd_in[32]
           9.3  u_store.g_bank[7].g_macro[3].u_sram.wdata_q[60]$_DFFE_PP_/QN -> u_store.g_bank[7].g_macro[3].u_sram.u_macro/wd_in[60]
-          9.7  u_store.g_bank[7].g_macro[2].u_sram.wdata_q[51]$_DFFE_PP_/QN -> u_store.g_bank[7].g_macro[2].u_sram.u_macro/wd_in[51]
-          9.7  u_store.g_bank[7].g_macro[3].u_sram.wdata_q[48]$_DFFE_PP_/QN -> u_store.g_bank[7].g_macro[3].u_sram.u_macro/wd_in[48]
-          9.7  u_store.g_bank[7].g_macro[2].u_sram.wdata_q[50]$_DFFE_PP_/QN -> u_store.g_bank[7].g_macro[2].u_sram.u_macro/wd_in[50]
-          9.8  u_store.g_bank[7].g_macro[2].u_sram.wdata_q[27]$_DFFE_PP_/QN -> u_store.g_bank[7].g_macro[2].u_sram.u_macro/wd_in[27]
-          9.8  u_store.g_bank[7].g_macro[2].u_sram.wdata_q[52]$_DFFE_PP_/QN -> u_store.g_bank[7].g_macro[2].u_sram.u_macro/wd_in[52]
-    rro_top ss setup into 1069 clock gate enables: the 1 worst endpoints
-         89.2  u_reset_core.stages[1]$_DFF_PN0_/QN -> u_lane_5/g_key[0].u_key.g_word[31].u_gate.u_cell/ENA
-    rro_top ff hold into 1069 clock gate enables: the 1 worst endpoints
+          9.4  u_store.g_bank[2].g_macro[3].u_sram.wdata_q[32]$_DFFE_PP_/QN -> u_store.g_bank[2].g_macro[3].u_sram.u_macro/wd_in[32]
+    rro_top ss setup into 1069 clock gate enables: the 1 worst endpoints (slack in ps, startpoint, endpoint)
+         93.4  u_reset_core.stages[1]$_DFF_PN0_/QN -> u_lane_5/g_key[0].u_key.g_word[31].u_gate.u_cell/ENA
+    rro_top ff hold into 1069 clock gate enables: the 1 worst endpoints (slack in ps, startpoint, endpoint)
          69.4  u_lane_4/u_release.u_releases.valid[5]$_SDFF_PP0_/QN -> u_lane_4/u_release.u_releases.g_group[3].g_next.u_gate.u_cell/ENA
     rro_lane ss setup: the 10 worst endpoints (slack in ps, startpoint, endpoint)
          14.2  rel_ready -> u_release.u_releases.g_group[1].group_entry[1]$_SDFFE_PP0P_/D
@@ -201,68 +217,85 @@ Worst paths
     rro_lane ff hold into 114 clock gate enables: the 1 worst endpoints
          69.4  u_release.u_releases.valid[5]$_SDFF_PP0_/QN -> u_release.u_releases.g_group[3].g_next.u_gate.u_cell/ENA
 
-At the top the worst setup paths outside the lanes are the crossbar's write word into a bank's write register, the dispatcher's head pointer into its drop registers, which fans out across the tag buffer, and the crossbar's read return, whose address and return registers stand on either side of the bank rows. Inside the lanes the worst is stage 3's SN jump compare from the window size (+20.8 ps, the same in all eight). The worst hold paths at the top run from the write registers into the memories, mostly of bank 7, which stand beside their macros' pins: 8.4 ps in this extraction, and +7.39 ps in the sign-off's at a memory of bank 2. The lane's worst setup paths start at its input ports (``rel_ready``, ``sts_sel``, the synchronous reset), after the ports' input budget, and its worst hold paths are scan neighbours and input ports. The gate enables keep 89.2 ps of setup and 69.4 ps of hold at the top and 17.3 ps of setup in the lane, where the enables OR in the synchronous reset from the port. The full lists are in build/targets/LEVEL_CORNER_worst.log of the build.
+At the top the worst setup paths outside the lanes are the crossbar's output select into its read data (+30.7 ps), whose capture registers the skew stage clocked earlier, the crossbar's write word into a bank's write register, the dispatcher's head pointer into its drop registers, which fans out across the tag buffer, and the crossbar's read return, whose address and return registers stand on either side of the bank rows. Inside the lanes the worst is stage 3's SN jump compare from the window size (+20.8 ps, the same in all eight). The worst hold paths at the top now start at the merger's drop buffer and gather registers, whose clocks the skew stage made earlier (+6.8 ps in this extraction), and then run from the write registers into the memories, mostly of bank 7, which stand beside their macros' pins (+8.5 ps). In the sign-off's extraction the worst hold is +4.96 ps at a register of the merger's output buffer (``make hold-compare-rro_top``). The lane's worst setup paths start at its input ports (``rel_ready``, ``sts_sel``, the synchronous reset), after the ports' input budget, and its worst hold paths are scan neighbours and input ports. The gate enables keep 93.4 ps of setup and 69.4 ps of hold at the top and 17.3 ps of setup in the lane, where the enables OR in the synchronous reset from the port. The full lists are in build/targets/LEVEL_CORNER_worst.log of the build.
 
 Sign-off
 --------
 
-Commit 49600f4 was cloned into a checkout whose build folder started empty. ``make handoff`` built both levels from synthesis to GDS and the hand-off views, and the layouts equal those of the working build byte for byte. Each level was then run whole through the sign-off command, first with ``--record`` and then with ``--release`` into a folder of its own, on the same layouts: run rro_lane_release_1_1, lane first, and run rro_top_release_1_1. A run cannot record and apply the release bars at once (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so ``make signoff`` with both flags stopped at the lane, and the four runs were started by hand. Two top runs side by side ran the machine out of memory and the kernel stopped the first of them (exit 137), so the top's runs were repeated one beside the other with the release run marked to go first. The last lines of the two release runs::
+Commit 49600f4 was cloned into a checkout whose build folder started empty, and ``make handoff`` built both levels from synthesis to GDS and the hand-off views; the layouts equalled those of the working build byte for byte. Each level was then run whole through the sign-off command, first with ``--record`` and then with ``--release``, on the same layouts: runs rro_lane_release_1_1 and rro_top_release_1_1, all four SIGNOFF PASS. A run cannot record and apply the release bars at once (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so ``make signoff`` with both flags stopped at the lane, and the runs were started by hand. ``make targets`` then failed on the top's skew, and the candidate was not released.
+
+For release 1.1 the same clone was moved to commit 15ce115 and ``make handoff`` ran again. The flow's make include had changed, so every flow stage of both levels ran again; the lane's layout and views came out as the candidate's and the top's as R5's in the working build. The runs were then repeated on these layouts: rro_lane_release_1_1b and rro_top_release_1_1b. Three attempts went wrong on the way and were run again:
+
+- The top's record run was started while the lane's record run was still going. Its ``levels`` check failed (``fail rro_lane: no run of its own has judged this GDS``), since the lane's run had emptied its report folder when it started; the top's run was stopped and started again once the lane's run had passed.
+- The lane's release run was first given the folder of the candidate's release runs and stopped at once (``holds files that signoff did not write; give another --out``); that folder was moved aside.
+- The top's release run was stopped by the kernel for memory (exit 137) twice, each time beside a record run of the top and marked to go first. It ran a third time alone, after the top's record run had ended.
+
+The last lines of the release runs::
 
     SIGNOFF PASS rro_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS rro_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
-and of the record runs ``SIGNOFF PASS rro_lane: 27 passed`` and ``SIGNOFF PASS rro_top: 30 passed``. The record check of each release run compared its figures with the record just written and passed (16 and 17 items). The top's DRC ran on 252 of the die's 1,260 windows, as the sign-off draws them, with no violation.
+and of the record runs ``SIGNOFF PASS rro_lane: 27 passed`` and ``SIGNOFF PASS rro_top: 30 passed``. The lane's record run wrote the figures that the candidate had recorded, unchanged. The top's release run compared its figures with the record just written and passed (17 items), and the lane's passed its 16. The top's DRC ran on 252 of the die's 1,260 windows, as the sign-off draws them, with no violation.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Lane, candidate
-     - Lane, release 1.1
-     - Top, candidate
+     - Lane, 8c1af67
+     - Lane, 49600f4 and release 1.1
+     - Top, 8c1af67
+     - Top, 49600f4
      - Top, release 1.1
    * - Placed cells
      - 31,494
      - 31,560
      - 109,543
      - 109,296
+     - 109,295
    * - Workload power
      - 2.25 mW
      - 2.31 mW
      - 146.26 mW
      - 146.63 mW
+     - 146.68 mW
    * - Setup at SS
      - +26.1 ps
      - +17.5 ps
      - +54.8 ps
      - +51.7 ps
+     - +51.5 ps
    * - Hold at FF
      - +12.2 ps
      - +14.8 ps
      - +4.3 ps
      - +5.9 ps
+     - +5.0 ps at FF (+3.5 ps, the least of all hold-type checks, on a reset removal in shift at SS)
    * - Static IR drop
      - 0.15%
      - 0.12%
      - 1.08%
+     - 1.22%
      - 1.22%
    * - Clock slew at TT
      - 40.4 ps
      - 36.0 ps
      - 32.2 ps
      - 52.5 ps
+     - 52.3 ps
    * - Mutants by the bench alone, all and control logic
      - 27 of 30, 16 of 20
      - 28 of 30, 16 of 20
      - 22 of 30, 16 of 20
      - 26 of 30, 16 of 20
+     - 26 of 30, 16 of 20
    * - Bench runs together (sign-off's timing)
      - 38.4 s
-     - 39.8 s and 34.9 s
+     - 39.8 s and 34.9 s; 42 s and 41 s at release 1.1
      - 38.4 s
      - 38.5 s and 31.4 s
+     - 47 s and 50 s
 
-The block places 8 x 31,560 + 109,296 = 361,776 cells against the plan's 366,000.
+The block places 8 x 31,560 + 109,295 = 361,775 cells against the plan's 366,000.
 
 From ``make targets`` on the same layouts:
 
@@ -270,39 +303,50 @@ From ``make targets`` on the same layouts:
    :header-rows: 1
 
    * - Figure
-     - Candidate
-     - Release 1.1 layouts
+     - 8c1af67
+     - 49600f4
+     - Release 1.1
    * - Skew within ``clk_core`` at SS, top and lane
      - 116.9 ps, 54.9 ps
      - 133.7 ps (over 120 ps), 65.6 ps
+     - 107.8 ps, 65.6 ps
    * - Insertion at SS, core, half, quarter
      - 576.0, 551.5, 542.3 ps
      - 607.7, 592.6, 570.1 ps
+     - 581.9, 592.6, 570.1 ps
    * - Skew at crossings at SS, half and quarter
      - 64.2, 78.3 ps
      - 95.9, 75.2 ps
+     - 109.3, 66.6 ps
    * - Flat setup at SS, hold at FF
      - +23.8 ps, +7.0 ps
      - +20.8 ps, +8.4 ps
+     - +20.8 ps, +6.8 ps
    * - SLVT share, lane and top
      - 8.2%, 5.6%
      - 7.7%, 7.6%
+     - 7.7%, 7.7%
    * - Idle standard-cell power, share of full load
      - 3.7% (1.5% vectorless)
      - 3.8% (1.5% vectorless)
+     - 3.8% (1.5% vectorless)
 
-``make targets`` fails on one target, the top's skew within ``clk_core`` at SS::
+On 49600f4 ``make targets`` failed on one target, the top's skew within ``clk_core`` at SS::
 
     FAIL  rro_top_ss_func_skew_clk_core: 133.7 ps skew within clk_core over 21241 registers
           (u_store.g_bank[3].g_macro[1].u_sram.u_macro 474.0, u_store.g_bank[5].g_macro[2].u_sram.rdata[54]$_DFF_P_ 607.7), limit 120 ps
 
-The latest sinks are the read data registers of bank 5's second pair, behind that pair's read gate, at 606.6 to 607.7 ps, and the next group those of bank 4's second pair at 596.9 ps. The earliest is the clock pin of a memory of bank 3 at 474.0 ps (early arrival). At TT and FF the skew is 96.6 ps and 75.6 ps. ``make targets`` was first run after the release runs had started, so the miss was found too late to change the layout in this session. In a timing session on the release layouts, outside the flow, the fastest flavor for the 14 tree buffers behind bank 5's second read gate gave 122.9 ps, and for the 114 behind all sixteen read gates 121.9 ps, where the crossbar's output select and the merger's drop buffer become the latest sinks at 595.8 ps. A flavor swap keeps every footprint, so it needs no placement or routing change, but 1.9 ps more must come from the early side (the memories of bank 3) or from those registers. It was not applied.
+It was first run after the release runs had started, so the miss was found too late for that session's layouts. On release 1.1 every target passes::
+
+    pass  rro_top_ss_func_skew_clk_core: 107.8 ps skew within clk_core over 21241 registers
+          (u_store.g_bank[3].g_macro[1].u_sram.u_macro 474.1, u_merge.g_last_lane[1].g_slot[1].g_gen[0].row_q[19]$_SDFFE_PP0P_ 581.9), limit 120 ps
 
 Not done or unmet
 -----------------
 
-- The top's placed-cell goal is met by 704 cells in one run. Runs that differed only in the lane's views moved the top by about 2,000 cells (R1 against the candidate, R4 against R3), so a later change to either level may take it over 110,000. No change was judged over several placements.
-- The twelve bench runs take close to the specification's 40 s: 38.5 s in a bench-only run on a lightly loaded machine, 31.4 s to 39.8 s in the four sign-off runs of the release clone, and 41 s in a cold CI run beside two sign-off runs, where the sign-off notes that over 40 s slows gatesim and mutants. The PN window sweep of ``test=pn`` is most of the added time.
-- The routed optimism of the flow's hold on register data pins (+10.7 ps at most) exceeds the top's 5 ps repair margin and the ECO's 6 ps; the release's hold rests on the sign-off's own positive slack.
-- The skew within ``clk_core`` was left as the tree builds it (see Skew within ``clk_core``).
-- A whole cold run of ``.ci/run`` on the release commit was stopped during its sign-off step to free memory for the release runs. Its ``make ci`` step had passed, with the new ``bench-bad`` target; the early checks and the slack checks of its last steps were run by hand in the working build and passed, and the sign-off step's checks (lock, design, bench, coverage, mutants) are part of both release runs.
+- The top's placed-cell goal is met by 705 cells in one run. Runs that differed only in the lane's views moved the top by about 2,000 cells (R1 against the candidate, R4 against R3), so a later change to either level may take it over 110,000. No change was judged over several placements.
+- The twelve bench runs take over the specification's 40 s beside other runs: 38.5 s in a bench-only run on a lightly loaded machine, 31.4 s to 39.8 s in the four sign-off runs of the candidate, lane 42 s and 41 s, top 47 s and 50 s in the four runs of release 1.1, each beside another whole sign-off run, where the sign-off notes that over 40 s slows gatesim and mutants, and 41 s in a cold CI run beside two sign-off runs. The PN window sweep of ``test=pn`` is most of the added time.
+- The routed optimism of the flow's hold on register data pins (+10.6 ps at most) exceeds the top's 5 ps repair margin and the ECO's 6 ps; the release's hold rests on the sign-off's own positive slack: +5.0 ps at FF, and +3.5 ps on a reset removal in shift at SS, the least of all hold-type checks.
+- The skew stage moved the clock pins of five lanes about 20 ps earlier, and the skew at the crossing with ``clk_half`` rose from 95.9 ps to 109.3 ps against 120 ps. The stage does not look at crossings; the clock targets do.
+- The skew stage counts each lane with its own insertion from the lane's slow view, as the clock targets do; it was not compared with a flat tree of the lanes.
+- A whole cold run of ``.ci/run`` on release 1.1 was not made before the release runs; CI runs it on ``main``.

@@ -304,6 +304,28 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 92, with free tracks
      - 0
      - 17,377.5 um2
+   * - rro_lane_release_1_1b
+     - 2026-12-26
+     - 15ce115
+     - rro_lane
+     - release 1.1: the candidate's lane, rebuilt at 15ce115 in the release clone with the same layout; whole sign-off with ``--record``, then with ``--release``, SIGNOFF PASS both (31,560 placed cells, 2.31 mW, mutants 28 of 30 and 16 of 20)
+     - +17.5 ps
+     - 0
+     - +14.8 ps
+     - 2, with free tracks
+     - 0
+     - 4,279.4 um2
+   * - rro_top_release_1_1b
+     - 2026-12-26
+     - 15ce115
+     - rro_top
+     - release 1.1: R3 with the lane's ECO and the top's skew stage (R5, 123 clock cells in the fastest flavor, skew within ``clk_core`` at SS 107.8 ps); whole sign-off with ``--record``, then with ``--release``, SIGNOFF PASS both (109,295 placed cells, 146.68 mW, mutants 26 of 30, 16 of 20 by the bench alone, faults 3 of 3, DRC clean)
+     - +51.5 ps
+     - 0
+     - +5.0 ps at FF (+3.5 ps, the least of all hold-type checks, on a reset removal in shift at SS)
+     - 92, with free tracks
+     - 0
+     - 17,377.4 um2
 
 The runs at depth 512 are described in the record "Depth 512: both levels through sign-off", with the ten worst setup and hold paths of each level.
 

@@ -4,50 +4,48 @@ Vinaros-RRO is the receive replay-and-reorder engine of a Wi-Fi 7 client chip. I
 
 ![Routed top level](doc/rro_top_layout.png)
 
-The picture shows the routed top of run rro_top_release_1_1, the candidate of release 1.1: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east. The routed lane is pictured in the integration notes.
+The picture shows the routed top of run rro_top_release_1_1b, release 1.1: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east. The routed lane is pictured in the integration notes.
 
 The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 295.92 um (122,340 um2) and each lane 76.68 um by 76.68 um, which holds the lane with its clock gates at 67.8% starting utilization (release 1.0's lane was 75.6 um square).
 
-**Sign-off status: release 1.0.** Both levels say SIGNOFF PASS with the release bars (`signoff run --release`), in a clone of commit 10f9580 whose build folder started empty (runs rro_lane_release_1_0 and rro_top_release_1_0). The release notes are in [doc/releases.rst](doc/releases.rst), and the runs in the run record (runs, Release 1.0: both levels through sign-off with the release bars).
-
-**After release 1.0: release 1.1 not made.** The candidate of release 1.1 is commit 49600f4: clock gates in the store, the lanes and the top's units, the hold and buffer recovery of the gated build, a lane outline that holds the gated lane at 67.8% starting utilization, and testbench additions that reach the gated mutant draws. A clone of it whose build folder started empty built both levels and ran each whole through the sign-off, first with `--record` and then with `--release`, on the same layouts (runs rro_lane_release_1_1 and rro_top_release_1_1). Both levels say SIGNOFF PASS in both runs, with the release bars in the second (lane: 27 and 28 checks passed; top: 30 and 31 passed, with levels, goals, faults and the record). Workload power fell from 302.85 mW to 146.63 mW at the top and from 7.95 mW to 2.31 mW in the lane, and the block places 361,776 cells against 382,130 at release 1.0. It is not released because `make targets` on the same layouts finds the top's skew within `clk_core` at SS at 133.7 ps against the specification's 120 ps. The release notes list the open items, and the run record "Release 1.1" gives the runs.
+**Sign-off status: release 1.1.** Release 1.1 is the power and area recovery after release 1.0: clock gates in the store, the lanes and the top's units, the hold and buffer recovery of the gated build, a lane outline that holds the gated lane at 67.8% starting utilization, testbench additions that reach the gated mutant draws, and a skew stage on the routed top that brings the top's skew within `clk_core` under the specification's 120 ps. Its design is that of commit 15ce115. A clone whose build folder had started empty at the candidate 49600f4 was moved to 15ce115, rebuilt every flow stage of both levels, and ran each level whole through the sign-off, first with `--record` and then with `--release`, on the same layouts (runs rro_lane_release_1_1b and rro_top_release_1_1b). Both levels say SIGNOFF PASS with the release bars (lane: 28 checks passed; top: 31 passed, with levels, goals, faults and the record), and `make targets` passes on the same layouts. Workload power fell from 302.85 mW to 146.68 mW at the top and from 7.95 mW to 2.31 mW in the lane, and the block places 361,775 cells against 382,130 at release 1.0. The release notes are in [doc/releases.rst](doc/releases.rst), with release 1.0 (commit 10f9580), and the runs in the run record "Release 1.1".
 
 ## Targets and results
 
-The rows give the candidate's figures (commit 49600f4), from the runs rro_lane_release_1_1 and rro_top_release_1_1 and from `make targets` on the same layouts. The release notes compare them with release 1.0, whose figures are in its run record.
+The rows give release 1.1's figures (design of commit 15ce115), from the runs rro_lane_release_1_1b and rro_top_release_1_1b and from `make targets` on the same layouts. The release notes compare them with release 1.0, whose figures are in its run record.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 952 ps, lane | slack at least 0 | +17.5 ps | sign-off, rro_lane_release_1_1 |
-| Hold at FF, lane | slack at least 0 | +14.8 ps | sign-off, rro_lane_release_1_1 |
-| Setup at SS, top | slack at least 0 | +51.7 ps | sign-off, rro_top_release_1_1 |
-| Hold at FF, top | slack at least 0 | +5.9 ps | sign-off, rro_top_release_1_1 |
-| Flat timing across the lanes | slack at least 0 | setup +20.8 ps at SS, hold +8.4 ps at FF | `make flat-timing` in `make targets` |
+| Setup at SS, 952 ps, lane | slack at least 0 | +17.5 ps | sign-off, rro_lane_release_1_1b |
+| Hold at FF, lane | slack at least 0 | +14.8 ps | sign-off, rro_lane_release_1_1b |
+| Setup at SS, top | slack at least 0 | +51.5 ps | sign-off, rro_top_release_1_1b |
+| Hold at FF, top | slack at least 0 | +5.0 ps at FF (+3.5 ps, the least of all hold-type checks, on a reset removal in shift at SS) | sign-off, rro_top_release_1_1b |
+| Flat timing across the lanes | slack at least 0 | setup +20.8 ps at SS, hold +6.8 ps at FF | `make flat-timing` in `make targets` |
 | Throughput | 1 record a core cycle | 1.000 | testbench `test=workload`, sign-off bench figures |
 | In-order latency | at most 24 core cycles | 24 | testbench `test=latency`, sign-off bench figures |
-| Skew within each clock | 120 ps | top 133.7 ps on `clk_core` at SS, over the limit; lane 65.6 ps | `make targets` |
-| Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 95.9 ps (`clk_half`), 75.2 ps (`clk_qtr`) at SS | `make targets` |
-| Insertion delay | 650 ps core, 760 ps divided | 607.7 ps core, 592.6 ps half, 570.1 ps quarter at SS | `make targets` |
-| Clock-tree slew at TT | 60 ps | lane 36.0 ps, top 52.5 ps | sign-off, rro_lane_release_1_1 and rro_top_release_1_1 |
-| Static IR drop | 0.75% lane, 2.25% top | lane 0.12%, top 1.22% | sign-off, rro_lane_release_1_1 and rro_top_release_1_1 |
-| DRC | no violation | 0 at both levels | sign-off, rro_lane_release_1_1 and rro_top_release_1_1 |
-| SLVT share | at most 32% of cells | lane 7.7%, top 7.6% | `make targets` |
+| Skew within each clock | 120 ps | top 107.8 ps on `clk_core` at SS (133.7 ps before the skew stage); lane 65.6 ps | `make targets` |
+| Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 109.3 ps (`clk_half`), 66.6 ps (`clk_qtr`) at SS | `make targets` |
+| Insertion delay | 650 ps core, 760 ps divided | 581.9 ps core, 592.6 ps half, 570.1 ps quarter at SS | `make targets` |
+| Clock-tree slew at TT | 60 ps | lane 36.0 ps, top 52.3 ps | sign-off, rro_lane_release_1_1b and rro_top_release_1_1b |
+| Static IR drop | 0.75% lane, 2.25% top | lane 0.12%, top 1.22% | sign-off, rro_lane_release_1_1b and rro_top_release_1_1b |
+| DRC | no violation | 0 at both levels | sign-off, rro_lane_release_1_1b and rro_top_release_1_1b |
+| SLVT share | at most 32% of cells | lane 7.7%, top 7.7% | `make targets` |
 | Idle standard-cell power | at most 15% of full load | 3.8% of the workload's full load from testbench activity (1.5% vectorless) | `make targets` |
-| Top die area | at most 124,071.1 um2 | 122,340 um2 | sign-off, rro_top_release_1_1 |
+| Top die area | at most 124,071.1 um2 | 122,340 um2 | sign-off, rro_top_release_1_1b |
 | Lane starting utilization | 68% | 67.8% | floorplan, `make check-floorplan` |
 | Channels between lanes | at most 12 um | 10.8 um | floorplan, `make check-floorplan` |
-| Mutants caught by the testbench, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 by the testbench alone (18 of 20 with the gate comparison) | sign-off, rro_top_release_1_1 |
-| Mutants caught by the testbench, lane draw | 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 | sign-off, rro_lane_release_1_1 |
-| Twelve testbench runs | under 40 s together | lane 39.8 s and 34.9 s, top 38.5 s and 31.4 s (record and release runs, beside the other checks) | sign-off bench check, rro_lane_release_1_1 and rro_top_release_1_1 |
-| Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | 146.63 mW | sign-off, rro_top_release_1_1 |
-| Workload power, lane | at most 6.0 mW (sign-off goal) | 2.31 mW | sign-off, rro_lane_release_1_1 |
-| Placed cells, top | at most 110,000 (sign-off goal) | 109,296 | sign-off, rro_top_release_1_1 |
-| Placed cells, lane | at most 32,000 (sign-off goal) | 31,560 | sign-off, rro_lane_release_1_1 |
-| Placed cells, block | at most about 366,000 | 361,776 (8 x 31,560 + 109,296) | sign-off, both release runs |
+| Mutants caught by the testbench, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 by the testbench alone | sign-off, rro_top_release_1_1b |
+| Mutants caught by the testbench, lane draw | 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 | sign-off, rro_lane_release_1_1b |
+| Twelve testbench runs | under 40 s together | lane 42 s and 41 s, top 47 s and 50 s (record and release runs, beside the other checks) | sign-off bench check, rro_lane_release_1_1b and rro_top_release_1_1b |
+| Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | 146.68 mW | sign-off, rro_top_release_1_1b |
+| Workload power, lane | at most 6.0 mW (sign-off goal) | 2.31 mW | sign-off, rro_lane_release_1_1b |
+| Placed cells, top | at most 110,000 (sign-off goal) | 109,295 | sign-off, rro_top_release_1_1b |
+| Placed cells, lane | at most 32,000 (sign-off goal) | 31,560 | sign-off, rro_lane_release_1_1b |
+| Placed cells, block | at most about 366,000 | 361,775 (8 x 31,560 + 109,295) | sign-off, both release runs |
 
-`make targets` ran in the working build, whose layouts equal the clone's byte for byte in DEF, netlist and SPEF of both levels and in the lane's abstract and timing views.
+`make targets` ran in the working build, whose layouts equal the clone's byte for byte in DEF of both levels.
 
-Closed in the candidate: the lane at 68% starting utilization, the top's placement without negative slack, the hold comparison on the final layouts, the lane's placed-cell goal of 32,000, and both levels through the sign-off with the release bars. Open, each with its reason in the release notes: the top's skew within `clk_core` at SS; the top's thin margin on its placed-cell goal; the bench's run time near 40 s; the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
+Closed in release 1.1: the lane at 68% starting utilization, the top's placement without negative slack, the hold comparison on the final layouts, the lane's placed-cell goal of 32,000, the top's skew within `clk_core` at SS, and both levels through the sign-off with the release bars. Open, each with its reason in the release notes: the top's thin margin on its placed-cell goal; the bench's run time of 41 s to 50 s beside the sign-off's other checks, over the specification's 40 s; the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
 
 ## RTL freeze
 
