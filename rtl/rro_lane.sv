@@ -105,6 +105,7 @@ module rro_lane
     .push_second(1'b0),
     .data_second('0),
     .pop(s2_load),
+    .pop_second(1'b0),
     .valid(in_valid),
     .next_valid(in_next_valid),
     .entry(in_entry)
@@ -175,6 +176,8 @@ module rro_lane
   logic [1:0] s3_jump_in;
   logic s3_wait;
   logic s3_same_set;
+  logic s3_waiting;
+  logic s3_passes;
 
   // stalls known from registers
   logic waiter_valid;
@@ -183,7 +186,11 @@ module rro_lane
   logic flush_wait;
   logic hold;
 
-  assign hold = waiter_valid | dec_full | !region_room | flush_wait;
+  logic waiter_full;
+  logic waiter_deferred_q;
+  logic [SN_BITS-1:0] wait_floor;
+
+  assign hold = waiter_full | waiter_deferred_q | dec_full | !region_room | flush_wait;
 
   // stage 2, state read for the record entering stage 3, or again for a held one
   logic refresh;
@@ -247,7 +254,7 @@ module rro_lane
 
   // offsets against every win_start that stage 3 can meet, so the loop holds no subtraction
   logic [SN_BITS-1:0] jump_target;
-  logic [SN_BITS-1:0] seq_set_sn;
+  logic [SLOT_BITS-1:0] seq_set_slot;
   logic [SN_BITS-1:0] rd_next;
   logic [SN_BITS-1:0] src_base;
   logic [SN_BITS-1:0] src_jump_base;
@@ -262,6 +269,8 @@ module rro_lane
   logic [SN_BITS-1:0] src_write_lead;
   logic src_wait;
   logic src_same_set;
+  logic src_waiting;
+  logic src_passes;
 
   assign jump_target = s3_bar ? s3_sn : s3_sn - SN_BITS'(win_size) + SN_BITS'(1);
   assign src_base = src_sn - win_start;
@@ -284,7 +293,7 @@ module rro_lane
 
   assign src_write_lead = src_sn - rd_next;
   assign src_wait = src_write_lead >= DEPTH_SN;
-  assign src_same_set = src_sn == seq_set_sn;
+  assign src_same_set = src_sn == s3_sn;
 
   logic s3_done;
 
@@ -336,6 +345,8 @@ module rro_lane
       s3_jump_in <= '0;
       s3_wait <= 1'b0;
       s3_same_set <= 1'b0;
+      s3_waiting <= 1'b0;
+      s3_passes <= 1'b0;
     end else if (s3_load || refresh) begin
       s3_known <= src_hit0 | src_hit1;
       s3_slot_key <= src_slot_key;
@@ -357,11 +368,13 @@ module rro_lane
       s3_jump_in <= src_jump_in;
       s3_wait <= src_wait;
       s3_same_set <= src_same_set;
+      s3_waiting <= src_waiting;
+      s3_passes <= src_passes;
     end
   end
 
   // writes of the previous cycle, which stage 2 did not see
-  logic seq_set_q;
+  logic accept_q;
   logic raise_top_q;
   logic raise_floor_q;
   logic pn_set_q;
@@ -385,7 +398,7 @@ module rro_lane
   assign pn_far = forward_top ? s3_far_prev : s3_far_top;
   assign above_floor = forward_floor ? s3_above_prev : s3_above_floor;
   assign pn_bit = (pn_set_q && event_key_q == s3_slot_key && s3_same_prev) || (s3_pn_bit && !(forward_top && s3_above_top));
-  assign seen = s3_seen || (seq_set_q && s3_same_set);
+  assign seen = s3_seen || s3_waiting || (accept_q && s3_same_set);
 
   // scanner and timeout skip at win_start, ahead of the record
   logic cfg_go;
@@ -521,7 +534,7 @@ module rro_lane
   assign write_wait = s3_wait;
 
   assign try_decide = s3_valid & s3_fresh & !hold;
-  assign s3_done = try_decide & !(enabled & class_stall);
+  assign s3_done = try_decide & !(enabled & (class_stall | (class_jump & passes_waiter)));
   assign decide_enabled = s3_done & enabled;
   assign record_accept = decide_enabled & class_accept;
   assign record_jump = decide_enabled & class_jump;
@@ -551,34 +564,101 @@ module rro_lane
 
   assign s3_gen = s3_slot_key ? key_gen[1] : key_gen[0];
 
-  // waiting write
+  // waiting writes, oldest first, each with rd_ptr as it was when the record waited
+  localparam int WAIT_DEPTH = 12;
+  localparam int WAIT_WIDTH = SN_BITS + TAG_BITS + SN_BITS + 2;
+
+  logic wait_open;
+  logic [WAIT_DEPTH-1:0] wait_valid;
+  logic [WAIT_DEPTH-1:0] wait_next_valid;
+  logic [WAIT_DEPTH-1:0][WAIT_WIDTH-1:0] wait_entry;
+  logic [WAIT_WIDTH-1:0] wait_push;
   logic [TAG_BITS-1:0] wait_tag;
   logic [SN_BITS-1:0] wait_sn;
   logic wait_slot;
   logic wait_gen;
-  logic [SN_BITS-1:0] wait_lead;
+  logic [SN_BITS-1:0] wait_next_sn;
+  logic head_ok_q;
+  logic waiter_ready;
   logic waiter_write;
 
-  assign wait_lead = wait_sn - rd_ptr;
-  assign waiter_write = waiter_valid && wait_lead < DEPTH_SN && !dec_full;
+  assign wait_push = {rd_ptr, s3_tag, s3_sn, s3_slot_key, s3_gen};
+
+  rro_lane_queue #(
+    .WIDTH(WAIT_WIDTH),
+    .DEPTH(WAIT_DEPTH),
+    .GROUP(2)
+  ) u_waiters (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push_may(wait_open),
+    .flush(1'b0),
+    .push_first(record_wait),
+    .data_first(wait_push),
+    .push_second(1'b0),
+    .data_second('0),
+    .pop(waiter_write),
+    .pop_second(1'b0),
+    .valid(wait_valid),
+    .next_valid(wait_next_valid),
+    .entry(wait_entry)
+  );
+
+  assign waiter_valid = wait_valid[0];
+  assign waiter_full = wait_valid[WAIT_DEPTH-1];
+  assign {wait_floor, wait_tag, wait_sn, wait_slot, wait_gen} = wait_entry[0];
+
+  // the head's slot is free once rd_ptr is within a window of it, known a cycle late
+  always_comb begin
+    if (waiter_write ? wait_valid[1] : wait_valid[0]) begin
+      wait_next_sn = waiter_write ? wait_entry[1][SN_BITS+1:2] : wait_sn;
+    end else begin
+      wait_next_sn = s3_sn;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiter_valid <= 1'b0;
-      wait_tag <= '0;
-      wait_sn <= '0;
-      wait_slot <= 1'b0;
-      wait_gen <= 1'b0;
-    end else if (record_wait) begin
-      waiter_valid <= 1'b1;
-      wait_tag <= s3_tag;
-      wait_sn <= s3_sn;
-      wait_slot <= s3_slot_key;
-      wait_gen <= s3_gen;
-    end else if (waiter_write) begin
-      waiter_valid <= 1'b0;
+      head_ok_q <= 1'b0;
+    end else begin
+      head_ok_q <= wait_next_sn - rd_ptr < DEPTH_SN;
     end
   end
+
+  // a waiting write and a record's own write share the bitmap's set port. The
+  // waiting one gives way to a record that may set a bit for one cycle at most
+  assign waiter_ready = waiter_valid && head_ok_q && !dec_entry_valid[DEC_DEPTH-2];
+  assign waiter_write = waiter_ready && !(try_decide && !s3_wait);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiter_deferred_q <= 1'b0;
+    end else begin
+      waiter_deferred_q <= waiter_ready && !waiter_write;
+    end
+  end
+
+  // a record may pass a waiting one, and the window may not. Every waiting SN
+  // lies at least a window beyond the head's rd_ptr, or beyond rd_ptr for a
+  // record that waits from this cycle
+  logic passes_waiter;
+
+  assign passes_waiter = waiter_valid && s3_passes;
+
+  // a record whose SN waits is a duplicate
+  always_comb begin
+    src_waiting = 1'b0;
+    for (int w = 0; w < WAIT_DEPTH; w++) begin
+      if (wait_valid[w] && wait_entry[w][SN_BITS+1:2] == src_sn) begin
+        src_waiting = 1'b1;
+      end
+    end
+  end
+
+  logic unused_wait;
+
+  assign unused_wait = ^wait_next_valid;
 
   // decision queue
   logic dec_open;
@@ -588,12 +668,16 @@ module rro_lane
   logic [DEC_DEPTH-1:0] dec_next_valid;
   logic [DEC_DEPTH-1:0][DEC_WIDTH-1:0] dec_entry;
 
-  assign dec_push = (s3_done & !record_wait) | waiter_write;
-  assign dec_data = waiter_valid ? {wait_tag, wait_slot, wait_gen, 1'b1, wait_sn, ST_IN_ORDER, 1'b1} : {s3_tag, s3_slot_key, s3_gen, record_keyed, s3_sn, record_status, record_accept};
+  logic [DEC_WIDTH-1:0] dec_wait_data;
+
+  assign dec_push = s3_done & !record_wait;
+  assign dec_data = {s3_tag, s3_slot_key, s3_gen, record_keyed, s3_sn, record_status, record_accept};
+  assign dec_wait_data = {wait_tag, wait_slot, wait_gen, 1'b1, wait_sn, ST_IN_ORDER, 1'b1};
 
   rro_lane_queue #(
     .WIDTH(DEC_WIDTH),
-    .DEPTH(DEC_DEPTH)
+    .DEPTH(DEC_DEPTH),
+    .PUSH_TWO(1'b1)
   ) u_decisions (
     .clk(clk),
     .rst_n(rst_n),
@@ -602,9 +686,10 @@ module rro_lane
     .flush(1'b0),
     .push_first(dec_push),
     .data_first(dec_data),
-    .push_second(1'b0),
-    .data_second('0),
+    .push_second(waiter_write),
+    .data_second(dec_wait_data),
     .pop(dec_valid & dec_ready),
+    .pop_second(1'b0),
     .valid(dec_entry_valid),
     .next_valid(dec_next_valid),
     .entry(dec_entry)
@@ -875,6 +960,13 @@ module rro_lane
   logic region_open;
 
   assign src_bar = refresh ? s3_bar : s2_bar;
+
+  logic [SN_BITS-1:0] wait_bound;
+  logic [SN_BITS-1:0] bound_offset;
+
+  assign wait_bound = (waiter_valid ? wait_floor : rd_ptr) + DEPTH_SN;
+  assign bound_offset = src_sn - wait_bound;
+  assign src_passes = !bound_offset[SN_BITS-1] && (src_bar ? bound_offset != '0 : bound_offset >= SN_BITS'(win_size));
   assign gate_record = refresh | s2_valid;
   assign gate_wait = try_decide & s3_wait;
 
@@ -891,8 +983,10 @@ module rro_lane
     if (gate_wait) begin
       seq_may[s3_sn[SLOT_BITS-1:GATE_WORD_BITS]] = 1'b1;
     end
-    if (waiter_valid) begin
-      seq_may[wait_sn[SLOT_BITS-1:GATE_WORD_BITS]] = 1'b1;
+    for (int w = 0; w < 2; w++) begin
+      if (wait_valid[w]) begin
+        seq_may[wait_entry[w][GATE_WORD_BITS+2 +: SLOT_BITS-GATE_WORD_BITS]] = 1'b1;
+      end
     end
   end
 
@@ -926,7 +1020,7 @@ module rro_lane
   always_comb begin
     count_may = '0;
     count_may[3'(CNT_ACCEPTED)] = gate_record && enabled;
-    count_may[3'(CNT_DUPLICATE)] = gate_record && enabled && (src_seen || src_same_set);
+    count_may[3'(CNT_DUPLICATE)] = gate_record && enabled && (src_seen || src_same_set || src_waiting);
     count_may[3'(CNT_OLD)] = gate_record && enabled && (|src_old || |src_jump_old);
     count_may[3'(CNT_REPLAY)] = (gate_record && (!src_above_top || !src_above_prev)) || (chk_valid && chk_replay);
     count_may[3'(CNT_UNKNOWN_KEY)] = gate_record && !(src_hit0 || src_hit1) && !src_bar;
@@ -941,10 +1035,12 @@ module rro_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dec_open <= 1'b1;
+      wait_open <= 1'b1;
       region_open <= 1'b1;
       key_pending <= '0;
     end else begin
       dec_open <= gate_record || waiter_valid || gate_wait;
+      wait_open <= gate_record && src_wait;
       region_open <= region_may;
       if (cfg_take) begin
         key_pending[0] <= cfg_sel == CFG_KEY0;
@@ -961,7 +1057,7 @@ module rro_lane
   logic [SLOT_BITS-1:0] seq_clear_slot;
 
   assign seq_set = (record_accept & !write_wait) | waiter_write;
-  assign seq_set_sn = waiter_valid ? wait_sn : s3_sn;
+  assign seq_set_slot = waiter_write ? wait_sn[SLOT_BITS-1:0] : s3_sn[SLOT_BITS-1:0];
 
   rro_lane_seqmap #(
     .WORD(GATE_WORD)
@@ -971,7 +1067,7 @@ module rro_lane
     .scan_en(scan_en),
     .word_may(seq_may),
     .set_en(seq_set),
-    .set_slot(seq_set_sn[SLOT_BITS-1:0]),
+    .set_slot(seq_set_slot),
     .clear_en(seq_clear),
     .clear_slot(seq_clear_slot),
     .bits(seq_bits)
@@ -1066,13 +1162,13 @@ module rro_lane
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seq_set_q <= 1'b0;
+      accept_q <= 1'b0;
       raise_top_q <= 1'b0;
       raise_floor_q <= 1'b0;
       pn_set_q <= 1'b0;
       event_key_q <= 1'b0;
     end else begin
-      seq_set_q <= seq_set;
+      accept_q <= record_accept;
       raise_top_q <= raise_top;
       raise_floor_q <= raise_floor;
       pn_set_q <= pn_set;

@@ -4,7 +4,8 @@ module rro_lane_queue #(
   // entries behind one clock gate, whether the first group has one, whether push_second is used
   parameter int GROUP = 1,
   parameter bit GATE_FIRST = 1'b1,
-  parameter bit PUSH_TWO = 1'b0
+  parameter bit PUSH_TWO = 1'b0,
+  parameter bit POP_TWO = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -16,13 +17,15 @@ module rro_lane_queue #(
   input  logic push_second,
   input  logic [WIDTH-1:0] data_second,
   input  logic pop,
+  input  logic pop_second,
   output logic [DEPTH-1:0] valid,
   output logic [DEPTH-1:0] next_valid,
   output logic [DEPTH-1:0][WIDTH-1:0] entry
 );
 
-  logic [DEPTH:0] valid_above;
-  logic [DEPTH:0][WIDTH-1:0] entry_above;
+  logic [DEPTH+1:0] valid_above;
+  logic [DEPTH+1:0][WIDTH-1:0] entry_above;
+  logic pop_two;
   logic [DEPTH-1:0] kept;
   logic [DEPTH-1:0] kept_below;
   logic [DEPTH-1:0] free_first;
@@ -32,13 +35,14 @@ module rro_lane_queue #(
   logic push_both;
   logic [DEPTH-1:0][WIDTH-1:0] next_entry;
 
-  assign valid_above = {1'b0, valid};
-  assign entry_above = {{WIDTH{1'b0}}, entry};
+  assign valid_above = {2'b00, valid};
+  assign entry_above = {{2*WIDTH{1'b0}}, entry};
+  assign pop_two = POP_TWO && pop && pop_second;
 
-  // shift down on pop
+  // shift down on pop, by two when the second entry goes too
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      kept[i] = pop ? valid_above[i+1] : valid[i];
+      kept[i] = pop_two ? valid_above[i+2] : pop ? valid_above[i+1] : valid[i];
     end
   end
 
@@ -52,7 +56,7 @@ module rro_lane_queue #(
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      next_entry[i] = pop ? entry_above[i+1] : entry[i];
+      next_entry[i] = pop_two ? entry_above[i+2] : pop ? entry_above[i+1] : entry[i];
       if (free_first[i] && push_first) begin
         next_entry[i] = data_first;
       end else if (free_first[i] && push_second) begin
@@ -79,7 +83,7 @@ module rro_lane_queue #(
   localparam int GROUPS = (DEPTH + GROUP - 1) / GROUP;
   logic unused_push_may;
 
-  assign unused_push_may = push_may;
+  assign unused_push_may = push_may ^ pop_second;
   localparam int BACK = PUSH_TWO ? 2 : 1;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group

@@ -37,12 +37,15 @@ module rro_lane_release
 
   localparam int GROUP = 32;
   localparam int GROUP_BITS = 5;
+  localparam int LOOK = 2 * GROUP;
+  localparam int LOOK_BITS = 6;
   localparam int RELEASE_DEPTH = 8;
   localparam int READ_DEPTH = 8;
   localparam int REGION_DEPTH = 16;
   localparam int REGION_BITS = SN_BITS + 2;
+  localparam int GROUPS = WINDOW_DEPTH / GROUP;
   localparam logic [SN_BITS-1:0] DEPTH_SN = SN_BITS'(WINDOW_DEPTH);
-  localparam logic [SN_BITS-1:0] GROUP_LEAD = SN_BITS'(WINDOW_DEPTH - GROUP);
+  localparam logic [SN_BITS-1:0] LOOK_LEAD = SN_BITS'(WINDOW_DEPTH - LOOK);
 
   logic [SN_BITS-1:0] release_ptr;
   logic [SN_BITS-1:0] release_next;
@@ -51,13 +54,15 @@ module rro_lane_release
   logic [REGION_DEPTH-1:0] region_valid;
   logic [REGION_DEPTH-1:0] region_next_valid;
   logic [REGION_DEPTH-1:0][REGION_BITS-1:0] region_entry;
-  logic region_done;
+  logic region_pop;
+  logic region_pop_second;
 
   rro_lane_queue #(
     .WIDTH(REGION_BITS),
     .DEPTH(REGION_DEPTH),
     .GROUP(2),
-    .PUSH_TWO(1'b1)
+    .PUSH_TWO(1'b1),
+    .POP_TWO(1'b1)
   ) u_regions (
     .clk(clk),
     .rst_n(rst_n),
@@ -68,58 +73,104 @@ module rro_lane_release
     .data_first(region_first_data),
     .push_second(region_second),
     .data_second(region_second_data),
-    .pop(region_done),
+    .pop(region_pop),
+    .pop_second(region_pop_second),
     .valid(region_valid),
     .next_valid(region_next_valid),
     .entry(region_entry)
   );
 
-  logic [SN_BITS-1:0] limit;
-  logic [1:0] status;
-  logic at_limit;
-  logic [SN_BITS-1:0] span;
+  // a slot beyond rd_ptr + WINDOW_DEPTH may still hold an older record, so the
+  // walk looks two groups ahead only where every slot of them is clear of that
   logic [SN_BITS-1:0] lead;
   logic slot_ok;
-  logic group_ok;
-  logic [GROUP-1:0] word;
+  logic look_ok;
   logic [GROUP_BITS-1:0] offset;
-  logic current;
-  logic [GROUP-1:0] rest;
-  logic rest_clear;
-  logic blocked;
-  logic push;
-  logic skip;
-  logic [SN_BITS-1:0] stride;
-  logic [SN_BITS-1:0] step;
+  logic [$clog2(GROUPS)-1:0] group;
+  logic [$clog2(GROUPS)-1:0] group_next;
+  logic [SN_BITS-1:0] base;
+  logic [SN_BITS-GROUP_BITS-1:0] high;
+  logic [2:0][SN_BITS-GROUP_BITS-1:0] high_step;
+  logic [LOOK-1:0] look;
+  logic [LOOK-1:0] look_mask;
 
-  assign limit = region_valid[0] ? region_entry[0][REGION_BITS-1:2] : win_start;
-  assign status = region_valid[0] ? region_entry[0][1:0] : open_status;
-  assign at_limit = release_ptr == limit;
-  assign region_done = region_valid[0] & at_limit;
-  assign span = limit - release_ptr;
-
-  // a slot beyond rd_ptr + WINDOW_DEPTH may still hold an older record
   assign lead = release_ptr - rd_ptr;
   assign slot_ok = lead < DEPTH_SN;
-  assign group_ok = lead < GROUP_LEAD;
-
-  assign word = seq_bits[{release_ptr[SLOT_BITS-1:GROUP_BITS], {GROUP_BITS{1'b0}}} +: GROUP];
+  assign look_ok = lead < LOOK_LEAD;
   assign offset = release_ptr[GROUP_BITS-1:0];
-  assign current = word[offset];
+  assign group = release_ptr[SLOT_BITS-1:GROUP_BITS];
+  assign group_next = group + 1'b1;
+  assign high = release_ptr[SN_BITS-1:GROUP_BITS];
+  assign base = {high, {GROUP_BITS{1'b0}}};
+  assign look = {seq_bits[group_next * GROUP +: GROUP], seq_bits[group * GROUP +: GROUP]};
 
   always_comb begin
-    for (int l = 0; l < GROUP; l++) begin
-      rest[l] = word[l] & (GROUP_BITS'(l) >= offset);
+    for (int k = 0; k < 3; k++) begin
+      high_step[k] = high + (SN_BITS - GROUP_BITS)'(k);
+    end
+    for (int l = 0; l < LOOK; l++) begin
+      look_mask[l] = look_ok ? l >= int'(offset) : l == int'(offset) && slot_ok;
     end
   end
 
-  assign rest_clear = ~|rest;
+  // first set slot from the pointer on, by bytes
+  localparam int BYTES = LOOK / 8;
+
+  logic [LOOK-1:0] candidates;
+  logic [BYTES-1:0] byte_any;
+  logic [BYTES-1:0][2:0] byte_first;
+  logic [2:0] first_byte;
+  logic found;
+  logic [LOOK_BITS-1:0] index;
+
+  assign candidates = look & look_mask;
+
+  always_comb begin
+    for (int b = 0; b < BYTES; b++) begin
+      byte_any[b] = |candidates[b*8 +: 8];
+      byte_first[b] = '0;
+      for (int l = 7; l >= 0; l--) begin
+        if (candidates[b*8 + l]) begin
+          byte_first[b] = 3'(l);
+        end
+      end
+    end
+    first_byte = '0;
+    for (int b = BYTES - 1; b >= 0; b--) begin
+      if (byte_any[b]) begin
+        first_byte = 3'(b);
+      end
+    end
+  end
+
+  assign found = |byte_any;
+  assign index = {first_byte, byte_first[first_byte]};
+
+  // the first two regions, or the open one from win_start, from the group's base
+  logic [SN_BITS-1:0] limit_second;
+  logic [SN_BITS-1:0] from_base_first;
+  logic [SN_BITS-1:0] from_base_second;
+  logic [1:0] status_first;
+  logic [1:0] status_second;
+
+  assign limit_second = region_valid[1] ? region_entry[1][REGION_BITS-1:2] : win_start;
+  assign from_base_first = (region_valid[0] ? region_entry[0][REGION_BITS-1:2] : win_start) - base;
+  assign from_base_second = limit_second - base;
+  assign status_first = region_valid[0] ? region_entry[0][1:0] : open_status;
+  assign status_second = region_valid[1] ? region_entry[1][1:0] : open_status;
 
   // the store write of a decision not yet granted must come before this read
+  logic hit;
+  logic blocked;
+  logic push;
+  logic [1:0] status;
+
+  assign hit = found && SN_BITS'(index) < from_base_second;
+
   always_comb begin
     blocked = 1'b0;
     for (int p = 0; p < PENDING; p++) begin
-      if (pending_valid[p] && pending_sn[p] == release_ptr) begin
+      if (pending_valid[p] && pending_sn[p] - base == SN_BITS'(index)) begin
         blocked = 1'b1;
       end
     end
@@ -128,20 +179,38 @@ module rro_lane_release
   logic [RELEASE_DEPTH-1:0] release_valid;
   logic [RELEASE_DEPTH-1:0] release_next_valid;
   logic [RELEASE_DEPTH-1:0][SN_BITS+1:0] release_entry;
+  logic [SN_BITS-1:0] release_sn;
 
-  assign push = !at_limit && slot_ok && current && !blocked && !release_valid[RELEASE_DEPTH-1];
-  assign skip = !at_limit && slot_ok && !current;
-  assign stride = (group_ok && rest_clear) ? SN_BITS'(GROUP) - SN_BITS'(offset) : SN_BITS'(1);
-  assign step = (stride > span) ? span : stride;
+  assign push = hit && !blocked && !release_valid[RELEASE_DEPTH-1];
+  assign status = SN_BITS'(index) < from_base_first ? status_first : status_second;
+  assign release_sn = {high_step[index[LOOK_BITS-1]], index[GROUP_BITS-1:0]};
+
+  // up to the next set slot, past it once it is pushed, else as far as the look
+  // reaches, and never past the second region's end
+  logic [LOOK_BITS:0] position;
+  logic capped;
 
   always_comb begin
-    release_next = release_ptr;
+    if (hit) begin
+      position = {1'b0, index} + (LOOK_BITS + 1)'(push);
+    end else if (look_ok) begin
+      position = (LOOK_BITS + 1)'(LOOK);
+    end else begin
+      position = (LOOK_BITS + 1)'(offset) + (LOOK_BITS + 1)'(slot_ok);
+    end
+  end
+
+  assign capped = !hit && SN_BITS'(position) >= from_base_second;
+  assign region_pop = region_valid[0] && from_base_first <= SN_BITS'(position);
+  assign region_pop_second = region_valid[1] && from_base_second <= SN_BITS'(position);
+
+  always_comb begin
     if (load) begin
       release_next = load_sn;
-    end else if (push) begin
-      release_next = release_ptr + SN_BITS'(1);
-    end else if (skip) begin
-      release_next = release_ptr + step;
+    end else if (capped) begin
+      release_next = limit_second;
+    end else begin
+      release_next = {high_step[position[LOOK_BITS:GROUP_BITS]], position[GROUP_BITS-1:0]};
     end
   end
 
@@ -171,10 +240,11 @@ module rro_lane_release
     .push_may(1'b0),
     .flush(1'b0),
     .push_first(push),
-    .data_first({release_ptr, status}),
+    .data_first({release_sn, status}),
     .push_second(1'b0),
     .data_second('0),
     .pop(grant),
+    .pop_second(1'b0),
     .valid(release_valid),
     .next_valid(release_next_valid),
     .entry(release_entry)
@@ -207,6 +277,7 @@ module rro_lane_release
     .push_second(1'b0),
     .data_second('0),
     .pop(read_done),
+    .pop_second(1'b0),
     .valid(read_valid),
     .next_valid(read_next_valid),
     .entry(read_entry)
@@ -261,10 +332,16 @@ module rro_lane_release
 
   logic unused_queues;
 
-  assign unused_queues = ^{region_valid[REGION_DEPTH-1:1], region_entry[REGION_DEPTH-1:1], release_next_valid[RELEASE_DEPTH-1:1], release_entry[RELEASE_DEPTH-1:1], read_valid[READ_DEPTH-1:1], read_entry[READ_DEPTH-1:1]};
+  assign unused_queues = ^{region_valid[REGION_DEPTH-1:4], region_entry[REGION_DEPTH-1:4], region_entry[3][REGION_BITS-1:2], region_entry[2][REGION_BITS-1:2], release_next_valid[RELEASE_DEPTH-1:1], release_entry[RELEASE_DEPTH-1:1], read_valid[READ_DEPTH-1:1], read_entry[READ_DEPTH-1:1]};
   assign moved = push && status == 2'(ST_MOVED);
-  // the next cycle's status can be moved only from these, a configuration move or a record's jump
-  assign moved_may = (region_valid[0] && region_entry[0][1:0] == 2'(ST_MOVED)) || (region_valid[1] && region_entry[1][1:0] == 2'(ST_MOVED)) || open_status == 2'(ST_MOVED);
+  // the next cycle's status can be moved only from these, a configuration move or a record's jump,
+  // after up to two regions leave
+  always_comb begin
+    moved_may = open_status == 2'(ST_MOVED);
+    for (int r = 0; r < 4; r++) begin
+      moved_may = moved_may || (region_valid[r] && region_entry[r][1:0] == 2'(ST_MOVED));
+    end
+  end
   assign drained = !release_valid[0] && !read_valid[0] && !region_valid[0] && release_ptr == win_start;
 
 endmodule
