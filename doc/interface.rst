@@ -226,13 +226,13 @@ An accepted record sets its sequence bit. If its PN is above ``pn_top``, ``pn_to
 
 The scanner's advance, a timeout skip, a BAR and a record's window move act only while ``(win_start - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``. Otherwise they wait in stage 3 for reads, and the lane's pipeline stalls behind them.
 
-A record is written to the descriptor store only into a free slot. An accepted record with ``(SN - rd_ptr) mod 4096`` of ``WINDOW_DEPTH`` or more is decided and makes its window move, and then waits in stage 3 with its descriptor write and its sequence bit until the older descriptor of its slot has been read.
+A record is written to the descriptor store only into a free slot. An accepted record with ``(SN - rd_ptr) mod 4096`` of ``WINDOW_DEPTH`` or more is decided and makes its window move, and its descriptor write and sequence bit then wait until the older descriptor of its slot has been read. Up to twelve such writes wait at once, and the records behind them are decided meanwhile. A record of a waiting SN is a duplicate. A window move that would pass a waiting SN waits until that write is done.
 
 A set bit belongs to the record of SN only while ``(SN - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``. Otherwise it is the unread descriptor of an older SN, and the duplicate check, the scanner and the timeout's test for a held record ignore it. The release walk likewise pushes an SN only while ``(SN - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``.
 
 The scanner advances ``win_start`` over received records, one a cycle. A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for ``timeout`` ticks of the timebase. A timeout of 0 is off.
 
-A timeout skip also waits while an accepted record waits in stage 3 for the read of its slot. The records after a skip leave as ``TIMEOUT`` up to the next hole that the scanner meets. A climb that reaches ``rd_ptr + WINDOW_DEPTH`` ends there as at a hole, so a record of that SN taken after the climb stopped leaves as ``IN_ORDER``.
+A timeout skip also waits while an accepted record waits for the read of its slot. The records after a skip leave as ``TIMEOUT`` up to the next hole that the scanner meets. A climb that reaches ``rd_ptr + WINDOW_DEPTH`` ends there as at a hole, so a record of that SN taken after the climb stopped leaves as ``IN_ORDER``.
 
 Writers of the window state act in this order within one cycle: reads returning, the scanner's advance and the timeout skip, a BAR, and the record's own decision. A record is classified against the state as the others leave it in that cycle.
 

@@ -114,7 +114,7 @@ Two rules keep a slot from holding two descriptors. Both are stated in Lane rule
 
 The window-start rule lets the scanner's advance, a timeout skip, a BAR and a record's window move act only while ``(win_start - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``. Otherwise they wait in stage 3 and the pipeline stalls behind them. Without this rule the scanner could advance over the set bit of an older descriptor that has not been read.
 
-The slot rule lets an accepted record write only a free slot. A record with ``(SN - rd_ptr) mod 4096`` of ``WINDOW_DEPTH`` or more is decided and makes its window move at once. Only its sequence bit and its descriptor write then wait in stage 3, until the older descriptor of the slot has been read. The move must not wait, because it may be the move that releases the descriptor that the record is waiting for.
+The slot rule lets an accepted record write only a free slot. A record with ``(SN - rd_ptr) mod 4096`` of ``WINDOW_DEPTH`` or more is decided and makes its window move at once. Only its sequence bit and its descriptor write then wait, in a queue of twelve waiting writes, until the older descriptor of the slot has been read, and the records behind it go on. The move must not wait, because it may be the move that releases the descriptor that the record is waiting for. A waiting SN counts as received for the duplicate check, and a record's window move that would pass a waiting SN waits in stage 3 until the waiting writes ahead of it are done. Each waiting write keeps ``rd_ptr`` as it was when the record waited, and every waiting SN lies at least ``WINDOW_DEPTH`` above that of the oldest. The oldest waiting write is written when its slot is free. It shares the bitmap's set port with stage 3 and gives way to a record that can set a bit, for one cycle at most.
 
 Every wait in stage 3 is for the read of a slot below ``win_start``. Such reads are completed by the release queue and the merger without the accept pipeline, so the lane cannot deadlock. Only a stalled egress delays them.
 
@@ -123,12 +123,14 @@ Decisions
 
 The store takes one write a cycle, so the dispatcher grants ``dec_ready`` to at most one lane a cycle. The grant is a register chosen a cycle ahead from the lanes still waiting, and it stays on its lane while no other lane waits, so one TID still decides a record every cycle. The merger holds two releases a lane in its own buffer, and ``rel_ready`` is that buffer's register. Decisions wait in a queue of four entries in the lane, and the lane lowers ``rec_ready`` before the queue can overflow. The scanner does not release a slot while its decision is still in the lane. After the grant, the write path brings the descriptor to its bank (the macro or its write buffer) at least two cycles before the earliest read that the release can start.
 
-The lane stalls only for the window and slot rules, for a full decision queue and for a configuration write that waits for the pipeline to empty. Its one bypass is the forwarding into stage 3.
+The lane stalls only for the window and slot rules, for a full decision queue, a full queue of waiting writes or a region queue without room for two regions, and for a configuration write that waits for the pipeline to empty. Its one bypass is the forwarding into stage 3.
 
 Release scanner and timeout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The scanner reads the whole received bitmap every cycle. It advances ``win_start`` over a set bit, one a cycle. It finds the set slots from ``rd_ptr`` up to ``win_start`` and pushes them into the release queue in SN order, each with the status of the step that moved ``win_start`` past it. A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for the agreement's timeout. The timeout counts ticks of the timebase that ``TICK`` sets.
+The scanner reads the whole received bitmap every cycle. It advances ``win_start`` over a set bit, one a cycle. Each change of the status at ``win_start`` (a window move, a timeout, the return to in order) pushes a region into the region queue: the SN at which the status changed, and the status of the SNs before it. Up to two regions a cycle are pushed.
+
+The release walk follows ``win_start`` and pushes the set slots behind it into the release queue in SN order, each with the status of its region. In one cycle it looks at the 64 slots of the release pointer's group of 32 and the next group, pushes the first set slot there, passes every hole before it, and leaves every region that it has passed, up to two. A lane therefore releases one record a cycle whether its records arrive in order, move the window past lost SNs or release held records, as long as no more than about 32 SNs are lost between two records. Where a slot of the two groups lies ``WINDOW_DEPTH`` or more above ``rd_ptr``, the walk looks at one slot a cycle. A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for the agreement's timeout. The timeout counts ticks of the timebase that ``TICK`` sets.
 
 PN windows
 ~~~~~~~~~~
@@ -168,7 +170,7 @@ The lane's register groups of 16 flops or more that load under one condition tak
    * - Received bitmap, by word of 32
      - 512
      - 16
-     - Words of stage 2's SN, of the waiting write's SN and of the stage 3 record that may become it, and of the reads at the head of the read queue, behind it and granted now
+     - Words of stage 2's SN, of the first two waiting writes' SNs and of the stage 3 record that may wait, and of the reads at the head of the read queue, behind it and granted now
    * - PN window of each key slot, by word of 32
      - 2 x 1,024
      - 2 x 32
@@ -196,7 +198,11 @@ The lane's register groups of 16 flops or more that load under one condition tak
    * - Decision queue, each entry
      - 4 x 25
      - 4
-     - Entry 0: a record in stage 2, the waiting write or a record in stage 3 that may wait, or entry 0 valid; entry *i*: entry *i* - 1 valid
+     - Entries 0 and 1: a record in stage 2, a waiting write or a record in stage 3 that may wait, or entry 0 valid; entry *i*: entry *i* - 2 valid
+   * - Waiting writes, entries in pairs
+     - 12 x 31
+     - 6
+     - Pair 0: a record in stage 2 or stage 3 that may wait, or entry 0 valid; pair *p*: entry 2 *p* - 1 valid
    * - Region queue, entries in pairs
      - 224
      - 8
