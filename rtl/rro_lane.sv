@@ -36,7 +36,7 @@ module rro_lane
   input  logic [2:0] cfg_sel,
   input  logic [63:0] cfg_data,
   output logic cfg_ready,
-  output logic cfg_done,
+  output logic [1:0] cfg_done,
   input  logic [3:0] sts_sel,
   input  logic sts_clear,
   output logic [31:0] sts_data,
@@ -638,8 +638,11 @@ module rro_lane
   logic cfg_pending;
   logic cfg_take;
   logic cfg_ready_q;
+  logic [1:0] key_offer;
+  logic [1:0] key_take;
+  logic agree_take;
   logic [2:0] cfg_kind;
-  logic [63:0] cfg_word;
+  logic [39:0] cfg_word;
   logic drained;
   logic release_drained;
   logic agree;
@@ -659,13 +662,16 @@ module rro_lane
   logic unused_cfg;
 
   assign cfg_take = cfg_valid & cfg_ready_q;
+  assign key_offer = {cfg_sel == CFG_KEY1, cfg_sel == CFG_KEY0};
+  assign key_take = key_offer & {2{cfg_take}};
+  assign agree_take = cfg_take && !(|key_offer);
   assign drained = !in_valid[0] && !s2_valid && !s3_valid && !waiter_valid;
   assign agree = cfg_kind == CFG_AGREEMENT;
   assign agree_enable = cfg_word[0];
   assign agree_size_raw = cfg_word[11:1];
-  assign agree_start = cfg_word[27:16];
-  assign agree_timeout = cfg_word[47:32];
-  assign unused_cfg = ^{cfg_word[15:12], cfg_word[63:48]};
+  assign agree_start = cfg_word[23:12];
+  assign agree_timeout = cfg_word[39:24];
+  assign unused_cfg = ^cfg_data[15:12];
 
   always_comb begin
     if (agree_size_raw == '0) begin
@@ -686,16 +692,12 @@ module rro_lane
   assign cfg_moves = cfg_bar_move | cfg_flush;
   assign cfg_target = cfg_flush ? win_start + DEPTH_SN : agree_start;
 
-  // an enable waits for every check, and a key write for the checks of the generation it reuses
+  // an enable waits for every check
   always_comb begin
     if (cfg_moves) begin
       cfg_ready_to_apply = movable_now && region_room;
     end else if (cfg_open) begin
       cfg_ready_to_apply = release_drained && &key_checks_clear;
-    end else if (cfg_kind == CFG_KEY0) begin
-      cfg_ready_to_apply = key_reuse_free[0];
-    end else if (cfg_kind == CFG_KEY1) begin
-      cfg_ready_to_apply = key_reuse_free[1];
     end else begin
       cfg_ready_to_apply = 1'b1;
     end
@@ -708,29 +710,90 @@ module rro_lane
       cfg_pending <= 1'b0;
       cfg_kind <= '0;
       cfg_word <= '0;
-    end else if (cfg_take) begin
+    end else if (agree_take) begin
       cfg_pending <= 1'b1;
       cfg_kind <= cfg_sel;
-      cfg_word <= cfg_data;
+      cfg_word <= {cfg_data[47:32], cfg_data[27:16], cfg_data[11:0]};
     end else if (cfg_go) begin
       cfg_pending <= 1'b0;
     end
   end
 
+  // key writes park by slot until the generation they reuse has no check left.
+  // One taken behind an agreement waits for it, while an agreement may pass a parked one.
+  // An agreement and a key write may act in one cycle, as they write different state
+  logic [1:0] park_valid;
+  logic [1:0] park_behind;
+  logic [1:0] park_go;
+  logic [1:0] park_key_valid;
+  logic [1:0][1:0] park_id;
+  logic [1:0][PN_BITS-1:0] park_pn;
+
+  assign park_go = park_valid & key_reuse_free & ~park_behind & {2{drained}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= '0;
+      park_behind <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (key_take[k]) begin
+          park_valid[k] <= 1'b1;
+          park_behind[k] <= cfg_pending && !cfg_go;
+        end else begin
+          park_valid[k] <= park_valid[k] && !park_go[k];
+          park_behind[k] <= park_behind[k] && !cfg_go;
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_park
+    logic clk_park;
+    logic valid_q;
+    logic [1:0] id_q;
+    logic [PN_BITS-1:0] pn_q;
+
+    rro_clock_gate u_gate (
+      .clk(clk),
+      .enable(key_take[k] | !rst_n),
+      .test_enable(scan_en),
+      .clk_gated(clk_park)
+    );
+
+    always_ff @(posedge clk_park) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+        id_q <= '0;
+        pn_q <= '0;
+      end else begin
+        valid_q <= cfg_data[0];
+        id_q <= cfg_data[2:1];
+        pn_q <= cfg_data[63:16];
+      end
+    end
+
+    assign park_key_valid[k] = valid_q;
+    assign park_id[k] = id_q;
+    assign park_pn[k] = pn_q;
+  end
+
+  // ready is computed from the write on the bus, which holds until a lane takes it
   assign cfg_ready = cfg_ready_q;
 
-  // after a flush the next record waits until every release has been read
+  // after a flush the next record waits until every release has been read.
+  // Records stop for a parked key write once its generation is free, so that the pipeline drains for it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_ready_q <= 1'b0;
       rec_ready_q <= 1'b0;
-      cfg_done <= 1'b0;
+      cfg_done <= '0;
       flush_wait <= 1'b0;
     end else begin
-      cfg_done <= cfg_go;
+      cfg_done <= park_go;
       flush_wait <= (cfg_go && cfg_flush) || (flush_wait && !release_drained);
-      cfg_ready_q <= !cfg_take && !(cfg_pending && !cfg_go);
-      rec_ready_q <= !in_next_valid[1] && !cfg_take && !(cfg_pending && !cfg_go);
+      cfg_ready_q <= cfg_valid && !cfg_take && !(!(|key_offer) && cfg_pending && !cfg_go) && !(|(key_offer & park_valid & ~park_go));
+      rec_ready_q <= !in_next_valid[1] && !cfg_take && !(cfg_pending && !cfg_go) && !(|(park_valid & key_reuse_free & ~park_go));
     end
   end
 
@@ -946,12 +1009,7 @@ module rro_lane
     end else begin
       dec_open <= gate_record || waiter_valid || gate_wait;
       region_open <= region_may;
-      if (cfg_take) begin
-        key_pending[0] <= cfg_sel == CFG_KEY0;
-        key_pending[1] <= cfg_sel == CFG_KEY1;
-      end else if (cfg_go) begin
-        key_pending <= '0;
-      end
+      key_pending <= (park_valid & ~park_go) | key_take;
     end
   end
 
@@ -1007,8 +1065,7 @@ module rro_lane
   );
 
   assign clear_mask = pn_far ? '1 : clear_range;
-  assign key_load[0] = cfg_go && cfg_kind == CFG_KEY0;
-  assign key_load[1] = cfg_go && cfg_kind == CFG_KEY1;
+  assign key_load = park_go;
 
   // checks at release come back from across the die into registers
   logic chk_valid_q;
@@ -1041,9 +1098,9 @@ module rro_lane
       .floor_may(floor_may[k]),
       .checks_may(checks_may[k]),
       .load(key_load[k]),
-      .load_valid(cfg_word[0]),
-      .load_id(cfg_word[2:1]),
-      .load_pn(cfg_word[63:16]),
+      .load_valid(park_key_valid[k]),
+      .load_id(park_id[k]),
+      .load_pn(park_pn[k]),
       .raise_top(raise_top && s3_slot_key == 1'(k)),
       .raise_floor(raise_floor && s3_slot_key == 1'(k)),
       .record_pn(s3_pn),
@@ -1156,7 +1213,7 @@ module rro_lane
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= !held && drained && !dec_entry_valid[0] && release_drained && !cfg_pending && !cfg_done && &key_checks_clear;
+      idle <= !held && drained && !dec_entry_valid[0] && release_drained && !cfg_pending && !cfg_moved_q && !(|park_valid) && !(|cfg_done) && &key_checks_clear;
     end
   end
 

@@ -30,7 +30,7 @@ module rro_merge
   input  logic [LANES-1:0]                   cfg_ready,
   input  logic [2:0]                         cfg_sel,
   input  logic [PN_BITS-1:0]                 cfg_pn,
-  input  logic [LANES-1:0]                   cfg_done,
+  input  logic [LANES-1:0][1:0]              cfg_done,
   output logic [LANES-1:0]                   chk_valid,
   output logic [LANES-1:0]                   chk_slot,
   output logic [LANES-1:0]                   chk_gen,
@@ -300,62 +300,48 @@ module rro_merge
   logic [LANES-1:0][1:0][1:0][PN_BITS-1:0]  last_pn;
   logic [LANES-1:0][1:0]                    key_gen;
 
-  // the configuration write that each lane took, applied at its cfg_done
-  logic [LANES-1:0]                 cfg_pending;
-  logic [LANES-1:0]                 cfg_key;
-  logic [LANES-1:0]                 cfg_slot;
-  logic [LANES-1:0][PN_BITS-1:0]    cfg_start;
-  logic [LANES-1:0][1:0][1:0]       cfg_apply;
+  // the key write that each lane took for each slot, applied at its cfg_done
+  logic [LANES-1:0][1:0]               key_take;
+  logic [LANES-1:0][1:0][PN_BITS-1:0]  cfg_start;
+  logic [LANES-1:0][1:0][1:0]          cfg_apply;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      if (!rst_n) begin
-        cfg_pending[i] <= 1'b0;
-        cfg_key[i] <= 1'b0;
-      end else if (cfg_valid[i] && cfg_ready[i]) begin
-        cfg_pending[i] <= 1'b1;
-        cfg_key[i] <= cfg_sel == CFG_KEY0 || cfg_sel == CFG_KEY1;
-      end else if (cfg_done[i]) begin
-        cfg_pending[i] <= 1'b0;
-      end
+      key_take[i] = {cfg_sel == CFG_KEY1, cfg_sel == CFG_KEY0} & {2{cfg_valid[i] && cfg_ready[i]}};
     end
   end
-
-  logic [LANES-1:0] cfg_clk;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_cfg
-    rro_clock_gate u_gate (
-      .clk(clk),
-      .enable((cfg_valid[lane] && cfg_ready[lane]) || !rst_n),
-      .test_enable(scan_en),
-      .clk_gated(cfg_clk[lane])
-    );
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic                clk_start;
+      logic [PN_BITS-1:0]  start_q;
 
-    logic                slot_q;
-    logic [PN_BITS-1:0]  start_q;
+      rro_clock_gate u_gate (
+        .clk(clk),
+        .enable(key_take[lane][slot] || !rst_n),
+        .test_enable(scan_en),
+        .clk_gated(clk_start)
+      );
 
-    always_ff @(posedge cfg_clk[lane]) begin
-      slot_q <= cfg_sel == CFG_KEY1;
-      start_q <= cfg_pn;
+      always_ff @(posedge clk_start) begin
+        start_q <= cfg_pn;
+      end
+
+      assign cfg_start[lane][slot] = start_q;
     end
-
-    assign cfg_slot[lane] = slot_q;
-    assign cfg_start[lane] = start_q;
   end
 
-  // a key write pending for each lane and slot, the same as cfg_pending,
-  // cfg_key and cfg_slot together. The lane answers one cycle after it
-  // applies a write, so cfg_done always finds its write pending
+  // a key write taken and not yet done, for each lane and slot. A lane takes
+  // a write to a slot at the earliest in the cycle of the previous one's
+  // cfg_done, and its start_q loads only at the end of that cycle
   logic [LANES-1:0][1:0] key_open;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       if (!rst_n) begin
         key_open[i] <= '0;
-      end else if (cfg_valid[i] && cfg_ready[i]) begin
-        key_open[i] <= {cfg_sel == CFG_KEY1, cfg_sel == CFG_KEY0};
-      end else if (cfg_done[i]) begin
-        key_open[i] <= '0;
+      end else begin
+        key_open[i] <= key_take[i] | (key_open[i] & ~cfg_done[i]);
       end
     end
   end
@@ -365,7 +351,7 @@ module rro_merge
     for (int i = 0; i < LANES; i++) begin
       for (int k = 0; k < 2; k++) begin
         for (int g = 0; g < 2; g++) begin
-          cfg_apply[i][k][g] = cfg_done[i] && cfg_key[i] && cfg_slot[i] == k[0] && key_gen[i][k] != g[0];
+          cfg_apply[i][k][g] = cfg_done[i][k] && key_gen[i][k] != g[0];
         end
       end
     end
@@ -474,7 +460,7 @@ module rro_merge
           if (!rst_n) begin
             row_q <= '0;
           end else if (cfg_apply[lane][slot][gen]) begin
-            row_q <= cfg_start[lane];
+            row_q <= cfg_start[lane][slot];
           end else if (update_valid && update_lane == 3'(lane) && update_slot == 1'(slot) && update_gen == 1'(gen)) begin
             row_q <= update_pn;
           end
@@ -490,7 +476,7 @@ module rro_merge
       for (int k = 0; k < 2; k++) begin
         if (!rst_n) begin
           key_gen[i][k] <= 1'b0;
-        end else if (cfg_done[i] && cfg_key[i] && cfg_slot[i] == k[0]) begin
+        end else if (cfg_done[i][k]) begin
           key_gen[i][k] <= !key_gen[i][k];
         end
       end
@@ -636,7 +622,7 @@ module rro_merge
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= out_count == '0 && !(|hold_valid) && drop_push_ptr == drop_pop_ptr && !drop_valid && !(|chk_valid) && !(|cfg_pending) && !passed_inc;
+      idle <= out_count == '0 && !(|hold_valid) && drop_push_ptr == drop_pop_ptr && !drop_valid && !(|chk_valid) && !(|key_open) && !passed_inc;
     end
   end
 

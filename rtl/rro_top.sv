@@ -113,7 +113,7 @@ module rro_top
   logic [LANES-1:0]         sts_clear;
   logic [LANES-1:0][31:0]   sts_data;
   logic                     tick;
-  logic [LANES-1:0]         cfg_done;
+  logic [LANES-1:0][1:0]    cfg_done;
   logic                     passed_inc;
   logic                     idle_enable;
   logic                     axi_wake;
