@@ -266,7 +266,7 @@ The accept check cannot tell a genuine late retry, which carries its first PN, f
 
 - For each TID 0 to 7, key slot and key generation the egress merger keeps ``last_pn`` (48 bits, 0 at reset). A ``KEYn_CONTROL`` write, at its turn in the lane's stage 3 order, flips the slot's generation bit and sets ``last_pn`` of the new generation to the starting PN.
 - Each record carries the key slot and generation of its decision. A record accepted before a key write is judged against the old generation, one accepted after it against the new one.
-- A ``KEYn_CONTROL`` write waits in the lane until no record of the generation that it will reuse (that of the write before the last) is held in the window or awaits the check at release. Writes to the other slot and agreement writes do not wait for it. The lane takes no record while the write waits, so with a timeout of 0 the host must not write a slot a second time while the window may hold records of the key before last: only a later record could release them.
+- A ``KEYn_CONTROL`` write waits in the lane until no record of the generation that it will reuse (that of the write before the last) is held in the window or awaits the check at release. Writes to the other slot and agreement writes do not wait for it. The lane takes records while the write waits, so later records, an agreement write or the timeout can release the held records that it waits for. Once the generation is free, the lane takes no record until the write has acted.
 - Every record that leaves its TID's window, as ``IN_ORDER``, ``MOVED`` or ``TIMEOUT``, is checked in SN order as it leaves the merger: a PN above ``last_pn`` passes and becomes ``last_pn``; any other PN leaves with status ``RELEASE_REPLAY`` in the record's SN place, and ``last_pn`` keeps its value.
 - A ``PASSED`` record of TID 0 to 7 that passed the key check is checked the same way in arrival order. One that fails leaves as ``REPLAY``.
 - Records of TIDs 8 to 15, BARs, and dropped records are not checked and change no ``last_pn``.
@@ -350,7 +350,7 @@ Addresses are byte addresses. Only 32-bit accesses with every strobe set are acc
 
 The BAR counter counts every BAR record of the TID decided under an agreement. The moved counter counts every record that the lane releases by a window move, whatever moved the window. The accepted counter counts every record accepted into the window. A record accepted and then found to be a replay at release therefore counts as accepted (and as moved, if a move released it) and once more in the replay counter, which counts every record of the TID that leaves as ``REPLAY`` or ``RELEASE_REPLAY``. When a replay found at release and a replay dropped at the accept check fall in one cycle, the replay counter counts both. The unknown key counter counts every record that leaves as ``UNKNOWN_KEY``, with or without an agreement. When the lane holds no record and no read is pending, ``rd_ptr`` equals ``win_start``. A write to an RO or RC register is ignored and answered with ``SLVERR``. RC registers clear when read. A counter increment that meets the clearing read counts after the clear, so the counter then reads 1. Counters saturate at 0xFFFFFFFF.
 
-An ``AGREEMENT`` write acts on the lane after the records before it have left its pipeline. With enable set, ``win_size`` (0 counts as 1, and values above ``WINDOW_DEPTH`` as ``WINDOW_DEPTH``) and the timeout are loaded, and ``win_start`` moves to the starting SN if that lies 1 to 2047 ahead of it, as a BAR does. An enable on a disabled lane waits until every release has been read, and then sets ``win_start`` to the starting SN. With enable clear, every held record leaves as ``MOVED`` and later records of the TID are checked as the section Lane without an agreement says. A ``KEYn_CONTROL`` write acts in the same order, and waits as the section Replay check at release says. Records that reach stage 3 before it are checked against the old key, and those after it against the new one.
+An ``AGREEMENT`` write acts on the lane after the records before it have left its pipeline. With enable set, ``win_size`` (0 counts as 1, and values above ``WINDOW_DEPTH`` as ``WINDOW_DEPTH``) and the timeout are loaded, and ``win_start`` moves to the starting SN if that lies 1 to 2047 ahead of it, as a BAR does. An enable on a disabled lane waits until every release has been read, and then sets ``win_start`` to the starting SN. With enable clear, every held record leaves as ``MOVED`` and later records of the TID are checked as the section Lane without an agreement says. A ``KEYn_CONTROL`` write acts in the same order, and waits as the section Replay check at release says. Records that reach stage 3 before it are checked against the old key, and those after it against the new one. A ``KEYn_CONTROL`` write is answered once the lane has taken it, before it acts if it waits for its generation, and a further write to the same slot is taken only after the waiting one has acted and holds the register port until then.
 
 Clocks
 ------
@@ -443,11 +443,11 @@ Lane partition ports
    * - ``cfg_ready``
      - out
      - 1
-     - High when the lane can take a configuration write. A write waits in the lane for its place in the stage 3 order.
+     - High when the lane can take the write that ``cfg_valid`` has offered since the cycle before: an agreement write while no agreement write waits, a key slot write while no write of that slot waits. A write waits in the lane for its place in the stage 3 order, and a key slot write also for its generation.
    * - ``cfg_done``
      - out
-     - 1
-     - One pulse when the configuration write that the lane took acts. For a key slot write the merger then flips its copy of the slot's generation and sets ``last_pn`` of the new generation to the starting PN of the write.
+     - 2
+     - One pulse on bit *n* when a write of key slot *n* that the lane took acts. The merger then flips its copy of the slot's generation and sets ``last_pn`` of the new generation to the starting PN of the write. An agreement write gives no pulse.
    * - ``sts_sel``, ``sts_clear``, ``sts_data``
      - in, in, out
      - 4, 1, 32

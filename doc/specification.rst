@@ -181,6 +181,10 @@ The lane's register groups of 16 flops or more that load under one condition tak
      - 2 x 48
      - 2
      - Stage 2's PN above ``pn_floor`` for the slot, or a write of the slot's key waits
+   * - Waiting key write of each slot (valid bit, key ID, starting PN)
+     - 2 x 51
+     - 2
+     - A write of the slot taken
    * - Check counts of each key slot
      - 2 x 24
      - 2
@@ -376,10 +380,10 @@ Below the three root gates, the top gates every register group of at least 16 fl
      - ``gather_q.valid``
      - none
    * - Merger
-     - Key write start (``cfg_slot``, ``cfg_start``)
-     - 8 x 49
-     - 8
-     - ``cfg_valid`` and ``cfg_ready`` of the lane
+     - Key write start of each slot (``cfg_start``)
+     - 16 x 48
+     - 16
+     - ``cfg_valid`` and ``cfg_ready`` of the lane with ``cfg_sel`` of the slot
      - none
    * - Control
      - Staged lane registers (half clock)
@@ -406,7 +410,7 @@ Below the three root gates, the top gates every register group of at least 16 fl
      - ``out_valid`` with ``room``
      - ``out_ready`` and ``take``
 
-With the store, the top has 154 gates, in front of 18,715 flops and the 32 macros' clock pins. The slot and address registers of the write request, the bank buffers and the read request stay on the free-running clock with their multiplexers, because they launch the bank arbitration. A ``last_pn`` row loads under the PN compare of the rebuild cycle, so its gate opens in the cycle after any check of its row, whether the check passes or not. Releases of one TID back to back still compare against each other through the forwarding of the previous update. ``key_open`` equals ``cfg_pending`` and ``cfg_key`` for the slot together, and covers every key write, because a lane raises ``cfg_done`` one cycle after it applies a write, while the write is still pending. The egress pack takes one gate, because the slot that a record goes to depends on the quarter phase, which the core side reads from a single register. To keep ``record_valid`` one gate after registers, the merger's ``out_queued`` is a register.
+With the store, the top has 154 gates, in front of 18,715 flops and the 32 macros' clock pins. The slot and address registers of the write request, the bank buffers and the read request stay on the free-running clock with their multiplexers, because they launch the bank arbitration. A ``last_pn`` row loads under the PN compare of the rebuild cycle, so its gate opens in the cycle after any check of its row, whether the check passes or not. Releases of one TID back to back still compare against each other through the forwarding of the previous update. ``key_open`` covers every key write, because a lane raises ``cfg_done`` for a slot one cycle after it applies the slot's write, while the write is still open. The egress pack takes one gate, because the slot that a record goes to depends on the quarter phase, which the core side reads from a single register. To keep ``record_valid`` one gate after registers, the merger's ``out_queued`` is a register.
 
 .. list-table::
    :header-rows: 1
