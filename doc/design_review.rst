@@ -111,17 +111,17 @@ The architecture plan was reviewed against the block implementation specificatio
      - One gate, enabled by the request, passes edge n+1 to a pair's input registers and macros together. The macros then sample the old ``ce_in`` and address, and no later edge performs the new access, so a read in the cycle after a write to the pair returns another slot's descriptor and PN.
      - serious
      - Each pair's two macros take their own gate, enabled by the registered request ``enable_q`` that drives ``ce_in``. The input registers stay on the free-running clock with their enable multiplexers, and the read-data registers have a second gate enabled by ``read_done_q``.
-     - ``make gate-compare``, whose runs see a write and a read of one pair in consecutive core cycles at least 68 times a seed, against release 1.0's RTL at every output. ``make gate-compare-bad`` with tests/cases/gate_compare_macro_gate_request.patch stops on a mismatch at root cycle 619 of seed 1. The released testbench on the gated RTL.
+     - On release 1.1's RTL (commit 15ce115), ``make gate-compare``, whose runs see a write and a read of one pair in consecutive core cycles at least 68 times a seed, against release 1.0's RTL at every output. ``make gate-compare-bad`` with tests/cases/gate_compare_macro_gate_request.patch stops on a mismatch at root cycle 619 of seed 1. The released testbench on the gated RTL.
    * - 4.2
      - A gate that opens only on its load enable stays closed in reset. After ``core_rst_n`` in mid-traffic the received bitmap, PN windows, key slots, counters and queues keep their contents, and key and agreement writes are lost where only records open a group's gate.
      - serious
      - Every gate's enable includes its domain's synchronous reset and every write strobe of the group (a key write opens every word of its slot's PN window, a counter clear every counter gate).
-     - ``make gate-compare`` with each reset asserted while lanes hold records and key and agreement writes between records. tests/cases/gate_compare_bitmap_gate_reset.patch stops on a mismatch at root cycle 20,571 of seed 1, after the first mid-traffic core reset. ``make reset-x`` on the routed netlists.
+     - On release 1.1's RTL (commit 15ce115), ``make gate-compare`` with each reset asserted while lanes hold records and key and agreement writes between records. tests/cases/gate_compare_bitmap_gate_reset.patch stops on a mismatch at root cycle 20,571 of seed 1, after the first mid-traffic core reset. ``make reset-x`` on the routed netlists.
    * - 4.3
      - Bitmap and PN-window words, key slots and ``last_pn`` rows load under a decision of the same cycle. Driving a gate from it ends the path at a clock pin one tree level ahead of the flip-flops. Registering the decision instead opens the gate a cycle late, so a retry two cycles behind its original is accepted again and back-to-back records of one TID meet a stale ``last_pn``.
      - serious
      - Each such enable is a registered superset computed one stage earlier (the words that the stage-2 record can touch, the ``last_pn`` row of the returning read), and the decision stays the multiplexer's select. No stage is added.
-     - ``make gate-compare`` with retries two core cycles behind their originals and back-to-back records of one TID. tests/cases/gate_compare_bitmap_enable_late.patch stops on a mismatch at root cycle 619 of seed 1. The gate enables' worst setup and hold paths in the run record "Clock gates and buffer recovery: both levels through sign-off" (lane +12.9 ps at SS from the reset port, top +116.0 ps).
+     - On release 1.1's RTL (commit 15ce115), ``make gate-compare`` with retries two core cycles behind their originals and back-to-back records of one TID. tests/cases/gate_compare_bitmap_enable_late.patch stops on a mismatch at root cycle 619 of seed 1. The gate enables' worst setup and hold paths in the run record "Clock gates and buffer recovery: both levels through sign-off" (lane +12.9 ps at SS from the reset port, top +116.0 ps).
    * - 4.4
      - The chains were stitched after global placement, and the clock tree later grouped leaves by location alone. Chain neighbours met other leaves, and about 8,000 hold buffers stood on SI pins.
      - serious

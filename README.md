@@ -66,11 +66,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench, the gate comparison, synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL, a four-state reset check on the RTL and on both routed netlists and a scan-shift run through every chain. `.ci/run` calls it and then runs the sign-off command on the design, the bench, coverage and mutants, and its early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, outside CI.
+It runs the testbench, synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL, a four-state reset check on the RTL and on both routed netlists and a scan-shift run through every chain. `.ci/run` calls it and then runs the sign-off command on the design, the bench, coverage and mutants, and its early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, outside CI.
 
-The gate comparison (`make gate-compare`) simulates the current RTL beside release 1.0's RTL and compares every output of the top (`in_ready`, the egress bus, every AXI4-Lite output and `scan_out`) at every `clk_root` edge, after a power-up reset that both sides share. Release 1.0's RTL is a generated copy in tests/fixtures/rtl_release_1_0, made by tests/gate_compare/make_reference.py from commit 10f9580 with its modules and package renamed from `rro_` to `ref_`. Eight seeds of 50,000 root cycles drive random records, register accesses and egress backpressure. A run fails at the first difference, and also when it has not seen a write and a read of one store pair in consecutive core cycles, each of the three resets asserted while lanes hold records, key and agreement writes between records, a retry two core cycles behind its original, back-to-back records of one TID and a stalled egress. A last run under `+sweep=pn` gives each key slot of every lane the 1,024 PNs of its window, and then each PN again into the hole at the window start. It fails unless release 1.0 returns 16,384 of these records as `IN_ORDER` and 16,384 as `REPLAY`, so a PN bitmap bit that does not hold is seen at the egress bus. `make gate-compare-bad` applies each tests/cases/gate_compare_*.patch to a copy of rtl/ and passes only if the comparison of every patched copy stops on a mismatch.
-
-The top's sign-off also runs the comparison as an extra bench, for coverage and mutants, with seed 4 over 20,000 root cycles, seed 8 over 40,000 and the PN sweep with seed 12. The sign-off starts every register at a random value, so the two sides can disagree in registers without a reset. Under `+valid_only` the egress data and keep are therefore compared only while `out_valid` is high, and `axi_rdata`, `axi_rresp` and `axi_bresp` only while their valid is high. The handshake outputs and `scan_out` are still compared at every edge. `make gate-compare` starts both sides from zero and compares everything at every edge.
+The gate comparison (`make gate-compare`) simulates the RTL beside release 1.0's RTL, a generated copy in tests/fixtures/rtl_release_1_0 made by tests/gate_compare/make_reference.py from commit 10f9580, and compares every output of the top at every `clk_root` edge over eight random seeds and a PN sweep. `make gate-compare-bad` applies each tests/cases/gate_compare_*.patch and passes only if every patched copy stops on a mismatch. Both ran in CI, and the comparison ran as an extra bench in the top's sign-off, up to commit 5ea586d (the design of release 1.1). The throughput, key-write and reset-assertion mends after it change the cycles of the ports by design (a configuration write is answered a cycle later, window moves release records sooner, and each reset asserts through its synchronizer), so the comparison now stops at the first configuration write's answer. It stays in tests/gate_compare, outside CI and the sign-off, and runs at commit 5ea586d.
 
 Three reports describe a routed level and run outside CI. `make buffer-report-LEVEL` counts every buffer of the final database by the stage that added it, by its class (hold, setup, slew, length, ports, clock) and by the pins at the end of its chain, and draws the buffers on the die. `make power-report-LEVEL` splits the workload's power at TT into flip-flops, clock tree, clock gates, buffers, logic and macros; the top adds the memories' fixed power and each lane from the lane's own analysis. Both read the folder `REPORT_DB` (default `build`, with one folder a level), the power report also the testbench's activity in `REPORT_BENCH`, and both write to `build/reports`. The third, the hold comparison, is described below. `make reports-bad` shows each of them failing on a broken input. The rules are in `scripts/reports.mk`.
 
