@@ -70,7 +70,7 @@ Clocks and the alignment pulse
 
 ``clk_root`` comes from the chip PLL at 1.05 GHz and ``scan_clk`` from a pin at 200 MHz. The block makes ``clk_core``, ``clk_half`` and ``clk_qtr`` inside. No divided clock leaves the block. A neighbour on the ingress, egress or AXI4-Lite interface runs its own divider from the same PLL, and its phase is matched to the block's by ``div_align``.
 
-The chip must send the same ``div_align`` pulse to the block and to those neighbours' dividers. The pulse is sampled on ``clk_root`` and sets both of the block's dividers to phase zero. Until the first pulse after power-up the phase of the block's dividers against those of its neighbours is unknown, so the pulse must come before the first transfer on a divided interface. A pulse in phase changes nothing, so it may be repeated at any time.
+The chip must send the same ``div_align`` pulse to the block and to those neighbours' dividers. The pulse is sampled on ``clk_root``, and the edges at which the block's divided clocks rise after it are given under Clocks in the Interface document. Until the first pulse after power-up the phase of the block's dividers against those of its neighbours is unknown, so the pulse must come before the first transfer on a divided interface. The pulse may be repeated at any time.
 
 The block's insertion delay targets are 650 ps to the core registers and 760 ps to the divided-clock registers, with the divided clocks within 120 ps of ``clk_core`` at the crossing registers. On the routed depth-512 top (run rro_top_depth512_route, ``make targets``) the insertion delay at SS is 520.6 ps on ``clk_core`` (its latest sink is an SRAM clock pin), 510.6 ps on ``clk_half`` and 492.4 ps on ``clk_qtr``; the skew within ``clk_core`` is 71.8 ps, and the divided clocks lie within 51.6 ps (``clk_half``) and 44.4 ps (``clk_qtr``) of ``clk_core`` at the crossing registers. On the routed top of release 1.1 (run rro_top_release_1_1b, ``make targets``) they are 581.9 ps, 592.6 ps and 570.1 ps at SS; the skew within ``clk_core`` is 107.8 ps after the skew stage (its earliest sinks are SRAM clock pins), and the divided clocks lie within 109.3 ps and 66.6 ps of ``clk_core`` at the crossing registers. The block stops its core clock when idle, and ``clk_root`` must keep running for the dividers and the idle control.
 

@@ -53,7 +53,7 @@ Top-level ports
      - in
      - 4
      - ``clk_qtr``
-     - Bit k marks record k of the beat as present
+     - Bit k marks record k of the beat as present. A beat with ``in_keep`` 0 is taken and carries no record.
    * - ``in_data``
      - in
      - 512
@@ -181,7 +181,7 @@ Bits 63:0 form the descriptor. An egress record has the same layout, except that
      - ``UNKNOWN_KEY``
      - Dropped: its key ID matches neither key slot of the TID
 
-Every ingress record whose ``in_keep`` bit is set leaves the egress bus exactly once, unless a reset discards it (see Resets). Records of one TID with status ``IN_ORDER``, ``MOVED``, ``TIMEOUT`` or ``RELEASE_REPLAY`` leave in SN order (modulo 4096, from the window start): a replay found at release keeps its SN place among the window releases. Records with status ``BAR_DONE``, ``PASSED``, or a drop code (``DUPLICATE``, ``OLD``, ``REPLAY``, ``UNKNOWN_KEY``) leave in arrival order relative to each other. The order between these two groups is free.
+Every ingress record whose ``in_keep`` bit is set leaves the egress bus exactly once, unless a reset discards it (see Resets). Records of one TID with status ``IN_ORDER``, ``MOVED``, ``TIMEOUT`` or ``RELEASE_REPLAY`` leave in SN order (modulo 4096, from the window start): a replay found at release keeps its SN place among the window releases. Records with status ``BAR_DONE``, ``PASSED``, or a drop code (``DUPLICATE``, ``OLD``, ``REPLAY``, ``UNKNOWN_KEY``) leave in arrival order relative to each other within a TID. The order between these two groups, and between TIDs, is free. Record 0 of a beat arrives first, and the other records of the beat follow in order of k.
 
 Lane rules
 ----------
@@ -216,6 +216,8 @@ A record is classified by ``d = (SN - win_start) mod 4096``.
 
 The checks apply in the order of the table: the first that matches decides. A record ahead of the window whose slot bit is set (possible only after an agreement write has shrunk ``win_size``) is dropped as ``DUPLICATE``. A retry of a held record that meets the scanner's advance is dropped as ``DUPLICATE`` or ``OLD``, depending on whether ``win_start`` has passed it; which one is free. A dropped record changes no state. A BAR is not checked against the key slots and changes no PN state.
 
+When both valid key slots hold the key ID, slot 0 checks the record.
+
 PN check, for the key slot whose key ID matches:
 
 - A PN above ``pn_top`` passes.
@@ -230,7 +232,7 @@ A record is written to the descriptor store only into a free slot. An accepted r
 
 A set bit belongs to the record of SN only while ``(SN - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``. Otherwise it is the unread descriptor of an older SN, and the duplicate check, the scanner and the timeout's test for a held record ignore it. The release walk likewise pushes an SN only while ``(SN - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``.
 
-The scanner advances ``win_start`` over received records, one a cycle. A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for ``timeout`` ticks of the timebase. A timeout of 0 is off.
+The scanner advances ``win_start`` over received records, one a cycle. A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for ``timeout`` ticks of the timebase. A skip passes one missing SN, so a run of k missing SNs takes k timeouts. A timeout of 0 is off.
 
 A timeout skip also waits while an accepted record waits in stage 3 for the read of its slot. The records after a skip leave as ``TIMEOUT`` up to the next hole that the scanner meets. A climb that reaches ``rd_ptr + WINDOW_DEPTH`` ends there as at a hole, so a record of that SN taken after the climb stopped leaves as ``IN_ORDER``.
 
@@ -348,16 +350,18 @@ Addresses are byte addresses. Only 32-bit accesses with every strobe set are acc
      - RC
      - 32-bit counters: accepted, duplicate, old, replay, unknown key, BAR, timeout skips, moved records
 
+The RW lane registers read 0 after power-up and after an AXI reset, and otherwise the value last written. ``AGREEMENT`` returns ``win_size`` as written. These registers do not show the agreement or keys in force.
+
 The BAR counter counts every BAR record of the TID decided under an agreement. The moved counter counts every record that the lane releases by a window move, whatever moved the window. The accepted counter counts every record accepted into the window. A record accepted and then found to be a replay at release therefore counts as accepted (and as moved, if a move released it) and once more in the replay counter, which counts every record of the TID that leaves as ``REPLAY`` or ``RELEASE_REPLAY``. When a replay found at release and a replay dropped at the accept check fall in one cycle, the replay counter counts both. The unknown key counter counts every record that leaves as ``UNKNOWN_KEY``, with or without an agreement. When the lane holds no record and no read is pending, ``rd_ptr`` equals ``win_start``. A write to an RO or RC register is ignored and answered with ``SLVERR``. RC registers clear when read. A counter increment that meets the clearing read counts after the clear, so the counter then reads 1. Counters saturate at 0xFFFFFFFF.
 
-An ``AGREEMENT`` write acts on the lane after the records before it have left its pipeline. With enable set, ``win_size`` (0 counts as 1, and values above ``WINDOW_DEPTH`` as ``WINDOW_DEPTH``) and the timeout are loaded, and ``win_start`` moves to the starting SN if that lies 1 to 2047 ahead of it, as a BAR does. An enable on a disabled lane waits until every release has been read, and then sets ``win_start`` to the starting SN. With enable clear, every held record leaves as ``MOVED`` and later records of the TID are checked as the section Lane without an agreement says. A ``KEYn_CONTROL`` write acts in the same order, and waits as the section Replay check at release says. Records that reach stage 3 before it are checked against the old key, and those after it against the new one.
+An ``AGREEMENT`` write acts on the lane after the records before it have left its pipeline. With enable set, ``win_size`` (0 counts as 1, and values above ``WINDOW_DEPTH`` as ``WINDOW_DEPTH``) and the timeout are loaded, and ``win_start`` moves to the starting SN if that lies 1 to 2047 ahead of it, as a BAR does. An enable on a disabled lane waits until every release has been read, and then sets ``win_start`` to the starting SN. With enable clear, every held record leaves as ``MOVED`` and later records of the TID are checked as the section Lane without an agreement says. A ``KEYn_CONTROL`` write acts in the same order, and waits as the section Replay check at release says. Records that reach stage 3 before it are checked against the old key, and those after it against the new one. An ``AGREEMENT`` or ``KEYn_CONTROL`` write is answered once the lane has taken it, which can be before it acts and after the records that it releases have left. A ``KEYn_CONTROL`` write that waits for its generation is answered before it acts.
 
 Clocks
 ------
 
-``clk_core`` is ``clk_root`` through the root clock gate. ``clk_half`` and ``clk_qtr`` are ``clk_root`` divided by 2 and 4. The three form one synchronous group and every path between them is timed. ``div_align`` is sampled on ``clk_root``. A pulse in phase with the dividers changes nothing. A pulse out of phase moves the dividers to phase zero. It may stretch one divided cycle and never shortens one. While all three resets are asserted, the divided clocks run at the root rate, so that their registers are reset, and the dividers restart at phase zero when the first reset is released.
+``clk_core`` is ``clk_root`` through the root clock gate. ``clk_half`` and ``clk_qtr`` are ``clk_root`` divided by 2 and 4. The three form one synchronous group and every path between them is timed. ``div_align`` is sampled on ``clk_root``. A pulse sampled at ``clk_root`` edge n that falls three edges after a ``clk_qtr`` rise is in phase and changes nothing. Any other pulse makes both divided clocks rise together next at edge n + 5. If n is a ``clk_qtr`` rising edge or the edge after one, ``clk_half`` also rises at edge n + 3. An out-of-phase pulse may stretch one divided cycle and never shortens one. While all three resets are asserted, the divided clocks run at the root rate, so that their registers are reset, and the dividers restart at phase zero when the first reset is released.
 
-The core clock gate closes after 64 idle core cycles, when ``CONTROL.idle_enable`` is set, no lane holds a record and no record is in flight. It opens for an ingress beat, an AXI access to a lane or to ``PASSED``, or a core reset.
+The core clock gate closes after 64 idle core cycles, when ``CONTROL.idle_enable`` is set, no lane holds a record and no record is in flight. It opens for an ingress beat, an AXI access to a lane or to ``PASSED``, or a core reset. Clearing ``CONTROL.idle_enable`` also opens it.
 
 Resets
 ------
@@ -370,7 +374,7 @@ Resets
      - Effect on other domains
    * - ``core_rst_n``
      - Lanes, dispatcher, crossbar, store state, merger, clock gate control
-     - Records inside the core are discarded, and so is a beat that the core has not yet copied from the ingress register. ``in_ready`` stays low. The egress sends the beat it holds and then nothing. AXI accesses to lane registers and ``PASSED`` wait until the core leaves reset.
+     - Records inside the core are discarded, and so is a beat that the core has not yet copied from the ingress register. ``in_ready`` stays low. The egress sends the beats in its register and its skid entry, at most two, and then nothing. AXI accesses to lane registers and ``PASSED`` wait until the core leaves reset.
    * - ``axi_rst_n``
      - AXI4-Lite slave and its staged registers
      - Lane agreements, keys and counters are kept. ``CONTROL`` and ``TICK`` return to their reset values.

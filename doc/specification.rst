@@ -427,7 +427,7 @@ With the store, the top has 154 gates, in front of 18,715 flops and the 32 macro
 Idle control
 ------------
 
-``rro_idle`` closes the core clock gate after 64 idle core cycles, when ``CONTROL.idle_enable`` is set, no lane holds a record and no record is in flight. It opens the gate for an ingress beat, for an AXI access to a lane register or to ``PASSED``, and for a core reset. While the gate is closed, ``clk_root``, the dividers, the divided clocks and the divider phase register keep running.
+``rro_idle`` closes the core clock gate after 64 idle core cycles, when ``CONTROL.idle_enable`` is set, no lane holds a record and no record is in flight. It opens the gate for an ingress beat, for an AXI access to a lane register or to ``PASSED``, and for a core reset. Clearing ``CONTROL.idle_enable`` also opens the gate. While the gate is closed, ``clk_root``, the dividers, the divided clocks and the divider phase register keep running.
 
 The wake for an ingress beat starts from the ingress handshake in the quarter domain, so the gate passes the first or second core edge after the beat is taken. The latency budget holds one cycle for it. The timebase stops with the core clock. This is harmless, because a timeout runs only while a lane holds a record, and the gate stays open while any lane does.
 
@@ -445,13 +445,13 @@ Each reset pin has its own synchronizer in each domain that it clears. The synch
      - Seen by the other domains
    * - ``core_rst_n``
      - Lanes, dispatcher, crossbar, store state, merger, ``rro_idle``
-     - Opens the core clock gate. The ingress holds ``in_ready`` low and the control unit holds accesses to lane registers and ``PASSED``. The egress sends the beat it holds. Records inside the core are lost, and their buffers do not return on the egress bus.
+     - Opens the core clock gate. The ingress holds ``in_ready`` low and the control unit holds accesses to lane registers and ``PASSED``. The egress sends the beats in its register and its skid entry, at most two, and then nothing. Records inside the core are lost, and their buffers do not return on the egress bus.
    * - ``axi_rst_n``
      - AXI4-Lite slave, ``CONTROL``, ``TICK``
      - The core keeps agreements, keys and counters. It sees the reset values of ``idle_enable`` and ``TICK``.
    * - ``io_rst_n``
      - Ingress and egress registers
-     - The core keeps its records, which wait for egress. A beat that the core has not copied, and the beats in the egress register and its skid entry, at most two, are lost.
+     - The core keeps its records, which wait for egress. A beat that the core has not copied and the beat in the egress register are lost. A beat in the skid entry is kept and presented first.
 
 A reset must be asserted for at least 32 ``clk_root`` cycles, as Resets in the Interface document requires. The length is set by the slowest clock that a reset must clear and by the crossing of its effect into the other domains. The longest case is the core reset.
 
@@ -506,7 +506,7 @@ The in-order latency is counted from the quarter edge that takes a record into t
    * - Total
      - up to 23
 
-The requirement is 24 core cycles without contention. The plan held 20, with four cycles for stages that the floorplan might need across the top. Placement of the top used three of them, for the decision grant, the merger's release buffer and the return register, because the handshakes and the read return crossed the band in one cycle. Records enter and leave on quarter edges, so the measured figure moves in steps of four core cycles: the testbench measures 24, and one more stage on the in-order path would give 28. The throughput of one record a core cycle holds for back-to-back records of one TID, because of the forwarding in stage 3, and for eight TIDs in step, because of the bank mapping and the write buffers. The testbench measures both figures as ``records_per_cycle`` and ``latency_cycles``.
+The requirement is 24 core cycles without contention. The plan held 20, with four cycles for stages that the floorplan might need across the top. Placement of the top used three of them, for the decision grant, the merger's release buffer and the return register, because the handshakes and the read return crossed the band in one cycle. Records enter and leave on quarter edges, so the measured figure moves in steps of four core cycles: the testbench measures 24, and one more stage on the in-order path would give 28. The throughput of one record a core cycle holds for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). Back-to-back records of one TID keep it because of the forwarding in stage 3, and eight TIDs in step because of the bank mapping and the write buffers. Records held behind holes leave at the egress rate of one a core cycle. The testbench measures both figures as ``records_per_cycle`` and ``latency_cycles``.
 
 Sizes and margins
 -----------------

@@ -21,7 +21,7 @@ The rows give release 1.1's figures (design of commit 15ce115), from the runs rr
 | Setup at SS, top | slack at least 0 | +51.5 ps | sign-off, rro_top_release_1_1b |
 | Hold at FF, top | slack at least 0 | +5.0 ps at FF (+3.5 ps, the least of all hold-type checks, on a reset removal in shift at SS) | sign-off, rro_top_release_1_1b |
 | Flat timing across the lanes | slack at least 0 | setup +20.8 ps at SS, hold +6.8 ps at FF | `make flat-timing` in `make targets` |
-| Throughput | 1 record a core cycle | 1.000 | testbench `test=workload`, sign-off bench figures |
+| Throughput | 1 record a core cycle for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). Records held behind holes leave at the egress rate of one a core cycle | 1.000 on the workload of in-order records, swapped pairs, drops and passed records | testbench `test=workload`, sign-off bench figures |
 | In-order latency | at most 24 core cycles | 24 | testbench `test=latency`, sign-off bench figures |
 | Skew within each clock | 120 ps | top 107.8 ps on `clk_core` at SS (133.7 ps before the skew stage); lane 65.6 ps | `make targets` |
 | Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 109.3 ps (`clk_half`), 66.6 ps (`clk_qtr`) at SS | `make targets` |
