@@ -52,7 +52,7 @@ check-floorplan: place
 
 test: $(if $(wildcard tb/bench.mk),bench)
 
-ci: test bench-bad gate-compare gate-compare-bad place final-rro_lane final-rro_top check-floorplan equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
+ci: test bench-bad gate-compare gate-compare-bad reset-assert reset-assert-bad place final-rro_lane final-rro_top check-floorplan equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
 
 # every level from its netlist to GDS and views, the sign-off command at
 # each level, lane first, and the project's own checks

@@ -89,6 +89,27 @@ exceptions-bad:
 	grep -q "can't parse (option -through has no value)" $(TARGETS_OUT)/bad_exceptions.log
 	grep "^FAIL" $(TARGETS_OUT)/bad_exceptions.log
 
+# every register reads each reset from a synchronizer flop of its own
+# clock, on the elaborated RTL
+reset_assert_libs := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,SEQ_RVT_TT_nldm_220123.lib \
+  INVBUF_RVT_TT_nldm_220122.lib.gz AO_RVT_TT_nldm_211120.lib.gz)
+reset_assert = python3 scripts/reset_assert.py $(addprefix --liberty ,$(reset_assert_libs)) --blackbox tb/fakeram_256x64.sv
+
+reset-assert:
+	$(reset_assert) --work $(TARGETS_OUT)/reset_assert
+
+# the asynchronously asserted synchronizer, restored in a copy of rtl/
+reset-assert-bad:
+	rm -rf $(TARGETS_OUT)/reset_assert_bad
+	mkdir -p $(TARGETS_OUT)/reset_assert_bad
+	cp -r rtl $(TARGETS_OUT)/reset_assert_bad/
+	patch -p1 -N -s --no-backup-if-mismatch -r - -d $(TARGETS_OUT)/reset_assert_bad \
+	  -i $(realpath tests/cases/reset_assert_async.patch) < /dev/null
+	if diff -rq rtl $(TARGETS_OUT)/reset_assert_bad/rtl > /dev/null; then echo "reset_assert_async.patch changes nothing"; exit 1; fi
+	$(call expect_failure,$(reset_assert) --rtl $(TARGETS_OUT)/reset_assert_bad/rtl --work $(TARGETS_OUT)/reset_assert_bad,$(TARGETS_OUT)/reset_assert_bad.log,reset_assert.py,has asynchronous pins)
+	grep -q "core_rst_n reaches .* without a synchronizer" $(TARGETS_OUT)/reset_assert_bad.log
+	grep "^RESET ASSERT" $(TARGETS_OUT)/reset_assert_bad.log
+
 targets-bad: exceptions-bad skew-bad-rro_top $(power_activity)
 	mkdir -p $(TARGETS_OUT)
 	sed -f tests/cases/clock_targets_bad_lane.sed constraints/rro_lane.func.sdc > $(TARGETS_OUT)/bad_lane.func.sdc
@@ -107,4 +128,4 @@ targets-bad: exceptions-bad skew-bad-rro_top $(power_activity)
 	  --outputs fakeram_256x64 rd_out --clocks clk_root scan_clk --out $(TARGETS_OUT)/bad_idle_activity.tcl
 	$(call expect_failure,IDLE_ACTIVITY=$(TARGETS_OUT)/bad_idle_activity.tcl FLOW_HOME=$(FLOW_HOME) $(TARGETS_STA) scripts/idle_power.tcl,$(TARGETS_OUT)/bad_idle_coverage.log,idle_power.tcl,FAIL  rro_top_idle_power_idle_coverage:)
 
-.PHONY: clock-targets-rro_top-cts targets targets-bad flat-timing exceptions exceptions-bad worst-paths
+.PHONY: clock-targets-rro_top-cts targets targets-bad flat-timing exceptions exceptions-bad worst-paths reset-assert reset-assert-bad
