@@ -71,8 +71,8 @@ set_input_delay {*}$root_outside -max 381 [get_ports div_align]
 set_input_delay {*}$root_outside -min 0 [get_ports div_align]
 
 # resets, south edge
-# the reset pins are asynchronous and stay low for at least 32 root cycles, so a bound of four root cycles lets the
-# assertion reach every register through its synchronizer in good time, and the release is timed from the synchronizers
+# the reset pins are asynchronous and stay low for at least 32 root cycles. Both edges reach the registers only through
+# two-flop synchronizers, so a bound of four root cycles to their first stages is ample and the rest is timed from them
 set_max_delay -ignore_clock_latency 3808 -from [get_ports {core_rst_n axi_rst_n io_rst_n}]
 # see above: hold is left to the synchronizers
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n io_rst_n}]
