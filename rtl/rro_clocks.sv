@@ -21,9 +21,17 @@ module rro_clocks (
   localparam logic [1:0] PHASE_LOW = 2'd2;
   localparam logic [1:0] PHASE_LAST = 2'd3;
 
+  // the divided clocks reach the root rate HOLD_DELAY + 4 root edges after
+  // the last pin falls, and the quarter registers take their reset at the
+  // third clk_qtr edge after it, up to 12 root edges. 8 stages would do, one
+  // more covers the two synchronizers resolving apart, and one is spare
+  localparam int HOLD_DELAY = 10;
+
   logic       core_rst_free_n;
   logic       axi_rst_free_n;
   logic       io_rst_free_n;
+  logic       all_low;
+  logic [HOLD_DELAY-1:0] hold_delay;
   logic       hold;
   logic       half_q;
   logic       qtr_q;
@@ -65,7 +73,15 @@ module rro_clocks (
     .q(io_rst_free_n)
   );
 
-  assign hold = !(core_rst_free_n || axi_rst_free_n || io_rst_free_n) && !test_mode;
+  assign all_low = !(core_rst_free_n || axi_rst_free_n || io_rst_free_n);
+
+  // a shift register fills from X at power-up, and any pin high drops the
+  // hold at once
+  always_ff @(posedge clk_free) begin
+    hold_delay <= {hold_delay[HOLD_DELAY-2:0], all_low};
+  end
+
+  assign hold = all_low && (&hold_delay) && !test_mode;
 
   // the half and quarter reset synchronizers wait for this register, so
   // that no divided register leaves reset while its clock runs at the root rate
@@ -120,8 +136,8 @@ module rro_clocks (
   // the divided clocks are root pulses passed by gates one root cycle after
   // the divider state rises, so that all three functional clocks leave
   // identical gate cells in the same simulation step and at matched delay
-  // while every domain is in reset the divided clocks run at the root rate,
-  // so that their registers see the reset before the dividers start
+  // while the hold is on, the divided clocks run at the root rate, so that
+  // their registers see the reset before the dividers start
   always_ff @(posedge clk_free) begin
     half_enable <= hold || (half_next && !half_q);
     qtr_enable <= hold || (qtr_next && !qtr_q);
