@@ -82,7 +82,7 @@ The three resets are active low and asynchronous. Each reset pin enters only its
 Scan
 ----
 
-Scan is full scan with sixteen chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. In this mode the dividers are bypassed and every clock gate is open. ``test_mode`` is a static pin and is low in functional operation. The chains are stitched by location in the layout. Each takes four lane chains first and ends on the top's own registers, which fill it up to its share of all scan flops, so the sixteen chains differ by one flop at most (the build writes the order to ``build/rro_top/scan_chains.txt``). With the window depth of 512 the top's 24,541 scan flops and the lanes' 8 x 4,214 make 58,253, so each chain holds 3,640 or 3,641 (the layouts built at commit 9ad001a's inputs), and the project's floorplan check holds the longest chain to one sixteenth of all scan flops, rounded up. The reset synchronizers are not scanned. Shift is the only constrained test mode, and test patterns are not part of the hand-off.
+Scan is full scan with sixteen chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. In this mode the dividers are bypassed and every clock gate is open. ``test_mode`` is a static pin and is low in functional operation. The chains are stitched by location in the layout. Each takes four lane chains first and ends on the top's own registers, which fill it up to its share of all scan flops, so the sixteen chains differ by one flop at most (the build writes the order to ``build/rro_top/scan_chains.txt``). With the window depth of 512 the top has about 24,560 scan flops and the lanes 8 x 4,214, so each chain holds about 3,640, and the project's floorplan check holds the longest chain to one sixteenth of all scan flops, rounded up. The reset synchronizers are scanned like every other register. Shift is the only constrained test mode, and test patterns are not part of the hand-off.
 
 Power
 -----

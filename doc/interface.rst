@@ -355,7 +355,7 @@ An ``AGREEMENT`` write acts on the lane after the records before it have left it
 Clocks
 ------
 
-``clk_core`` is ``clk_root`` through the root clock gate. ``clk_half`` and ``clk_qtr`` are ``clk_root`` divided by 2 and 4. The three form one synchronous group and every path between them is timed. ``div_align`` is sampled on ``clk_root``. A pulse in phase with the dividers changes nothing. A pulse out of phase moves the dividers to phase zero. It may stretch one divided cycle and never shortens one. While all three resets are asserted, the divided clocks run at the root rate, so that their registers are reset, and the dividers restart at phase zero when the first reset is released.
+``clk_core`` is ``clk_root`` through the root clock gate. ``clk_half`` and ``clk_qtr`` are ``clk_root`` divided by 2 and 4. The three form one synchronous group and every path between them is timed. ``div_align`` is sampled on ``clk_root``. A pulse in phase with the dividers changes nothing. A pulse out of phase moves the dividers to phase zero. It may stretch one divided cycle and never shortens one. When all three resets have been asserted together for 14 ``clk_root`` cycles, the divided clocks run at the root rate, and the dividers restart at phase zero when the first reset is released. Every divided register has been reset at its own rate before that.
 
 The core clock gate closes after 64 idle core cycles, when ``CONTROL.idle_enable`` is set, no lane holds a record and no record is in flight. It opens for an ingress beat, an AXI access to a lane or to ``PASSED``, or a core reset.
 
@@ -377,6 +377,8 @@ Resets
    * - ``io_rst_n``
      - Ingress and egress registers
      - ``in_ready`` and ``out_valid`` are low. A beat that the core has not yet copied is lost, and so are the records of the beat presented in the egress register and not yet taken. A beat waiting in the egress skid entry behind it is kept and presented first after the reset. The core keeps its other records, which wait for egress.
+
+After ``core_rst_n`` falls, ``in_ready`` is low from the second or third ``clk_qtr`` edge after the fall, depending on its phase against ``clk_qtr`` (the third or fourth while the core clock is stopped), and a beat taken at an edge before it is discarded with the records inside the core. After ``io_rst_n`` falls, ``in_ready`` and ``out_valid`` are low from the fourth ``clk_qtr`` edge after the fall. A beat taken at one of the first three edges is lost unless the core copies it by the second edge, and beats taken from the egress at those edges are delivered.
 
 At power-up the three resets must be asserted together. Each reset must stay asserted for at least 32 ``clk_root`` cycles. Its deassertion is synchronized in its own domain. A port starts to take transfers on the first edge of its clock after the synchronized deassertion.
 

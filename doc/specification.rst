@@ -63,7 +63,7 @@ Records flow from west to east, through the units below.
      - each
      - One for each reset in each domain that it clears
 
-Clock gates, clock muxes, synchronizers and SRAMs are instantiated through wrappers. Registers use synchronous resets, because ASAP7 has no scan flop with an asynchronous reset. Only the reset synchronizers assert asynchronously.
+Clock gates, clock muxes, synchronizers and SRAMs are instantiated through wrappers. Registers use synchronous resets, because ASAP7 has no scan flop with an asynchronous reset. The reset synchronizers have no reset of their own, and a reset pin reaches the registers only through them.
 
 The ingress register takes a beat on a ``clk_qtr`` edge. The core copies it on the first core edge after that quarter edge, and the unpacker hands one record a core cycle to the dispatcher. The ingress register has two beat entries, and each beat stays in its entry until the core has copied it. ``in_ready`` is low while no entry is free.
 
@@ -302,9 +302,9 @@ Setup uncertainty is 3% of each period, and hold uncertainty is 8 ps. The three 
 
 The core needs the phase of the divided clocks to know which core edge comes last before a quarter or half edge. The dividers sit near the root, about 550 ps ahead of the core leaves, so their state is sampled once into the divider phase register and fans out from there. That register is clocked by the ungated ``clk_root`` at the insertion delay of the core leaves. It must not be on ``clk_core``, because it would keep a stale phase while the core clock is stopped and the core would then lose the first beat after a wake. The lanes' idle flags are likewise combined in a core register beside ``rro_idle``, so the long wires from the lanes end at a core register and only a short path crosses from the core leaves to the root.
 
-The pin ``div_align`` resets both dividers to phase zero and is timed on ``clk_root``. An aligned pulse changes nothing. An out-of-phase pulse may stretch one divided cycle and never shortens one, so the timed paths between the clocks stay valid through it. The dividers are held only while all three resets are asserted together, so a reset alone does not disturb the divided clocks.
+The pin ``div_align`` resets both dividers to phase zero and is timed on ``clk_root``. An aligned pulse changes nothing. An out-of-phase pulse may stretch one divided cycle and never shortens one, so the timed paths between the clocks stay valid through it. The dividers are held only when all three resets have been asserted together for 12 ``clk_root`` cycles, so a reset alone does not disturb the divided clocks. The delay lets every divided register take a reset edge at its own rate first.
 
-The modes are ``func`` and ``shift``. In ``shift`` mode (``test_mode`` and ``scan_en`` high), ``scan_clk`` drives every register through the scan mux at the root, the dividers are bypassed, and every clock gate's test enable is on. Scan flops (``SDFH``) are swapped in by script after the floorplan and stitched by location after global placement. A lane has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The top has sixteen chains through its own flops and the lanes' chains, and each top chain strings four lane chains. In ``shift`` mode each reset comes straight from its pin, past its synchronizer, and the synchronizer flops stay out of the chains because they reset asynchronously.
+The modes are ``func`` and ``shift``. In ``shift`` mode (``test_mode`` and ``scan_en`` high), ``scan_clk`` drives every register through the scan mux at the root, the dividers are bypassed, and every clock gate's test enable is on. Scan flops (``SDFH``) are swapped in by script after the floorplan and stitched by location after global placement. A lane has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The top has sixteen chains through its own flops and the lanes' chains, and each top chain strings four lane chains. In ``shift`` mode each reset comes straight from its pin, past its synchronizer, whose flops are scanned like every other register.
 
 Clock gates
 ~~~~~~~~~~~
@@ -434,7 +434,7 @@ The wake for an ingress beat starts from the ingress handshake in the quarter do
 Resets
 ------
 
-Each reset pin has its own synchronizer in each domain that it clears. The synchronizer asserts its output at once and releases it on the clock of its domain.
+Each reset pin has its own synchronizer in each domain that it clears. The synchronizer is two flops on the clock of its domain and passes both edges of the pin, so its output changes just after an edge of that clock and every register that reads it, in any domain, sees the change at one edge.
 
 .. list-table::
    :header-rows: 1
@@ -453,23 +453,27 @@ Each reset pin has its own synchronizer in each domain that it clears. The synch
      - Ingress and egress registers
      - The core keeps its records, which wait for egress. A beat that the core has not copied, and the beats in the egress register and its skid entry, at most two, are lost.
 
-A reset must be asserted for at least 32 ``clk_root`` cycles, as Resets in the Interface document requires. The length is set by the slowest clock that a reset must clear and by the crossing of its effect into the other domains. The longest case is the core reset.
+A reset must be asserted for at least 32 ``clk_root`` cycles, as Resets in the Interface document requires. The length is set by the slowest clock that a reset must clear and by the crossing of its effect into the other domains. The longest case is the io reset. Its quarter synchronizer asserts at the second ``clk_qtr`` edge after the pin, and the quarter registers are cleared at the third, up to 12 cycles after the pin, or 15 with one quarter cycle stretched by ``div_align``. A core reset takes the steps below, counted for a stopped core clock.
 
 .. list-table::
    :header-rows: 1
 
    * - Step of a core reset
      - ``clk_root`` cycles
-   * - Synchronizer asserts, ``rro_idle`` opens the core clock gate
-     - up to 2
-   * - First core edge clears the core registers
+   * - Synchronizer on ``clk_root`` asserts
+     - 2
+   * - ``rro_idle`` opens the core clock gate, and the first core edge passes
+     - 2
+   * - Core synchronizer asserts at the second core edge
+     - 1
+   * - Next core edge clears the core registers
      - 1
    * - The quarter domain sees the core in reset, with one quarter cycle stretched by ``div_align``
-     - up to 7
+     - up to 6
    * - Total
-     - up to 10
+     - up to 12
 
-Synchronous resets clear a whole domain on one edge, so pipeline depth does not add to this. The minimum of 32 cycles is more than three times the need. A port takes its first transfer on the first edge of its clock after the synchronized deassertion.
+With the core clock running, the core synchronizer asserts at the second edge after the pin and the total is up to 9. Synchronous resets clear a whole domain on one edge, so pipeline depth does not add to this. The minimum of 32 cycles is more than twice the need. A port takes its first transfer on the first edge of its clock after the synchronized deassertion.
 
 Latency and throughput
 ----------------------
