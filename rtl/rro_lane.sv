@@ -182,6 +182,7 @@ module rro_lane
   // stalls known from registers
   logic waiter_valid;
   logic dec_full;
+  logic [DEC_DEPTH-1:0] dec_entry_valid;
   logic region_room;
   logic flush_wait;
   logic hold;
@@ -189,6 +190,7 @@ module rro_lane
   logic waiter_full;
   logic waiter_deferred_q;
   logic [SN_BITS-1:0] wait_floor;
+  logic passes_waiter;
 
   assign hold = waiter_full | waiter_deferred_q | dec_full | !region_room | flush_wait;
 
@@ -642,8 +644,6 @@ module rro_lane
   // a record may pass a waiting one, and the window may not. Every waiting SN
   // lies at least a window beyond the head's rd_ptr, or beyond rd_ptr for a
   // record that waits from this cycle
-  logic passes_waiter;
-
   assign passes_waiter = waiter_valid && s3_passes;
 
   // a record whose SN waits is a duplicate
@@ -664,7 +664,6 @@ module rro_lane
   logic dec_open;
   logic dec_push;
   logic [DEC_WIDTH-1:0] dec_data;
-  logic [DEC_DEPTH-1:0] dec_entry_valid;
   logic [DEC_DEPTH-1:0] dec_next_valid;
   logic [DEC_DEPTH-1:0][DEC_WIDTH-1:0] dec_entry;
 

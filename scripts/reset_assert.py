@@ -34,7 +34,7 @@ def elaborate(files, blackboxes, liberties, top, out):
     script += ["proc", "flatten", "opt_clean", f"write_json {out}"]
     log = out + ".log"
     with open(log, "w") as handle:
-        result = subprocess.run(["yosys", "-q", "-m", "slang", "-p", "; ".join(script)],
+        result = subprocess.run(["yosys", "-q", "-p", "; ".join(script)],
                                 stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not os.path.exists(out):
         with open(log) as handle:
