@@ -230,6 +230,7 @@ module rro_tb;
   int unsigned beats_taken = 0;
   longint last_take_cycle = 0;
   bit ingress_hold = 0;
+  bit scanner_settled = 0;
 
   // egress policy: 0 low, 1 high, 2 random
   int out_mode = 1;
@@ -284,6 +285,10 @@ module rro_tb;
       record = data[128 * k +: 128];
       handle = record[63:32];
       take_cycle[handle] = edge_cycle;
+      // The lane decides one record a cycle and its scanner steps one a cycle. With scanner_settled, a lane that left
+      // at most one record at win_start to the scanner has stepped past it before its next record is decided.
+      if (scanner_settled && record[127:124] < LANES && model.scan_lag(int'(record[127:124])) <= 1)
+        model.observe_window(int'(record[127:124]), model.win_start[record[127:124]]);
       if (stimulus.deferred_mark.exists(handle))
         deferred.push_back(record);
       else
@@ -1407,6 +1412,86 @@ module rro_tb;
     queued_move_after_timeout();
     final_check();
     check_all_counters();
+
+    move_rate_cases();
+    final_check();
+    check_all_counters();
+  endtask
+
+  // Records that move the window, a beat of four every quarter edge with the egress ready: each record of a tid lies
+  // gap SNs past the one before, and with fill the window is first held at every other SN, so that each record
+  // releases one held record as MOVED. The rate is taken after the first 64 beats, since the release queues fill slowly.
+  task automatic move_rate(string name, int tids, int size, int gap, bit fill);
+    int start[LANES];
+    int sn[LANES];
+    int id;
+    int unsigned first_beat;
+    longint rate_from;
+    real rate;
+    logic [127:0] record;
+
+    // agreement with both key slots valid, no timeout
+    for (int tid = 0; tid < tids; tid++) begin
+      id = stimulus.lane_key[tid];
+      start[tid] = int'(stimulus.sn_next[tid] % 4096);
+      restart_lane(tid, size, start[tid], id, stimulus.pn_next[id]);
+      set_key(tid, 1, 1, (id + 2) % 4, stimulus.pn_next[(id + 2) % 4]);
+      sn[tid] = start[tid] + gap;
+    end
+
+    if (fill) begin
+      for (int tid = 0; tid < tids; tid++) begin
+        id = stimulus.lane_key[tid];
+        for (int offset = 1; offset < size; offset += 2) begin
+          record = stimulus.make_record(tid, start[tid] + offset, stimulus.pn_next[id]++, id);
+          fix(record, ST_MOVED, $sformatf("%s: record filling the window", name));
+          stimulus.put(record);
+        end
+        sn[tid] = start[tid] + size + 1;
+      end
+      drain();
+    end
+
+    // 1,280 records in full beats, the tids in turn
+    stimulus.flush_beat();
+    scanner_settled = 1;
+    first_beat = beats_taken + 64;
+    for (int count = 0; count < 1280; count++) begin
+      int tid;
+      tid = count % tids;
+      id = stimulus.lane_key[tid];
+      record = stimulus.make_record(tid, sn[tid], stimulus.pn_next[id]++, id);
+      fix(record, size == 1 ? ST_IN_ORDER : ST_MOVED, $sformatf("%s: record moving the window", name));
+      stimulus.put(record);
+      sn[tid] += gap;
+    end
+    while (beats_taken < first_beat)
+      step();
+    rate_from = last_take_cycle;
+    first_beat = beats_taken;
+    wait_sent();
+    rate = real'(4 * (beats_taken - first_beat)) / real'(last_take_cycle - rate_from);
+    $display("FIGURE move_rate_%s %0.3f", name, rate);
+    if (rate < 0.98)
+      fail($sformatf("%s: records moving the window are taken at %0.3f records a core cycle, at least 0.98 due", name, rate));
+
+    // a BAR past the last record releases what the window still holds
+    for (int tid = 0; tid < tids; tid++) begin
+      id = stimulus.lane_key[tid];
+      stimulus.put(stimulus.make_record(tid, sn[tid] - gap + 1, stimulus.pn_next[id]++, id, 1));
+      stimulus.sn_next[tid] = (sn[tid] - gap + 1) % 4096;
+    end
+    drain();
+    scanner_settled = 0;
+  endtask
+
+  task automatic move_rate_cases();
+    watchdog_cycles = cyc + 80000;
+    move_rate("w1_gap2", 1, 1, 2, 0);
+    move_rate("w1_gap8", 1, 1, 8, 0);
+    move_rate("w64_moved", 1, 64, 2, 1);
+    move_rate("w512_moved", 1, RM_DEPTH, 2, 1);
+    move_rate("tids8_w1_gap8", LANES, 1, 8, 0);
   endtask
 
   // a window move onto a held record, then a BAR 2048 past the new win_start, which the scanner's advance brings in range
