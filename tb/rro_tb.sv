@@ -1693,6 +1693,126 @@ module rro_tb;
     pn_window_sweep();
     final_check();
     check_all_counters();
+
+    key_wait_case();
+    final_check();
+    check_all_counters();
+  endtask
+
+  // A second write of key slot 0 reuses the generation of records held behind a hole and waits in the lane until the
+  // timeout releases them. A write of slot 1 and accesses behind it, queued 100 cycles later, are answered at once.
+  task automatic key_wait_case();
+    int tid;
+    int other;
+    int start;
+    logic [127:0] held[$];
+    logic [127:0] record;
+    logic [31:0] window;
+    logic [31:0] id_value;
+    longint issued;
+    longint key_cycles;
+    longint window_cycles;
+    longint id_cycles;
+    longint wait_start;
+    bit all_left;
+    tid = 6;
+    other = 0;
+    watchdog_cycles = cyc + 20000;
+    write_register(REG_TICK, 0);
+    start = int'(stimulus.sn_next[tid] % 4096);
+    restart_lane(tid, 64, start, 1, 20000, 4000);
+    set_key(tid, 1, 1, 2, 30000);
+
+    // SNs 1 to 3 past win_start held behind the hole
+    for (int offset = 1; offset <= 3; offset++) begin
+      held.push_back(stimulus.make_record(tid, start + offset, 20000 + offset, 1));
+      fix(held[$], ST_TIMEOUT, "record held while a key write waits for its generation");
+      stimulus.put(held[$]);
+    end
+    stimulus.flush_beat();
+    wait_sent();
+    step(20);
+
+    // a new generation of slot 0, then a write that reuses the held records' generation and waits for them
+    write_register(lane_base(tid) + LANE_KEY_CONTROL, {29'b0, 2'd1, 1'b1});
+    model.key(tid, 0, 1, 1, 20000);
+    write_register(lane_base(tid) + LANE_KEY_PN_LOW, 50000);
+    write_register(lane_base(tid) + LANE_KEY_CONTROL, {29'b0, 2'd1, 1'b1});
+    write_register(lane_base(tid) + LANE_KEY_PN_LOW + 16, 60000);
+    write_register(lane_base(tid) + LANE_KEY_PN_HIGH + 16, 0);
+    step(100);
+
+    // slot 1 of the lane, then a lane read of another lane and a global read queued behind it
+    issued = cyc;
+    key_cycles = -1;
+    window_cycles = -1;
+    id_cycles = -1;
+    fork
+      begin
+        write_register(lane_base(tid) + LANE_KEY_CONTROL + 16, {29'b0, 2'd3, 1'b1});
+        key_cycles = cyc - issued;
+      end
+      begin
+        step(2);
+        read_register(lane_base(other) + LANE_WINDOW, window);
+        window_cycles = cyc - issued - 2;
+      end
+      begin
+        step(4);
+        read_register(REG_ID, id_value);
+        id_cycles = cyc - issued - 4;
+      end
+    join
+    $display("key write waiting: KEY1_CONTROL answered in %0d core cycles, WINDOW of lane %0d in %0d, ID in %0d", key_cycles,
+      other, window_cycles, id_cycles);
+    if (key_cycles > 200)
+      fail($sformatf("key write waiting for its generation: KEY1_CONTROL of lane %0d answered %0d core cycles after it was issued, at most 200 due",
+        tid, key_cycles));
+    if (window_cycles > 200)
+      fail($sformatf("key write waiting for its generation: WINDOW read of lane %0d answered %0d core cycles after it was queued, at most 200 due",
+        other, window_cycles));
+    if (id_cycles > 200)
+      fail($sformatf("key write waiting for its generation: ID read answered %0d core cycles after it was queued, at most 200 due",
+        id_cycles));
+    if (window[11:0] !== model.win_start[other] || window[27:16] !== model.win_start[other])
+      fail($sformatf("key write waiting for its generation: lane %0d WINDOW reads %h, win_start %0d due", other, window,
+        model.win_start[other]));
+    if (id_value !== 32'h5252_4F01)
+      fail($sformatf("key write waiting for its generation: ID reads %h", id_value));
+    model.key(tid, 1, 1, 3, 60000);
+
+    // the timeout releases the held records, then the waiting write acts
+    wait_start = cyc;
+    do begin
+      step();
+      all_left = 1;
+      foreach (held[index])
+        if (!seen_count.exists(held[index][63:32]))
+          all_left = 0;
+    end while (!all_left && cyc - wait_start < 6000);
+    if (!all_left)
+      fail("key write waiting for its generation: the held records do not leave after the timeout");
+    model.expire(tid);
+    model.key(tid, 0, 1, 1, 50000);
+    take_scan_notes();
+    wait_window(tid);
+
+    // each slot under its last write
+    record = stimulus.make_record(tid, start + 4, 60001, 3);
+    fix(record, ST_IN_ORDER, "record under the key ID of slot 1's write");
+    stimulus.put(record);
+    record = stimulus.make_record(tid, start + 5, 30001, 2);
+    fix(record, ST_UNKNOWN_KEY, "record under the key ID that slot 1's write replaced");
+    stimulus.put(record);
+    record = stimulus.make_record(tid, start + 5, 50001, 1);
+    fix(record, ST_IN_ORDER, "record of slot 0 after the waiting write");
+    stimulus.put(record);
+    record = stimulus.make_record(tid, start + 6, 40000, 1);
+    fix(record, ST_REPLAY, "record of slot 0 below the waiting write's starting PN");
+    stimulus.put(record);
+    stimulus.flush_beat();
+    drain();
+    stimulus.sn_next[tid] = (start + 6) % 4096;
   endtask
 
   // last_pn of every lane, key slot and generation as its key write sets it: the starting PN itself fails the check at
