@@ -230,6 +230,7 @@ module rro_tb;
   int unsigned beats_taken = 0;
   longint last_take_cycle = 0;
   bit ingress_hold = 0;
+  bit scanner_settled = 0;
 
   // egress policy: 0 low, 1 high, 2 random
   int out_mode = 1;
@@ -284,6 +285,10 @@ module rro_tb;
       record = data[128 * k +: 128];
       handle = record[63:32];
       take_cycle[handle] = edge_cycle;
+      // The lane decides one record a cycle and its scanner steps one a cycle. With scanner_settled, a lane that left
+      // at most one record at win_start to the scanner has stepped past it before its next record is decided.
+      if (scanner_settled && record[127:124] < LANES && model.scan_lag(int'(record[127:124])) <= 1)
+        model.observe_window(int'(record[127:124]), model.win_start[record[127:124]]);
       if (stimulus.deferred_mark.exists(handle))
         deferred.push_back(record);
       else
@@ -1407,6 +1412,86 @@ module rro_tb;
     queued_move_after_timeout();
     final_check();
     check_all_counters();
+
+    move_rate_cases();
+    final_check();
+    check_all_counters();
+  endtask
+
+  // Records that move the window, a beat of four every quarter edge with the egress ready: each record of a tid lies
+  // gap SNs past the one before, and with fill the window is first held at every other SN, so that each record
+  // releases one held record as MOVED. The rate is taken after the first 64 beats, since the release queues fill slowly.
+  task automatic move_rate(string name, int tids, int size, int gap, bit fill);
+    int start[LANES];
+    int sn[LANES];
+    int id;
+    int unsigned first_beat;
+    longint rate_from;
+    real rate;
+    logic [127:0] record;
+
+    // agreement with both key slots valid, no timeout
+    for (int tid = 0; tid < tids; tid++) begin
+      id = stimulus.lane_key[tid];
+      start[tid] = int'(stimulus.sn_next[tid] % 4096);
+      restart_lane(tid, size, start[tid], id, stimulus.pn_next[id]);
+      set_key(tid, 1, 1, (id + 2) % 4, stimulus.pn_next[(id + 2) % 4]);
+      sn[tid] = start[tid] + gap;
+    end
+
+    if (fill) begin
+      for (int tid = 0; tid < tids; tid++) begin
+        id = stimulus.lane_key[tid];
+        for (int offset = 1; offset < size; offset += 2) begin
+          record = stimulus.make_record(tid, start[tid] + offset, stimulus.pn_next[id]++, id);
+          fix(record, ST_MOVED, $sformatf("%s: record filling the window", name));
+          stimulus.put(record);
+        end
+        sn[tid] = start[tid] + size + 1;
+      end
+      drain();
+    end
+
+    // 1,280 records in full beats, the tids in turn
+    stimulus.flush_beat();
+    scanner_settled = 1;
+    first_beat = beats_taken + 64;
+    for (int count = 0; count < 1280; count++) begin
+      int tid;
+      tid = count % tids;
+      id = stimulus.lane_key[tid];
+      record = stimulus.make_record(tid, sn[tid], stimulus.pn_next[id]++, id);
+      fix(record, size == 1 ? ST_IN_ORDER : ST_MOVED, $sformatf("%s: record moving the window", name));
+      stimulus.put(record);
+      sn[tid] += gap;
+    end
+    while (beats_taken < first_beat)
+      step();
+    rate_from = last_take_cycle;
+    first_beat = beats_taken;
+    wait_sent();
+    rate = real'(4 * (beats_taken - first_beat)) / real'(last_take_cycle - rate_from);
+    $display("FIGURE move_rate_%s %0.3f", name, rate);
+    if (rate < 0.98)
+      fail($sformatf("%s: records moving the window are taken at %0.3f records a core cycle, at least 0.98 due", name, rate));
+
+    // a BAR past the last record releases what the window still holds
+    for (int tid = 0; tid < tids; tid++) begin
+      id = stimulus.lane_key[tid];
+      stimulus.put(stimulus.make_record(tid, sn[tid] - gap + 1, stimulus.pn_next[id]++, id, 1));
+      stimulus.sn_next[tid] = (sn[tid] - gap + 1) % 4096;
+    end
+    drain();
+    scanner_settled = 0;
+  endtask
+
+  task automatic move_rate_cases();
+    watchdog_cycles = cyc + 80000;
+    move_rate("w1_gap2", 1, 1, 2, 0);
+    move_rate("w1_gap8", 1, 1, 8, 0);
+    move_rate("w64_moved", 1, 64, 2, 1);
+    move_rate("w512_moved", 1, RM_DEPTH, 2, 1);
+    move_rate("tids8_w1_gap8", LANES, 1, 8, 0);
   endtask
 
   // a window move onto a held record, then a BAR 2048 past the new win_start, which the scanner's advance brings in range
@@ -1608,6 +1693,126 @@ module rro_tb;
     pn_window_sweep();
     final_check();
     check_all_counters();
+
+    key_wait_case();
+    final_check();
+    check_all_counters();
+  endtask
+
+  // A second write of key slot 0 reuses the generation of records held behind a hole and waits in the lane until the
+  // timeout releases them. A write of slot 1 and accesses behind it, queued 100 cycles later, are answered at once.
+  task automatic key_wait_case();
+    int tid;
+    int other;
+    int start;
+    logic [127:0] held[$];
+    logic [127:0] record;
+    logic [31:0] window;
+    logic [31:0] id_value;
+    longint issued;
+    longint key_cycles;
+    longint window_cycles;
+    longint id_cycles;
+    longint wait_start;
+    bit all_left;
+    tid = 6;
+    other = 0;
+    watchdog_cycles = cyc + 20000;
+    write_register(REG_TICK, 0);
+    start = int'(stimulus.sn_next[tid] % 4096);
+    restart_lane(tid, 64, start, 1, 20000, 4000);
+    set_key(tid, 1, 1, 2, 30000);
+
+    // SNs 1 to 3 past win_start held behind the hole
+    for (int offset = 1; offset <= 3; offset++) begin
+      held.push_back(stimulus.make_record(tid, start + offset, 20000 + offset, 1));
+      fix(held[$], ST_TIMEOUT, "record held while a key write waits for its generation");
+      stimulus.put(held[$]);
+    end
+    stimulus.flush_beat();
+    wait_sent();
+    step(20);
+
+    // a new generation of slot 0, then a write that reuses the held records' generation and waits for them
+    write_register(lane_base(tid) + LANE_KEY_CONTROL, {29'b0, 2'd1, 1'b1});
+    model.key(tid, 0, 1, 1, 20000);
+    write_register(lane_base(tid) + LANE_KEY_PN_LOW, 50000);
+    write_register(lane_base(tid) + LANE_KEY_CONTROL, {29'b0, 2'd1, 1'b1});
+    write_register(lane_base(tid) + LANE_KEY_PN_LOW + 16, 60000);
+    write_register(lane_base(tid) + LANE_KEY_PN_HIGH + 16, 0);
+    step(100);
+
+    // slot 1 of the lane, then a lane read of another lane and a global read queued behind it
+    issued = cyc;
+    key_cycles = -1;
+    window_cycles = -1;
+    id_cycles = -1;
+    fork
+      begin
+        write_register(lane_base(tid) + LANE_KEY_CONTROL + 16, {29'b0, 2'd3, 1'b1});
+        key_cycles = cyc - issued;
+      end
+      begin
+        step(2);
+        read_register(lane_base(other) + LANE_WINDOW, window);
+        window_cycles = cyc - issued - 2;
+      end
+      begin
+        step(4);
+        read_register(REG_ID, id_value);
+        id_cycles = cyc - issued - 4;
+      end
+    join
+    $display("key write waiting: KEY1_CONTROL answered in %0d core cycles, WINDOW of lane %0d in %0d, ID in %0d", key_cycles,
+      other, window_cycles, id_cycles);
+    if (key_cycles > 200)
+      fail($sformatf("key write waiting for its generation: KEY1_CONTROL of lane %0d answered %0d core cycles after it was issued, at most 200 due",
+        tid, key_cycles));
+    if (window_cycles > 200)
+      fail($sformatf("key write waiting for its generation: WINDOW read of lane %0d answered %0d core cycles after it was queued, at most 200 due",
+        other, window_cycles));
+    if (id_cycles > 200)
+      fail($sformatf("key write waiting for its generation: ID read answered %0d core cycles after it was queued, at most 200 due",
+        id_cycles));
+    if (window[11:0] !== model.win_start[other] || window[27:16] !== model.win_start[other])
+      fail($sformatf("key write waiting for its generation: lane %0d WINDOW reads %h, win_start %0d due", other, window,
+        model.win_start[other]));
+    if (id_value !== 32'h5252_4F01)
+      fail($sformatf("key write waiting for its generation: ID reads %h", id_value));
+    model.key(tid, 1, 1, 3, 60000);
+
+    // the timeout releases the held records, then the waiting write acts
+    wait_start = cyc;
+    do begin
+      step();
+      all_left = 1;
+      foreach (held[index])
+        if (!seen_count.exists(held[index][63:32]))
+          all_left = 0;
+    end while (!all_left && cyc - wait_start < 6000);
+    if (!all_left)
+      fail("key write waiting for its generation: the held records do not leave after the timeout");
+    model.expire(tid);
+    model.key(tid, 0, 1, 1, 50000);
+    take_scan_notes();
+    wait_window(tid);
+
+    // each slot under its last write
+    record = stimulus.make_record(tid, start + 4, 60001, 3);
+    fix(record, ST_IN_ORDER, "record under the key ID of slot 1's write");
+    stimulus.put(record);
+    record = stimulus.make_record(tid, start + 5, 30001, 2);
+    fix(record, ST_UNKNOWN_KEY, "record under the key ID that slot 1's write replaced");
+    stimulus.put(record);
+    record = stimulus.make_record(tid, start + 5, 50001, 1);
+    fix(record, ST_IN_ORDER, "record of slot 0 after the waiting write");
+    stimulus.put(record);
+    record = stimulus.make_record(tid, start + 6, 40000, 1);
+    fix(record, ST_REPLAY, "record of slot 0 below the waiting write's starting PN");
+    stimulus.put(record);
+    stimulus.flush_beat();
+    drain();
+    stimulus.sn_next[tid] = (start + 6) % 4096;
   endtask
 
   // last_pn of every lane, key slot and generation as its key write sets it: the starting PN itself fails the check at
