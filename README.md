@@ -59,6 +59,9 @@ Changes after the freeze, each with its reason:
 | `WINDOW_DEPTH` 512 in `rro_pkg`, the PN beside each descriptor in the store (eight banks of two pairs of a descriptor macro and a PN macro), and the replay check at release in the merger, with `RELEASE_REPLAY`, key generations and the key check of records without an agreement (see the interface document, Replay check at release) | Design review row 2.2: a replayed MPDU whose SN is forged into a hole of the window was accepted and reached the host twice, against the requirement that a replayed MPDU is dropped and counted. The trial synthesis record (runs, Trial synthesis and window depth): about 370,500 placed cells at 1,024 against about 325,000 at 512 before the PN path, and 512 is the one depth at which a store with PNs fills the 32 macros. |
 | An io reset alone keeps the egress skid entry | The probe recorded in the interface document (Resets): the skid beat was lost with the presented one although the core had released it. |
 | Clock gates through `rro_clock_gate`: one a store pair on the macros' clock pins, enabled by the registered request `enable_q`, and one on the pair's read-data registers, enabled by `read_done_q`; 114 in each lane on the received bitmap and PN windows by word, the key slots, counters and queues; 122 more at the top on the dispatcher's tag buffer, the crossbar's write buffers and read return, the merger's `last_pn` rows, queues and rebuild register, the register block, and the ingress and egress registers. Each enable is a register or a registered superset one stage early with the domain's reset and every write strobe, and `scan_en` opens every gate (specification, Clock gates) | The power report (`make power-report-rro_top` on the routed release 1.0 layouts, run record "Clock gates and buffer recovery"): 94.7 mW of the top's 313.4 mW in the macros' clock pins, clocked every cycle while each macro is accessed about one cycle in eight, 66.1 mW in the lanes (5.35 mW of each lane's 8.26 mW in flip-flops), and 29.5 mW in the top's flip-flops, with no clock gate below the three root gates. The design review's rows 4.1 to 4.3 give the gates' hazards. |
+| The lane's release walk pushes the first set slot of the 64 slots ahead of its pointer and leaves up to two regions a cycle, and accepted records that wait for their slot's read queue up, twelve deep, behind stage 3 (specification, Release scanner and timeout; Window and slot rules) | The testbench's `test=stage3` rates of records that move the window past lost SNs, which fail on the released RTL: 0.250 records a core cycle with `win_size` 1 and one SN lost between records, 0.103 with seven lost, 0.554 with the 64 window full, 0.100 with the 512 window full and 0.831 for eight TIDs, against the specification's one record a core cycle |
+| Key writes park by slot in the lane, which takes an agreement write or a write to the other slot while one waits for its generation; the merger keeps a starting PN for each slot, and `cfg_done` has a bit for each slot (Interface, Replay check at release) | The testbench's key-write case in `test=pn`, which fails on the released RTL: a `KEY1_CONTROL` write behind a waiting `KEY0_CONTROL` write, a `WINDOW` read of another lane and an `ID` read were answered after 3,888 to 3,906 core cycles, against the Interface's "Writes to the other slot and agreement writes do not wait for it" |
+| Every reset synchronizer asserts and releases through two flip-flops of its own clock (`rro_reset_sync`), and the dividers' hold waits 14 root cycles (`rro_clocks`) | `make reset-assert`, which fails on the released RTL: the four reset synchronizers were asserted asynchronously, so a domain that reads another domain's reset (the egress and ingress core cones, the quarter registers) could see its fall on either side of a shared edge and lose an accepted record. With synchronous assertion the divided clocks reached the root rate before the quarter registers had been reset, which `test=resetlen` showed; the longer hold mends it |
 
 ## Building and testing
 
