@@ -232,6 +232,20 @@ module rro_tb;
   bit ingress_hold = 0;
   bit scanner_settled = 0;
 
+  // beats taken at quarter edges in this window are discarded by a reset and never reach the model
+  longint discard_first = 0;
+  longint discard_last = -1;
+  bit discarded[int unsigned];
+
+  // quarter edges after a reset pin falls, as the reset probes drive and sample them
+  localparam int PROBE_EDGES = 9;
+  longint probe_edge[PROBE_EDGES];
+  bit probe_offer[PROBE_EDGES];
+  logic [127:0] probe_record[PROBE_EDGES];
+  bit probe_out_ready[PROBE_EDGES];
+  bit probe_ready[PROBE_EDGES];
+  bit probe_valid[PROBE_EDGES];
+
   // egress policy: 0 low, 1 high, 2 random
   int out_mode = 1;
   bit change_capture = 0;
@@ -279,6 +293,15 @@ module rro_tb;
     int unsigned handle;
     beats_taken++;
     last_take_cycle = edge_cycle;
+    if (edge_cycle >= discard_first && edge_cycle <= discard_last) begin
+      for (int k = 0; k < 4; k++)
+        if (keep[k]) begin
+          handle = data[128 * k + 32 +: 32];
+          take_cycle[handle] = edge_cycle;
+          discarded[handle] = 1;
+        end
+      return;
+    end
     for (int k = 0; k < 4; k++) begin
       if (!keep[k])
         continue;
@@ -310,6 +333,9 @@ module rro_tb;
       fail($sformatf("egress record with unknown handle %0d (tid %0d sn %0d status %h)", handle, tid, record[123:112], status));
       return;
     end
+    if (discarded.exists(handle))
+      fail($sformatf("record %0d (tid %0d sn %0d) leaves, its beat was taken after a reset pin fell and is discarded", handle,
+        tid, record[123:112]));
     if (record[127:112] != stimulus.sent_record[handle][127:112] || record[63:0] != stimulus.sent_record[handle][63:0])
       fail($sformatf("record %0d leaves with tid %0d sn %0d desc %h, sent tid %0d sn %0d desc %h", handle, tid, record[123:112],
         record[63:0], stimulus.sent_record[handle][127:124], stimulus.sent_record[handle][123:112], stimulus.sent_record[handle][63:0]));
@@ -3082,6 +3108,193 @@ module rro_tb;
     check_all_counters();
   endtask
 
+  // first quarter edge after a root cycle
+  function automatic longint next_qtr_edge(longint after);
+    longint edge_cycle;
+    edge_cycle = after + 1;
+    while (!qtr_edge(edge_cycle))
+      edge_cycle++;
+    return edge_cycle;
+  endfunction
+
+  // The edge (counted from 1 after the pin) from which in_ready is low after core_rst_n falls with the first quarter edge
+  // at root edge offset. The core synchronizer changes just after root edge 2, or root edge 5 while the core clock is
+  // stopped, and in_ready follows at the next quarter edge.
+  function automatic int core_low_edge(int offset, bit stopped);
+    int change;
+    change = 1;
+    while (offset + 4 * (change - 1) <= (stopped ? 5 : 2))
+      change++;
+    return change + 1;
+  endfunction
+
+  // in_ready, and out_valid with egress, low at every quarter edge from first_edge for cycles root cycles
+  task automatic expect_low_from(longint first_edge, int cycles, bit egress, string what);
+    while (cyc < first_edge - 1)
+      step();
+    repeat (cycles) begin
+      if (qtr_edge(cyc + 1) && (in_ready || (egress && out_valid)))
+        fail($sformatf("%s: %s high at the quarter edge %0d root cycles after edge %0d, low from there", what,
+          in_ready ? "in_ready" : "out_valid", cyc + 1 - first_edge, first_edge));
+      step();
+    end
+  endtask
+
+  // A reset pin (0 core, 1 io) falls half a root cycle before root edge offset, the first quarter edge after it. A beat
+  // is offered at each edge in probe_offer and withdrawn if not taken there, out_ready follows probe_out_ready, and
+  // in_ready and out_valid are kept as sampled at each edge. Beats taken from edge discard_from on are discarded. The
+  // pin rises after the last edge, at least 33 root cycles after it fell.
+  task automatic drop_pin_at(int pin, int offset, int discard_from);
+    longint fall;
+    ingress_hold = 1;
+    while (in_valid || stimulus.in_queue.size() > 0)
+      step();
+    fall = cyc + 2;
+    while (((fall + offset - qtr_ref) & 3) != 0)
+      fall++;
+    for (int index = 0; index < PROBE_EDGES; index++)
+      probe_edge[index] = fall + offset + 4 * index;
+    discard_first = probe_edge[discard_from];
+    discard_last = longint'(1) << 62;
+    while (cyc <= probe_edge[PROBE_EDGES - 1]) begin
+      if (cyc == fall) begin
+        if (pin == 0)
+          core_rst_n = 0;
+        else
+          io_rst_n = 0;
+      end
+      for (int index = 0; index < PROBE_EDGES; index++) begin
+        if (cyc == probe_edge[index] - 2) begin
+          if (probe_offer[index]) begin
+            in_valid = 1;
+            in_keep = 4'b0001;
+            in_data = {384'b0, probe_record[index]};
+          end
+          out_mode = probe_out_ready[index];
+        end
+        if (cyc == probe_edge[index] - 1) begin
+          probe_ready[index] = in_ready;
+          probe_valid[index] = out_valid;
+        end
+        if (cyc == probe_edge[index] && in_valid) begin
+          in_valid = 0;
+          in_keep = 0;
+          in_data = '0;
+        end
+      end
+      step();
+    end
+    if (pin == 0)
+      core_rst_n = 1;
+    else
+      io_rst_n = 1;
+    discard_last = cyc;
+    ingress_hold = 0;
+    out_mode = 1;
+  endtask
+
+  // a core reset at each quarter phase, with the core clock running and stopped: in_ready stays high to the edge that
+  // the synchronizers give and is low from there, and beats taken before it are discarded with the core
+  task automatic core_reset_edges();
+    int low_edge;
+    for (int stopped = 0; stopped < 2; stopped++)
+      for (int offset = 1; offset <= 4; offset++) begin
+        drain();
+        if (stopped) begin
+          write_register(REG_CONTROL, 1);
+          wait_clock_stopped();
+        end else begin
+          write_register(REG_CONTROL, 0);
+          step(24);
+        end
+        low_edge = core_low_edge(offset, stopped);
+        // two beats at most, so that a full ingress cannot hold in_ready low, and one with the clock stopped, after the
+        // reset has opened the gate, so that its wake does not hurry the reset
+        for (int index = 0; index < PROBE_EDGES; index++) begin
+          probe_offer[index] = stopped ? index == low_edge - 2 : index < low_edge - 1;
+          probe_out_ready[index] = 1;
+          if (probe_offer[index])
+            probe_record[index] = stimulus.next_record(index);
+        end
+        drop_pin_at(0, offset, 0);
+        relax_in_flight();
+        model.reset_core();
+        for (int index = 0; index < PROBE_EDGES; index++)
+          if (probe_ready[index] != (index < low_edge - 1))
+            fail($sformatf("core reset %s, first quarter edge at root edge %0d: in_ready %0d at edge %0d, low from edge %0d due",
+              stopped ? "with the clock stopped" : "with the clock running", offset, probe_ready[index], index + 1, low_edge));
+        settle_egress(100);
+        write_register(REG_CONTROL, 1);
+        start_lanes(64);
+        for (int count = 0; count < 16; count++)
+          stimulus.put(stimulus.next_record(count % LANES));
+        drain();
+        check_all_counters();
+      end
+  endtask
+
+  // an io reset at each quarter phase with a quiet core: in_ready is high at the first three edges and low from the
+  // fourth, the beat of the first edge is copied and kept, and those of the second and third are lost
+  task automatic io_reset_ingress_edges();
+    logic [31:0] data;
+    for (int offset = 1; offset <= 4; offset++) begin
+      drain();
+      read_register(REG_PASSED, data);
+      model.passed_counter = 0;
+      for (int index = 0; index < PROBE_EDGES; index++) begin
+        probe_offer[index] = index < 3;
+        probe_out_ready[index] = 1;
+        if (probe_offer[index])
+          probe_record[index] = stimulus.next_record(8 + index);
+      end
+      drop_pin_at(1, offset, 1);
+      if (!take_cycle.exists(probe_record[0][63:32]))
+        fail("io reset: the beat offered at the first edge is not taken");
+      for (int index = 0; index < PROBE_EDGES; index++) begin
+        if (probe_ready[index] != (index < 3))
+          fail($sformatf("io reset, first quarter edge at root edge %0d: in_ready %0d at edge %0d, low from edge 4 due", offset,
+            probe_ready[index], index + 1));
+        if (index >= 3 && probe_valid[index])
+          fail($sformatf("io reset: out_valid high at edge %0d, low from edge 4 due", index + 1));
+      end
+      drain();
+      for (int count = 0; count < 2000 && !seen_count.exists(probe_record[0][63:32]); count++)
+        step();
+      if (!seen_count.exists(probe_record[0][63:32]))
+        fail($sformatf("io reset: record %0d of the first edge's beat, copied by the core, has not left", probe_record[0][63:32]));
+      check_all_counters();
+    end
+  endtask
+
+  // an io reset with a stalled egress holding two beats: out_valid stays high at the first three edges, the beats
+  // taken at the second and third are delivered once, and both outputs are low from the fourth
+  task automatic io_reset_egress_edges();
+    logic [31:0] data;
+    settle_egress(100);
+    out_mode = 0;
+    for (int count = 0; count < 40; count++)
+      stimulus.put(stimulus.make_record(8 + count % 8, 200 + count, count, count % 4));
+    wait_sent();
+    step(200);
+    for (int index = 0; index < PROBE_EDGES; index++) begin
+      probe_offer[index] = 0;
+      probe_out_ready[index] = index == 1 || index == 2;
+    end
+    drop_pin_at(1, 2, 1);
+    relax_in_flight();
+    for (int index = 0; index < PROBE_EDGES; index++) begin
+      if (probe_valid[index] != (index < 3))
+        fail($sformatf("io reset with a stalled egress: out_valid %0d at edge %0d, high to edge 3 and low from edge 4 due",
+          probe_valid[index], index + 1));
+      if (probe_ready[index] != (index < 3))
+        fail($sformatf("io reset with a stalled egress: in_ready %0d at edge %0d, low from edge 4 due", probe_ready[index],
+          index + 1));
+    end
+    settle_egress(100);
+    read_register(REG_PASSED, data);
+    model.passed_counter = 0;
+  endtask
+
   // each reset alone in mid-traffic, and an access in the first cycle after it
   task automatic run_resets();
     logic [31:0] data;
@@ -3090,6 +3303,8 @@ module rro_tb;
     longint release_cycle;
     longint start;
     longint section_start;
+    longint fall;
+    longint first_edge;
     int lost_before;
     logic [127:0] lost;
     start_lanes(64);
@@ -3105,18 +3320,22 @@ module rro_tb;
     while (beats_taken < 40)
       step();
     core_rst_n = 0;
+    fall = cyc;
+    first_edge = next_qtr_edge(fall);
+    // the engine has already handed the model the beat of the first edge
+    foreach (take_cycle[handle])
+      if (take_cycle[handle] > fall)
+        discarded[handle] = 1;
+    discard_first = first_edge;
+    discard_last = longint'(1) << 62;
     relax_in_flight();
     model.reset_core();
-    step(8);
     fork
+      expect_low_from(first_edge + 4 * (core_low_edge(int'(first_edge - fall), 0) - 1), 40, 0, "core reset in traffic");
       begin
-        for (int count = 0; count < 40; count++) begin
-          if (in_ready)
-            fail("in_ready high while the core is in reset");
-          step();
-        end
+        step(8);
+        expect_register(REG_STATUS, 2, 2, "core in reset bit during core reset");
       end
-      expect_register(REG_STATUS, 2, 2, "core in reset bit during core reset");
     join
     write_register(REG_TICK, 1049);
     if (core_rst_n !== 0)
@@ -3134,6 +3353,7 @@ module rro_tb;
       begin
         step(8);
         core_rst_n = 1;
+        discard_last = cyc;
         release_cycle = cyc;
       end
     join
@@ -3198,17 +3418,19 @@ module rro_tb;
     out_mode = 1;
     step(30);
     io_rst_n = 0;
+    fall = cyc;
+    first_edge = next_qtr_edge(fall);
+    discard_first = first_edge + 4;
+    discard_last = longint'(1) << 62;
     relax_in_flight();
     stimulus.in_queue.delete();
-    step(6);
-    for (int count = 0; count < 30; count++) begin
-      if (in_ready || out_valid)
-        fail("ingress or egress active while io_rst_n is low");
-      step();
-    end
+    expect_low_from(first_edge + 12, 30, 1, "io reset in traffic");
+    // a beat of the first edge may have been copied or lost
+    relax_in_flight();
     stimulus.put(lost);
     stimulus.flush_beat();
     io_rst_n = 1;
+    discard_last = cyc;
     drain();
     read_register(REG_PASSED, data);
     model.passed_counter = 0;
@@ -3245,6 +3467,9 @@ module rro_tb;
     model.passed_counter = 0;
 
     io_reset_keeps_skid();
+    core_reset_edges();
+    io_reset_ingress_edges();
+    io_reset_egress_edges();
     final_check();
     check_all_counters();
   endtask
