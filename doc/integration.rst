@@ -82,7 +82,7 @@ The three resets are active low and asynchronous. Each reset pin enters only its
 Scan
 ----
 
-Scan is full scan with sixteen chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. In this mode the dividers are bypassed and every clock gate is open. ``test_mode`` is a static pin and is low in functional operation. The chains are stitched by location in the layout. Each takes four lane chains first and ends on the top's own registers, which fill it up to its share of all scan flops, so the sixteen chains differ by one flop at most (the build writes the order to ``build/rro_top/scan_chains.txt``). With the window depth of 512 the top has about 24,560 scan flops and the lanes 8 x 4,214, so each chain holds about 3,640, and the project's floorplan check holds the longest chain to one sixteenth of all scan flops, rounded up. The reset synchronizers are scanned like every other register. Shift is the only constrained test mode, and test patterns are not part of the hand-off.
+Scan is full scan with sixteen chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. In this mode the dividers are bypassed and every clock gate is open. ``test_mode`` is a static pin and is low in functional operation. The chains are stitched by location in the layout. Each takes four lane chains first and ends on the top's own registers, which fill it up to its share of all scan flops, so the sixteen chains differ by one flop at most (the build writes the order to ``build/rro_top/scan_chains.txt``). In the layouts of runs rro_lane_mends and rro_top_mends the top has 25,022 scan flops and the lanes 8 x 4,768, so each chain holds 3,947 or 3,948, and the project's floorplan check holds the longest chain to one sixteenth of all scan flops, rounded up. The reset synchronizers are scanned like every other register. Shift is the only constrained test mode, and test patterns are not part of the hand-off.
 
 Power
 -----
@@ -154,4 +154,4 @@ Layout
 
 Both pictures are drawn by ``make picture-rro_top`` and ``make picture-rro_lane`` from the layouts of release 1.1 (runs rro_top_release_1_1b and rro_lane_release_1_1b).
 
-For release 1.0 the die is 413.424 um by 297.0 um (122,787 um2), and each lane 75.6 um by 75.6 um (run rro_top_depth512_route). Release 1.1 (the design of commit 15ce115) has a lane of 76.68 um by 76.68 um and a die of 413.424 um by 295.92 um (122,340 um2), with the same pin order and edges. The pin positions are in the hand-off DEF and LEF. The budgets of ``div_align`` and the test ports are the constraints' own choices and are still to be agreed with chip integration.
+For release 1.0 the die is 413.424 um by 297.0 um (122,787 um2), and each lane 75.6 um by 75.6 um (run rro_top_depth512_route). Release 1.1 (the design of commit 15ce115) has a lane of 76.68 um by 76.68 um and a die of 413.424 um by 295.92 um (122,340 um2). The current design (runs rro_lane_mends and rro_top_mends) has a lane 84.24 um wide and 76.68 um high and a die of 413.424 um by 297.0 um (122,787 um2). The pin order and edges are unchanged, with the lane's pins spread along its wider south edge, and ``cfg_done`` is two pins. The pin positions are in the hand-off DEF and LEF. The budgets of ``div_align`` and the test ports are the constraints' own choices and are still to be agreed with chip integration.

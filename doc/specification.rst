@@ -416,7 +416,7 @@ Below the three root gates, the top gates every register group of at least 16 fl
      - ``out_valid`` with ``room``
      - ``out_ready`` and ``take``
 
-With the store, the top has 154 gates, in front of 18,715 flops and the 32 macros' clock pins. The slot and address registers of the write request, the bank buffers and the read request stay on the free-running clock with their multiplexers, because they launch the bank arbitration. A ``last_pn`` row loads under the PN compare of the rebuild cycle, so its gate opens in the cycle after any check of its row, whether the check passes or not. Releases of one TID back to back still compare against each other through the forwarding of the previous update. ``key_open`` covers every key write, because a lane raises ``cfg_done`` for a slot one cycle after it applies the slot's write, while the write is still open. The egress pack takes one gate, because the slot that a record goes to depends on the quarter phase, which the core side reads from a single register. To keep ``record_valid`` one gate after registers, the merger's ``out_queued`` is a register.
+With the store, the top has 162 gates, in front of 19,091 flops and the 32 macros' clock pins (synthesis netlist of the top). The slot and address registers of the write request, the bank buffers and the read request stay on the free-running clock with their multiplexers, because they launch the bank arbitration. A ``last_pn`` row loads under the PN compare of the rebuild cycle, so its gate opens in the cycle after any check of its row, whether the check passes or not. Releases of one TID back to back still compare against each other through the forwarding of the previous update. ``key_open`` covers every key write, because a lane raises ``cfg_done`` for a slot one cycle after it applies the slot's write, while the write is still open. The egress pack takes one gate, because the slot that a record goes to depends on the quarter phase, which the core side reads from a single register. To keep ``record_valid`` one gate after registers, the merger's ``out_queued`` is a register.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +561,7 @@ The band between the two lane rows holds the top's logic in the order of the dat
 
 The lane pins stand on the south edge in groups that follow the band from west to east: records, configuration, decisions, status, then releases with their checks, and the scan pins at both ends. The decision pins are at the middle of the edge, so that over the eight lanes they center on the die center. The dispatcher's grant registers, decision mux and decision registers are held there, between the clock root and the north lane row. Left to the placer, the mux spread over the middle of the die while the decision registers stayed with the tag buffer in the west, and the nearest lane's decision was the top's worst path.
 
-At a ``WINDOW_DEPTH`` of 512, with the clock gates, each lane is 76.68 um by 76.68 um (a core of 74.52 um square at 67.8% starting utilization) and the die is 413.424 um by 295.92 um (122,340 um2). Release 1.0's lane, without the gates, was 75.6 um square. The die width is set by the memory groups, with a center gap of 20 um and edge gaps of 10 um, and not by the lane rows, which span 339.12 um.
+At a ``WINDOW_DEPTH`` of 512, each lane is 84.24 um wide and 76.68 um high (a core of 82.08 um by 74.52 um at 67.3% starting utilization) and the die is 413.424 um by 297.0 um (122,787 um2). The die width is set by the memory groups, with a center gap of 20 um and edge gaps of 10 um, and not by the lane rows, which span 369.36 um. The die height is two lane rows and the band, so the lane's extra area goes into its width. A square lane at 68% would be 81.0 um and make the die 126,359 um2, over the die goal.
 
 The sizes are derived as follows. The figures follow from the synthesis recorded in the run record Trial synthesis and window depth.
 

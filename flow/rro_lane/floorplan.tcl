@@ -7,11 +7,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $microns / $microns}]
 }
 
-# a square core at no more than 68% starting utilization with the clock
-# gates, snapped to 1.08 um so that the eight copies at the top sit on rows
-# and tracks in either orientation; release 1.0's 73.44 um core held the
-# gated netlist at 69.8%
-set width 74.520
+# a core at no more than 68% starting utilization, snapped to 1.08 um so that
+# the eight copies at the top sit on rows and tracks in either orientation.
+# The height stays at release 1.1's 74.52 um, since the die height follows
+# the lane rows and the die goal leaves it no room; the width grows into the
+# lane rows' spare width beside the memory groups
+set width 82.080
 set height 74.520
 set margin $::env(CORE_MARGIN)
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
