@@ -1,0 +1,66 @@
+Throughput, key-write and reset-assertion mends: both levels through sign-off
+=============================================================================
+
+Three defects of release 1.1's RTL were found at the top-level ports: records that move the window past lost SNs were taken far below one record a core cycle, a key write that waits for its generation held the register port, and the reset synchronizers asserted their outputs asynchronously into registers that read them as synchronous terms. The RTL was mended, each mend with a test or check that fails on release 1.1's RTL, and both levels were laid out again and signed off (runs rro_lane_mends and rro_top_mends).
+
+Throughput with window moves
+----------------------------
+
+Stage 3 was held by the region queue. A record that moves the window pushes two regions (its own move as ``MOVED`` and the scanner's next step as ``IN_ORDER``), and the release walk advanced one SN a cycle while a later slot of its group of 32 was set and spent a cycle at each region's end, so it needed two to ten cycles a record and the 16 regions filled. With the 512 window full, each record's slot still held the record that its own move releases, so the record waited in stage 3 as the lane's single waiting write and held the pipeline for the whole release and read.
+
+The walk now looks at the 64 slots of its pointer's group and the next, pushes the first set slot among them, passes every hole before it and leaves up to two regions a cycle. An accepted record that waits for its slot's read joins a queue of twelve waiting writes and stage 3 goes on. A record of a waiting SN is a duplicate, and a window move that would pass a waiting SN waits. Twelve entries are the fewest that keep the 512 case at one record a core cycle with the top's read latency: with ten the same testbench case measured 1.000, with eight 0.800 and with six 0.600 (testbench builds with ``WAIT_DEPTH`` changed, not committed).
+
+The testbench's ``test=stage3`` drives the issue's traffic at the ports and fails below 0.98 records a core cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Release 1.1
+     - Mended
+   * - ``win_size`` 1, one SN lost between records
+     - 0.250
+     - 1.000
+   * - ``win_size`` 1, seven SNs lost
+     - 0.103
+     - 1.000
+   * - ``win_size`` 64, window full, one SN lost
+     - 0.554
+     - 1.000
+   * - ``win_size`` 512, window full, one SN lost
+     - 0.100
+     - 1.000
+   * - eight TIDs, ``win_size`` 1, SNs stepping by eight
+     - 0.831
+     - 1.000
+
+The in-order latency stays at 24 core cycles (``test=latency``). The issue's sixth case (``win_size`` 64 with 5% of SNs lost) is not in the testbench. A lane-level probe outside the project (one lane, a read latency of six cycles) measured 1.000 on it, against no figure for release 1.1. Gaps of more than about 32 lost SNs between two records still cost a cycle (0.80 with 39 lost in the same probe).
+
+Key write waiting for its generation
+------------------------------------
+
+The lane took one configuration write at a time and the register block held its single request until a lane took it, so a ``KEYn_CONTROL`` write that waited for its generation held the other slot's write and every other register access. Each key slot now has a park in the lane. A key write is taken into its slot's park and answered, and acts when its generation is free and the lane is drained. An agreement write or a write to the other slot is taken meanwhile, and a further write to the same slot is refused until the park has acted. The merger keeps the starting PN of each slot, and ``cfg_done`` has a bit for each slot. The lane's ready is computed from the request on the bus, so every configuration write takes one core cycle more.
+
+In ``test=pn`` the issue's sequence on lane 6 fails unless the ``KEY1_CONTROL`` write, a ``WINDOW`` read of lane 0 and an ``ID`` read are each answered within 200 core cycles. Release 1.1 answered them after 3,888, 3,902 and 3,906 core cycles; the mended RTL after 14, 28 and 32.
+
+Reset assertion
+---------------
+
+Each synchronizer is now two flip-flops on its own clock that carry both edges, so every reset term changes just after an edge of its domain. ``make reset-assert`` fails on any flip-flop with an asynchronous set or reset and on a reset pin that reaches anything but a synchronizer's first stage or a test bypass. On release 1.1's RTL it reports 8 problems (the four synchronizers' asynchronous loads, and the pins reaching them); on the mended RTL it passes with 4,288 storage cells. With the synchronous assertion, the dividers' hold switched the divided clocks to the root rate before the quarter registers had taken their reset, which ``test=resetlen`` showed as quarter outputs changing off the quarter edge. The hold now waits 14 root cycles after the free-clock synchronizers, and four-state simulation shows known outputs from root cycle 19 of a 32-cycle power-up reset (``make reset-x``).
+
+``in_ready`` and ``out_valid`` now fall later after a pin: from the second or third ``clk_qtr`` edge after ``core_rst_n`` (the third or fourth with the core clock stopped) and from the fourth after ``io_rst_n``. ``test=resets`` checks these edges and the beats taken before them at every phase; with release 1.1's synchronizers and divider it fails with 28 errors.
+
+Layout
+------
+
+FIXME
+
+Sign-off
+--------
+
+FIXME
+
+Not run or not met
+------------------
+
+FIXME
