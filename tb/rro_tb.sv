@@ -1723,6 +1723,73 @@ module rro_tb;
     key_wait_case();
     final_check();
     check_all_counters();
+
+    key_behind_agreement_case(0);
+    key_behind_agreement_case(1);
+    final_check();
+    check_all_counters();
+  endtask
+
+  // an enable on disabled lane 0 waits for passed records of the other slot that await the check behind a stalled
+  // egress. A key write taken behind it must wait too, so a second write of the slot is answered only after the egress
+  // runs again
+  task automatic key_behind_agreement_case(int slot);
+    longint answered;
+    longint resumed;
+    longint pn;
+    logic [127:0] record;
+    int id[2];
+    int start;
+    id = '{0, 2};
+    pn = 48'h0400_0000 + 48'h1000_0000 * slot;
+    start = 500 + 100 * slot;
+    if (model.enabled[0])
+      wait_window(0);
+    set_agreement(0, 0, 64, 0);
+    set_key(0, slot, 1, id[slot], pn);
+    set_key(0, 1 - slot, 1, id[1 - slot], pn + 48'h0100_0000);
+    out_mode = 0;
+    for (int count = 0; count < 30; count++) begin
+      record = stimulus.make_record(0, count, pn + 48'h0100_0001 + count, id[1 - slot]);
+      fix(record, ST_PASSED, "passed record of the other slot ahead of the agreement write");
+      stimulus.put(record);
+    end
+    wait_sent();
+    step(50);
+    answered = 0;
+    resumed = 0;
+    fork
+      begin
+        write_register(lane_base(0) + LANE_TIMEOUT, 0);
+        write_register(lane_base(0) + LANE_AGREEMENT, {4'b0, 12'(start), 4'b0, 11'(64), 1'b1});
+        write_register(lane_base(0) + 16'(slot * 16) + LANE_KEY_PN_LOW, 32'(pn + 48'h0200_0000));
+        write_register(lane_base(0) + 16'(slot * 16) + LANE_KEY_CONTROL, {29'b0, 2'(id[slot]), 1'b1});
+        write_register(lane_base(0) + 16'(slot * 16) + LANE_KEY_PN_LOW, 32'(pn + 48'h0300_0000));
+        write_register(lane_base(0) + 16'(slot * 16) + LANE_KEY_CONTROL, {29'b0, 2'(id[slot]), 1'b1});
+        answered = cyc;
+      end
+      begin
+        step(600);
+        resumed = cyc;
+        out_mode = 1;
+      end
+    join
+    if (answered < resumed)
+      fail($sformatf("second write of lane 0 key slot %0d answered at cycle %0d, before the agreement write ahead of the first could act (egress resumed at %0d)",
+        slot, answered, resumed));
+    step(60);
+    model.agreement(0, 1, 64, 12'(start), 0);
+    model.key(0, slot, 1, 2'(id[slot]), pn + 48'h0200_0000);
+    model.key(0, slot, 1, 2'(id[slot]), pn + 48'h0300_0000);
+    take_scan_notes();
+    for (int sn = start; sn < start + 4; sn++) begin
+      record = stimulus.make_record(0, sn, pn + 48'h0300_0001 + sn - start, id[slot]);
+      fix(record, ST_IN_ORDER, "record after the agreement and both key writes");
+      stimulus.put(record);
+    end
+    drain();
+    stimulus.sn_next[0] = start + 4;
+    stimulus.lane_key[0] = id[0];
   endtask
 
   // A second write of key slot 0 reuses the generation of records held behind a hole and waits in the lane until the
