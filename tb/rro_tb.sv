@@ -1769,7 +1769,7 @@ module rro_tb;
         answered = cyc;
       end
       begin
-        step(600);
+        step(200);
         resumed = cyc;
         out_mode = 1;
       end
