@@ -72,7 +72,7 @@ Clocks and the alignment pulse
 
 The chip must send the same ``div_align`` pulse to the block and to those neighbours' dividers. The pulse is sampled on ``clk_root``, and the edges at which the block's divided clocks rise after it are given under Clocks in the Interface document. Until the first pulse after power-up the phase of the block's dividers against those of its neighbours is unknown, so the pulse must come before the first transfer on a divided interface. The pulse may be repeated at any time.
 
-The block's insertion delay targets are 650 ps to the core registers and 760 ps to the divided-clock registers, with the divided clocks within 120 ps of ``clk_core`` at the crossing registers. On the routed depth-512 top (run rro_top_depth512_route, ``make targets``) the insertion delay at SS is 520.6 ps on ``clk_core`` (its latest sink is an SRAM clock pin), 510.6 ps on ``clk_half`` and 492.4 ps on ``clk_qtr``; the skew within ``clk_core`` is 71.8 ps, and the divided clocks lie within 51.6 ps (``clk_half``) and 44.4 ps (``clk_qtr``) of ``clk_core`` at the crossing registers. On the routed top of release 1.1 (run rro_top_release_1_1b, ``make targets``) they are 581.9 ps, 592.6 ps and 570.1 ps at SS; the skew within ``clk_core`` is 107.8 ps after the skew stage (its earliest sinks are SRAM clock pins), and the divided clocks lie within 109.3 ps and 66.6 ps of ``clk_core`` at the crossing registers. The block stops its core clock when idle, and ``clk_root`` must keep running for the dividers and the idle control.
+The block's insertion delay targets are 650 ps to the core registers and 760 ps to the divided-clock registers, with the divided clocks within 120 ps of ``clk_core`` at the crossing registers. On the routed depth-512 top (run rro_top_depth512_route, ``make targets``) the insertion delay at SS is 520.6 ps on ``clk_core`` (its latest sink is an SRAM clock pin), 510.6 ps on ``clk_half`` and 492.4 ps on ``clk_qtr``; the skew within ``clk_core`` is 71.8 ps, and the divided clocks lie within 51.6 ps (``clk_half``) and 44.4 ps (``clk_qtr``) of ``clk_core`` at the crossing registers. On the routed top of release 1.1 (run rro_top_release_1_1b, ``make targets``) they are 581.9 ps, 592.6 ps and 570.1 ps at SS; the skew within ``clk_core`` is 107.8 ps after the skew stage (its earliest sinks are SRAM clock pins), and the divided clocks lie within 109.3 ps and 66.6 ps of ``clk_core`` at the crossing registers. On the current top (run rro_top_mends, ``make targets``) they are 561.2 ps, 566.7 ps and 544.6 ps at SS, the skew within ``clk_core`` is 107.6 ps after the skew stage, and the divided clocks lie within 90.0 ps and 69.2 ps of ``clk_core`` at the crossing registers. The block stops its core clock when idle, and ``clk_root`` must keep running for the dividers and the idle control.
 
 Resets
 ------
@@ -152,6 +152,6 @@ Layout
 
    The routed lane, with its pins on the south edge.
 
-Both pictures are drawn by ``make picture-rro_top`` and ``make picture-rro_lane`` from the layouts of release 1.1 (runs rro_top_release_1_1b and rro_lane_release_1_1b).
+Both pictures are drawn by ``make picture-rro_top`` and ``make picture-rro_lane`` from the layouts of runs rro_top_mends and rro_lane_mends.
 
 For release 1.0 the die is 413.424 um by 297.0 um (122,787 um2), and each lane 75.6 um by 75.6 um (run rro_top_depth512_route). Release 1.1 (the design of commit 15ce115) has a lane of 76.68 um by 76.68 um and a die of 413.424 um by 295.92 um (122,340 um2). The current design (runs rro_lane_mends and rro_top_mends) has a lane 84.24 um wide and 76.68 um high and a die of 413.424 um by 297.0 um (122,787 um2). The pin order and edges are unchanged, with the lane's pins spread along its wider south edge, and ``cfg_done`` is two pins. The pin positions are in the hand-off DEF and LEF. The budgets of ``div_align`` and the test ports are the constraints' own choices and are still to be agreed with chip integration.

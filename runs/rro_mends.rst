@@ -53,7 +53,15 @@ Each synchronizer is now two flip-flops on its own clock that carry both edges, 
 Layout
 ------
 
-FIXME
+The flow's scripts and settings are unchanged, apart from the lane's outline. The first lane run kept release 1.1's core of 74.52 um square, and the floorplan check failed on it::
+
+    FAIL  rro_lane_utilization: starting utilization 74.1%, target 68%
+
+The mended lane's synthesized area is 4,114 um2 against 3,766 um2 at release 1.1. A square core at 68% (77.76 um, or 78.84 um on the 1.08 um grid) would raise the two lane rows and the die to 126,359 um2, over the die goal of 124,071.1 um2, since the die height is two lane rows and the band. The die width is set by the memory groups, and the lane rows spanned only 339.12 of its 411.26 um. The lane therefore grows in width only: its core is 82.08 um by 74.52 um (67.3% starting utilization), its die 84.24 um by 76.68 um, and the top's die stays 413.424 um by 297.0 um with the band unchanged. That first lane layout (routed setup +11.0 ps, 33,884 cells) and the top laid out around it were discarded.
+
+In the flow's routed databases the lane has 33,868 cells at 75.0% placed utilization with setup +12.8 ps at SS and hold +12.3 ps at FF, and the top 109,412 cells at 75.7% with setup +42.5 ps and hold +6.0 ps. Neither has a router marker.
+
+The top's skew stage swapped 76 clock cells to the fastest flavor and brought the skew within ``clk_core`` at SS from 130.9 ps to 107.6 ps, and the ECO after it added 12 hold buffers. ``make check-floorplan``, equivalence of both levels' final netlists with the RTL, the four-state reset check on both routed netlists, and the scan-shift runs with their bad-input runs all passed on these layouts.
 
 Sign-off
 --------

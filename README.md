@@ -4,11 +4,11 @@ Vinaros-RRO is the receive replay-and-reorder engine of a Wi-Fi 7 client chip. I
 
 ![Routed top level](doc/rro_top_layout.png)
 
-The picture shows the routed top of run rro_top_release_1_1b, release 1.1: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east. The routed lane is pictured in the integration notes.
+The picture shows the routed top of run rro_top_mends: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east. The routed lane is pictured in the integration notes.
 
-The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 295.92 um (122,340 um2) and each lane 76.68 um by 76.68 um, which holds the lane with its clock gates at 67.8% starting utilization (release 1.0's lane was 75.6 um square).
+The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 297.0 um (122,787 um2) and each lane 84.24 um wide and 76.68 um high, which holds the lane at 67.3% starting utilization.
 
-**Sign-off status: release 1.1.** Release 1.1 is the power and area recovery after release 1.0: clock gates in the store, the lanes and the top's units, the hold and buffer recovery of the gated build, a lane outline that holds the gated lane at 67.8% starting utilization, testbench additions that reach the gated mutant draws, and a skew stage on the routed top that brings the top's skew within `clk_core` under the specification's 120 ps. Its design is that of commit 15ce115. A clone whose build folder had started empty at the candidate 49600f4 was moved to 15ce115, rebuilt every flow stage of both levels, and ran each level whole through the sign-off, first with `--record` and then with `--release`, on the same layouts (runs rro_lane_release_1_1b and rro_top_release_1_1b). Both levels say SIGNOFF PASS with the release bars (lane: 28 checks passed; top: 31 passed, with levels, goals, faults and the record), and `make targets` passes on the same layouts. Workload power fell from 302.85 mW to 146.68 mW at the top and from 7.95 mW to 2.31 mW in the lane, and the block places 361,775 cells against 382,130 at release 1.0. The release notes are in [doc/releases.rst](doc/releases.rst), with release 1.0 (commit 10f9580), and the runs in the run record "Release 1.1".
+**Sign-off status: signed off after the throughput, key-write and reset-assertion mends, not released.** The RTL of release 1.1 took records that move the window past lost SNs at 0.10 to 0.83 records a core cycle, let a key write that waits for its generation hold the register port, and asserted its reset synchronizers asynchronously into registers that read them as synchronous terms. The mends (see the table of changes after the freeze) were laid out again at both levels, with the lane 7.56 um wider, and each level ran whole through the sign-off with `--record` on the layouts of runs rro_lane_mends and rro_top_mends. TOP_STATUS The run record "Throughput, key-write and reset-assertion mends" gives the causes, the figures before and after, and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
