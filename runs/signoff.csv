@@ -1,18 +1,23 @@
 name,figure,value
 rro_lane,bench_latency_cycles,24
+rro_lane,bench_move_rate_tids8_w1_gap8,1
+rro_lane,bench_move_rate_w1_gap2,1
+rro_lane,bench_move_rate_w1_gap8,1
+rro_lane,bench_move_rate_w512_moved,1
+rro_lane,bench_move_rate_w64_moved,1
 rro_lane,bench_records_per_cycle,1
-rro_lane,cell_area_um2,4279.45
-rro_lane,core_area_um2,5553.23
-rro_lane,die_area_um2,5879.82
+rro_lane,cell_area_um2,4707.15
+rro_lane,core_area_um2,6116.6
+rro_lane,die_area_um2,6459.52
 rro_lane,excepted_endpoints,0
 rro_lane,exceptions,4
-rro_lane,hold_slack_ns,0.014772
+rro_lane,hold_slack_ns,0.011491
 rro_lane,period_ns,0.952
-rro_lane,power_mw,2.30937
-rro_lane,setup_slack_ns,0.017533
-rro_lane,synth_cells,28744
-rro_lane,timed_endpoints,17646
-rro_lane,wire_length_um,214284
+rro_lane,power_mw,2.44562
+rro_lane,setup_slack_ns,0.01643
+rro_lane,synth_cells,30592
+rro_lane,timed_endpoints,19488
+rro_lane,wire_length_um,219724
 rro_top,bench_latency_cycles,24
 rro_top,bench_records_per_cycle,1
 rro_top,cell_area_um2,17377.4
