@@ -66,9 +66,62 @@ The top's skew stage swapped 76 clock cells to the fastest flavor and brought th
 Sign-off
 --------
 
-FIXME
+Each level ran whole through the sign-off with ``--record``, the lane first and to its end, on the layouts above and at the design of commit 2a242a0 (runs rro_lane_mends and rro_top_mends). The lane's run was repeated once the testbench had its last case, on the same layout. The last lines::
+
+    SIGNOFF PASS rro_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rro_top (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane, release 1.1
+     - Lane, rro_lane_mends
+     - Top, release 1.1
+     - Top, rro_top_mends
+   * - Placed cells
+     - 31,560
+     - 33,870
+     - 109,295
+     - 109,412
+   * - Workload power
+     - 2.31 mW
+     - 2.45 mW
+     - 146.68 mW
+     - 147.68 mW
+   * - Setup at SS
+     - +17.5 ps
+     - +16.4 ps
+     - +51.5 ps
+     - +60.2 ps
+   * - Hold at FF
+     - +14.8 ps
+     - +11.5 ps
+     - +5.0 ps
+     - +5.3 ps
+   * - Static IR drop
+     - 0.12%
+     - 0.11%
+     - 1.22%
+     - 1.14%
+   * - Clock slew at TT
+     - 36.0 ps
+     - 35.5 ps
+     - 52.3 ps
+     - 31.2 ps
+   * - Mutants, all and control logic
+     - 28 of 30, 16 of 20
+     - 27 of 30, 15 of 20
+     - 26 of 30, 16 of 20
+     - 25 of 30, 15 of 20
+
+``make targets`` passed on the same layouts (51 items), with the figures in the README's table.
 
 Not run or not met
 ------------------
 
-FIXME
+- The top's mutant draw over all modules stays at 25 of 30 against 26 and is listed in signoff/pending, so the top's verdict is SIGNOFF OPEN. ``test=pn`` now catches survivor 30. Survivor 15 needs a lane's decision held at the dispatcher for three cycles or more while the release walk reaches its slot. A probe of the longest such hold, in testbench builds that were not committed, found two cycles in ``test=stage3``, ``test=lanes`` and ``test=workload``, and still two cycles with every lane stopped behind a stalled egress and with a burst of waiting writes beside dropped copies. A mutant that breaks the check for every lane and every entry passes all twelve runs. The write path's margin of two cycles covers such a hold, so the testbench does not see the check at all. Survivors 21 and 26 are equivalent by reasoning and not proved, and 13 and 20 change clock or test pins.
+- The gate comparison with release 1.0's RTL is out of CI and out of the sign-off, because the mends change the ports' cycles. In release 1.1's record run of the top it raised the control-logic draw from 16 to 18 of 20.
+- The twelve testbench runs took 52 s to 56 s beside the sign-off's other checks, over the specification's 40 s. The new cases add about 8,000 root cycles to ``test=resets`` and 2,364 to ``test=pn``, and ``test=stage3`` runs 36,057 root cycles.
+- The issue's sixth case (``win_size`` 64 with 5% of SNs lost) was measured only by the lane-level probe. The phase of a reset pin's fall against ``clk_qtr`` is exercised only at half a root cycle before an edge.
+- No release runs (``--release``) were made, and ``make handoff`` and ``make targets`` ran in the working build only, not in a clean clone.

@@ -326,6 +326,28 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 92, with free tracks
      - 0
      - 17,377.4 um2
+   * - rro_lane_mends
+     - 2026-12-26
+     - 2a242a0
+     - rro_lane
+     - the mends of the throughput, key-write and reset-assertion defects, lane 84.24 um by 76.68 um; whole sign-off with ``--record``, SIGNOFF PASS (33,870 placed cells, 2.45 mW, mutants 27 of 30 and 15 of 20)
+     - +16.4 ps
+     - 0
+     - +11.5 ps
+     - 1, with free tracks
+     - 0
+     - 4,707.2 um2
+   * - rro_top_mends
+     - 2026-12-26
+     - 2a242a0
+     - rro_top
+     - the mends around the wider lane, skew stage with 76 clock cells swapped (skew within ``clk_core`` at SS 107.6 ps), ECO of 12 hold buffers; whole sign-off with ``--record``, SIGNOFF OPEN (109,412 placed cells, 147.68 mW, mutants 25 of 30, 15 of 20 in control logic, the draw over all modules in signoff/pending, DRC clean)
+     - +60.2 ps
+     - 0
+     - +5.3 ps
+     - 37, with free tracks
+     - 0
+     - 17,515.0 um2
 
 The runs at depth 512 are described in the record "Depth 512: both levels through sign-off", with the ten worst setup and hold paths of each level.
 
@@ -336,3 +358,5 @@ The runs after release 1.0 are described in the record "Clock gates and buffer r
 The runs of the hold and buffer recovery, from the rebuilt gated build to the candidate of release 1.1, are described in the record "Hold and buffer recovery on the gated build".
 
 The runs of release 1.1 (R1 to R4, and the release runs) are described in the record "Release 1.1".
+
+The runs of the throughput, key-write and reset-assertion mends are described in the record "Throughput, key-write and reset-assertion mends".

@@ -19,17 +19,22 @@ rro_lane,synth_cells,30592
 rro_lane,timed_endpoints,19488
 rro_lane,wire_length_um,219724
 rro_top,bench_latency_cycles,24
+rro_top,bench_move_rate_tids8_w1_gap8,1
+rro_top,bench_move_rate_w1_gap2,1
+rro_top,bench_move_rate_w1_gap8,1
+rro_top,bench_move_rate_w512_moved,1
+rro_top,bench_move_rate_w64_moved,1
 rro_top,bench_records_per_cycle,1
-rro_top,cell_area_um2,17377.4
-rro_top,core_area_um2,120813
-rro_top,die_area_um2,122340
-rro_top,excepted_endpoints,94
+rro_top,cell_area_um2,17515
+rro_top,core_area_um2,121257
+rro_top,die_area_um2,122787
+rro_top,excepted_endpoints,86
 rro_top,exceptions,7
-rro_top,hold_slack_ns,0.003521
+rro_top,hold_slack_ns,0.005281
 rro_top,max_delays_ns,3.808
 rro_top,period_ns,0.952
-rro_top,power_mw,146.676
-rro_top,setup_slack_ns,0.051465
-rro_top,synth_cells,80879
-rro_top,timed_endpoints,107203
-rro_top,wire_length_um,1.44595e+06
+rro_top,power_mw,147.684
+rro_top,setup_slack_ns,0.060212
+rro_top,synth_cells,81043
+rro_top,timed_endpoints,108723
+rro_top,wire_length_um,1.39843e+06

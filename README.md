@@ -8,7 +8,7 @@ The picture shows the routed top of run rro_top_mends: the eight lanes in two ro
 
 The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 297.0 um (122,787 um2) and each lane 84.24 um wide and 76.68 um high, which holds the lane at 67.3% starting utilization.
 
-**Sign-off status: signed off after the throughput, key-write and reset-assertion mends, not released.** The RTL of release 1.1 took records that move the window past lost SNs at 0.10 to 0.83 records a core cycle, let a key write that waits for its generation hold the register port, and asserted its reset synchronizers asynchronously into registers that read them as synchronous terms. The mends (see the table of changes after the freeze) were laid out again at both levels, with the lane 7.56 um wider, and each level ran whole through the sign-off with `--record` on the layouts of runs rro_lane_mends and rro_top_mends. TOP_STATUS The run record "Throughput, key-write and reset-assertion mends" gives the causes, the figures before and after, and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
+**Sign-off status: the lane signed off and the top SIGNOFF OPEN on its mutant draw, after the throughput, key-write and reset-assertion mends; not released.** The RTL of release 1.1 took records that move the window past lost SNs at 0.10 to 0.83 records a core cycle, let a key write that waits for its generation hold the register port, and asserted its reset synchronizers asynchronously into registers that read them as synchronous terms. The mends (see the table of changes after the freeze) were laid out again at both levels, with the lane 7.56 um wider, and each level ran whole through the sign-off with `--record` on the layouts of runs rro_lane_mends and rro_top_mends. The lane says SIGNOFF PASS (27 checks passed) and the top SIGNOFF OPEN: every check of the top passes except the mutant draw over all modules, 25 of 30 against 26, which stands in signoff/pending with its reason. The run record "Throughput, key-write and reset-assertion mends" gives the causes, the figures before and after, and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
@@ -18,34 +18,32 @@ The rows give the figures of the current design, from the sign-off runs rro_lane
 | --- | --- | --- | --- |
 | Setup at SS, 952 ps, lane | slack at least 0 | +16.4 ps | sign-off, rro_lane_mends |
 | Hold at FF, lane | slack at least 0 | +11.5 ps | sign-off, rro_lane_mends |
-| Setup at SS, top | slack at least 0 | TOP_SETUP | sign-off, rro_top_mends |
-| Hold at FF, top | slack at least 0 | TOP_HOLD | sign-off, rro_top_mends |
+| Setup at SS, top | slack at least 0 | +60.2 ps | sign-off, rro_top_mends |
+| Hold at FF, top | slack at least 0 | +5.3 ps at FF | sign-off, rro_top_mends |
 | Flat timing across the lanes | slack at least 0 | setup +19.2 ps at SS, hold +6.0 ps at FF | `make flat-timing` in `make targets` |
 | Throughput | 1 record a core cycle for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). Records held behind holes leave at the egress rate of one a core cycle | 1.000 on the workload of in-order records, swapped pairs, drops and passed records; 1.000 in each of the five cases of records that move the window past lost SNs or release held records | testbench `test=workload` and `test=stage3`, sign-off bench figures |
 | In-order latency | at most 24 core cycles | 24 | testbench `test=latency`, sign-off bench figures |
 | Skew within each clock | 120 ps | top 107.6 ps on `clk_core` at SS (130.9 ps before the skew stage); lane 60.7 ps | `make targets` |
 | Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 90.0 ps (`clk_half`), 69.2 ps (`clk_qtr`) at SS | `make targets` |
 | Insertion delay | 650 ps core, 760 ps divided | 561.2 ps core, 566.7 ps half, 544.6 ps quarter at SS | `make targets` |
-| Clock-tree slew at TT | 60 ps | lane 35.5 ps, top TOP_SLEW | sign-off, rro_lane_mends and rro_top_mends |
-| Static IR drop | 0.75% lane, 2.25% top | lane 0.11%, top TOP_IR | sign-off, rro_lane_mends and rro_top_mends |
-| DRC | no violation | lane 0, top TOP_DRC | sign-off, rro_lane_mends and rro_top_mends |
+| Clock-tree slew at TT | 60 ps | lane 35.5 ps, top 31.2 ps | sign-off, rro_lane_mends and rro_top_mends |
+| Static IR drop | 0.75% lane, 2.25% top | lane 0.11%, top 1.14% | sign-off, rro_lane_mends and rro_top_mends |
+| DRC | no violation | lane 0, top 0 | sign-off, rro_lane_mends and rro_top_mends |
 | SLVT share | at most 32% of cells | lane 12.6%, top 7.2% | `make targets` |
 | Idle standard-cell power | at most 15% of full load | 4.1% of the workload's full load from testbench activity (1.5% vectorless) | `make targets` |
 | Top die area | at most 124,071.1 um2 | 122,787 um2 | sign-off, rro_top_mends |
 | Lane starting utilization | 68% | 67.3% | floorplan, `make check-floorplan` |
 | Channels between lanes | at most 12 um | 10.8 um | floorplan, `make check-floorplan` |
-| Mutants caught by the testbench, top draw | 26 of 30, 14 of 20 in control logic | TOP_MUT (open, signoff/pending) | sign-off, rro_top_mends |
+| Mutants caught by the testbench, top draw | 26 of 30, 14 of 20 in control logic | 25 of 30, 15 of 20 in control logic (open, signoff/pending) | sign-off, rro_top_mends |
 | Mutants caught by the testbench, lane draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off, rro_lane_mends |
-| Twelve testbench runs | under 40 s together | lane 56 s, top TOP_BENCH (beside the sign-off's other checks) | sign-off bench check, rro_lane_mends and rro_top_mends |
-| Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | TOP_POWER | sign-off, rro_top_mends |
+| Twelve testbench runs | under 40 s together | lane 56 s, top 56 s (beside the sign-off's other checks) | sign-off bench check, rro_lane_mends and rro_top_mends |
+| Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | 147.68 mW | sign-off, rro_top_mends |
 | Workload power, lane | at most 6.0 mW (sign-off goal) | 2.45 mW | sign-off, rro_lane_mends |
-| Placed cells, top | at most 110,000 (sign-off goal) | TOP_CELLS | sign-off, rro_top_mends |
+| Placed cells, top | at most 110,000 (sign-off goal) | 109,412 | sign-off, rro_top_mends |
 | Placed cells, lane | at most 34,500 (sign-off goal) | 33,870 | sign-off, rro_lane_mends |
-| Placed cells, block | at most about 386,000 | BLOCK_CELLS | sign-off, both runs |
+| Placed cells, block | at most about 386,000 | 380,372 (8 x 33,870 + 109,412) | sign-off, both runs |
 
-The idle power figures come from testbench activity recorded before the last testbench additions (key writes behind a waiting agreement, in `test=pn`), which do not touch the workload and idle windows.
-
-Open, each with its reason in the release notes or the run record "Throughput, key-write and reset-assertion mends": the top's mutant draw over all modules at 25 of 30 against 26 (signoff/pending); the bench's run time of 52 s to TOP_BENCH beside the sign-off's other checks, over the specification's 40 s; the top's thin margin on its placed-cell goal; the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
+Open, each with its reason in the release notes or the run record "Throughput, key-write and reset-assertion mends": the top's mutant draw over all modules at 25 of 30 against 26 (signoff/pending); the bench's run time of 52 s to 56 s beside the sign-off's other checks, over the specification's 40 s; the top's thin margin on its placed-cell goal; the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
 
 ## RTL freeze
 
