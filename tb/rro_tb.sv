@@ -1324,6 +1324,8 @@ module rro_tb;
     out_mode = 1;
     drain();
 
+    dispatcher_wait_case();
+
     // eight tids on a diagonal, so that each round writes and then reads a single bank (bank (SN[2:0] + lane) mod 8,
     // the two pairs of the bank by SN[3])
     start_lanes(64, 0, 4, 7);
@@ -1339,6 +1341,65 @@ module rro_tb;
     check_all_counters();
     for (int tid = 0; tid < LANES; tid++)
       check_window(tid);
+  endtask
+
+  // Decisions of seven lanes wait at the dispatcher, which grants one a cycle, while tid 4 sends records in order.
+  // Each of the seven holds every other SN of a full window, and each of its records moves the window onto a slot
+  // whose record the move releases, so that its write waits for that read and reaches the dispatcher late. Tid 4's
+  // records then meet those late writes: each is released as it arrives, its write waits its turn, and the walk
+  // must not read the slot before the write.
+  task automatic dispatcher_wait_case();
+    int start[LANES];
+    int sn[LANES];
+    int id;
+    logic [127:0] record;
+    for (int tid = 0; tid < LANES; tid++) begin
+      id = stimulus.lane_key[tid];
+      start[tid] = int'(stimulus.sn_next[tid] % 4096);
+      restart_lane(tid, RM_DEPTH, start[tid], id, stimulus.pn_next[id]);
+      sn[tid] = start[tid] + RM_DEPTH + 1;
+    end
+    for (int tid = 0; tid < LANES; tid++) begin
+      if (tid == 4)
+        continue;
+      id = stimulus.lane_key[tid];
+      for (int offset = 1; offset < RM_DEPTH; offset += 2) begin
+        record = stimulus.make_record(tid, start[tid] + offset, stimulus.pn_next[id]++, id);
+        fix(record, ST_MOVED, "dispatcher wait: record filling the window");
+        stimulus.put(record);
+      end
+    end
+    stimulus.flush_beat();
+    drain();
+    for (int burst = 0; burst < 4; burst++) begin
+      for (int round = 0; round < 4; round++)
+        for (int tid = 0; tid < LANES; tid++) begin
+          if (tid == 4)
+            continue;
+          id = stimulus.lane_key[tid];
+          record = stimulus.make_record(tid, sn[tid], stimulus.pn_next[id]++, id);
+          fix(record, ST_MOVED, "dispatcher wait: record moving a full window");
+          stimulus.put(record);
+          sn[tid] += 2;
+        end
+      for (int count = 0; count < 12; count++) begin
+        record = stimulus.next_record(4);
+        fix(record, ST_IN_ORDER, "dispatcher wait: record of tid 4 in order");
+        stimulus.put(record);
+      end
+    end
+    stimulus.flush_beat();
+    wait_sent();
+    // a BAR past the last record releases what each window still holds
+    for (int tid = 0; tid < LANES; tid++) begin
+      if (tid == 4)
+        continue;
+      id = stimulus.lane_key[tid];
+      stimulus.put(stimulus.make_record(tid, sn[tid] - 1, stimulus.pn_next[id]++, id, 1));
+      stimulus.sn_next[tid] = (sn[tid] - 1) % 4096;
+    end
+    stimulus.flush_beat();
+    drain();
   endtask
 
   // records that meet a scanner advance, a returning read, a BAR or a timeout skip in stage 3
