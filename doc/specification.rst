@@ -671,7 +671,7 @@ These were found by mutants and planted faults, and stand until a better test ca
   Four survive, and none changes an output in function mode. 13 clocks one PN window word's gate on the falling edge, which loads the same values half a cycle early. Only stage 2 reads the word in that half cycle, for the record that stage 3 decides next, and stage 3 takes the bit from the record ahead wherever that record wrote or cleared it. 20 inverts the root reset synchronizer's bypass select, which releases ``u_idle`` at the pin's edge in place of two root cycles later. The idle count stays cleared until the core's own synchronized reset is released, so the gate closes in the same cycle. With ``test_mode`` high the mutant holds ``u_idle`` in reset, and the testbench never raises ``test_mode``. 21 keeps only the egress term of the idle flag. No stimulus was found that holds work in the ingress, dispatcher, crossbar or merger for 64 core cycles while every lane and the egress are idle. 27 is equivalent by reasoning: only the comparator of start 19 changes, and it differs from the original only for a start of 20, which the stuck bit cannot produce. In control logic 91 and 107 (the gate of a key slot's check counts held open or inverted, which changes power, or the counts only when a key write meets checks of the generation that it reuses), 98 (lane 7's decision queue keeping its entries in place on a pop) and 104 (lane 3 taking a slot's bitmap bit as the SN's even when the SN lies a window depth or more past ``rd_ptr``) survive. Only the long random runs of the gate comparison reach 98 and 104.
 - The phases added for these draws lengthen the twelve runs from 356,389 to 423,753 root cycles together. The PN window sweep of ``test=pn`` takes most of it, since every bit needs a record that sets it and one that replays it, and the ingress takes one record a root cycle.
 - Mutant 104 of the lane makes an ``AGREEMENT`` write whose starting SN equals ``win_start`` act as a window move. The Interface document now states the status of a record after a timeout climb that the window-start rule stops, and ``test=rules`` judges that case with and without such a write, but the mutant changes no status or order seen at the ports there, and it survives.
-- The draws of the mended RTL (runs rro_lane_mends and rro_top_mends). The lane's draw catches 27 of 30 and 15 of 20 in control logic; its survivors are 5 (a queue gate's test enable stuck at 1), 27 (a free place of the region queue, bit 10, taken as free), 30 (a reset value of the waiting-write queue's group 3), and in control logic 91 (stage 3's stall class taken without the scanner's advance), 92 (records taken while a parked key write's generation is free), 99 (the drained flag ignoring the input queue), 106 (an agreement's timeout loaded by every configuration write) and 108 (an agreement start always taken as ahead). The top's draw catches 25 of 30, against 26, and 15 of 20 in control logic. ``test=pn`` catches 30 (a key write taken behind a waiting agreement write acting before it). The survivors are 13 (a PN window word's gate clocked on the falling edge, as in the earlier draw), 15 (the release walk's check of a decision that the dispatcher has not yet granted, four slots off), 20 (the root reset synchronizer's bypass select inverted, so the root domain leaves reset two cycles early), 21 (the idle flag kept with only the egress term) and 26 (one comparator of the PN clear range with the start's low bit at 0), and in control logic 91, 97, 99, 105 and 107. 15 needs a decision of the lane held at the dispatcher for three cycles or more while the release walk reaches its slot; the longest hold that the twelve runs reach is two cycles, which the write path's margin covers, and a stall of every lane behind the egress and a burst of waiting writes beside dropped copies did not lengthen it. 21 and 26 are equivalent by reasoning and not proved.
+- The draws of the mended RTL (runs rro_lane_mends and rro_top_mends). The lane's draw catches 27 of 30 and 15 of 20 in control logic; its survivors are 5 (a queue gate's test enable stuck at 1), 27 (a free place of the region queue, bit 10, taken as free), 30 (a reset value of the waiting-write queue's group 3), and in control logic 91 (stage 3's stall class taken without the scanner's advance), 92 (records taken while a parked key write's generation is free), 99 (the drained flag ignoring the input queue), 106 (an agreement's timeout loaded by every configuration write) and 108 (an agreement start always taken as ahead). The top's draw catches 26 of 30, against 26, and 16 of 20 in control logic (runs rro_lane_dispatch_wait and rro_top_dispatch_wait, on the same layouts). ``test=pn`` catches 30 (a key write taken behind a waiting agreement write acting before it). The dispatcher wait case of ``test=slots`` catches 15 (the release walk's check of a write that the dispatcher has not yet granted, four slots off) and 105 in control logic (a set bit of the record's slot taken as its own while an older SN still owns the slot). Its writes wait up to 7 cycles at the dispatcher. In ``test=stage3``, ``test=lanes`` and ``test=workload``, where a probe measured it, no write waited more than 2 cycles, which the write path's margin covers. The survivors are 13 (a PN window word's gate clocked on the falling edge, as in the earlier draw), 20 (the root reset synchronizer's bypass select inverted, so the root domain leaves reset two cycles early), 21 (the idle flag kept with only the egress term) and 26 (one comparator of the PN clear range with the start's low bit at 0), and in control logic 91, 97, 99 and 107. 21 and 26 are equivalent by reasoning and not proved.
 - The ``PASSED`` register is not compared after an io reset, because the records of the lost beat may have been counted.
 - The reference model applies a key write at once. A write that must wait for held records of the generation that it reuses is rejected as stimulus, and the wait for records that await the check at release is judged only by the statuses of the records that follow.
 - A replay found at release and one dropped at the accept check in the same cycle are made likely by a burst in ``test=pn``, not forced.

@@ -1,7 +1,7 @@
 Throughput, key-write and reset-assertion mends: both levels through sign-off
 =============================================================================
 
-Three defects of release 1.1's RTL were found at the top-level ports: records that move the window past lost SNs were taken far below one record a core cycle, a key write that waits for its generation held the register port, and the reset synchronizers asserted their outputs asynchronously into registers that read them as synchronous terms. The RTL was mended, each mend with a test or check that fails on release 1.1's RTL, and both levels were laid out again and signed off (runs rro_lane_mends and rro_top_mends).
+Three defects of release 1.1's RTL were found at the top-level ports: records that move the window past lost SNs were taken far below one record a core cycle, a key write that waits for its generation held the register port, and the reset synchronizers asserted their outputs asynchronously into registers that read them as synchronous terms. The RTL was mended, each mend with a test or check that fails on release 1.1's RTL, and both levels were laid out again and run through the sign-off (runs rro_lane_mends and rro_top_mends). With a testbench case for the top's last missing mutant, both levels say SIGNOFF PASS on the same layouts (runs rro_lane_dispatch_wait and rro_top_dispatch_wait).
 
 Throughput with window moves
 ----------------------------
@@ -117,11 +117,30 @@ Each level ran whole through the sign-off with ``--record``, the lane first and 
 
 ``make targets`` passed on the same layouts (51 items), with the figures in the README's table.
 
+Dispatcher wait case
+--------------------
+
+Survivor 15 of the top's draw moves the release walk's check of a waiting write four slots up, in ``u_lane_4``. The check keeps the walk from reading a slot whose write still waits at the dispatcher, which grants one lane a cycle. In ``test=stage3``, ``test=lanes`` and ``test=workload``, where a probe measured it, such a write waited at most two cycles, and the write path's margin covers that.
+
+``test=slots`` now has a case in which seven lanes hold every other SN of a full window of 512, and each of their records moves the window onto a slot whose record the move releases. Each of those writes waits for that read and reaches the dispatcher late, while tid 4 sends records in order. A probe of this case, in a testbench build that was not committed, saw a write of tid 4 wait up to 7 cycles at the dispatcher and the walk held by the check for up to 8. The case catches mutant 15 with 27 errors (records of tid 4 leaving with a descriptor that no record carried in), and ``make bench-bad`` has a new case, ``bench_slots_pending_write_offset``, with the same fault in every lane, which ``test=slots`` catches. ``test=slots`` grows from 14,229 to 19,645 root cycles.
+
+Both levels then ran whole through the sign-off with ``--record`` on the layouts above, the lane at commit 7637bd7 and the top at commit 7a7d611 (runs rro_lane_dispatch_wait and rro_top_dispatch_wait). A first top run at 7637bd7 caught 26 of 30 and 16 of 20 in control logic, and failed only on the pending row of its draw, since nothing failed under it any more. The row was removed. The last lines::
+
+    SIGNOFF PASS rro_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rro_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The top's mutant items in that run::
+
+    all      pass  86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 2 set aside)
+    control  pass  80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+The layouts are those of runs rro_lane_mends and rro_top_mends, and every figure of the timing, power, IR drop, DRC and size checks is unchanged. The lane's draw stays at 27 of 30 and 15 of 20. The top's draw now also catches 15 and, in control logic, 105 (a set bit of the record's slot taken as its own while an older SN still owns the slot), so it catches 26 of 30, against 26, and 16 of 20. The twelve testbench runs took 42 s beside the lane's other checks and 64 s beside the top's.
+
 Not run or not met
 ------------------
 
-- The top's mutant draw over all modules stays at 25 of 30 against 26 and is listed in signoff/pending, so the top's verdict is SIGNOFF OPEN. ``test=pn`` now catches survivor 30. Survivor 15 needs a lane's decision held at the dispatcher for three cycles or more while the release walk reaches its slot. A probe of the longest such hold, in testbench builds that were not committed, found two cycles in ``test=stage3``, ``test=lanes`` and ``test=workload``, and still two cycles with every lane stopped behind a stalled egress and with a burst of waiting writes beside dropped copies. A mutant that breaks the check for every lane and every entry passes all twelve runs. The write path's margin of two cycles covers such a hold, so the testbench does not see the check at all. Survivors 21 and 26 are equivalent by reasoning and not proved, and 13 and 20 change clock or test pins.
+- Survivors 21 and 26 of the top's draw are equivalent by reasoning and not proved, and 13 and 20 change clock or test pins that no run observes. The draw's bar of 26 of 30 is met with no margin.
 - The gate comparison with release 1.0's RTL is out of CI and out of the sign-off, because the mends change the ports' cycles. In release 1.1's record run of the top it raised the control-logic draw from 16 to 18 of 20.
-- The twelve testbench runs took 52 s to 56 s beside the sign-off's other checks, over the specification's 40 s. The new cases add about 8,000 root cycles to ``test=resets`` and 2,364 to ``test=pn``, and ``test=stage3`` runs 36,057 root cycles.
-- The issue's sixth case (``win_size`` 64 with 5% of SNs lost) was measured only by the lane-level probe. The phase of a reset pin's fall against ``clk_qtr`` is exercised only at half a root cycle before an edge.
+- The twelve testbench runs took 52 s to 56 s beside the sign-off's other checks in runs rro_lane_mends and rro_top_mends, and 42 s and 64 s in runs rro_lane_dispatch_wait and rro_top_dispatch_wait, over the specification's 40 s. The new cases add about 8,000 root cycles to ``test=resets``, 2,364 to ``test=pn`` and 5,416 to ``test=slots``, and ``test=stage3`` runs 36,057 root cycles. ``test=lanes`` alone took 38.0 s in the top's mutant testbench of run rro_top_mends.
+- The issue's sixth case (``win_size`` 64 with 5% of SNs lost) was measured only by the lane-level probe. A try of it in ``test=stage3``, in a build that was not committed, measured 1.000 records a core cycle, but the statuses of its records depend on the scanner's progress, which the reference model does not decide (1,260 stimulus errors), so it was not added. The phase of a reset pin's fall against ``clk_qtr`` is exercised only at half a root cycle before an edge.
 - No release runs (``--release``) were made, and ``make handoff`` and ``make targets`` ran in the working build only, not in a clean clone.

@@ -348,6 +348,39 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 37, with free tracks
      - 0
      - 17,515.0 um2
+   * - rro_lane_dispatch_wait
+     - 2026-12-26
+     - 7637bd7
+     - rro_lane
+     - the layout of rro_lane_mends with the dispatcher wait case of ``test=slots``; whole sign-off with ``--record``, SIGNOFF PASS (mutants 27 of 30 and 15 of 20, bench 42 s)
+     - +16.4 ps
+     - 0
+     - +11.5 ps
+     - 1, with free tracks
+     - 0
+     - 4,707.2 um2
+   * - rro_top_dispatch_wait, first run
+     - 2026-12-26
+     - 7637bd7
+     - rro_top
+     - the layout of rro_top_mends with the dispatcher wait case of ``test=slots``; whole sign-off with ``--record``, SIGNOFF FAIL only on the pending row of the mutant draw, under which nothing failed (mutants 26 of 30, 16 of 20)
+     - +60.2 ps
+     - 0
+     - +5.3 ps
+     - 37, with free tracks
+     - 0
+     - 17,515.0 um2
+   * - rro_top_dispatch_wait
+     - 2026-12-27
+     - 7a7d611
+     - rro_top
+     - the same with the pending row removed; whole sign-off with ``--record``, SIGNOFF PASS (30 checks, mutants 26 of 30 and 16 of 20, bench 64 s, DRC clean)
+     - +60.2 ps
+     - 0
+     - +5.3 ps
+     - 37, with free tracks
+     - 0
+     - 17,515.0 um2
 
 The runs at depth 512 are described in the record "Depth 512: both levels through sign-off", with the ten worst setup and hold paths of each level.
 

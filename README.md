@@ -8,11 +8,11 @@ The picture shows the routed top of run rro_top_mends: the eight lanes in two ro
 
 The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 297.0 um (122,787 um2) and each lane 84.24 um wide and 76.68 um high, which holds the lane at 67.3% starting utilization.
 
-**Sign-off status: the lane signed off and the top SIGNOFF OPEN on its mutant draw, after the throughput, key-write and reset-assertion mends; not released.** The RTL of release 1.1 took records that move the window past lost SNs at 0.10 to 0.83 records a core cycle, let a key write that waits for its generation hold the register port, and asserted its reset synchronizers asynchronously into registers that read them as synchronous terms. The mends (see the table of changes after the freeze) were laid out again at both levels, with the lane 7.56 um wider, and each level ran whole through the sign-off with `--record` on the layouts of runs rro_lane_mends and rro_top_mends. The lane says SIGNOFF PASS (27 checks passed) and the top SIGNOFF OPEN: every check of the top passes except the mutant draw over all modules, 25 of 30 against 26, which stands in signoff/pending with its reason. The run record "Throughput, key-write and reset-assertion mends" gives the causes, the figures before and after, and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
+**Sign-off status: both levels SIGNOFF PASS after the throughput, key-write and reset-assertion mends; not released.** The RTL of release 1.1 took records that move the window past lost SNs at 0.10 to 0.83 records a core cycle, let a key write that waits for its generation hold the register port, and asserted its reset synchronizers asynchronously into registers that read them as synchronous terms. The mends (see the table of changes after the freeze) were laid out again at both levels, with the lane 7.56 um wider (runs rro_lane_mends and rro_top_mends). On those layouts, with a testbench case in which writes wait at the dispatcher, each level ran whole through the sign-off with `--record`: the lane says SIGNOFF PASS (27 checks passed, run rro_lane_dispatch_wait) and the top SIGNOFF PASS (30 checks passed, run rro_top_dispatch_wait), and signoff/pending is empty. These runs were made in the working build, whose layouts rebuild from the committed files, and `make signoff` from a clean checkout was not run on this design. The run record "Throughput, key-write and reset-assertion mends" gives the causes, the figures before and after, and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
-The rows give the figures of the current design, from the sign-off runs rro_lane_mends and rro_top_mends (both with `--record`), from the testbench and from `make targets` on the same layouts. Release 1.1's figures are in the release notes.
+The rows give the figures of the current design, from the sign-off runs rro_lane_mends and rro_top_mends (both with `--record`), from the testbench and from `make targets` on the same layouts. The runs rro_lane_dispatch_wait and rro_top_dispatch_wait repeated every check on those layouts with the current testbench and gave the same figures, except the mutant draws and the testbench's time. Release 1.1's figures are in the release notes.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
@@ -34,16 +34,16 @@ The rows give the figures of the current design, from the sign-off runs rro_lane
 | Top die area | at most 124,071.1 um2 | 122,787 um2 | sign-off, rro_top_mends |
 | Lane starting utilization | 68% | 67.3% | floorplan, `make check-floorplan` |
 | Channels between lanes | at most 12 um | 10.8 um | floorplan, `make check-floorplan` |
-| Mutants caught by the testbench, top draw | 26 of 30, 14 of 20 in control logic | 25 of 30, 15 of 20 in control logic (open, signoff/pending) | sign-off, rro_top_mends |
-| Mutants caught by the testbench, lane draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off, rro_lane_mends |
-| Twelve testbench runs | under 40 s together | lane 56 s, top 56 s (beside the sign-off's other checks) | sign-off bench check, rro_lane_mends and rro_top_mends |
+| Mutants caught by the testbench, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 in control logic | sign-off, rro_top_dispatch_wait |
+| Mutants caught by the testbench, lane draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off, rro_lane_dispatch_wait |
+| Twelve testbench runs | under 40 s together | lane 42 s, top 64 s (beside the sign-off's other checks) | sign-off bench check, rro_lane_dispatch_wait and rro_top_dispatch_wait |
 | Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | 147.68 mW | sign-off, rro_top_mends |
 | Workload power, lane | at most 6.0 mW (sign-off goal) | 2.45 mW | sign-off, rro_lane_mends |
 | Placed cells, top | at most 110,000 (sign-off goal) | 109,412 | sign-off, rro_top_mends |
 | Placed cells, lane | at most 34,500 (sign-off goal) | 33,870 | sign-off, rro_lane_mends |
 | Placed cells, block | at most about 386,000 | 380,372 (8 x 33,870 + 109,412) | sign-off, both runs |
 
-Open, each with its reason in the release notes or the run record "Throughput, key-write and reset-assertion mends": the top's mutant draw over all modules at 25 of 30 against 26 (signoff/pending); the bench's run time of 52 s to 56 s beside the sign-off's other checks, over the specification's 40 s; the top's thin margin on its placed-cell goal; the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
+Open, each with its reason in the release notes or the run record "Throughput, key-write and reset-assertion mends": the top's mutant draw over all modules at exactly its bar of 26 of 30; the bench's run time of 42 s to 64 s beside the sign-off's other checks, over the specification's 40 s; the top's thin margin on its placed-cell goal; the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
 
 ## RTL freeze
 
