@@ -10,7 +10,7 @@ The current design is not a release. It mends three defects of release 1.1's RTL
 - A key write that waits for its generation is parked in the lane. Writes to the other slot, agreement writes and every other register access are answered meanwhile. A configuration write takes one core cycle more, and ``cfg_done`` has a bit for each key slot.
 - The reset synchronizers assert synchronously. ``in_ready`` and ``out_valid`` fall at later ``clk_qtr`` edges after a reset pin (Interface, Resets), and the dividers hold only after all three resets have been low for 16 root cycles.
 
-For chip integration the lane is 84.24 um wide and 76.68 um high (release 1.1: 76.68 um square), with the same pin order and edges, and the die is 413.424 um by 297.0 um. The placed-cell goals are now 34,500 for the lane and 110,000 for the top. The gate comparison with release 1.0 no longer runs in CI or the sign-off, because the ports' cycles differ by design. On the layouts of runs rro_lane_mends and rro_top_mends, both levels say SIGNOFF PASS (runs rro_lane_dispatch_wait and rro_top_dispatch_wait). The top's mutant draw over all modules catches 26 of 30, its bar, with a testbench case in which writes wait at the dispatcher, and signoff/pending is empty. The open items of release 1.1 below still stand, except the skew stage's crossing skew with ``clk_half``, which is 90.0 ps now.
+For chip integration the lane is 84.24 um wide and 76.68 um high (release 1.1: 76.68 um square), with the same pin order and edges, and the die is 413.424 um by 297.0 um. The placed-cell goals are now 34,500 for the lane and 110,000 for the top. The gate comparison with release 1.0 no longer runs in CI or the sign-off, because the ports' cycles differ by design. On the layouts of runs rro_lane_mends and rro_top_mends, both levels say SIGNOFF PASS (runs rro_lane_dispatch_wait and rro_top_dispatch_wait). The top's mutant draw over all modules catches 26 of 30, its bar, with a testbench case in which writes wait at the dispatcher, and signoff/pending is empty. ``make signoff`` from a clean checkout of commit a1ca786 rebuilt the same layouts and gave SIGNOFF PASS at both levels with the record compared (runs rro_lane_clean and rro_top_clean). The open items of release 1.1 below still stand, except the skew stage's crossing skew with ``clk_half``, which is 90.0 ps now.
 
 Release 1.1
 -----------

@@ -136,6 +136,16 @@ The top's mutant items in that run::
 
 The layouts are those of runs rro_lane_mends and rro_top_mends, and every figure of the timing, power, IR drop, DRC and size checks is unchanged. The lane's draw stays at 27 of 30 and 15 of 20. The top's draw now also catches 15 and, in control logic, 105 (a set bit of the record's slot taken as its own while an older SN still owns the slot), so it catches 26 of 30, against 26, and 16 of 20. The twelve testbench runs took 42 s beside the lane's other checks and 64 s beside the top's.
 
+Clean checkout
+--------------
+
+Commit a1ca786 was cloned into a checkout whose build folder started empty, and ``make signoff`` ran with no flags (runs rro_lane_clean and rro_top_clean). Synthesis and the flow rebuilt both levels, and the final DEF, netlist and SPEF of each level equal those of the working build byte for byte. Both runs compared their figures with the committed record, and the record check passed at both levels. The last lines::
+
+    SIGNOFF PASS rro_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rro_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The draws gave the same verdicts (lane 27 of 30 and 15 of 20, top 26 of 30 and 16 of 20), and the twelve testbench runs took 58 s and 62 s. The project's scripts that ``make signoff`` runs after the command then passed: ``make targets`` and its bad-input runs, equivalence of both levels, the four-state reset check on the RTL and on the routed netlists with its bad-input run, and the scan-shift runs of both levels with their bad-input runs. The whole ``make signoff`` took 160 minutes.
+
 Not run or not met
 ------------------
 
@@ -143,4 +153,4 @@ Not run or not met
 - The gate comparison with release 1.0's RTL is out of CI and out of the sign-off, because the mends change the ports' cycles. In release 1.1's record run of the top it raised the control-logic draw from 16 to 18 of 20.
 - The twelve testbench runs took 52 s to 56 s beside the sign-off's other checks in runs rro_lane_mends and rro_top_mends, and 42 s and 64 s in runs rro_lane_dispatch_wait and rro_top_dispatch_wait, over the specification's 40 s. The new cases add about 8,000 root cycles to ``test=resets``, 2,364 to ``test=pn`` and 5,416 to ``test=slots``, and ``test=stage3`` runs 36,057 root cycles. ``test=lanes`` alone took 38.0 s in the top's mutant testbench of run rro_top_mends.
 - The issue's sixth case (``win_size`` 64 with 5% of SNs lost) was measured only by the lane-level probe. A try of it in ``test=stage3``, in a build that was not committed, measured 1.000 records a core cycle, but the statuses of its records depend on the scanner's progress, which the reference model does not decide (1,260 stimulus errors), so it was not added. The phase of a reset pin's fall against ``clk_qtr`` is exercised only at half a root cycle before an edge.
-- No release runs (``--release``) were made, and ``make handoff`` and ``make targets`` ran in the working build only, not in a clean clone.
+- No release runs (``--release``) were made.

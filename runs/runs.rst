@@ -381,6 +381,28 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 37, with free tracks
      - 0
      - 17,515.0 um2
+   * - rro_lane_clean
+     - 2026-12-27
+     - a1ca786
+     - rro_lane
+     - ``make signoff`` from a clean checkout, layout equal to rro_lane_mends byte for byte; whole sign-off with the record compared, SIGNOFF PASS (28 checks)
+     - +16.4 ps
+     - 0
+     - +11.5 ps
+     - 1, with free tracks
+     - 0
+     - 4,707.2 um2
+   * - rro_top_clean
+     - 2026-12-27
+     - a1ca786
+     - rro_top
+     - ``make signoff`` from a clean checkout, layout equal to rro_top_mends byte for byte; whole sign-off with the record compared, SIGNOFF PASS (31 checks)
+     - +60.2 ps
+     - 0
+     - +5.3 ps
+     - 37, with free tracks
+     - 0
+     - 17,515.0 um2
 
 The runs at depth 512 are described in the record "Depth 512: both levels through sign-off", with the ten worst setup and hold paths of each level.
 

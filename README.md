@@ -8,7 +8,7 @@ The picture shows the routed top of run rro_top_mends: the eight lanes in two ro
 
 The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 297.0 um (122,787 um2) and each lane 84.24 um wide and 76.68 um high, which holds the lane at 67.3% starting utilization.
 
-**Sign-off status: both levels SIGNOFF PASS after the throughput, key-write and reset-assertion mends; not released.** The RTL of release 1.1 took records that move the window past lost SNs at 0.10 to 0.83 records a core cycle, let a key write that waits for its generation hold the register port, and asserted its reset synchronizers asynchronously into registers that read them as synchronous terms. The mends (see the table of changes after the freeze) were laid out again at both levels, with the lane 7.56 um wider (runs rro_lane_mends and rro_top_mends). On those layouts, with a testbench case in which writes wait at the dispatcher, each level ran whole through the sign-off with `--record`: the lane says SIGNOFF PASS (27 checks passed, run rro_lane_dispatch_wait) and the top SIGNOFF PASS (30 checks passed, run rro_top_dispatch_wait), and signoff/pending is empty. These runs were made in the working build, whose layouts rebuild from the committed files, and `make signoff` from a clean checkout was not run on this design. The run record "Throughput, key-write and reset-assertion mends" gives the causes, the figures before and after, and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
+**Sign-off status: both levels SIGNOFF PASS after the throughput, key-write and reset-assertion mends; not released.** The RTL of release 1.1 took records that move the window past lost SNs at 0.10 to 0.83 records a core cycle, let a key write that waits for its generation hold the register port, and asserted its reset synchronizers asynchronously into registers that read them as synchronous terms. The mends (see the table of changes after the freeze) were laid out again at both levels, with the lane 7.56 um wider (runs rro_lane_mends and rro_top_mends). On those layouts, with a testbench case in which writes wait at the dispatcher, each level ran whole through the sign-off with `--record`: the lane says SIGNOFF PASS (27 checks passed, run rro_lane_dispatch_wait) and the top SIGNOFF PASS (30 checks passed, run rro_top_dispatch_wait), and signoff/pending is empty. `make signoff` then ran from a clean checkout of commit a1ca786 with an empty build folder. It rebuilt both levels to GDS byte for byte as in the working build, and both levels said SIGNOFF PASS again with the record compared (lane 28 checks, top 31; runs rro_lane_clean and rro_top_clean), and the project's scripts that it runs after the command passed. The run record "Throughput, key-write and reset-assertion mends" gives the causes, the figures before and after, and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
