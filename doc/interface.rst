@@ -214,7 +214,7 @@ A record is classified by ``d = (SN - win_start) mod 4096``.
    * - ``win_size`` up to ``d`` below 2048
      - Accepted. ``win_start`` moves to ``SN - win_size + 1``. Held records below it leave as ``MOVED``.
 
-The checks apply in the order of the table: the first that matches decides. A record ahead of the window whose slot bit is set (possible only after an agreement write has shrunk ``win_size``) is dropped as ``DUPLICATE``. A retry of a held record that meets the scanner's advance is dropped as ``DUPLICATE`` or ``OLD``, depending on whether ``win_start`` has passed it; which one is free. A dropped record changes no state. A BAR is not checked against the key slots and changes no PN state.
+The checks apply in the order of the table: the first that matches decides. A record ahead of the window whose slot bit is set (possible after an agreement write has shrunk ``win_size``, or after a window move that takes ``win_start`` more than 2,048 SNs past a released record that is not yet read) is dropped as ``DUPLICATE``. A retry of a held record that meets the scanner's advance is dropped as ``DUPLICATE`` or ``OLD``, depending on whether ``win_start`` has passed it; which one is free. A dropped record changes no state. A BAR is not checked against the key slots and changes no PN state.
 
 When both valid key slots hold the key ID, slot 0 checks the record.
 
