@@ -354,7 +354,7 @@ The RW lane registers read 0 after power-up and after an AXI reset, and otherwis
 
 The BAR counter counts every BAR record of the TID decided under an agreement. The moved counter counts every record that the lane releases by a window move, whatever moved the window. The accepted counter counts every record accepted into the window. A record accepted and then found to be a replay at release therefore counts as accepted (and as moved, if a move released it) and once more in the replay counter, which counts every record of the TID that leaves as ``REPLAY`` or ``RELEASE_REPLAY``. When a replay found at release and a replay dropped at the accept check fall in one cycle, the replay counter counts both. The unknown key counter counts every record that leaves as ``UNKNOWN_KEY``, with or without an agreement. When the lane holds no record and no read is pending, ``rd_ptr`` equals ``win_start``. A write to an RO or RC register is ignored and answered with ``SLVERR``. RC registers clear when read. A counter increment that meets the clearing read counts after the clear, so the counter then reads 1. Counters saturate at 0xFFFFFFFF.
 
-An ``AGREEMENT`` write acts on the lane after the records before it have left its pipeline. With enable set, ``win_size`` (0 counts as 1, and values above ``WINDOW_DEPTH`` as ``WINDOW_DEPTH``) and the timeout are loaded, and ``win_start`` moves to the starting SN if that lies 1 to 2047 ahead of it, as a BAR does. An enable on a disabled lane waits until every release has been read, and then sets ``win_start`` to the starting SN. With enable clear, every held record leaves as ``MOVED`` and later records of the TID are checked as the section Lane without an agreement says. A ``KEYn_CONTROL`` write acts in the same order, and waits as the section Replay check at release says. Records that reach stage 3 before it are checked against the old key, and those after it against the new one. An ``AGREEMENT`` or ``KEYn_CONTROL`` write is answered once the lane has taken it, which can be before it acts and after the records that it releases have left. A ``KEYn_CONTROL`` write that waits for its generation is answered before it acts. A further write to the same slot is taken only after the waiting one has acted, and holds the register port until then.
+An ``AGREEMENT`` write acts on the lane after the records before it have left its pipeline. With enable set, ``win_size`` (0 counts as 1, and values above ``WINDOW_DEPTH`` as ``WINDOW_DEPTH``) and the timeout are loaded, and ``win_start`` moves to the starting SN if that lies 1 to 2047 ahead of it, as a BAR does. An enable on a disabled lane waits until every release has been read, and then sets ``win_start`` to the starting SN. With enable clear, every held record leaves as ``MOVED`` and later records of the TID are checked as the section Lane without an agreement says. A ``KEYn_CONTROL`` write acts in the same order, and waits as the section Replay check at release says. Records that reach stage 3 before it are checked against the old key, and those after it against the new one. An ``AGREEMENT`` or ``KEYn_CONTROL`` write is answered once the lane has taken it, which can be before it acts and after the records that it releases have left. A ``KEYn_CONTROL`` write that waits for its generation is answered before it acts. A further write to the same slot while it waits replaces it and is answered at once, and the replaced write never acts. Once the generation is free, a further write to the slot is answered after the waiting one has acted, which takes only as long as the records before it need to leave the lane's pipeline.
 
 Clocks
 ------

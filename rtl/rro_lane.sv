@@ -81,6 +81,7 @@ module rro_lane
   logic [1:0][PN_WINDOW-1:0] key_seen;
   logic [1:0] key_gen;
   logic [1:0] key_reuse_free;
+  logic [1:0] key_reuse_next;
   logic [1:0] key_checks_clear;
 
   // stage 1, input register with one spare entry behind rec_ready
@@ -862,7 +863,9 @@ module rro_lane
     assign park_pn[k] = pn_q;
   end
 
-  // ready is computed from the write on the bus, which holds until a lane takes it
+  // ready is computed from the write on the bus, which holds until a lane takes it.
+  // A further write of a slot replaces a parked one whose generation is still in use. Once the
+  // generation is free, and so in the cycle that the parked write acts, the slot takes none
   assign cfg_ready = cfg_ready_q;
 
   // after a flush the next record waits until every release has been read.
@@ -876,7 +879,7 @@ module rro_lane
     end else begin
       cfg_done <= park_go;
       flush_wait <= (cfg_go && cfg_flush) || (flush_wait && !release_drained);
-      cfg_ready_q <= cfg_valid && !cfg_take && !(!(|key_offer) && cfg_pending && !cfg_go) && !(|(key_offer & park_valid & ~park_go));
+      cfg_ready_q <= cfg_valid && !cfg_take && !(!(|key_offer) && cfg_pending && !cfg_go) && !(|(key_offer & park_valid & ~park_go & key_reuse_next));
       rec_ready_q <= !in_next_valid[1] && !cfg_take && !(cfg_pending && !cfg_go) && !(|(park_valid & key_reuse_free & ~park_go));
     end
   end
@@ -1023,12 +1026,16 @@ module rro_lane
 
   assign src_bar = refresh ? s3_bar : s2_bar;
 
-  logic [SN_BITS-1:0] wait_bound;
-  logic [SN_BITS-1:0] bound_offset;
+  logic [SN_BITS-1:0] floor_sn;
+  logic [SN_BITS-1:0] floor_lead;
+  logic [SN_BITS-1:0] floor_offset;
 
-  assign wait_bound = (waiter_valid ? wait_floor : rd_ptr) + DEPTH_SN;
-  assign bound_offset = src_sn - wait_bound;
-  assign src_passes = !bound_offset[SN_BITS-1] && (src_bar ? bound_offset != '0 : bound_offset >= SN_BITS'(win_size));
+  // every waiting SN lies at least a window beyond floor_sn. A record that can move the window lies less than
+  // 2,048 + 2 x WINDOW_DEPTH beyond it, so the offset does not wrap, unless rd_ptr has passed the bound and every move waits
+  assign floor_sn = waiter_valid ? wait_floor : rd_ptr;
+  assign floor_lead = rd_ptr - floor_sn;
+  assign floor_offset = src_sn - floor_sn;
+  assign src_passes = floor_lead >= DEPTH_SN || (src_bar ? floor_offset > DEPTH_SN : floor_offset >= DEPTH_SN + SN_BITS'(win_size));
   assign gate_record = refresh | s2_valid;
   assign gate_wait = try_decide & s3_wait;
 
@@ -1212,6 +1219,7 @@ module rro_lane
       .seen(key_seen[k]),
       .gen(key_gen[k]),
       .reuse_free(key_reuse_free[k]),
+      .reuse_next(key_reuse_next[k]),
       .checks_clear(key_checks_clear[k])
     );
   end

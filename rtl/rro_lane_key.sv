@@ -29,6 +29,7 @@ module rro_lane_key
   output logic [PN_WINDOW-1:0] seen,
   output logic gen,
   output logic reuse_free,
+  output logic reuse_next,
   output logic checks_clear
 );
 
@@ -181,6 +182,9 @@ module rro_lane_key
 
   // a write reuses the generation of the write before the last
   assign reuse_free = gen ? checks_zero[0] : checks_zero[1];
+
+  // records add checks only to the current generation, so the reused one's next count needs no add
+  assign reuse_next = gen ? checks_kept[0] == '0 : checks_kept[1] == '0;
   assign checks_clear = &checks_zero;
 
 endmodule

@@ -332,8 +332,9 @@ module rro_merge
   end
 
   // a key write taken and not yet done, for each lane and slot. A lane takes
-  // a write to a slot at the earliest in the cycle of the previous one's
-  // cfg_done, and its start_q loads only at the end of that cycle
+  // a further write of a slot only while the one before still waits for its
+  // generation, which it replaces, or from the cycle of that one's cfg_done,
+  // so start_q holds the PN of the write that acted at each cfg_done
   logic [LANES-1:0][1:0] key_open;
 
   always_ff @(posedge clk) begin
