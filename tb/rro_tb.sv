@@ -246,7 +246,7 @@ module rro_tb;
   bit probe_ready[PROBE_EDGES];
   bit probe_valid[PROBE_EDGES];
 
-  // egress policy: 0 low, 1 high, 2 random
+  // egress policy: 0 low, 1 high, 2 random, 3 ready on about 30% of quarter edges
   int out_mode = 1;
   bit change_capture = 0;
 
@@ -447,11 +447,12 @@ module rro_tb;
     end
 
     // egress
-    if (qtr_edge(cyc + 1) || out_mode != 2) begin
+    if (qtr_edge(cyc + 1) || out_mode < 2) begin
       case (out_mode)
         0: out_ready = 0;
         1: out_ready = 1;
-        default: out_ready = $urandom_range(1, 0);
+        2: out_ready = $urandom_range(1, 0);
+        default: out_ready = $urandom_range(9, 0) < 3;
       endcase
     end
     if (qtr_edge(cyc + 1) && out_valid && out_ready && !change_capture)
@@ -1337,6 +1338,9 @@ module rro_tb;
         stimulus.put(stimulus.next_record(tid));
     drain();
 
+    move_past_waiting_write(0);
+    move_past_waiting_write(1);
+
     final_check();
     check_all_counters();
     for (int tid = 0; tid < LANES; tid++)
@@ -1399,6 +1403,57 @@ module rro_tb;
       stimulus.sn_next[tid] = (sn[tid] - 1) % 4096;
     end
     stimulus.flush_beat();
+    drain();
+  endtask
+
+  // A record 532 past rd_ptr moves the window and its write waits for its slot's read. A record or a BAR 2,047 ahead
+  // of the new win_start then moves the window again, which must wait until that write is done, since its target lies
+  // more than 2,048 SNs past the bound of the waiting write. The waiting record leaves as MOVED with its own SN.
+  task automatic move_past_waiting_write(bit bar);
+    logic [31:0] window;
+    logic [127:0] waiting;
+    logic [127:0] mover;
+    int start;
+    int read_pointer;
+    int id;
+    id = stimulus.lane_key[0];
+    start = int'(stimulus.sn_next[0] % 4096);
+    restart_lane(0, 8, start, id, stimulus.pn_next[id]);
+    set_key(0, 1, 1, (id + 2) % 4, stimulus.pn_next[(id + 2) % 4]);
+
+    // in-order records behind a stalled egress
+    out_mode = 0;
+    for (int sn = start; sn < start + 40; sn++)
+      stimulus.put(stimulus.make_record(0, sn, stimulus.pn_next[id]++, id));
+    wait_sent();
+    step(40);
+    read_register(lane_base(0) + LANE_WINDOW, window);
+    read_pointer = int'(window[27:16]);
+    if (int'(window[11:0]) != (start + 40) % 4096 || 12'(start + 40 - read_pointer) >= 12'(RM_DEPTH - 32))
+      fail($sformatf("move past a waiting write: WINDOW reads win_start %0d rd_ptr %0d after 40 records from SN %0d",
+        window[11:0], read_pointer, start));
+
+    waiting = stimulus.make_record(0, read_pointer + RM_DEPTH + 20, stimulus.pn_next[id]++, id);
+    fix(waiting, ST_MOVED, "move past a waiting write: record whose write waits");
+    stimulus.put(waiting);
+    wait_sent();
+    step(20);
+    mover = stimulus.make_record(0, read_pointer + RM_DEPTH + 2060, stimulus.pn_next[id]++, id, bar);
+    if (!bar) begin
+      fix(mover, ST_MOVED, "move past a waiting write: record moving the window");
+      fix_order(waiting, mover, "move past a waiting write: SN order");
+    end
+    stimulus.put(mover);
+    wait_sent();
+    step(20);
+
+    // reads on about 30% of quarter edges, then a BAR past the moving record
+    out_mode = 3;
+    drain();
+    out_mode = 1;
+    if (!bar)
+      stimulus.put(stimulus.make_record(0, int'(mover[123:112]) + 1, stimulus.pn_next[id]++, id, 1));
+    stimulus.sn_next[0] = (int'(mover[123:112]) + (bar ? 0 : 1)) % 4096;
     drain();
   endtask
 
