@@ -1842,6 +1842,7 @@ module rro_tb;
 
     key_behind_agreement_case(0);
     key_behind_agreement_case(1);
+    key_replace_case();
     final_check();
     check_all_counters();
   endtask
@@ -2018,6 +2019,127 @@ module rro_tb;
     stimulus.put(record);
     record = stimulus.make_record(tid, start + 6, 40000, 1);
     fix(record, ST_REPLAY, "record of slot 0 below the waiting write's starting PN");
+    stimulus.put(record);
+    stimulus.flush_beat();
+    drain();
+    stimulus.sn_next[tid] = (start + 6) % 4096;
+  endtask
+
+  // With a timeout of 0, a third write of key slot 0 while the second waits for its generation replaces the waiting
+  // one. It is answered at once, and so are an ID read and a WINDOW read of another lane queued behind it. A record
+  // that fills the hole 300 cycles later releases the held records, and the slot then holds the third write's key ID
+  // and starting PN, while the second write never acts.
+  task automatic key_replace_case();
+    int tid;
+    int other;
+    int start;
+    logic [127:0] held[$];
+    logic [127:0] record;
+    logic [31:0] window;
+    logic [31:0] id_value;
+    longint issued;
+    longint key_cycles;
+    longint window_cycles;
+    longint id_cycles;
+    longint wait_start;
+    bit all_left;
+    tid = 6;
+    other = 0;
+    watchdog_cycles = cyc + 20000;
+    write_register(REG_TICK, 0);
+    start = int'(stimulus.sn_next[tid] % 4096);
+    restart_lane(tid, 64, start, 1, 100000);
+    set_key(tid, 1, 1, 2, 110000);
+
+    // SNs 1 to 3 past win_start held behind the hole
+    for (int offset = 1; offset <= 3; offset++) begin
+      held.push_back(stimulus.make_record(tid, start + offset, 100000 + offset, 1));
+      fix(held[$], ST_IN_ORDER, "key write replaced: record held behind the hole");
+      stimulus.put(held[$]);
+    end
+    stimulus.flush_beat();
+    wait_sent();
+    step(20);
+
+    // a new generation, then a write that reuses the held records' generation and waits for them
+    write_register(lane_base(tid) + LANE_KEY_PN_LOW, 120000);
+    write_register(lane_base(tid) + LANE_KEY_CONTROL, {29'b0, 2'd1, 1'b1});
+    model.key(tid, 0, 1, 1, 120000);
+    write_register(lane_base(tid) + LANE_KEY_PN_LOW, 150000);
+    write_register(lane_base(tid) + LANE_KEY_CONTROL, {29'b0, 2'd3, 1'b1});
+    write_register(lane_base(tid) + LANE_KEY_PN_LOW, 140000);
+    step(100);
+
+    // the third write, a global read and a read of another lane queued behind it, and the hole's record well after
+    issued = cyc;
+    key_cycles = -1;
+    window_cycles = -1;
+    id_cycles = -1;
+    record = stimulus.make_record(tid, start, 120001, 1);
+    fix(record, ST_IN_ORDER, "key write replaced: record filling the hole");
+    fork
+      begin
+        write_register(lane_base(tid) + LANE_KEY_CONTROL, {29'b0, 2'd1, 1'b1});
+        key_cycles = cyc - issued;
+      end
+      begin
+        step(2);
+        read_register(REG_ID, id_value);
+        id_cycles = cyc - issued - 2;
+      end
+      begin
+        step(4);
+        read_register(lane_base(other) + LANE_WINDOW, window);
+        window_cycles = cyc - issued - 4;
+      end
+      begin
+        step(300);
+        stimulus.put(record);
+        stimulus.flush_beat();
+      end
+    join
+    $display("key write replaced: KEY0_CONTROL answered in %0d core cycles, ID in %0d, WINDOW of lane %0d in %0d", key_cycles,
+      id_cycles, other, window_cycles);
+    if (key_cycles > 200)
+      fail($sformatf("key write replaced: third KEY0_CONTROL write of lane %0d answered %0d core cycles after it was issued, at most 200 due",
+        tid, key_cycles));
+    if (id_cycles > 200)
+      fail($sformatf("key write replaced: ID read answered %0d core cycles after it was queued, at most 200 due", id_cycles));
+    if (window_cycles > 200)
+      fail($sformatf("key write replaced: WINDOW read of lane %0d answered %0d core cycles after it was queued, at most 200 due",
+        other, window_cycles));
+    if (window[11:0] !== model.win_start[other] || window[27:16] !== model.win_start[other])
+      fail($sformatf("key write replaced: lane %0d WINDOW reads %h, win_start %0d due", other, window, model.win_start[other]));
+    if (id_value !== 32'h5252_4F01)
+      fail($sformatf("key write replaced: ID reads %h", id_value));
+
+    // the held records leave behind the hole's record, then the third write acts
+    wait_start = cyc;
+    do begin
+      step();
+      all_left = seen_count.exists(record[63:32]);
+      foreach (held[index])
+        if (!seen_count.exists(held[index][63:32]))
+          all_left = 0;
+    end while (!all_left && cyc - wait_start < 4000);
+    if (!all_left)
+      fail("key write replaced: the held records do not leave after the hole is filled");
+    model.key(tid, 0, 1, 1, 140000);
+    take_scan_notes();
+    wait_window(tid);
+
+    // slot 0 under the third write, slot 1 unchanged
+    record = stimulus.make_record(tid, start + 4, 130000, 1);
+    fix(record, ST_REPLAY, "key write replaced: record below the third write's starting PN");
+    stimulus.put(record);
+    record = stimulus.make_record(tid, start + 4, 140001, 1);
+    fix(record, ST_IN_ORDER, "key write replaced: record under the third write");
+    stimulus.put(record);
+    record = stimulus.make_record(tid, start + 5, 150001, 3);
+    fix(record, ST_UNKNOWN_KEY, "key write replaced: record under the replaced write's key ID");
+    stimulus.put(record);
+    record = stimulus.make_record(tid, start + 5, 110001, 2);
+    fix(record, ST_IN_ORDER, "key write replaced: record of slot 1");
     stimulus.put(record);
     stimulus.flush_beat();
     drain();
