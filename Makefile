@@ -52,6 +52,20 @@ check-floorplan: place
 
 test: $(if $(wildcard tb/bench.mk),bench)
 
+# listed misses, outside CI: testbench runs that fail until their defect is mended
+BENCH_MISSES ?= lostruns
+
+bench-misses: $(BENCH_DIR)/obj/Vrro_tb
+	@failed=""; \
+	for run in $(BENCH_MISSES); do \
+		$(BENCH_DIR)/obj/Vrro_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
+		last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
+		echo "$$run: $$last"; \
+		grep -h '^FIGURE' $(BENCH_DIR)/$$run.log || true; \
+		case "$$last" in "BENCH PASS") ;; *) failed="$$failed $$run" ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "listed misses failing:$$failed"; exit 1; fi
+
 ci: test bench-bad reset-assert reset-assert-bad place final-rro_lane final-rro_top check-floorplan equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
 
 # every level from its netlist to GDS and views, the sign-off command at
@@ -66,4 +80,4 @@ signoff: handoff
 	signoff run signoff/rro_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) targets targets-bad equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
 
-.PHONY: floorplan place check-floorplan test ci signoff
+.PHONY: floorplan place check-floorplan test bench-misses ci signoff

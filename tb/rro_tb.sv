@@ -1563,7 +1563,7 @@ module rro_tb;
   // Records that move the window, a beat of four every quarter edge with the egress ready: each record of a tid lies
   // gap SNs past the one before, and with fill the window is first held at every other SN, so that each record
   // releases one held record as MOVED. The rate is taken after the first 64 beats, since the release queues fill slowly.
-  task automatic move_rate(string name, int tids, int size, int gap, bit fill);
+  task automatic move_rate(string name, int tids, int size, int gap, bit fill, real due = 0.98);
     int start[LANES];
     int sn[LANES];
     int id;
@@ -1586,7 +1586,9 @@ module rro_tb;
         id = stimulus.lane_key[tid];
         for (int offset = 1; offset < size; offset += 2) begin
           record = stimulus.make_record(tid, start[tid] + offset, stimulus.pn_next[id]++, id);
-          fix(record, ST_MOVED, $sformatf("%s: record filling the window", name));
+          // with an odd gap a move can end on a held record, which the scanner then releases in order
+          if (gap % 2 == 0)
+            fix(record, ST_MOVED, $sformatf("%s: record filling the window", name));
           stimulus.put(record);
         end
         sn[tid] = start[tid] + size + 1;
@@ -1614,8 +1616,9 @@ module rro_tb;
     wait_sent();
     rate = real'(4 * (beats_taken - first_beat)) / real'(last_take_cycle - rate_from);
     $display("FIGURE move_rate_%s %0.3f", name, rate);
-    if (rate < 0.98)
-      fail($sformatf("%s: records moving the window are taken at %0.3f records a core cycle, at least 0.98 due", name, rate));
+    if (rate < due)
+      fail($sformatf("%s: records moving the window are taken at %0.3f records a core cycle, at least %0.3f due", name, rate,
+        due));
 
     // a BAR past the last record releases what the window still holds
     for (int tid = 0; tid < tids; tid++) begin
@@ -1634,6 +1637,24 @@ module rro_tb;
     move_rate("w64_moved", 1, 64, 2, 1);
     move_rate("w512_moved", 1, RM_DEPTH, 2, 1);
     move_rate("tids8_w1_gap8", LANES, 1, 8, 0);
+  endtask
+
+  // Records that move the window past runs of 64 and 199 lost SNs with a win_size of 1, of 32 to 64 with a full
+  // window of RM_DEPTH, and of 33 with a full window of 64. Each leaves as it arrives or releases one held record, so
+  // one a core cycle is due. The run stays out of the bench runs as a listed miss (make bench-misses).
+  task automatic run_lostruns();
+    watchdog_cycles = 400000;
+    move_rate("w1_lost64", 1, 1, 65, 0, 1.0);
+    move_rate("w1_lost199", 1, 1, 200, 0, 1.0);
+    move_rate("w512_lost32", 1, RM_DEPTH, 33, 1, 1.0);
+    move_rate("w512_lost33", 1, RM_DEPTH, 34, 1, 1.0);
+    move_rate("w512_lost47", 1, RM_DEPTH, 48, 1, 1.0);
+    move_rate("w512_lost64", 1, RM_DEPTH, 65, 1, 1.0);
+    // this row falls short only from a start one past a 32-slot group
+    stimulus.sn_next[0] = 33;
+    move_rate("w64_lost33", 1, 64, 34, 1, 1.0);
+    final_check();
+    check_all_counters();
   endtask
 
   // a window move onto a held record, then a BAR 2048 past the new win_start, which the scanner's advance brings in range
@@ -4358,6 +4379,7 @@ module rro_tb;
       "resets": run_resets();
       "resetlen": run_resetlen();
       "lanes": run_lanes();
+      "lostruns": run_lostruns();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
