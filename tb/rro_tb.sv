@@ -246,7 +246,7 @@ module rro_tb;
   bit probe_ready[PROBE_EDGES];
   bit probe_valid[PROBE_EDGES];
 
-  // egress policy: 0 low, 1 high, 2 random
+  // egress policy: 0 low, 1 high, 2 random, 3 ready on about 30% of quarter edges
   int out_mode = 1;
   bit change_capture = 0;
 
@@ -447,11 +447,12 @@ module rro_tb;
     end
 
     // egress
-    if (qtr_edge(cyc + 1) || out_mode != 2) begin
+    if (qtr_edge(cyc + 1) || out_mode < 2) begin
       case (out_mode)
         0: out_ready = 0;
         1: out_ready = 1;
-        default: out_ready = $urandom_range(1, 0);
+        2: out_ready = $urandom_range(1, 0);
+        default: out_ready = $urandom_range(9, 0) < 3;
       endcase
     end
     if (qtr_edge(cyc + 1) && out_valid && out_ready && !change_capture)
@@ -1337,6 +1338,9 @@ module rro_tb;
         stimulus.put(stimulus.next_record(tid));
     drain();
 
+    move_past_waiting_write(0);
+    move_past_waiting_write(1);
+
     final_check();
     check_all_counters();
     for (int tid = 0; tid < LANES; tid++)
@@ -1399,6 +1403,57 @@ module rro_tb;
       stimulus.sn_next[tid] = (sn[tid] - 1) % 4096;
     end
     stimulus.flush_beat();
+    drain();
+  endtask
+
+  // A record 532 past rd_ptr moves the window and its write waits for its slot's read. A record or a BAR 2,047 ahead
+  // of the new win_start then moves the window again, which must wait until that write is done, since its target lies
+  // more than 2,048 SNs past the bound of the waiting write. The waiting record leaves as MOVED with its own SN.
+  task automatic move_past_waiting_write(bit bar);
+    logic [31:0] window;
+    logic [127:0] waiting;
+    logic [127:0] mover;
+    int start;
+    int read_pointer;
+    int id;
+    id = stimulus.lane_key[0];
+    start = int'(stimulus.sn_next[0] % 4096);
+    restart_lane(0, 8, start, id, stimulus.pn_next[id]);
+    set_key(0, 1, 1, (id + 2) % 4, stimulus.pn_next[(id + 2) % 4]);
+
+    // in-order records behind a stalled egress
+    out_mode = 0;
+    for (int sn = start; sn < start + 40; sn++)
+      stimulus.put(stimulus.make_record(0, sn, stimulus.pn_next[id]++, id));
+    wait_sent();
+    step(40);
+    read_register(lane_base(0) + LANE_WINDOW, window);
+    read_pointer = int'(window[27:16]);
+    if (int'(window[11:0]) != (start + 40) % 4096 || 12'(start + 40 - read_pointer) >= 12'(RM_DEPTH - 32))
+      fail($sformatf("move past a waiting write: WINDOW reads win_start %0d rd_ptr %0d after 40 records from SN %0d",
+        window[11:0], read_pointer, start));
+
+    waiting = stimulus.make_record(0, read_pointer + RM_DEPTH + 20, stimulus.pn_next[id]++, id);
+    fix(waiting, ST_MOVED, "move past a waiting write: record whose write waits");
+    stimulus.put(waiting);
+    wait_sent();
+    step(20);
+    mover = stimulus.make_record(0, read_pointer + RM_DEPTH + 2060, stimulus.pn_next[id]++, id, bar);
+    if (!bar) begin
+      fix(mover, ST_MOVED, "move past a waiting write: record moving the window");
+      fix_order(waiting, mover, "move past a waiting write: SN order");
+    end
+    stimulus.put(mover);
+    wait_sent();
+    step(20);
+
+    // reads on about 30% of quarter edges, then a BAR past the moving record
+    out_mode = 3;
+    drain();
+    out_mode = 1;
+    if (!bar)
+      stimulus.put(stimulus.make_record(0, int'(mover[123:112]) + 1, stimulus.pn_next[id]++, id, 1));
+    stimulus.sn_next[0] = (int'(mover[123:112]) + (bar ? 0 : 1)) % 4096;
     drain();
   endtask
 
@@ -1508,7 +1563,7 @@ module rro_tb;
   // Records that move the window, a beat of four every quarter edge with the egress ready: each record of a tid lies
   // gap SNs past the one before, and with fill the window is first held at every other SN, so that each record
   // releases one held record as MOVED. The rate is taken after the first 64 beats, since the release queues fill slowly.
-  task automatic move_rate(string name, int tids, int size, int gap, bit fill);
+  task automatic move_rate(string name, int tids, int size, int gap, bit fill, real due = 0.98);
     int start[LANES];
     int sn[LANES];
     int id;
@@ -1531,7 +1586,9 @@ module rro_tb;
         id = stimulus.lane_key[tid];
         for (int offset = 1; offset < size; offset += 2) begin
           record = stimulus.make_record(tid, start[tid] + offset, stimulus.pn_next[id]++, id);
-          fix(record, ST_MOVED, $sformatf("%s: record filling the window", name));
+          // with an odd gap a move can end on a held record, which the scanner then releases in order
+          if (gap % 2 == 0)
+            fix(record, ST_MOVED, $sformatf("%s: record filling the window", name));
           stimulus.put(record);
         end
         sn[tid] = start[tid] + size + 1;
@@ -1559,8 +1616,9 @@ module rro_tb;
     wait_sent();
     rate = real'(4 * (beats_taken - first_beat)) / real'(last_take_cycle - rate_from);
     $display("FIGURE move_rate_%s %0.3f", name, rate);
-    if (rate < 0.98)
-      fail($sformatf("%s: records moving the window are taken at %0.3f records a core cycle, at least 0.98 due", name, rate));
+    if (rate < due)
+      fail($sformatf("%s: records moving the window are taken at %0.3f records a core cycle, at least %0.3f due", name, rate,
+        due));
 
     // a BAR past the last record releases what the window still holds
     for (int tid = 0; tid < tids; tid++) begin
@@ -1579,6 +1637,24 @@ module rro_tb;
     move_rate("w64_moved", 1, 64, 2, 1);
     move_rate("w512_moved", 1, RM_DEPTH, 2, 1);
     move_rate("tids8_w1_gap8", LANES, 1, 8, 0);
+  endtask
+
+  // Records that move the window past runs of 64 and 199 lost SNs with a win_size of 1, of 32 to 64 with a full
+  // window of RM_DEPTH, and of 33 with a full window of 64. Each leaves as it arrives or releases one held record, so
+  // one a core cycle is due. The run stays out of the bench runs as a listed miss (make bench-misses).
+  task automatic run_lostruns();
+    watchdog_cycles = 400000;
+    move_rate("w1_lost64", 1, 1, 65, 0, 1.0);
+    move_rate("w1_lost199", 1, 1, 200, 0, 1.0);
+    move_rate("w512_lost32", 1, RM_DEPTH, 33, 1, 1.0);
+    move_rate("w512_lost33", 1, RM_DEPTH, 34, 1, 1.0);
+    move_rate("w512_lost47", 1, RM_DEPTH, 48, 1, 1.0);
+    move_rate("w512_lost64", 1, RM_DEPTH, 65, 1, 1.0);
+    // this row falls short only from a start one past a 32-slot group
+    stimulus.sn_next[0] = 33;
+    move_rate("w64_lost33", 1, 64, 34, 1, 1.0);
+    final_check();
+    check_all_counters();
   endtask
 
   // a window move onto a held record, then a BAR 2048 past the new win_start, which the scanner's advance brings in range
@@ -1787,6 +1863,7 @@ module rro_tb;
 
     key_behind_agreement_case(0);
     key_behind_agreement_case(1);
+    key_replace_case();
     final_check();
     check_all_counters();
   endtask
@@ -1963,6 +2040,127 @@ module rro_tb;
     stimulus.put(record);
     record = stimulus.make_record(tid, start + 6, 40000, 1);
     fix(record, ST_REPLAY, "record of slot 0 below the waiting write's starting PN");
+    stimulus.put(record);
+    stimulus.flush_beat();
+    drain();
+    stimulus.sn_next[tid] = (start + 6) % 4096;
+  endtask
+
+  // With a timeout of 0, a third write of key slot 0 while the second waits for its generation replaces the waiting
+  // one. It is answered at once, and so are an ID read and a WINDOW read of another lane queued behind it. A record
+  // that fills the hole 300 cycles later releases the held records, and the slot then holds the third write's key ID
+  // and starting PN, while the second write never acts.
+  task automatic key_replace_case();
+    int tid;
+    int other;
+    int start;
+    logic [127:0] held[$];
+    logic [127:0] record;
+    logic [31:0] window;
+    logic [31:0] id_value;
+    longint issued;
+    longint key_cycles;
+    longint window_cycles;
+    longint id_cycles;
+    longint wait_start;
+    bit all_left;
+    tid = 6;
+    other = 0;
+    watchdog_cycles = cyc + 20000;
+    write_register(REG_TICK, 0);
+    start = int'(stimulus.sn_next[tid] % 4096);
+    restart_lane(tid, 64, start, 1, 100000);
+    set_key(tid, 1, 1, 2, 110000);
+
+    // SNs 1 to 3 past win_start held behind the hole
+    for (int offset = 1; offset <= 3; offset++) begin
+      held.push_back(stimulus.make_record(tid, start + offset, 100000 + offset, 1));
+      fix(held[$], ST_IN_ORDER, "key write replaced: record held behind the hole");
+      stimulus.put(held[$]);
+    end
+    stimulus.flush_beat();
+    wait_sent();
+    step(20);
+
+    // a new generation, then a write that reuses the held records' generation and waits for them
+    write_register(lane_base(tid) + LANE_KEY_PN_LOW, 120000);
+    write_register(lane_base(tid) + LANE_KEY_CONTROL, {29'b0, 2'd1, 1'b1});
+    model.key(tid, 0, 1, 1, 120000);
+    write_register(lane_base(tid) + LANE_KEY_PN_LOW, 150000);
+    write_register(lane_base(tid) + LANE_KEY_CONTROL, {29'b0, 2'd3, 1'b1});
+    write_register(lane_base(tid) + LANE_KEY_PN_LOW, 140000);
+    step(100);
+
+    // the third write, a global read and a read of another lane queued behind it, and the hole's record well after
+    issued = cyc;
+    key_cycles = -1;
+    window_cycles = -1;
+    id_cycles = -1;
+    record = stimulus.make_record(tid, start, 120001, 1);
+    fix(record, ST_IN_ORDER, "key write replaced: record filling the hole");
+    fork
+      begin
+        write_register(lane_base(tid) + LANE_KEY_CONTROL, {29'b0, 2'd1, 1'b1});
+        key_cycles = cyc - issued;
+      end
+      begin
+        step(2);
+        read_register(REG_ID, id_value);
+        id_cycles = cyc - issued - 2;
+      end
+      begin
+        step(4);
+        read_register(lane_base(other) + LANE_WINDOW, window);
+        window_cycles = cyc - issued - 4;
+      end
+      begin
+        step(300);
+        stimulus.put(record);
+        stimulus.flush_beat();
+      end
+    join
+    $display("key write replaced: KEY0_CONTROL answered in %0d core cycles, ID in %0d, WINDOW of lane %0d in %0d", key_cycles,
+      id_cycles, other, window_cycles);
+    if (key_cycles > 200)
+      fail($sformatf("key write replaced: third KEY0_CONTROL write of lane %0d answered %0d core cycles after it was issued, at most 200 due",
+        tid, key_cycles));
+    if (id_cycles > 200)
+      fail($sformatf("key write replaced: ID read answered %0d core cycles after it was queued, at most 200 due", id_cycles));
+    if (window_cycles > 200)
+      fail($sformatf("key write replaced: WINDOW read of lane %0d answered %0d core cycles after it was queued, at most 200 due",
+        other, window_cycles));
+    if (window[11:0] !== model.win_start[other] || window[27:16] !== model.win_start[other])
+      fail($sformatf("key write replaced: lane %0d WINDOW reads %h, win_start %0d due", other, window, model.win_start[other]));
+    if (id_value !== 32'h5252_4F01)
+      fail($sformatf("key write replaced: ID reads %h", id_value));
+
+    // the held records leave behind the hole's record, then the third write acts
+    wait_start = cyc;
+    do begin
+      step();
+      all_left = seen_count.exists(record[63:32]);
+      foreach (held[index])
+        if (!seen_count.exists(held[index][63:32]))
+          all_left = 0;
+    end while (!all_left && cyc - wait_start < 4000);
+    if (!all_left)
+      fail("key write replaced: the held records do not leave after the hole is filled");
+    model.key(tid, 0, 1, 1, 140000);
+    take_scan_notes();
+    wait_window(tid);
+
+    // slot 0 under the third write, slot 1 unchanged
+    record = stimulus.make_record(tid, start + 4, 130000, 1);
+    fix(record, ST_REPLAY, "key write replaced: record below the third write's starting PN");
+    stimulus.put(record);
+    record = stimulus.make_record(tid, start + 4, 140001, 1);
+    fix(record, ST_IN_ORDER, "key write replaced: record under the third write");
+    stimulus.put(record);
+    record = stimulus.make_record(tid, start + 5, 150001, 3);
+    fix(record, ST_UNKNOWN_KEY, "key write replaced: record under the replaced write's key ID");
+    stimulus.put(record);
+    record = stimulus.make_record(tid, start + 5, 110001, 2);
+    fix(record, ST_IN_ORDER, "key write replaced: record of slot 1");
     stimulus.put(record);
     stimulus.flush_beat();
     drain();
@@ -4181,6 +4379,7 @@ module rro_tb;
       "resets": run_resets();
       "resetlen": run_resetlen();
       "lanes": run_lanes();
+      "lostruns": run_lostruns();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
