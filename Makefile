@@ -17,6 +17,7 @@ include tests/bench_bad.mk
 include tests/gate_compare/gate_compare.mk
 include scripts/targets.mk
 include scripts/reports.mk
+include scripts/lane_plan.mk
 include tools/handoff.mk
 
 LEVELS := rro_lane rro_top
@@ -66,7 +67,7 @@ bench-misses: $(BENCH_DIR)/obj/Vrro_tb
 	done; \
 	if [ -n "$$failed" ]; then echo "listed misses failing:$$failed"; exit 1; fi
 
-ci: test bench-bad reset-assert reset-assert-bad place final-rro_lane final-rro_top check-floorplan equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
+ci: test bench-bad reset-assert reset-assert-bad place final-rro_lane final-rro_top check-floorplan lane-plan-bad equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
 
 # every level from its netlist to GDS and views, the sign-off command at
 # each level, lane first, and the project's own checks

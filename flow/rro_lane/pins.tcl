@@ -49,3 +49,17 @@ foreach name [port_names *] {
 if {[llength $loose] > 0} {
   error "lane pins in no group: $loose"
 }
+
+# every pin keeps the place that the groups gave it in the lane of run rro_lane_mends, so that the
+# lane's abstract, and with it the top's layout, does not move with each lane layout
+source [file join [file dirname [info script]] pin_positions.tcl]
+
+set unplaced {}
+foreach name $placed {
+  if {[[$block findBTerm $name] getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    lappend unplaced $name
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "lane pins without a position: $unplaced"
+}

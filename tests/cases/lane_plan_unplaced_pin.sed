@@ -1,0 +1,1 @@
+/^    - cfg_data\[0\] + NET/,/+ \(PLACED\|FIXED\) /s/+ \(PLACED\|FIXED\) .*;/;/
