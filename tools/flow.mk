@@ -13,18 +13,24 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LANE_LIB_FAST=$(CURDIR)/build/rro_lane/rro_lane_ff.lib LANE_GDS=$(CURDIR)/build/rro_lane/final/rro_lane_merge.gds \
   ROUTER_SETTINGS=$(CURDIR)/tools/router_settings.tcl ROUTER_HOLD=$(CURDIR)/tools/router_hold.tcl
 
+# the top is placed, clocked and routed against the lane's frozen plan views, and its skew stage,
+# ECO and final stage time it against the lane's own views
+lane_plan_rro_top = LANE_LIB=$(CURDIR)/flow/rro_top/lane_ss.lib LANE_LIB_FAST=$(CURDIR)/flow/rro_top/lane_ff.lib
+plan_make = $(call flow_make,$(1)) $(lane_plan_$(1))
+
 # inputs of each stage, hashed into a stamp that changes only with their content
 flow_common = flow/common.mk flow/$(1)/config.mk tools/flow.mk
 floorplan_inputs_rro_lane = build/rro_lane/synth/rro_lane.v constraints/rro_lane.func.sdc \
-  flow/rro_lane/floorplan.tcl flow/rro_lane/pdn.tcl flow/scan_swap.tcl
-place_inputs_rro_lane = build/rro_lane/floorplan.odb flow/rro_lane/pins.tcl flow/scan_stitch.tcl flow/placed.tcl \
+  flow/rro_lane/floorplan.tcl flow/rro_lane/pdn.tcl flow/rro_lane/pins.tcl flow/rro_lane/pin_positions.tcl \
+  flow/scan_swap.tcl
+place_inputs_rro_lane = build/rro_lane/floorplan.odb flow/scan_stitch.tcl flow/placed.tcl \
   flow/place_repair.tcl flow/place_repaired.tcl
 floorplan_inputs_rro_top = build/rro_top/synth/rro_top.v constraints/rro_top.func.sdc \
-  build/rro_lane/rro_lane.lef build/rro_lane/rro_lane_ss.lib flow/rro_top/sizes.tcl \
+  build/rro_lane/rro_lane.lef flow/rro_top/lane_ss.lib flow/rro_top/sizes.tcl \
   flow/rro_top/floorplan.tcl flow/rro_top/macros.tcl flow/rro_top/pins.tcl flow/rro_top/pdn.tcl \
   flow/scan_swap.tcl
 place_inputs_rro_top = build/rro_top/floorplan.odb flow/rro_top/clock_root.tcl flow/rro_top/decision.tcl \
-  flow/place_repair.tcl flow/place_repaired.tcl build/rro_lane/rro_lane_ss.lib \
+  flow/place_repair.tcl flow/place_repaired.tcl flow/rro_top/lane_ss.lib \
   flow/scan_stitch.tcl flow/placed.tcl
 floorplan_order_rro_top = build/rro_lane/rro_lane.lef
 cts_inputs = build/$(1)/placed.odb constraints/$(1).func.sdc flow/pre_cts.tcl flow/post_cts.tcl tools/router_hold.tcl $(cts_inputs_$(1))
@@ -34,9 +40,11 @@ final_db = $(or $(final_db_$(1)),build/$(1)/routed.odb)
 final_inputs = $(call final_db,$(1)) flow/routed.tcl $(final_inputs_$(1))
 cts_inputs_rro_lane = flow/rro_lane/post_cts.tcl flow/scan_restitch.tcl
 cts_inputs_rro_top = flow/rro_top/pre_cts.tcl flow/rro_top/post_cts.tcl flow/rro_top/hold_classes.tcl flow/scan_restitch.tcl \
-  build/rro_lane/rro_lane_ff.lib
-grt_inputs_rro_top = tools/router_settings.tcl tools/router_hold.tcl flow/rro_top/post_global_route.tcl flow/rro_top/hold_classes.tcl
-final_inputs_rro_top = flow/rro_top/final_report.tcl build/rro_lane/final/rro_lane_merge.gds flow/rro_top/lane_gds.py
+  flow/rro_top/lane_ss.lib flow/rro_top/lane_ff.lib
+grt_inputs_rro_top = tools/router_settings.tcl tools/router_hold.tcl flow/rro_top/post_global_route.tcl flow/rro_top/hold_classes.tcl \
+  flow/rro_top/lane_ss.lib flow/rro_top/lane_ff.lib
+final_inputs_rro_top = flow/rro_top/final_report.tcl build/rro_lane/final/rro_lane_merge.gds flow/rro_top/lane_gds.py \
+  build/rro_lane/rro_lane_ss.lib build/rro_lane/rro_lane_ff.lib
 final_db_rro_top = build/rro_top/eco.odb
 final_db_rro_lane = build/rro_lane/eco.odb
 views_inputs = build/rro_lane/final/rro_lane.odb constraints/rro_lane.func.sdc flow/views.tcl
@@ -62,7 +70,7 @@ build/$(1)/floorplan.odb: build/$(1)/floorplan.inputs
 	mkdir -p $$(call flow_results,$(1))
 	cp build/$(1)/synth/$(1).v $$(call flow_results,$(1))/1_2_yosys.v
 	cp constraints/$(1).func.sdc $$(call flow_results,$(1))/1_2_yosys.sdc
-	$$(call flow_make,$(1)) do-1_synth do-floorplan > build/$(1)/floorplan.log 2>&1 \
+	$$(call plan_make,$(1)) do-1_synth do-floorplan > build/$(1)/floorplan.log 2>&1 \
 	  || (tail -n 40 build/$(1)/floorplan.log; exit 1)
 	cp $$(call flow_results,$(1))/2_floorplan.odb $$(call flow_results,$(1))/2_floorplan.sdc build/$(1)/
 	mv build/$(1)/2_floorplan.odb $$@
@@ -72,11 +80,11 @@ build/$(1)/placed.odb: build/$(1)/place.inputs
 	mkdir -p $$(call flow_results,$(1))
 	cp build/$(1)/floorplan.odb $$(call flow_results,$(1))/2_floorplan.odb
 	cp build/$(1)/floorplan.sdc $$(call flow_results,$(1))/2_floorplan.sdc
-	$$(call flow_make,$(1)) do-place do-3_6_place_repair_timing > build/$(1)/place.log 2>&1 \
+	$$(call plan_make,$(1)) do-place do-3_6_place_repair_timing > build/$(1)/place.log 2>&1 \
 	  || (tail -n 40 build/$(1)/place.log; exit 1)
 	cp $$(call flow_results,$(1))/3_place.sdc build/$(1)/placed.sdc
 	cp $$(call flow_reports,$(1))/scan_chains.txt build/$(1)/scan_chains.txt
-	OUT=build/$(1) LEVEL=$(1) $$(call flow_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/placed.tcl > build/$(1)/placed.log 2>&1 \
+	OUT=build/$(1) LEVEL=$(1) $$(call plan_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/placed.tcl > build/$(1)/placed.log 2>&1 \
 	  || (tail -n 40 build/$(1)/placed.log; exit 1)
 	cp $$(call flow_results,$(1))/3_6_place_repair_timing.odb $$@
 
@@ -104,7 +112,7 @@ build/$(1)/cts.odb: build/$(1)/cts.inputs
 	mkdir -p $$(call flow_results,$(1))
 	cp build/$(1)/placed.odb $$(call flow_results,$(1))/3_place.odb
 	cp build/$(1)/placed.sdc $$(call flow_results,$(1))/3_place.sdc
-	$$(call flow_make,$(1)) do-cts > build/$(1)/cts.log 2>&1 \
+	$$(call plan_make,$(1)) do-cts > build/$(1)/cts.log 2>&1 \
 	  || (tail -n 40 build/$(1)/cts.log; exit 1)
 	cp $$(call flow_results,$(1))/4_cts.sdc build/$(1)/cts.sdc
 	cp $$(call flow_reports,$(1))/scan_chains.txt build/$(1)/scan_chains.txt
@@ -117,7 +125,7 @@ build/$(1)/grt.odb: build/$(1)/grt.inputs
 	mkdir -p $$(call flow_results,$(1))
 	cp build/$(1)/cts.odb $$(call flow_results,$(1))/4_cts.odb
 	cp build/$(1)/cts.sdc $$(call flow_results,$(1))/4_cts.sdc
-	$$(call flow_make,$(1)) do-5_1_grt > build/$(1)/grt.log 2>&1 \
+	$$(call plan_make,$(1)) do-5_1_grt > build/$(1)/grt.log 2>&1 \
 	  || (tail -n 40 build/$(1)/grt.log; exit 1)
 	! grep "GRT-9010" build/$(1)/grt.log | grep -v "all have free tracks"
 	cp $$(call flow_results,$(1))/5_1_grt.sdc build/$(1)/grt.sdc
@@ -129,7 +137,7 @@ build/$(1)/routed.odb: build/$(1)/route.inputs
 	cp build/$(1)/grt.odb $$(call flow_results,$(1))/5_1_grt.odb
 	cp build/$(1)/grt.sdc $$(call flow_results,$(1))/5_1_grt.sdc
 	cp build/$(1)/grt.guide $$(call flow_results,$(1))/route.guide
-	$$(call flow_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > build/$(1)/route.log 2>&1 \
+	$$(call plan_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > build/$(1)/route.log 2>&1 \
 	  || (tail -n 40 build/$(1)/route.log; exit 1)
 	cp $$(call flow_reports,$(1))/5_route_drc.rpt build/$(1)/route_drc.rpt
 	cp $$(call flow_results,$(1))/5_route.sdc build/$(1)/routed.sdc
@@ -159,7 +167,7 @@ $(eval $(call flow_route_level,rro_top))
 # the top's skew within clk_core, mended on the routed database by flavor
 # swaps in a session with the slow corner alone
 build/rro_top/skew.inputs: flow-stamp-check | build/rro_top/routed.odb
-	$(call flow_stamp,build/rro_top/routed.odb flow/rro_top/clock_skew.tcl scripts/tree_path.tcl $(call flow_common,rro_top))
+	$(call flow_stamp,build/rro_top/routed.odb flow/rro_top/clock_skew.tcl scripts/tree_path.tcl build/rro_lane/rro_lane_ss.lib $(call flow_common,rro_top))
 
 build/rro_top/skew.odb: build/rro_top/skew.inputs
 	mkdir -p $(call flow_results,rro_top)
@@ -185,7 +193,7 @@ skew-bad-rro_top: build/rro_top/skew.odb
 # the top's last timing misses, repaired on the routed database by the
 # router's own ECO round before the final stage
 build/rro_top/eco.inputs: flow-stamp-check | build/rro_top/skew.odb
-	$(call flow_stamp,build/rro_top/skew.odb tools/eco.tcl $(call flow_common,rro_top))
+	$(call flow_stamp,build/rro_top/skew.odb tools/eco.tcl build/rro_lane/rro_lane_ss.lib build/rro_lane/rro_lane_ff.lib $(call flow_common,rro_top))
 
 build/rro_top/eco.odb: build/rro_top/eco.inputs
 	mkdir -p $(call flow_results,rro_top)
