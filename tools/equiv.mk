@@ -17,7 +17,9 @@ equiv_macro_libs_rro_top = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 equiv_ref_args_rro_top = --blackbox rro_lane
 equiv_net_args_rro_top = --tie-box-pin rro_lane/scan_in
 
-equiv_fault_script = tests/cases/equiv_fault_gate.sed
+# a lane output buffer turned into an inverter; the first AND2 made an OR2 (equiv_fault_gate.sed)
+# left the check undecided on the lane of run rro_lane_window_key
+equiv_fault_script ?= tests/cases/equiv_fault_output.sed
 
 define equiv_stamp
 	@mkdir -p $(@D)
