@@ -1338,8 +1338,9 @@ module rro_tb;
         stimulus.put(stimulus.next_record(tid));
     drain();
 
-    move_past_waiting_write(0);
-    move_past_waiting_write(1);
+    move_past_waiting_write(0, 0);
+    move_past_waiting_write(0, 1);
+    move_past_waiting_write(3, 0);
 
     final_check();
     check_all_counters();
@@ -1409,36 +1410,36 @@ module rro_tb;
   // A record 532 past rd_ptr moves the window and its write waits for its slot's read. A record or a BAR 2,047 ahead
   // of the new win_start then moves the window again, which must wait until that write is done, since its target lies
   // more than 2,048 SNs past the bound of the waiting write. The waiting record leaves as MOVED with its own SN.
-  task automatic move_past_waiting_write(bit bar);
+  task automatic move_past_waiting_write(int tid, bit bar);
     logic [31:0] window;
     logic [127:0] waiting;
     logic [127:0] mover;
     int start;
     int read_pointer;
     int id;
-    id = stimulus.lane_key[0];
-    start = int'(stimulus.sn_next[0] % 4096);
-    restart_lane(0, 8, start, id, stimulus.pn_next[id]);
-    set_key(0, 1, 1, (id + 2) % 4, stimulus.pn_next[(id + 2) % 4]);
+    id = stimulus.lane_key[tid];
+    start = int'(stimulus.sn_next[tid] % 4096);
+    restart_lane(tid, 8, start, id, stimulus.pn_next[id]);
+    set_key(tid, 1, 1, (id + 2) % 4, stimulus.pn_next[(id + 2) % 4]);
 
     // in-order records behind a stalled egress
     out_mode = 0;
     for (int sn = start; sn < start + 40; sn++)
-      stimulus.put(stimulus.make_record(0, sn, stimulus.pn_next[id]++, id));
+      stimulus.put(stimulus.make_record(tid, sn, stimulus.pn_next[id]++, id));
     wait_sent();
     step(40);
-    read_register(lane_base(0) + LANE_WINDOW, window);
+    read_register(lane_base(tid) + LANE_WINDOW, window);
     read_pointer = int'(window[27:16]);
     if (int'(window[11:0]) != (start + 40) % 4096 || 12'(start + 40 - read_pointer) >= 12'(RM_DEPTH - 32))
       fail($sformatf("move past a waiting write: WINDOW reads win_start %0d rd_ptr %0d after 40 records from SN %0d",
         window[11:0], read_pointer, start));
 
-    waiting = stimulus.make_record(0, read_pointer + RM_DEPTH + 20, stimulus.pn_next[id]++, id);
+    waiting = stimulus.make_record(tid, read_pointer + RM_DEPTH + 20, stimulus.pn_next[id]++, id);
     fix(waiting, ST_MOVED, "move past a waiting write: record whose write waits");
     stimulus.put(waiting);
     wait_sent();
     step(20);
-    mover = stimulus.make_record(0, read_pointer + RM_DEPTH + 2060, stimulus.pn_next[id]++, id, bar);
+    mover = stimulus.make_record(tid, read_pointer + RM_DEPTH + 2060, stimulus.pn_next[id]++, id, bar);
     if (!bar) begin
       fix(mover, ST_MOVED, "move past a waiting write: record moving the window");
       fix_order(waiting, mover, "move past a waiting write: SN order");
@@ -1452,8 +1453,8 @@ module rro_tb;
     drain();
     out_mode = 1;
     if (!bar)
-      stimulus.put(stimulus.make_record(0, int'(mover[123:112]) + 1, stimulus.pn_next[id]++, id, 1));
-    stimulus.sn_next[0] = (int'(mover[123:112]) + (bar ? 0 : 1)) % 4096;
+      stimulus.put(stimulus.make_record(tid, int'(mover[123:112]) + 1, stimulus.pn_next[id]++, id, 1));
+    stimulus.sn_next[tid] = (int'(mover[123:112]) + (bar ? 0 : 1)) % 4096;
     drain();
   endtask
 
