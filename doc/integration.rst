@@ -154,4 +154,4 @@ Layout
 
 Both pictures are drawn by ``make picture-rro_top`` and ``make picture-rro_lane`` from the layouts of runs rro_top_mends and rro_lane_mends.
 
-For release 1.0 the die is 413.424 um by 297.0 um (122,787 um2), and each lane 75.6 um by 75.6 um (run rro_top_depth512_route). Release 1.1 (the design of commit 15ce115) has a lane of 76.68 um by 76.68 um and a die of 413.424 um by 295.92 um (122,340 um2). The current design (runs rro_lane_mends and rro_top_mends) has a lane 84.24 um wide and 76.68 um high and a die of 413.424 um by 297.0 um (122,787 um2). The pin order and edges are unchanged, with the lane's pins spread along its wider south edge, and ``cfg_done`` is two pins. The pin positions are in the hand-off DEF and LEF. The budgets of ``div_align`` and the test ports are the constraints' own choices and are still to be agreed with chip integration.
+For release 1.0 the die is 413.424 um by 297.0 um (122,787 um2), and each lane 75.6 um by 75.6 um (run rro_top_depth512_route). Release 1.1 (the design of commit 15ce115) has a lane of 76.68 um by 76.68 um and a die of 413.424 um by 295.92 um (122,340 um2). The current design (runs rro_lane_mends and rro_top_mends) has a lane 84.24 um wide and 76.68 um high and a die of 413.424 um by 297.0 um (122,787 um2). The pin order and edges are unchanged, with the lane's pins spread along its wider south edge, and ``cfg_done`` is two pins. The pin positions are in the hand-off DEF and LEF. They are frozen at those of run rro_lane_mends, so a lane laid out again keeps its LEF. The budgets of ``div_align`` and the test ports are the constraints' own choices and are still to be agreed with chip integration.

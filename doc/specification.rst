@@ -114,7 +114,7 @@ Two rules keep a slot from holding two descriptors. Both are stated in Lane rule
 
 The window-start rule lets the scanner's advance, a timeout skip, a BAR and a record's window move act only while ``(win_start - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``. Otherwise they wait in stage 3 and the pipeline stalls behind them. Without this rule the scanner could advance over the set bit of an older descriptor that has not been read.
 
-The slot rule lets an accepted record write only a free slot. A record with ``(SN - rd_ptr) mod 4096`` of ``WINDOW_DEPTH`` or more is decided and makes its window move at once. Only its sequence bit and its descriptor write then wait, in a queue of twelve waiting writes, until the older descriptor of the slot has been read, and the records behind it go on. The move must not wait, because it may be the move that releases the descriptor that the record is waiting for. A waiting SN counts as received for the duplicate check, and a record's window move that would pass a waiting SN waits in stage 3 until the waiting writes ahead of it are done. Each waiting write keeps ``rd_ptr`` as it was when the record waited, and every waiting SN lies at least ``WINDOW_DEPTH`` above that of the oldest. The oldest waiting write is written when its slot is free. It shares the bitmap's set port with stage 3 and gives way to a record that can set a bit, for one cycle at most.
+The slot rule lets an accepted record write only a free slot. A record with ``(SN - rd_ptr) mod 4096`` of ``WINDOW_DEPTH`` or more is decided and makes its window move at once. Only its sequence bit and its descriptor write then wait, in a queue of twelve waiting writes, until the older descriptor of the slot has been read, and the records behind it go on. The move must not wait, because it may be the move that releases the descriptor that the record is waiting for. A waiting SN counts as received for the duplicate check, and a record's window move that would pass a waiting SN waits in stage 3 until the waiting writes ahead of it are done. Each waiting write keeps ``rd_ptr`` as it was when the record waited, and every waiting SN lies at least ``WINDOW_DEPTH`` above that of the oldest. A move therefore waits when its new ``win_start`` lies more than ``WINDOW_DEPTH`` above the oldest's ``rd_ptr``. The offset is counted from that ``rd_ptr``, which lies less than 2,048 + 2 x ``WINDOW_DEPTH`` below any record that can move the window, and once ``rd_ptr`` itself has passed that bound every move waits. The oldest waiting write is written when its slot is free. It shares the bitmap's set port with stage 3 and gives way to a record that can set a bit, for one cycle at most.
 
 Every wait in stage 3 is for the read of a slot below ``win_start``. Such reads are completed by the release queue and the merger without the accept pipeline, so the lane cannot deadlock. Only a stalled egress delays them.
 
@@ -130,7 +130,7 @@ Release scanner and timeout
 
 The scanner reads the whole received bitmap every cycle. It advances ``win_start`` over a set bit, one a cycle. Each change of the status at ``win_start`` (a window move, a timeout, the return to in order) pushes a region into the region queue: the SN at which the status changed, and the status of the SNs before it. Up to two regions a cycle are pushed.
 
-The release walk follows ``win_start`` and pushes the set slots behind it into the release queue in SN order, each with the status of its region. In one cycle it looks at the 64 slots of the release pointer's group of 32 and the next group, pushes the first set slot there, passes every hole before it, and leaves every region that it has passed, up to two. A lane therefore releases one record a cycle whether its records arrive in order, move the window past lost SNs or release held records, as long as no more than about 32 SNs are lost between two records. Where a slot of the two groups lies ``WINDOW_DEPTH`` or more above ``rd_ptr``, the walk looks at one slot a cycle. A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for the agreement's timeout. The timeout counts ticks of the timebase that ``TICK`` sets.
+The release walk follows ``win_start`` and pushes the set slots behind it into the release queue in SN order, each with the status of its region. In one cycle it looks at the 64 slots of the release pointer's group of 32 and the next group, pushes the first set slot there, passes every hole before it, and leaves every region that it has passed, up to two. A lane therefore releases one record a cycle whether its records arrive in order, move the window past lost SNs or release held records, as long as no more than about 32 SNs are lost between two records. Longer runs need several cycles of the walk a record, and a write that waits for its slot, as every record with the 512 window full does, stops the moves that would pass it, so the rate falls, to 0.250 records a core cycle with ``win_size`` 1 and 199 SNs lost. Where a slot of the two groups lies ``WINDOW_DEPTH`` or more above ``rd_ptr``, the walk looks at one slot a cycle. A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for the agreement's timeout. The timeout counts ticks of the timebase that ``TICK`` sets.
 
 PN windows
 ~~~~~~~~~~
@@ -520,7 +520,7 @@ The in-order latency is counted from the quarter edge that takes a record into t
    * - Total
      - up to 23
 
-The requirement is 24 core cycles without contention. The plan held 20, with four cycles for stages that the floorplan might need across the top. Placement of the top used three of them, for the decision grant, the merger's release buffer and the return register, because the handshakes and the read return crossed the band in one cycle. Records enter and leave on quarter edges, so the measured figure moves in steps of four core cycles: the testbench measures 24, and one more stage on the in-order path would give 28. The throughput of one record a core cycle holds for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). Back-to-back records of one TID keep it because of the forwarding in stage 3, and eight TIDs in step because of the bank mapping and the write buffers. Records held behind holes leave at the egress rate of one a core cycle. The testbench measures both figures as ``records_per_cycle`` and ``latency_cycles``.
+The requirement is 24 core cycles without contention. The plan held 20, with four cycles for stages that the floorplan might need across the top. Placement of the top used three of them, for the decision grant, the merger's release buffer and the return register, because the handshakes and the read return crossed the band in one cycle. Records enter and leave on quarter edges, so the measured figure moves in steps of four core cycles: the testbench measures 24, and one more stage on the in-order path would give 28. The throughput of one record a core cycle is required for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). It holds except for records that move the window past runs of 32 or more lost SNs, which ``test=lostruns`` measures at 0.250 to 0.941 (see Release scanner and timeout). Back-to-back records of one TID keep it because of the forwarding in stage 3, and eight TIDs in step because of the bank mapping and the write buffers. Records held behind holes leave at the egress rate of one a core cycle. The testbench measures both figures as ``records_per_cycle`` and ``latency_cycles``.
 
 Sizes and margins
 -----------------
@@ -672,6 +672,9 @@ These were found by mutants and planted faults, and stand until a better test ca
 - The phases added for these draws lengthen the twelve runs from 356,389 to 423,753 root cycles together. The PN window sweep of ``test=pn`` takes most of it, since every bit needs a record that sets it and one that replays it, and the ingress takes one record a root cycle.
 - Mutant 104 of the lane makes an ``AGREEMENT`` write whose starting SN equals ``win_start`` act as a window move. The Interface document now states the status of a record after a timeout climb that the window-start rule stops, and ``test=rules`` judges that case with and without such a write, but the mutant changes no status or order seen at the ports there, and it survives.
 - The draws of the mended RTL (runs rro_lane_mends and rro_top_mends). The lane's draw catches 27 of 30 and 15 of 20 in control logic; its survivors are 5 (a queue gate's test enable stuck at 1), 27 (a free place of the region queue, bit 10, taken as free), 30 (a reset value of the waiting-write queue's group 3), and in control logic 91 (stage 3's stall class taken without the scanner's advance), 92 (records taken while a parked key write's generation is free), 99 (the drained flag ignoring the input queue), 106 (an agreement's timeout loaded by every configuration write) and 108 (an agreement start always taken as ahead). The top's draw catches 26 of 30, against 26, and 16 of 20 in control logic (runs rro_lane_dispatch_wait and rro_top_dispatch_wait, on the same layouts). ``test=pn`` catches 30 (a key write taken behind a waiting agreement write acting before it). The dispatcher wait case of ``test=slots`` catches 15 (the release walk's check of a write that the dispatcher has not yet granted, four slots off) and 105 in control logic (a set bit of the record's slot taken as its own while an older SN still owns the slot). Its writes wait up to 7 cycles at the dispatcher. In ``test=stage3``, ``test=lanes`` and ``test=workload``, where a probe measured it, no write waited more than 2 cycles, which the write path's margin covers. The survivors are 13 (a PN window word's gate clocked on the falling edge, as in the earlier draw), 20 (the root reset synchronizer's bypass select inverted, so the root domain leaves reset two cycles early), 21 (the idle flag kept with only the egress term) and 26 (one comparator of the PN clear range with the start's low bit at 0), and in control logic 91, 97, 99 and 107. 21 and 26 are equivalent by reasoning and not proved.
+- The cases for a window move past a waiting write (``test=slots``) and for a further key write (``test=pn``) follow the sequences that found the defects, and no more. The first covers neither several waiting writes, an ``AGREEMENT`` write or a timeout skip against a waiting write, nor the random traffic in which a record left before a lower SN of its TID. The second can't tell a further write that replaces the waiting one from the waiting one acting first, since both end in the same state, and covers neither slot 1 nor a further write after the generation is free.
+- ``test=lostruns`` is a listed miss, outside the twelve runs and CI (``make bench-misses``). Records that move the window past runs of 32 or more lost SNs are taken at 0.250 to 0.941 records a core cycle, against one. No test covers two more shortfalls: the 64 window with 33 lost SNs is at one record a core cycle only from some starting SNs, and gaps that are multiples of 16 halve the rate.
+- The draws of this round (runs rro_lane_window_key and rro_top_window_key). The lane's draw catches 27 of 30 and 15 of 20 with the same survivors as before. The top's draw is drawn anew and catches 25 of 30, against 26, with survivors 4 (a queue group's clock gate enable stuck at 1, whose entries then load their own value), 13, 20, 21 and 26; 4, 21 and 26 are equivalent by reasoning and not proved. In control logic it catches 15 of 20, with survivors 91, 97, 99, 108 and 103 (the move check against the waiting writes inverted in ``u_lane_3``), which the window-move case on tid 3 now catches.
 - The ``PASSED`` register is not compared after an io reset, because the records of the lost beat may have been counted.
 - The reference model applies a key write at once. A write that must wait for held records of the generation that it reuses is rejected as stimulus, and the wait for records that await the check at release is judged only by the statuses of the records that follow.
 - A replay found at release and one dropped at the accept check in the same cycle are made likely by a burst in ``test=pn``, not forced.

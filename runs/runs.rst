@@ -403,6 +403,28 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 37, with free tracks
      - 0
      - 17,515.0 um2
+   * - rro_lane_window_key
+     - 2026-12-27
+     - 45b0801
+     - rro_lane
+     - GDS with the pins of rro_lane_mends; whole sign-off with ``--record``, SIGNOFF PASS (27 checks)
+     - +5.4 ps
+     - 0
+     - +14.5 ps
+     - 1, with free tracks
+     - 0
+     - 4,684.0 um2
+   * - rro_top_window_key
+     - 2026-12-27
+     - 45b0801
+     - rro_top
+     - GDS with the lane plan, ECO on the new lane's views; whole sign-off with ``--record``, SIGNOFF FAIL (28 passed; mutants at 25 of 30 and levels failed)
+     - +39.8 ps
+     - 0
+     - +5.4 ps
+     - 37, with free tracks
+     - 0
+     - 17,515.1 um2
 
 The runs at depth 512 are described in the record "Depth 512: both levels through sign-off", with the ten worst setup and hold paths of each level.
 
@@ -415,3 +437,5 @@ The runs of the hold and buffer recovery, from the rebuilt gated build to the ca
 The runs of release 1.1 (R1 to R4, and the release runs) are described in the record "Release 1.1".
 
 The runs of the throughput, key-write and reset-assertion mends are described in the record "Throughput, key-write and reset-assertion mends".
+
+The runs of the window-move and key-write mends and of the lane plan are described in the record "Window-move and key-write mends, and the lane plan".

@@ -4,46 +4,46 @@ Vinaros-RRO is the receive replay-and-reorder engine of a Wi-Fi 7 client chip. I
 
 ![Routed top level](doc/rro_top_layout.png)
 
-The picture shows the routed top of run rro_top_mends: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east. The routed lane is pictured in the integration notes.
+The picture shows the routed top of run rro_top_window_key: the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east. The routed lane is pictured in the integration notes.
 
 The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 297.0 um (122,787 um2) and each lane 84.24 um wide and 76.68 um high, which holds the lane at 67.3% starting utilization.
 
-**Sign-off status: both levels SIGNOFF PASS after the throughput, key-write and reset-assertion mends; not released.** The RTL of release 1.1 took records that move the window past lost SNs at 0.10 to 0.83 records a core cycle, let a key write that waits for its generation hold the register port, and asserted its reset synchronizers asynchronously into registers that read them as synchronous terms. The mends (see the table of changes after the freeze) were laid out again at both levels, with the lane 7.56 um wider (runs rro_lane_mends and rro_top_mends). On those layouts, with a testbench case in which writes wait at the dispatcher, each level ran whole through the sign-off with `--record`: the lane says SIGNOFF PASS (27 checks passed, run rro_lane_dispatch_wait) and the top SIGNOFF PASS (30 checks passed, run rro_top_dispatch_wait), and signoff/pending is empty. `make signoff` then ran from a clean checkout of commit a1ca786 with an empty build folder. It rebuilt both levels to GDS byte for byte as in the working build, and both levels said SIGNOFF PASS again with the record compared (lane 28 checks, top 31; runs rro_lane_clean and rro_top_clean), and the project's scripts that it runs after the command passed. The run record "Throughput, key-write and reset-assertion mends" gives the causes, the figures before and after, and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
+**Sign-off status: after the window-move and key-write mends the lane says SIGNOFF PASS and the top SIGNOFF FAIL, on its mutant draw (25 of 30 against 26) and on a levels check that passes when run alone; not released.** The RTL of release 1.1 took records that move the window past lost SNs at 0.10 to 0.83 records a core cycle, let a key write that waits for its generation hold the register port, and asserted its reset synchronizers asynchronously into registers that read them as synchronous terms. Those mends (runs rro_lane_mends and rro_top_mends) left a window move that could pass a waiting write, so that its record left with its SN plus 512, and a further write of a key slot that held the register port while the slot's write waited. Both are mended, each with a testbench case that fails before the mend, and both levels were laid out again. The lane's pins and the views against which the top is laid out are now frozen in the lane plan of run rro_lane_mends, so the top reproduced run rro_top_mends up to its routes, and its ECO repaired it on the new lane's views. Each level ran whole through the sign-off with `--record` at commit 45b0801: the lane says SIGNOFF PASS (27 checks passed, run rro_lane_window_key) and the top SIGNOFF FAIL (28 checks passed, run rro_top_window_key). Its mutant draw, drawn anew for the changed RTL, caught 25 of 30 against 26, and its five survivors are equivalent by reasoning or change clock or test pins, so the draw now stands in signoff/pending. Its levels check found no lane run for the lane's GDS, since a second lane run, whose origin was not traced, rewrote the lane's report while the top ran. Run alone afterwards (`--only levels`), the check passes. The top has not been run whole again with the pending row. Records that move the window past runs of 32 or more lost SNs are still taken at 0.250 to 0.941 records a core cycle, which is open. The run records "Throughput, key-write and reset-assertion mends" and "Window-move and key-write mends, and the lane plan" give the causes, the figures before and after, and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
-The rows give the figures of the current design, from the sign-off runs rro_lane_mends and rro_top_mends (both with `--record`), from the testbench and from `make targets` on the same layouts. The runs rro_lane_dispatch_wait and rro_top_dispatch_wait repeated every check on those layouts with the current testbench and gave the same figures, except the mutant draws and the testbench's time. Release 1.1's figures are in the release notes.
+The rows give the figures of the current design, from the sign-off runs rro_lane_window_key and rro_top_window_key (both with `--record`), from the testbench and from `make targets` on the same layouts. The figures of earlier runs are in the run records and the release notes.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 952 ps, lane | slack at least 0 | +16.4 ps | sign-off, rro_lane_mends |
-| Hold at FF, lane | slack at least 0 | +11.5 ps | sign-off, rro_lane_mends |
-| Setup at SS, top | slack at least 0 | +60.2 ps | sign-off, rro_top_mends |
-| Hold at FF, top | slack at least 0 | +5.3 ps at FF | sign-off, rro_top_mends |
-| Flat timing across the lanes | slack at least 0 | setup +19.2 ps at SS, hold +6.0 ps at FF | `make flat-timing` in `make targets` |
-| Throughput | 1 record a core cycle for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). Records held behind holes leave at the egress rate of one a core cycle | 1.000 on the workload of in-order records, swapped pairs, drops and passed records; 1.000 in each of the five cases of records that move the window past lost SNs or release held records | testbench `test=workload` and `test=stage3`, sign-off bench figures |
+| Setup at SS, 952 ps, lane | slack at least 0 | +5.4 ps | sign-off, rro_lane_window_key |
+| Hold at FF, lane | slack at least 0 | +14.5 ps | sign-off, rro_lane_window_key |
+| Setup at SS, top | slack at least 0 | +39.8 ps | sign-off, rro_top_window_key |
+| Hold at FF, top | slack at least 0 | +5.4 ps at FF | sign-off, rro_top_window_key |
+| Flat timing across the lanes | slack at least 0 | setup +15.0 ps at SS, hold +6.2 ps at FF | `make flat-timing` in `make targets` |
+| Throughput | 1 record a core cycle for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). Records held behind holes leave at the egress rate of one a core cycle | 1.000 on the workload of in-order records, swapped pairs, drops and passed records; 1.000 in each of the five cases of records that move the window past lost SNs or release held records. Not met past runs of 32 or more lost SNs: 0.250 to 0.941 in the seven rows of `test=lostruns`, a listed miss | testbench `test=workload`, `test=stage3` and `test=lostruns`, sign-off bench figures |
 | In-order latency | at most 24 core cycles | 24 | testbench `test=latency`, sign-off bench figures |
-| Skew within each clock | 120 ps | top 107.6 ps on `clk_core` at SS (130.9 ps before the skew stage); lane 60.7 ps | `make targets` |
-| Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 90.0 ps (`clk_half`), 69.2 ps (`clk_qtr`) at SS | `make targets` |
-| Insertion delay | 650 ps core, 760 ps divided | 561.2 ps core, 566.7 ps half, 544.6 ps quarter at SS | `make targets` |
-| Clock-tree slew at TT | 60 ps | lane 35.5 ps, top 31.2 ps | sign-off, rro_lane_mends and rro_top_mends |
-| Static IR drop | 0.75% lane, 2.25% top | lane 0.11%, top 1.14% | sign-off, rro_lane_mends and rro_top_mends |
-| DRC | no violation | lane 0, top 0 | sign-off, rro_lane_mends and rro_top_mends |
-| SLVT share | at most 32% of cells | lane 12.6%, top 7.2% | `make targets` |
+| Skew within each clock | 120 ps | top 107.7 ps on `clk_core` at SS (130.9 ps before the skew stage); lane 58.7 ps | `make targets` |
+| Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 90.1 ps (`clk_half`), 76.5 ps (`clk_qtr`) at SS | `make targets` |
+| Insertion delay | 650 ps core, 760 ps divided | 561.3 ps core, 566.7 ps half, 544.6 ps quarter at SS | `make targets` |
+| Clock-tree slew at TT | 60 ps | lane 33.8 ps, top 31.2 ps | sign-off, rro_lane_window_key and rro_top_window_key |
+| Static IR drop | 0.75% lane, 2.25% top | lane 0.11%, top 1.14% | sign-off, rro_lane_window_key and rro_top_window_key |
+| DRC | no violation | lane 0, top 0 | sign-off, rro_lane_window_key and rro_top_window_key |
+| SLVT share | at most 32% of cells | lane 11.8%, top 7.2% | `make targets` |
 | Idle standard-cell power | at most 15% of full load | 4.1% of the workload's full load from testbench activity (1.5% vectorless) | `make targets` |
-| Top die area | at most 124,071.1 um2 | 122,787 um2 | sign-off, rro_top_mends |
-| Lane starting utilization | 68% | 67.3% | floorplan, `make check-floorplan` |
+| Top die area | at most 124,071.1 um2 | 122,787 um2 | sign-off, rro_top_window_key |
+| Lane starting utilization | 68% | 67.4% | floorplan, `make check-floorplan` |
 | Channels between lanes | at most 12 um | 10.8 um | floorplan, `make check-floorplan` |
-| Mutants caught by the testbench, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 in control logic | sign-off, rro_top_dispatch_wait |
-| Mutants caught by the testbench, lane draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off, rro_lane_dispatch_wait |
-| Twelve testbench runs | under 40 s together | lane 42 s, top 64 s (beside the sign-off's other checks) | sign-off bench check, rro_lane_dispatch_wait and rro_top_dispatch_wait |
-| Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | 147.68 mW | sign-off, rro_top_mends |
-| Workload power, lane | at most 6.0 mW (sign-off goal) | 2.45 mW | sign-off, rro_lane_mends |
-| Placed cells, top | at most 110,000 (sign-off goal) | 109,412 | sign-off, rro_top_mends |
-| Placed cells, lane | at most 34,500 (sign-off goal) | 33,870 | sign-off, rro_lane_mends |
-| Placed cells, block | at most about 386,000 | 380,372 (8 x 33,870 + 109,412) | sign-off, both runs |
+| Mutants caught by the testbench, top draw | 26 of 30, 14 of 20 in control logic | 25 of 30 (pending), 15 of 20 in control logic | sign-off, rro_top_window_key |
+| Mutants caught by the testbench, lane draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off, rro_lane_window_key |
+| Twelve testbench runs | under 40 s together | lane 51 s, top 59 s (beside the sign-off's other checks) | sign-off bench check, rro_lane_window_key and rro_top_window_key |
+| Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | 128.10 mW | sign-off, rro_top_window_key |
+| Workload power, lane | at most 6.0 mW (sign-off goal) | 2.39 mW | sign-off, rro_lane_window_key |
+| Placed cells, top | at most 110,000 (sign-off goal) | 109,413 | sign-off, rro_top_window_key |
+| Placed cells, lane | at most 34,500 (sign-off goal) | 33,674 | sign-off, rro_lane_window_key |
+| Placed cells, block | at most about 386,000 | 378,805 (8 x 33,674 + 109,413) | sign-off, both runs |
 
-Open, each with its reason in the release notes or the run record "Throughput, key-write and reset-assertion mends": the top's mutant draw over all modules at exactly its bar of 26 of 30; the bench's run time of 42 s to 64 s beside the sign-off's other checks, over the specification's 40 s; the top's thin margin on its placed-cell goal; the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
+Open, each with its reason in the release notes or the run records "Throughput, key-write and reset-assertion mends" and "Window-move and key-write mends, and the lane plan": the throughput of records that move the window past runs of 32 or more lost SNs (0.250 to 0.941 records a core cycle, `make bench-misses`), and two shortfalls that no test covers yet (the 64 window with 33 lost SNs from some starting SNs, and gaps that are multiples of 16); the top's mutant draw over all modules at 25 of 30 against 26 (signoff/pending), and the top's whole run with the pending row, not yet made; the bench's run time of 51 s to 59 s beside the sign-off's other checks, over the specification's 40 s; the top's thin margin on its placed-cell goal; the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
 
 ## RTL freeze
 
@@ -59,6 +59,7 @@ Changes after the freeze, each with its reason:
 | Clock gates through `rro_clock_gate`: one a store pair on the macros' clock pins, enabled by the registered request `enable_q`, and one on the pair's read-data registers, enabled by `read_done_q`; 114 in each lane on the received bitmap and PN windows by word, the key slots, counters and queues; 122 more at the top on the dispatcher's tag buffer, the crossbar's write buffers and read return, the merger's `last_pn` rows, queues and rebuild register, the register block, and the ingress and egress registers. Each enable is a register or a registered superset one stage early with the domain's reset and every write strobe, and `scan_en` opens every gate (specification, Clock gates) | The power report (`make power-report-rro_top` on the routed release 1.0 layouts, run record "Clock gates and buffer recovery"): 94.7 mW of the top's 313.4 mW in the macros' clock pins, clocked every cycle while each macro is accessed about one cycle in eight, 66.1 mW in the lanes (5.35 mW of each lane's 8.26 mW in flip-flops), and 29.5 mW in the top's flip-flops, with no clock gate below the three root gates. The design review's rows 4.1 to 4.3 give the gates' hazards. |
 | The lane's release walk pushes the first set slot of the 64 slots ahead of its pointer and leaves up to two regions a cycle, and accepted records that wait for their slot's read queue up, twelve deep, behind stage 3 (specification, Release scanner and timeout; Window and slot rules) | The testbench's `test=stage3` rates of records that move the window past lost SNs, which fail on the released RTL: 0.250 records a core cycle with `win_size` 1 and one SN lost between records, 0.103 with seven lost, 0.554 with the 64 window full, 0.100 with the 512 window full and 0.831 for eight TIDs, against the specification's one record a core cycle |
 | Key writes park by slot in the lane, which takes an agreement write or a write to the other slot while one waits for its generation; the merger keeps a starting PN for each slot, and `cfg_done` has a bit for each slot (Interface, Replay check at release) | The testbench's key-write case in `test=pn`, which fails on the released RTL: a `KEY1_CONTROL` write behind a waiting `KEY0_CONTROL` write, a `WINDOW` read of another lane and an `ID` read were answered after 3,888 to 3,906 core cycles, against the Interface's "Writes to the other slot and agreement writes do not wait for it" |
+| A window move's check against the waiting writes counts its offsets from the oldest waiting write's `rd_ptr`, and a further key write replaces a parked one whose generation is still in use (`rro_lane`, `rro_lane_key`) | The testbench's cases in `test=slots` and `test=pn`, which fail on commit 92d4595: a record whose write waited while a later move passed it left as `MOVED` with its SN plus 512, and a third `KEY0_CONTROL` write, an `ID` read and a `WINDOW` read of another lane were answered after 330 to 346 core cycles, once a record had filled the hole that held the second write |
 | Every reset synchronizer asserts and releases through two flip-flops of its own clock (`rro_reset_sync`), and the dividers' hold waits 14 root cycles (`rro_clocks`) | `make reset-assert`, which fails on the released RTL: the four reset synchronizers were asserted asynchronously, so a domain that reads another domain's reset (the egress and ingress core cones, the quarter registers) could see its fall on either side of a shared edge and lose an accepted record. With synchronous assertion the divided clocks reached the root rate before the quarter registers had been reset, which `test=resetlen` showed; the longer hold mends it |
 
 ## Building and testing
@@ -67,7 +68,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench, synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL, a four-state reset check on the RTL and on both routed netlists, the reset-assertion check (`make reset-assert`, which fails on a flip-flop with an asynchronous set or reset and on a reset pin that reaches anything but a synchronizer's first stage, and `make reset-assert-bad`, which sees it fail on the asynchronously asserted synchronizer) and a scan-shift run through every chain. `.ci/run` calls it and then runs the sign-off command on the design, the bench, coverage and mutants, and its early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, outside CI.
+It runs the testbench, synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL (and of a lane netlist with one output buffer turned into an inverter, which must come out not equivalent), a four-state reset check on the RTL and on both routed netlists, the reset-assertion check (`make reset-assert`, which fails on a flip-flop with an asynchronous set or reset and on a reset pin that reaches anything but a synchronizer's first stage, and `make reset-assert-bad`, which sees it fail on the asynchronously asserted synchronizer) and a scan-shift run through every chain. `.ci/run` calls it and then runs the sign-off command on the design, the bench, coverage and mutants, and its early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, outside CI, and `make bench-misses` runs the testbench's listed misses, which fail until their defect is mended (`test=lostruns`, the throughput past runs of 32 or more lost SNs).
+
+The lane's signal pins and its slow and fast views are frozen in the lane plan (flow/rro_lane/pin_positions.tcl, flow/rro_top/lane_ss.lib and lane_ff.lib, written by scripts/lane_plan.py from the lane of run rro_lane_mends). The lane's floorplan places its pins from the plan, and the top is placed, clocked and routed against the plan's views, so that a lane laid out again moves neither its abstract nor the top's layout. The top's skew stage, ECO and final stage, and the sign-off, time it against the lane's own views. `make lane-plan LANE_PLAN_RUN=name` renews the plan from the routed lane in build/, and `make lane-plan-bad` sees the generator refuse a pin without a location.
 
 The gate comparison (`make gate-compare`) simulates the RTL beside release 1.0's RTL, a generated copy in tests/fixtures/rtl_release_1_0 made by tests/gate_compare/make_reference.py from commit 10f9580, and compares every output of the top at every `clk_root` edge over eight random seeds and a PN sweep. `make gate-compare-bad` applies each tests/cases/gate_compare_*.patch and passes only if every patched copy stops on a mismatch. Both ran in CI, and the comparison ran as an extra bench in the top's sign-off, up to commit 5ea586d (the design of release 1.1). The throughput, key-write and reset-assertion mends after it change the cycles of the ports by design (a configuration write is answered a cycle later, window moves release records sooner, and each reset asserts through its synchronizer), so the comparison now stops at the first configuration write's answer. It stays in tests/gate_compare, outside CI and the sign-off, and runs at commit 5ea586d.
 
