@@ -121,7 +121,7 @@ The top's failed items::
     FAIL  levels       0 of 1 items passed, 0 s
             fail rro_lane: no run of its own has judged this GDS
 
-The mutant draw is drawn anew for the changed RTL. Its survivors are 4 (the clock gate enable of entry 1 of ``u_lane_1``'s decision queue stuck at 1, so the entry is clocked in cycles where it loads its own value), 13 (a PN window word's gate clocked on the falling edge), 20 (the root reset synchronizer's bypass select inverted), 21 (the idle flag kept with only the egress term) and 26 (one comparator of the PN clear range with the start's low bit at 0). 4, 21 and 26 are equivalent by reasoning and not proved, and 13 and 20 change clock or test pins that no run observes, so no testbench case was written for them. The draw stands in signoff/pending, and the top has not been run whole again with the row. In control logic the draw caught 15 of 20 (bar 14). Its survivors there are 91, 97, 99 and 108, as in earlier draws, and 103 (the new move check inverted in ``u_lane_3``), which the window-move case on tid 3 now catches. Both runs used the testbench of commit 45b0801, before that case.
+The mutant draw is drawn anew for the changed RTL. Its survivors are 4 (the clock gate enable of entry 1 of ``u_lane_1``'s decision queue stuck at 1, so the entry is clocked in cycles where it loads its own value), 13 (a PN window word's gate clocked on the falling edge), 20 (the root reset synchronizer's bypass select inverted), 21 (the idle flag kept with only the egress term) and 26 (one comparator of the PN clear range with the start's low bit at 0). 4, 21 and 26 are equivalent by reasoning and not proved, and 13 and 20 change clock or test pins that no run observes, so no testbench case was written for them. The draw stands in signoff/pending, and the top has not been run whole again with the row. In control logic the draw caught 15 of 20 (bar 14). Its survivors there are 91, 97, 99 and 108, as in earlier draws, and 103 (the new move check inverted in ``u_lane_3``), which the window-move case on tid 3 now catches. Both runs used the testbench of commit 45b0801, before that case. With the case and the pending row, CI's step of the top (``signoff run signoff/rro_top.toml --only lock,design,bench,coverage,mutants``) ran at commit 9a8fa14 and said SIGNOFF PARTIAL with the mutant draw open: 25 of 30 over all modules and 16 of 20 in control logic, with 103 caught, and the twelve runs took 59 s.
 
 The lane's report under build/signoff was written again between 09:12 and 09:52 by a second lane run, while the top ran from 09:05; where that run came from was not traced. The report says SIGNOFF PASS on the same GDS and RTL, and ``signoff run signoff/rro_top.toml --only levels`` afterwards passed (SIGNOFF PARTIAL, as with every ``--only`` run).
 

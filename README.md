@@ -34,7 +34,7 @@ The rows give the figures of the current design, from the sign-off runs rro_lane
 | Top die area | at most 124,071.1 um2 | 122,787 um2 | sign-off, rro_top_window_key |
 | Lane starting utilization | 68% | 67.4% | floorplan, `make check-floorplan` |
 | Channels between lanes | at most 12 um | 10.8 um | floorplan, `make check-floorplan` |
-| Mutants caught by the testbench, top draw | 26 of 30, 14 of 20 in control logic | 25 of 30 (pending), 15 of 20 in control logic | sign-off, rro_top_window_key |
+| Mutants caught by the testbench, top draw | 26 of 30, 14 of 20 in control logic | 25 of 30 (pending), 15 of 20 in control logic; 16 of 20 with the window-move case on tid 3 | sign-off, rro_top_window_key; the same checks alone at 9a8fa14 |
 | Mutants caught by the testbench, lane draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off, rro_lane_window_key |
 | Twelve testbench runs | under 40 s together | lane 51 s, top 59 s (beside the sign-off's other checks) | sign-off bench check, rro_lane_window_key and rro_top_window_key |
 | Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | 128.10 mW | sign-off, rro_top_window_key |
