@@ -71,7 +71,9 @@ module rro_lane
   logic timeout_run;
   logic [1:0] open_status;
   logic [SN_BITS-1:0] rd_ptr;
+  logic [SN_BITS-1:0] walk_ptr;
   logic [WINDOW_DEPTH-1:0] seq_bits;
+  logic [WINDOW_DEPTH/GATE_WORD-1:0] seq_words_open;
 
   // key slots
   logic [1:0] key_valid;
@@ -179,6 +181,7 @@ module rro_lane
   logic s3_same_set;
   logic s3_waiting;
   logic s3_passes;
+  logic s3_move_ok;
 
   // stalls known from registers
   logic waiter_valid;
@@ -190,7 +193,6 @@ module rro_lane
 
   logic waiter_full;
   logic waiter_deferred_q;
-  logic [SN_BITS-1:0] wait_floor;
   logic passes_waiter;
 
   assign hold = waiter_full | waiter_deferred_q | dec_full | !region_room | flush_wait;
@@ -201,6 +203,8 @@ module rro_lane
   logic [PN_BITS-1:0] src_pn;
   logic [1:0] src_key;
   logic src_hit0;
+  logic src_unread;
+  logic head_unread;
   logic src_hit1;
   logic src_slot_key;
   logic [PN_BITS-1:0] src_top;
@@ -233,9 +237,10 @@ module rro_lane
   assign src_floor = src_slot_key ? key_floor[1] : key_floor[0];
   assign src_pn_bit = src_slot_key ? key_seen[1][src_pn[PN_SLOT_BITS-1:0]] : key_seen[0][src_pn[PN_SLOT_BITS-1:0]];
 
-  // a set bit counts only while no older record can own the slot
-  assign src_lead = src_sn - rd_ptr;
-  assign src_seen = seq_bits[src_sn[SLOT_BITS-1:0]] && src_lead < DEPTH_SN;
+  // a set bit is the record's own while the SN lies less than a window past the walk and the slot's
+  // descriptor is not on its way out
+  assign src_lead = src_sn - walk_ptr;
+  assign src_seen = seq_bits[src_sn[SLOT_BITS-1:0]] && src_lead < DEPTH_SN && !src_unread;
 
   // PN against the key's top now and against the record ahead, which may raise it
   assign top_minus = {1'b0, src_top} - {1'b0, src_pn};
@@ -258,7 +263,6 @@ module rro_lane
   // offsets against every win_start that stage 3 can meet, so the loop holds no subtraction
   logic [SN_BITS-1:0] jump_target;
   logic [SLOT_BITS-1:0] seq_set_slot;
-  logic [SN_BITS-1:0] rd_next;
   logic [SN_BITS-1:0] src_base;
   logic [SN_BITS-1:0] src_jump_base;
   logic [3:0][SN_BITS-1:0] base_offset;
@@ -274,6 +278,7 @@ module rro_lane
   logic src_same_set;
   logic src_waiting;
   logic src_passes;
+  logic src_move_ok;
 
   assign jump_target = s3_bar ? s3_sn : s3_sn - SN_BITS'(win_size) + SN_BITS'(1);
   assign src_base = src_sn - win_start;
@@ -294,8 +299,8 @@ module rro_lane
     end
   end
 
-  assign src_write_lead = src_sn - rd_next;
-  assign src_wait = src_write_lead >= DEPTH_SN;
+  assign src_write_lead = src_sn - walk_ptr;
+  assign src_wait = src_write_lead >= DEPTH_SN || src_unread;
   assign src_same_set = src_sn == s3_sn;
 
   logic s3_done;
@@ -350,6 +355,7 @@ module rro_lane
       s3_same_set <= 1'b0;
       s3_waiting <= 1'b0;
       s3_passes <= 1'b0;
+      s3_move_ok <= 1'b0;
     end else if (s3_load || refresh) begin
       s3_known <= src_hit0 | src_hit1;
       s3_slot_key <= src_slot_key;
@@ -373,6 +379,7 @@ module rro_lane
       s3_same_set <= src_same_set;
       s3_waiting <= src_waiting;
       s3_passes <= src_passes;
+      s3_move_ok <= src_move_ok;
     end
   end
 
@@ -419,8 +426,10 @@ module rro_lane
   logic jumped_q;
   logic cfg_moved_q;
   logic [1:0] step_next;
-  logic movable_now;
-  logic movable_next;
+  logic scan_ok;
+  logic scan_ok_next;
+  logic move_now;
+  logic move_next;
   logic scan_step;
   logic skip;
   logic advance;
@@ -428,10 +437,11 @@ module rro_lane
   logic run_after_scan;
   logic [1:0] step_status;
 
+  // the bit at win_start is its own only while win_start lies less than a window past the walk,
+  // known from flags of the previous cycle
   assign head = seq_bits[win_start[SLOT_BITS-1:0]];
-  // win_start - rd_ptr below WINDOW_DEPTH, from flags of the previous cycle
-  assign gap_base = win_start - rd_next;
-  assign jump_gap = jump_target - rd_next;
+  assign gap_base = win_start - walk_ptr;
+  assign jump_gap = jump_target - walk_ptr;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -443,12 +453,17 @@ module rro_lane
   end
 
   assign step_next = step_q + 2'd1;
-  assign movable_now = !cfg_moved_q && (jumped_q ? jump_gap_ok_q[0] : gap_ok_q[step_q]);
-  assign movable_next = !cfg_moved_q && (jumped_q ? jump_gap_ok_q[1] : gap_ok_q[step_next]);
-  assign scan_step = enabled && movable_now && head && region_room && !cfg_go;
-  assign skip = enabled && movable_now && !head && timer_expired && held && !moved_q && !waiter_valid && region_room && !cfg_go;
+  assign scan_ok = !cfg_moved_q && (jumped_q ? jump_gap_ok_q[0] : gap_ok_q[step_q]);
+  assign scan_ok_next = !cfg_moved_q && (jumped_q ? jump_gap_ok_q[1] : gap_ok_q[step_next]);
+
+  // a record's or a BAR's move acts from a start within a window of the walk, or when its new start
+  // lies less than 2,048 past the walk
+  assign move_now = scan_ok || s3_move_ok;
+  assign move_next = scan_ok_next || s3_move_ok;
+  assign scan_step = enabled && scan_ok && head && region_room && !cfg_go;
+  assign skip = enabled && scan_ok && !head && timer_expired && held && !moved_q && !waiter_valid && region_room && !cfg_go;
   assign advance = scan_step | skip;
-  assign scan_hole = enabled && movable_now && !head && !skip && !cfg_go;
+  assign scan_hole = enabled && scan_ok && !head && !skip && !cfg_go;
   assign run_after_scan = skip || (timeout_run && !scan_hole);
   assign step_status = run_after_scan ? PASS_TIMEOUT : PASS_IN_ORDER;
 
@@ -486,7 +501,7 @@ module rro_lane
     .old(now_old),
     .at_start(now_at_start),
     .in_window(now_in),
-    .movable(movable_now),
+    .movable(move_now),
     .status(now_status),
     .accept(now_accept),
     .jump(now_jump),
@@ -504,7 +519,7 @@ module rro_lane
     .old(next_old),
     .at_start(next_at_start),
     .in_window(next_in),
-    .movable(movable_next),
+    .movable(move_next),
     .status(next_status),
     .accept(next_accept),
     .jump(next_jump),
@@ -567,9 +582,9 @@ module rro_lane
 
   assign s3_gen = s3_slot_key ? key_gen[1] : key_gen[0];
 
-  // waiting writes, oldest first, each with rd_ptr as it was when the record waited
+  // waiting writes, oldest first
   localparam int WAIT_DEPTH = 12;
-  localparam int WAIT_WIDTH = SN_BITS + TAG_BITS + SN_BITS + 2;
+  localparam int WAIT_WIDTH = TAG_BITS + SN_BITS + 2;
 
   logic wait_open;
   logic [WAIT_DEPTH-1:0] wait_valid;
@@ -585,7 +600,7 @@ module rro_lane
   logic waiter_ready;
   logic waiter_write;
 
-  assign wait_push = {rd_ptr, s3_tag, s3_sn, s3_slot_key, s3_gen};
+  assign wait_push = {s3_tag, s3_sn, s3_slot_key, s3_gen};
 
   rro_lane_queue #(
     .WIDTH(WAIT_WIDTH),
@@ -610,9 +625,10 @@ module rro_lane
 
   assign waiter_valid = wait_valid[0];
   assign waiter_full = wait_valid[WAIT_DEPTH-1];
-  assign {wait_floor, wait_tag, wait_sn, wait_slot, wait_gen} = wait_entry[0];
+  assign {wait_tag, wait_sn, wait_slot, wait_gen} = wait_entry[0];
 
-  // the head's slot is free once rd_ptr is within a window of it, known a cycle late
+  // the head's slot is free once the walk is within a window of it and the slot's descriptor has been read,
+  // known a cycle late
   always_comb begin
     if (waiter_write ? wait_valid[1] : wait_valid[0]) begin
       wait_next_sn = waiter_write ? wait_entry[1][SN_BITS+1:2] : wait_sn;
@@ -625,7 +641,7 @@ module rro_lane
     if (!rst_n) begin
       head_ok_q <= 1'b0;
     end else begin
-      head_ok_q <= wait_next_sn - rd_ptr < DEPTH_SN;
+      head_ok_q <= wait_next_sn - walk_ptr < DEPTH_SN && !head_unread;
     end
   end
 
@@ -642,9 +658,7 @@ module rro_lane
     end
   end
 
-  // a record may pass a waiting one, and the window may not. Every waiting SN
-  // lies at least a window beyond the head's rd_ptr, or beyond rd_ptr for a
-  // record that waits from this cycle
+  // a record may pass a waiting one, and the window may not
   assign passes_waiter = waiter_valid && s3_passes;
 
   // a record whose SN waits is a duplicate
@@ -744,6 +758,7 @@ module rro_lane
   logic cfg_moves;
   logic cfg_ready_to_apply;
   logic [SN_BITS-1:0] cfg_target;
+  logic cfg_move_ok_q;
   logic unused_cfg;
 
   assign cfg_take = cfg_valid & cfg_ready_q;
@@ -777,10 +792,19 @@ module rro_lane
   assign cfg_moves = cfg_bar_move | cfg_flush;
   assign cfg_target = cfg_flush ? win_start + DEPTH_SN : agree_start;
 
+  // as a record's move, from the previous cycle's walk and with room for the scanner's advance since
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_move_ok_q <= 1'b0;
+    end else begin
+      cfg_move_ok_q <= cfg_target - walk_ptr < SN_BITS'(2044) && !agree_take;
+    end
+  end
+
   // an enable waits for every check
   always_comb begin
     if (cfg_moves) begin
-      cfg_ready_to_apply = movable_now && region_room;
+      cfg_ready_to_apply = (scan_ok || cfg_move_ok_q) && region_room;
     end else if (cfg_open) begin
       cfg_ready_to_apply = release_drained && &key_checks_clear;
     end else begin
@@ -956,14 +980,14 @@ module rro_lane
     end
   end
 
-  // held records lie from win_start up to rd_ptr + WINDOW_DEPTH
+  // held records lie from win_start up to walk_ptr + WINDOW_DEPTH
   logic [WINDOW_DEPTH-1:0] held_mask;
 
   rro_lane_range #(
     .BITS(SLOT_BITS)
   ) u_held_range (
     .start(win_start[SLOT_BITS-1:0]),
-    .stop(rd_ptr[SLOT_BITS-1:0]),
+    .stop(walk_ptr[SLOT_BITS-1:0]),
     .equal_full(1'b1),
     .mask(held_mask)
   );
@@ -980,7 +1004,7 @@ module rro_lane
       if (!rst_n) begin
         held_group[g] <= 1'b0;
       end else begin
-        held_group[g] <= movable_now && |held_bits[g*32 +: 32];
+        held_group[g] <= scan_ok && |held_bits[g*32 +: 32];
       end
     end
   end
@@ -1026,16 +1050,32 @@ module rro_lane
 
   assign src_bar = refresh ? s3_bar : s2_bar;
 
-  logic [SN_BITS-1:0] floor_sn;
-  logic [SN_BITS-1:0] floor_lead;
-  logic [SN_BITS-1:0] floor_offset;
+  // a move's new win_start against every waiting SN and the record in stage 3, which may wait from this cycle.
+  // Both lie less than 2,048 past the window start that the move leaves, and a waiting SN less than a window
+  logic [SN_BITS-1:0] src_target;
+  logic [WAIT_DEPTH:0][SN_BITS-1:0] pass_offset;
+  logic [WAIT_DEPTH:0] pass_any;
 
-  // every waiting SN lies at least a window beyond floor_sn. A record that can move the window lies less than
-  // 2,048 + 2 x WINDOW_DEPTH beyond it, so the offset does not wrap, unless rd_ptr has passed the bound and every move waits
-  assign floor_sn = waiter_valid ? wait_floor : rd_ptr;
-  assign floor_lead = rd_ptr - floor_sn;
-  assign floor_offset = src_sn - floor_sn;
-  assign src_passes = floor_lead >= DEPTH_SN || (src_bar ? floor_offset > DEPTH_SN : floor_offset >= DEPTH_SN + SN_BITS'(win_size));
+  assign src_target = src_bar ? src_sn : src_sn - SN_BITS'(win_size) + SN_BITS'(1);
+
+  // a move may take win_start at most 2,047 past the walk, so that no SN in reach of the window wraps against it
+  assign src_move_ok = src_target - walk_ptr < SN_BITS'(2048);
+
+  always_comb begin
+    for (int w = 0; w < WAIT_DEPTH; w++) begin
+      pass_offset[w] = src_target - wait_entry[w][SN_BITS+1:2];
+      pass_any[w] = wait_valid[w];
+    end
+    pass_offset[WAIT_DEPTH] = src_target - s3_sn;
+    pass_any[WAIT_DEPTH] = s3_valid && s3_wait;
+    src_passes = 1'b0;
+    for (int w = 0; w <= WAIT_DEPTH; w++) begin
+      if (pass_any[w] && !pass_offset[w][SN_BITS-1] && pass_offset[w] != '0) begin
+        src_passes = 1'b1;
+      end
+    end
+  end
+
   assign gate_record = refresh | s2_valid;
   assign gate_wait = try_decide & s3_wait;
 
@@ -1134,7 +1174,8 @@ module rro_lane
     .set_slot(seq_set_slot),
     .clear_en(seq_clear),
     .clear_slot(seq_clear_slot),
-    .bits(seq_bits)
+    .bits(seq_bits),
+    .words_open(seq_words_open)
   );
 
   // PN state of the record's key slot
@@ -1252,6 +1293,7 @@ module rro_lane
     .scan_en(scan_en),
     .region_push_may(region_open),
     .seq_bits(seq_bits),
+    .words_open(seq_words_open),
     .win_start(win_start),
     .open_status(open_status),
     .load(cfg_go & cfg_open),
@@ -1271,7 +1313,9 @@ module rro_lane
     .clear_slot(seq_clear_slot),
     .clear_may(seq_clear_may),
     .rd_ptr(rd_ptr),
-    .rd_next(rd_next),
+    .walk_ptr(walk_ptr),
+    .query_slot({wait_next_sn[SLOT_BITS-1:0], src_sn[SLOT_BITS-1:0]}),
+    .query_unread({head_unread, src_unread}),
     .region_room(region_room),
     .moved(release_moved),
     .moved_may(moved_may),

@@ -9,6 +9,7 @@ module rro_lane_release
   input  logic scan_en,
   input  logic region_push_may,
   input  logic [WINDOW_DEPTH-1:0] seq_bits,
+  input  logic [WINDOW_DEPTH/GATE_WORD-1:0] words_open,
   input  logic [SN_BITS-1:0] win_start,
   input  logic [1:0] open_status,
   input  logic load,
@@ -28,14 +29,16 @@ module rro_lane_release
   output logic [SLOT_BITS-1:0] clear_slot,
   output logic [WINDOW_DEPTH/GATE_WORD-1:0] clear_may,
   output logic [SN_BITS-1:0] rd_ptr,
-  output logic [SN_BITS-1:0] rd_next,
+  output logic [SN_BITS-1:0] walk_ptr,
+  input  logic [1:0][SLOT_BITS-1:0] query_slot,
+  output logic [1:0] query_unread,
   output logic region_room,
   output logic moved,
   output logic moved_may,
   output logic drained
 );
 
-  localparam int GROUP = 32;
+  localparam int GROUP = GATE_WORD;
   localparam int GROUP_BITS = 5;
   localparam int LOOK = 2 * GROUP;
   localparam int LOOK_BITS = 6;
@@ -44,11 +47,11 @@ module rro_lane_release
   localparam int REGION_DEPTH = 16;
   localparam int REGION_BITS = SN_BITS + 2;
   localparam int GROUPS = WINDOW_DEPTH / GROUP;
-  localparam logic [SN_BITS-1:0] DEPTH_SN = SN_BITS'(WINDOW_DEPTH);
-  localparam logic [SN_BITS-1:0] LOOK_LEAD = SN_BITS'(WINDOW_DEPTH - LOOK);
 
   logic [SN_BITS-1:0] release_ptr;
   logic [SN_BITS-1:0] release_next;
+  logic clear_valid_q;
+  logic [SLOT_BITS-1:0] clear_slot_q;
 
   // regions of the window start's passage, oldest first
   logic [REGION_DEPTH-1:0] region_valid;
@@ -80,37 +83,72 @@ module rro_lane_release
     .entry(region_entry)
   );
 
-  // a slot beyond rd_ptr + WINDOW_DEPTH may still hold an older record, so the
-  // walk looks two groups ahead only where every slot of them is clear of that
-  logic [SN_BITS-1:0] lead;
-  logic slot_ok;
-  logic look_ok;
+  // every set bit belongs to an SN from release_ptr up to a window beyond it, since a record sets its bit only
+  // inside that span and the walk clears each bit that it pushes
+  localparam int GROUP_SELECT = $clog2(GROUPS);
+  localparam int SPAN_BITS = SLOT_BITS + 1;
+
   logic [GROUP_BITS-1:0] offset;
-  logic [$clog2(GROUPS)-1:0] group;
-  logic [$clog2(GROUPS)-1:0] group_next;
+  logic [GROUP_SELECT-1:0] group;
   logic [SN_BITS-1:0] base;
   logic [SN_BITS-GROUP_BITS-1:0] high;
-  logic [2:0][SN_BITS-GROUP_BITS-1:0] high_step;
+
+  assign offset = release_ptr[GROUP_BITS-1:0];
+  assign group = release_ptr[SLOT_BITS-1:GROUP_BITS];
+  assign high = release_ptr[SN_BITS-1:GROUP_BITS];
+  assign base = {high, {GROUP_BITS{1'b0}}};
+
+  // groups that may hold a set bit, from last cycle's bits and the words that it could write, and for each
+  // group the first later one of them, so that the walk finds its far group by a register read
+  logic [GROUPS-1:0] any_next;
+  logic [GROUPS-1:0] group_any;
+  logic [GROUPS-1:0][GROUP_SELECT-1:0] far_next;
+  logic [GROUPS-1:0][GROUP_SELECT-1:0] far_table;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      any_next[g] = |seq_bits[g*GROUP +: GROUP] || words_open[g];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      far_next[g] = GROUP_SELECT'(g);
+      for (int d = GROUPS - 1; d >= 1; d--) begin
+        if (any_next[(g + d) % GROUPS]) begin
+          far_next[g] = GROUP_SELECT'((g + d) % GROUPS);
+        end
+      end
+    end
+  end
+
+  // no reset: both load every cycle, from bits that the reset clears
+  always_ff @(posedge clk) begin
+    group_any <= any_next;
+    far_table <= far_next;
+  end
+
+  // the walk looks at the rest of its own group and at the first later group that may hold a set bit
+  logic far_found;
+  logic [GROUP_SELECT-1:0] far_distance;
+  logic [GROUP_SELECT-1:0] far_group;
+  logic [GROUP-1:0] far_bits;
   logic [LOOK-1:0] look;
   logic [LOOK-1:0] look_mask;
 
-  assign lead = release_ptr - rd_ptr;
-  assign slot_ok = lead < DEPTH_SN;
-  assign look_ok = lead < LOOK_LEAD;
-  assign offset = release_ptr[GROUP_BITS-1:0];
-  assign group = release_ptr[SLOT_BITS-1:GROUP_BITS];
-  assign group_next = group + 1'b1;
-  assign high = release_ptr[SN_BITS-1:GROUP_BITS];
-  assign base = {high, {GROUP_BITS{1'b0}}};
-  assign look = {seq_bits[group_next * GROUP +: GROUP], seq_bits[group * GROUP +: GROUP]};
+  assign far_group = far_table[group];
+  assign far_found = far_group != group;
+  assign far_distance = far_group - group;
+  assign far_bits = seq_bits[far_group * GROUP +: GROUP];
+  assign look = {far_bits, seq_bits[group * GROUP +: GROUP]};
+
+  // the slot pushed in the last cycle clears only now, and a pointer at a group's base would see it a window on
+  logic stale_far;
+
+  assign stale_far = clear_valid_q && offset == '0 && far_distance == GROUP_SELECT'(GROUPS - 1);
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      high_step[k] = high + (SN_BITS - GROUP_BITS)'(k);
-    end
     for (int l = 0; l < LOOK; l++) begin
-      look_mask[l] = look_ok ? l >= int'(offset) : l == int'(offset) && slot_ok;
+      look_mask[l] = (l >= GROUP && far_found) || (l < GROUP && l >= int'(offset));
     end
+    look_mask[LOOK-1] = !stale_far;
   end
 
   // first set slot from the pointer on, by bytes
@@ -146,6 +184,19 @@ module rro_lane_release
   assign found = |byte_any;
   assign index = {first_byte, byte_first[first_byte]};
 
+  // the set slot from the group's base, and the high SN bits of the own and the far group and of those after them
+  logic [SPAN_BITS-1:0] index_span;
+  logic [SN_BITS-GROUP_BITS-1:0] high_far;
+  logic [SN_BITS-GROUP_BITS-1:0] high_far_after;
+  logic [SN_BITS-GROUP_BITS-1:0] high_after;
+  logic [SN_BITS-1:0] span_end;
+
+  assign index_span = index[LOOK_BITS-1] ? {1'b0, far_distance, index[GROUP_BITS-1:0]} : SPAN_BITS'(index[GROUP_BITS-1:0]);
+  assign high_far = high + (SN_BITS - GROUP_BITS)'(far_distance);
+  assign high_far_after = high_far + (SN_BITS - GROUP_BITS)'(1);
+  assign high_after = high + (SN_BITS - GROUP_BITS)'(1);
+  assign span_end = far_found ? SN_BITS'({far_distance, {GROUP_BITS{1'b0}}}) + SN_BITS'(GROUP) : SN_BITS'(WINDOW_DEPTH);
+
   // the first two regions, or the open one from win_start, from the group's base
   logic [SN_BITS-1:0] limit_second;
   logic [SN_BITS-1:0] from_base_first;
@@ -165,12 +216,12 @@ module rro_lane_release
   logic push;
   logic [1:0] status;
 
-  assign hit = found && SN_BITS'(index) < from_base_second;
+  assign hit = found && SN_BITS'(index_span) < from_base_second;
 
   always_comb begin
     blocked = 1'b0;
     for (int p = 0; p < PENDING; p++) begin
-      if (pending_valid[p] && pending_sn[p] - base == SN_BITS'(index)) begin
+      if (pending_valid[p] && pending_sn[p] - base == SN_BITS'(index_span)) begin
         blocked = 1'b1;
       end
     end
@@ -182,35 +233,56 @@ module rro_lane_release
   logic [SN_BITS-1:0] release_sn;
 
   assign push = hit && !blocked && !release_valid[RELEASE_DEPTH-1];
-  assign status = SN_BITS'(index) < from_base_first ? status_first : status_second;
-  assign release_sn = {high_step[index[LOOK_BITS-1]], index[GROUP_BITS-1:0]};
+  assign status = SN_BITS'(index_span) < from_base_first ? status_first : status_second;
+  assign release_sn = {index[LOOK_BITS-1] ? high_far : high, index[GROUP_BITS-1:0]};
 
-  // up to the next set slot, past it once it is pushed, else as far as the look
-  // reaches, and never past the second region's end
-  logic [LOOK_BITS:0] position;
+  // up to the next set slot, past it once it is pushed, else to the end of the far group or a window on,
+  // and never past the second region's end. Each bound is compared with the slot and the slot after it
+  logic [SN_BITS-1:0] first_before;
+  logic [SN_BITS-1:0] second_before;
+  logic first_at;
+  logic first_after;
+  logic second_at;
+  logic second_after;
   logic capped;
+  logic [GROUP_BITS:0] low_next;
+  logic [SN_BITS-GROUP_BITS-1:0] high_hit;
+  logic [SN_BITS-GROUP_BITS-1:0] high_hit_after;
+
+  assign first_before = from_base_first - SN_BITS'(1);
+  assign second_before = from_base_second - SN_BITS'(1);
+  assign first_at = from_base_first <= SN_BITS'(index_span);
+  assign first_after = from_base_first == '0 || first_before <= SN_BITS'(index_span);
+  assign second_at = from_base_second <= SN_BITS'(index_span);
+  assign second_after = from_base_second == '0 || second_before <= SN_BITS'(index_span);
+
+  assign capped = !hit && span_end >= from_base_second;
 
   always_comb begin
     if (hit) begin
-      position = {1'b0, index} + (LOOK_BITS + 1)'(push);
-    end else if (look_ok) begin
-      position = (LOOK_BITS + 1)'(LOOK);
+      region_pop = region_valid[0] && (push ? first_after : first_at);
+      region_pop_second = region_valid[1] && (push ? second_after : second_at);
     end else begin
-      position = (LOOK_BITS + 1)'(offset) + (LOOK_BITS + 1)'(slot_ok);
+      region_pop = region_valid[0] && from_base_first <= span_end;
+      region_pop_second = region_valid[1] && from_base_second <= span_end;
     end
   end
 
-  assign capped = !hit && SN_BITS'(position) >= from_base_second;
-  assign region_pop = region_valid[0] && from_base_first <= SN_BITS'(position);
-  assign region_pop_second = region_valid[1] && from_base_second <= SN_BITS'(position);
+  assign low_next = {1'b0, index[GROUP_BITS-1:0]} + (GROUP_BITS + 1)'(push);
+  assign high_hit = index[LOOK_BITS-1] ? high_far : high;
+  assign high_hit_after = index[LOOK_BITS-1] ? high_far_after : high_after;
 
   always_comb begin
     if (load) begin
       release_next = load_sn;
     end else if (capped) begin
       release_next = limit_second;
+    end else if (hit) begin
+      release_next = {low_next[GROUP_BITS] ? high_hit_after : high_hit, low_next[GROUP_BITS-1:0]};
+    end else if (far_found) begin
+      release_next = {high_far_after, {GROUP_BITS{1'b0}}};
     end else begin
-      release_next = {high_step[position[LOOK_BITS:GROUP_BITS]], position[GROUP_BITS-1:0]};
+      release_next = base + SN_BITS'(WINDOW_DEPTH);
     end
   end
 
@@ -283,23 +355,45 @@ module rro_lane_release
     .entry(read_entry)
   );
 
-  assign clear_en = read_done;
-  assign clear_slot = read_entry[0][SLOT_BITS-1:0];
+  // a pushed slot's bit clears in the next cycle, in the word of the own or the far group
 
-  // bitmap words that the next cycle's clear can touch: the read at the head, the one behind
-  // it and a release granted now
-  localparam int GATE_WORD_BITS = $clog2(GATE_WORD);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_valid_q <= 1'b0;
+    end else begin
+      clear_valid_q <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_slot_q <= release_sn[SLOT_BITS-1:0];
+  end
+
+  assign clear_en = clear_valid_q;
+  assign clear_slot = clear_slot_q;
 
   always_comb begin
     clear_may = '0;
-    if (read_valid[0]) begin
-      clear_may[read_entry[0][SLOT_BITS-1:GATE_WORD_BITS]] = 1'b1;
+    clear_may[group] = group_any[group];
+    if (far_found) begin
+      clear_may[far_group] = 1'b1;
     end
-    if (read_valid[1]) begin
-      clear_may[read_entry[1][SLOT_BITS-1:GATE_WORD_BITS]] = 1'b1;
-    end
-    if (rel_valid_q) begin
-      clear_may[rel_sn[SLOT_BITS-1:GATE_WORD_BITS]] = 1'b1;
+  end
+
+  // slots whose descriptor is released and not yet read
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      query_unread[q] = 1'b0;
+      for (int r = 0; r < RELEASE_DEPTH; r++) begin
+        if (release_valid[r] && release_entry[r][SLOT_BITS+1:2] == query_slot[q]) begin
+          query_unread[q] = 1'b1;
+        end
+      end
+      for (int r = 0; r < READ_DEPTH; r++) begin
+        if (read_valid[r] && read_entry[r][SLOT_BITS-1:0] == query_slot[q]) begin
+          query_unread[q] = 1'b1;
+        end
+      end
     end
   end
 
@@ -316,7 +410,7 @@ module rro_lane_release
     end
   end
 
-  assign rd_next = load ? load_sn : oldest;
+  assign walk_ptr = release_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -324,7 +418,7 @@ module rro_lane_release
       rel_valid_q <= 1'b0;
       region_room <= 1'b1;
     end else begin
-      rd_ptr <= rd_next;
+      rd_ptr <= load ? load_sn : oldest;
       rel_valid_q <= release_next_valid[0] & !read_next_valid[READ_DEPTH-1];
       region_room <= !region_next_valid[REGION_DEPTH-2];
     end
@@ -332,7 +426,7 @@ module rro_lane_release
 
   logic unused_queues;
 
-  assign unused_queues = ^{region_valid[REGION_DEPTH-1:4], region_entry[REGION_DEPTH-1:4], region_entry[3][REGION_BITS-1:2], region_entry[2][REGION_BITS-1:2], release_next_valid[RELEASE_DEPTH-1:1], release_entry[RELEASE_DEPTH-1:1], read_valid[READ_DEPTH-1:1], read_entry[READ_DEPTH-1:1]};
+  assign unused_queues = ^{region_valid[REGION_DEPTH-1:4], region_entry[REGION_DEPTH-1:4], region_entry[3][REGION_BITS-1:2], region_entry[2][REGION_BITS-1:2], release_next_valid[RELEASE_DEPTH-1:1]};
   assign moved = push && status == 2'(ST_MOVED);
   // the next cycle's status can be moved only from these, a configuration move or a record's jump,
   // after up to two regions leave

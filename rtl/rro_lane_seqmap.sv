@@ -11,7 +11,8 @@ module rro_lane_seqmap
   input  logic [SLOT_BITS-1:0] set_slot,
   input  logic clear_en,
   input  logic [SLOT_BITS-1:0] clear_slot,
-  output logic [WINDOW_DEPTH-1:0] bits
+  output logic [WINDOW_DEPTH-1:0] bits,
+  output logic [WINDOW_DEPTH/WORD-1:0] words_open
 );
 
   localparam int WORDS = WINDOW_DEPTH / WORD;
@@ -39,6 +40,8 @@ module rro_lane_seqmap
       word_open <= word_may;
     end
   end
+
+  assign words_open = word_open;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic clk_word;

@@ -33,11 +33,17 @@ module rro_xbar
     logic [7:0]            addr;
   } slot_t;
 
-  // bank (SN + lane) mod 8, pair above the bank bits, row from the top of the slot
+  // The bank and pair come from the SN's low four bits plus a weight for each row bit, so that records of one
+  // TID that lie a multiple of 16 or 64 SNs apart still spread over the banks and pairs. The row is the top of
+  // the slot
   function automatic slot_t slot_of(input logic [2:0] lane, input logic [SLOT_BITS-1:0] slot);
     slot_t place;
-    place.bank = slot[BANK_BITS-1:0] + BANK_BITS'(lane);
-    place.pair = (PAIRS_PER_BANK > 1) ? slot[BANK_BITS +: PAIR_BITS] : '0;
+    logic [8:0] wide;
+    logic [3:0] spread;
+    wide = 9'(slot);
+    spread = wide[3:0] + (wide[5] ? 4'd3 : 4'd0) + (wide[6] ? 4'd4 : 4'd0) + (wide[7] ? 4'd10 : 4'd0) + (wide[8] ? 4'd10 : 4'd0);
+    place.bank = spread[BANK_BITS-1:0] + BANK_BITS'(lane);
+    place.pair = (PAIRS_PER_BANK > 1) ? spread[BANK_BITS +: PAIR_BITS] : '0;
     place.addr = {lane, slot[SLOT_BITS-1 -: ROW_BITS]};
     return place;
   endfunction
