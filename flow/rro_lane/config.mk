@@ -35,5 +35,5 @@ export GPL_KEEP_OVERFLOW = 0
 export POST_CTS_TCL = $(FLOW_DIR)/rro_lane/post_cts.tcl
 
 # clock tree and repair margins
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 15
