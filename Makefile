@@ -67,7 +67,16 @@ bench-misses: $(BENCH_DIR)/obj/Vrro_tb
 	done; \
 	if [ -n "$$failed" ]; then echo "listed misses failing:$$failed"; exit 1; fi
 
-ci: test bench-bad reset-assert reset-assert-bad place final-rro_lane final-rro_top check-floorplan lane-plan-bad equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
+# the store's spread of SNs over banks and pairs, and the bank of SN[2:0] alone,
+# which must fail on distances that are multiples of 16
+store-spread:
+	python3 scripts/store_spread.py
+	if python3 scripts/store_spread.py 0 0 0 0 > build/store_spread_bad.log; then \
+	  echo "store spread check passed the bank of SN[2:0] alone"; exit 1; \
+	fi
+	grep -q "FAIL  store_spread" build/store_spread_bad.log
+
+ci: test bench-bad store-spread reset-assert reset-assert-bad place final-rro_lane final-rro_top check-floorplan lane-plan-bad equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
 
 # every level from its netlist to GDS and views, the sign-off command at
 # each level, lane first, and the project's own checks
@@ -81,4 +90,4 @@ signoff: handoff
 	signoff run signoff/rro_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) targets targets-bad equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
 
-.PHONY: floorplan place check-floorplan test bench-misses ci signoff
+.PHONY: floorplan place check-floorplan test bench-misses store-spread ci signoff
