@@ -1327,16 +1327,21 @@ module rro_tb;
 
     dispatcher_wait_case();
 
-    // eight tids on a diagonal, so that each round writes and then reads a single bank (bank (SN[2:0] + lane) mod 8,
-    // the two pairs of the bank by SN[3])
-    start_lanes(64, 0, 4, 7);
+    // Eight tids on a diagonal, so that each round writes and then reads a single bank. The bank also depends on
+    // SN[8:5], so each tid steps to its next SN on the round's bank, up to 8 on at a group of 32, with a win_size of
+    // 1 that releases every record as it arrives.
     for (int tid = 0; tid < LANES; tid++)
-      while ((stimulus.sn_next[tid] + tid) % 8 != 0)
-        stimulus.put(stimulus.next_record(tid));
+      restart_lane(tid, 1, int'(stimulus.sn_next[tid] % 4096), stimulus.lane_key[tid],
+        stimulus.pn_next[stimulus.lane_key[tid]]);
+    scanner_settled = 1;
     for (int round = 0; round < 96; round++)
-      for (int tid = 0; tid < LANES; tid++)
+      for (int tid = 0; tid < LANES; tid++) begin
+        while (store_bank(tid, int'(stimulus.sn_next[tid])) != round % 8)
+          stimulus.sn_next[tid]++;
         stimulus.put(stimulus.next_record(tid));
+      end
     drain();
+    scanner_settled = 0;
 
     move_past_waiting_write(0, 0);
     move_past_waiting_write(0, 1);
@@ -1347,6 +1352,15 @@ module rro_tb;
     for (int tid = 0; tid < LANES; tid++)
       check_window(tid);
   endtask
+
+  // store bank of a tid's SN
+  function automatic int store_bank(int tid, int sn);
+    logic [8:0] slot;
+    int spread;
+    slot = 9'(sn);
+    spread = (int'(slot[3:0]) + 3 * slot[5] + 4 * slot[6] + 10 * slot[7] + 10 * slot[8]) % 16;
+    return (spread % 8 + tid) % 8;
+  endfunction
 
   // Decisions of seven lanes wait at the dispatcher, which grants one a cycle, while tid 4 sends records in order.
   // Each of the seven holds every other SN of a full window, and each of its records moves the window onto a slot
