@@ -1652,6 +1652,11 @@ module rro_tb;
     move_rate("w64_moved", 1, 64, 2, 1);
     move_rate("w512_moved", 1, RM_DEPTH, 2, 1);
     move_rate("tids8_w1_gap8", LANES, 1, 8, 0);
+
+    // runs of lost SNs that the store's spread and the walk's reach keep at one record a core cycle
+    move_rate("w512_lost47", 1, RM_DEPTH, 48, 1, 1.0);
+    move_rate("w512_lost64", 1, RM_DEPTH, 65, 1, 1.0);
+    move_rate("w1_lost15", 1, 1, 16, 0, 1.0);
   endtask
 
   // Records that move the window past runs of 64 and 199 lost SNs with a win_size of 1, of 32 to 64 with a full
