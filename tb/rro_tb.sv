@@ -1343,6 +1343,8 @@ module rro_tb;
     drain();
     scanner_settled = 0;
 
+    unread_slot_case(2);
+
     move_past_waiting_write(0, 0);
     move_past_waiting_write(0, 1);
     move_past_waiting_write(3, 0);
@@ -1351,6 +1353,83 @@ module rro_tb;
     check_all_counters();
     for (int tid = 0; tid < LANES; tid++)
       check_window(tid);
+  endtask
+
+  // A released record of SN S waits behind a stalled egress, and a BAR brings S + 512 into the window. The record of
+  // S + 512 must wait for the read of S and leave after it with its own descriptor, and a copy of it sent meanwhile
+  // is a duplicate. Then, with the egress ready, S + 512 follows S at each distance up to 11 records, so that it also
+  // meets the cycle in which the walk has passed S and the slot's bit is still set.
+  task automatic unread_slot_case(int tid);
+    logic [127:0] records[$];
+    logic [127:0] unread;
+    logic [127:0] later;
+    logic [127:0] copy;
+    logic [31:0] window;
+    int start;
+    int read_pointer;
+    int id;
+    id = stimulus.lane_key[tid];
+    start = int'(stimulus.sn_next[tid] % 4096);
+    restart_lane(tid, 64, start, id, stimulus.pn_next[id]);
+
+    // in-order records behind a stalled egress
+    out_mode = 0;
+    for (int sn = start; sn < start + 40; sn++) begin
+      records.push_back(stimulus.make_record(tid, sn, stimulus.pn_next[id]++, id));
+      stimulus.put(records[$]);
+    end
+    wait_sent();
+    step(40);
+    read_register(lane_base(tid) + LANE_WINDOW, window);
+    read_pointer = int'(window[27:16]);
+    if (int'(window[11:0]) != (start + 40) % 4096 || 12'(read_pointer - start) >= 12'd40)
+      fail($sformatf("unread slot: WINDOW reads win_start %0d rd_ptr %0d after 40 records from SN %0d", window[11:0],
+        read_pointer, start));
+    unread = records[(read_pointer - start + 4096) % 4096 % 40];
+
+    // S + 512 inside the window while S is unread
+    stimulus.put(stimulus.make_record(tid, read_pointer + 500, stimulus.pn_next[id]++, id, 1));
+    later = stimulus.make_record(tid, read_pointer + RM_DEPTH, stimulus.pn_next[id]++, id);
+    fix(later, ST_MOVED, "unread slot: record of S + 512");
+    fix_order(unread, later, "unread slot: S before S + 512");
+    stimulus.put(later);
+    wait_sent();
+    step(20);
+    copy = stimulus.copy_record(later);
+    fix(copy, ST_DUPLICATE, "unread slot: copy of S + 512 while it waits");
+    stimulus.put(copy);
+    wait_sent();
+    step(20);
+    stimulus.put(stimulus.make_record(tid, read_pointer + RM_DEPTH + 1, stimulus.pn_next[id]++, id, 1));
+    stimulus.flush_beat();
+    step(100);
+    out_mode = 3;
+    drain();
+    out_mode = 1;
+
+    // S + 512 just behind S
+    start = (read_pointer + RM_DEPTH + 1) % 4096;
+    restart_lane(tid, RM_DEPTH, start, id, stimulus.pn_next[id]);
+    for (int gap = 0; gap < 12; gap++) begin
+      unread = stimulus.make_record(tid, start, stimulus.pn_next[id]++, id);
+      stimulus.put(unread);
+      for (int count = 0; count < gap; count++)
+        stimulus.put(stimulus.next_record((tid + 1 + count % 7) % LANES));
+      later = stimulus.make_record(tid, start + RM_DEPTH, stimulus.pn_next[id]++, id);
+      fix(later, ST_MOVED, $sformatf("unread slot: record of S + 512 %0d records after S", gap));
+      fix_order(unread, later, "unread slot: S before S + 512");
+      stimulus.put(later);
+      stimulus.flush_beat();
+      wait_sent();
+      step(20);
+      copy = stimulus.copy_record(later);
+      fix(copy, ST_DUPLICATE, "unread slot: copy of S + 512");
+      stimulus.put(copy);
+      start = (start + RM_DEPTH + 1) % 4096;
+      stimulus.put(stimulus.make_record(tid, start, stimulus.pn_next[id]++, id, 1));
+      drain();
+    end
+    stimulus.sn_next[tid] = start;
   endtask
 
   // store bank of a tid's SN
