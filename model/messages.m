@@ -72,7 +72,7 @@ var
   timeout_on : boolean;
   win_abs : abs_t;
   win_size : size_t;
-  rel_ptr : sn_t;
+  walk_ptr : sn_t;
   bitmap : array [slot_t] of boolean;
   pn_top : pn_t;
   pn_floor : pn_t;
@@ -108,14 +108,6 @@ begin
   return win_abs % SN_MOD;
 end;
 
-function rd_ptr() : sn_t;
-begin
-  if queue_count > 0 then
-    return queue[0];
-  end;
-  return rel_ptr;
-end;
-
 function diff(a : sn_t; b : sn_t) : sn_t;
 begin
   return (a + SN_MOD - b) % SN_MOD;
@@ -123,12 +115,43 @@ end;
 
 function window_free() : boolean;
 begin
-  return diff(win_start(), rd_ptr()) < DEPTH;
+  return diff(win_start(), walk_ptr) < DEPTH;
+end;
+
+function move_ok(target : sn_t) : boolean;
+begin
+  return window_free() | diff(target, walk_ptr) < SN_HALF;
+end;
+
+-- the released descriptor of the slot sits in the release queue
+function unread(slot : slot_t) : boolean;
+begin
+  for i : queue_t do
+    if i < queue_count then
+      if queue[i] % DEPTH = slot then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function own_bit(sn : sn_t) : boolean;
 begin
-  if OWN_BIT & diff(sn, rd_ptr()) >= DEPTH then
+  if OWN_BIT & (diff(sn, walk_ptr) >= DEPTH | unread(sn % DEPTH)) then
+    return false;
+  end;
+  return bitmap[sn % DEPTH];
+end;
+
+function can_write(sn : sn_t) : boolean;
+begin
+  return diff(sn, walk_ptr) < DEPTH & !unread(sn % DEPTH);
+end;
+
+function held_bit(sn : sn_t) : boolean;
+begin
+  if OWN_BIT & diff(sn, walk_ptr) >= DEPTH then
     return false;
   end;
   return bitmap[sn % DEPTH];
@@ -137,7 +160,7 @@ end;
 function holding() : boolean;
 begin
   for i : slot_t do
-    if i != 0 & i < win_size & own_bit((win_start() + i) % SN_MOD) then
+    if i != 0 & i < win_size & held_bit((win_start() + i) % SN_MOD) then
       return true;
     end;
   end;
@@ -272,7 +295,9 @@ begin
   leave(h);
   store[sn % DEPTH] := 0;
   undefine store_pn[sn % DEPTH];
-  bitmap[sn % DEPTH] := false;
+  if !WALK_GUARD then
+    bitmap[sn % DEPTH] := false;
+  end;
   if queue_count = 2 then
     queue[0] := queue[1];
   else
@@ -287,7 +312,7 @@ var busy : boolean;
 begin
   for step : 0..63 do
     busy := false;
-    if held.valid & diff(held.sn, rd_ptr()) < DEPTH then
+    if held.valid & can_write(held.sn) then
       write_slot(held.handle, held.sn, held.pn);
       undefine held;
       held.valid := false;
@@ -295,13 +320,15 @@ begin
     elsif enabled & (window_free() | !SCAN_GUARD) & bitmap[win_start() % DEPTH] then
       move_window(1);
       busy := true;
-    elsif rel_ptr != win_start() & (diff(rel_ptr, rd_ptr()) < DEPTH | !WALK_GUARD)
-      & (!bitmap[rel_ptr % DEPTH] | queue_count < 2) then
-      if bitmap[rel_ptr % DEPTH] then
-        queue[queue_count] := rel_ptr;
+    elsif walk_ptr != win_start() & (!bitmap[walk_ptr % DEPTH] | queue_count < 2) then
+      if bitmap[walk_ptr % DEPTH] then
+        queue[queue_count] := walk_ptr;
         queue_count := queue_count + 1;
+        if WALK_GUARD then
+          bitmap[walk_ptr % DEPTH] := false;
+        end;
       end;
-      rel_ptr := (rel_ptr + 1) % SN_MOD;
+      walk_ptr := (walk_ptr + 1) % SN_MOD;
       busy := true;
     elsif queue_count > 0 & !stalled then
       read_release();
@@ -397,7 +424,8 @@ end;
 -- agreement writes
 
 rule "agreement disable"
-  events < EVENTS & enabled & configs_used < CONFIGS & !held.valid & window_free()
+  events < EVENTS & enabled & configs_used < CONFIGS & !held.valid
+  & move_ok((win_start() + win_size) % SN_MOD)
 ==>
 begin
   events := events + 1;
@@ -409,20 +437,20 @@ end;
 
 -- a new start SN is loaded only after every released descriptor has been read
 rule "agreement enable"
-  events < EVENTS & !enabled & !held.valid & queue_count = 0 & rel_ptr = win_start()
+  events < EVENTS & !enabled & !held.valid & queue_count = 0 & walk_ptr = win_start()
 ==>
 begin
   events := events + 1;
   enabled := true;
   win_abs := START_SN + next_mpdu;
-  rel_ptr := win_start();
+  walk_ptr := win_start();
   undefine last_abs;
   settle();
 end;
 
 -- a lane without an agreement checks the key slot only, after every release has been read
 rule "passed"
-  !enabled & input.valid & queue_count = 0 & rel_ptr = win_start()
+  !enabled & input.valid & queue_count = 0 & walk_ptr = win_start()
 ==>
 var
   pn : pn_t;
@@ -463,7 +491,7 @@ begin
 
   if input.bar then
     if d < SN_HALF then
-      if !window_free() then
+      if !move_ok(sn) then
         return;
       end;
       move_window(d);
@@ -511,11 +539,11 @@ begin
     return;
   end;
 
-  if ahead & !window_free() then
+  if ahead & !move_ok((sn + SN_MOD - win_size + 1) % SN_MOD) then
     return;
   end;
 
-  if ahead & !MOVE_FIRST & diff(sn, rd_ptr()) >= DEPTH then
+  if ahead & !MOVE_FIRST & !can_write(sn) then
     return;
   end;
 
@@ -554,7 +582,7 @@ end;
 -- timeout
 
 rule "timeout skip"
-  enabled & timeout_on & window_free() & !bitmap[win_start() % DEPTH] & holding()
+  enabled & timeout_on & !held.valid & window_free() & !bitmap[win_start() % DEPTH] & holding()
 ==>
 begin
   move_window(1);
@@ -603,7 +631,7 @@ ruleset size : size_t; timeout : boolean do
     timeout_on := timeout;
     win_abs := START_SN;
     win_size := size;
-    rel_ptr := START_SN;
+    walk_ptr := START_SN;
     pn_top := 0;
     pn_floor := 0;
     for i : slot_t do

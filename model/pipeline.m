@@ -8,6 +8,7 @@ const
   START_SN : 30;
   ABS_MAX : 95;
   BUFFER : 2;
+  WAITS : 2;
   BARS : 1;
 
   -- rule switches, every one true in the design
@@ -30,7 +31,6 @@ type
     handle : handle_t;
     sn : sn_t;
     bar : boolean;
-    decided : boolean;
   end;
 
   write_t : record
@@ -44,6 +44,12 @@ type
     sn : sn_t;
   end;
 
+  wait_t : record
+    valid : boolean;
+    sn : sn_t;
+    handle : handle_t;
+  end;
+
 var
   -- environment
   handles_used : 0..HANDLES;
@@ -53,8 +59,10 @@ var
   timeout_on : boolean;
   win_abs : abs_t;
   win_size : size_t;
-  rel_ptr : sn_t;
+  walk_ptr : sn_t;
+  walk_last : sn_t;
   bitmap : array [slot_t] of boolean;
+  pushed : read_t;
   queue : array [0..1] of sn_t;
   queue_count : 0..2;
   rec_ready : boolean;
@@ -62,6 +70,8 @@ var
   s1 : stage_t;
   s2 : stage_t;
   s3 : stage_t;
+  waits : array [0..WAITS - 1] of wait_t;
+  deferred : boolean;
 
   -- crossbar and store
   write_port : write_t;
@@ -87,29 +97,56 @@ begin
   return (a + SN_MOD - b) % SN_MOD;
 end;
 
--- oldest SN whose descriptor has not been read
-function rd_ptr() : sn_t;
+-- the released descriptor of the slot sits in the release queue or the read queue
+function unread(slot : slot_t) : boolean;
 begin
-  if done.valid then
-    return done.sn;
+  for i : 0..1 do
+    if i < queue_count then
+      if queue[i] % DEPTH = slot then
+        return true;
+      end;
+    end;
   end;
   if read_port.valid then
-    return read_port.sn;
+    if read_port.sn % DEPTH = slot then
+      return true;
+    end;
   end;
-  if queue_count > 0 then
-    return queue[0];
+  if done.valid then
+    if done.sn % DEPTH = slot then
+      return true;
+    end;
   end;
-  return rel_ptr;
+  return false;
 end;
 
-function window_free() : boolean;
+-- from the previous cycle's walk pointer, as the lane registers it
+function scan_ok() : boolean;
 begin
-  return diff(win_start(), rd_ptr()) < DEPTH;
+  return diff(win_start(), walk_last) < DEPTH;
+end;
+
+function move_ok(target : sn_t) : boolean;
+begin
+  return scan_ok() | diff(target, walk_ptr) < SN_HALF;
 end;
 
 function own_bit(sn : sn_t) : boolean;
 begin
-  if OWN_BIT & diff(sn, rd_ptr()) >= DEPTH then
+  if OWN_BIT & (diff(sn, walk_ptr) >= DEPTH | unread(sn % DEPTH)) then
+    return false;
+  end;
+  return bitmap[sn % DEPTH];
+end;
+
+function can_write(sn : sn_t) : boolean;
+begin
+  return diff(sn, walk_ptr) < DEPTH & !unread(sn % DEPTH);
+end;
+
+function held_bit(sn : sn_t) : boolean;
+begin
+  if OWN_BIT & diff(sn, walk_ptr) >= DEPTH then
     return false;
   end;
   return bitmap[sn % DEPTH];
@@ -118,8 +155,33 @@ end;
 function holding() : boolean;
 begin
   for i : slot_t do
-    if i != 0 & i < win_size & own_bit((win_start() + i) % SN_MOD) then
+    if i != 0 & i < win_size & held_bit((win_start() + i) % SN_MOD) then
       return true;
+    end;
+  end;
+  return false;
+end;
+
+function waiting(sn : sn_t) : boolean;
+begin
+  for i : 0..WAITS - 1 do
+    if waits[i].valid then
+      if waits[i].sn = sn then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- exact compare of a move's new win_start against each waiting SN
+function passes_waiting(target : sn_t) : boolean;
+begin
+  for i : 0..WAITS - 1 do
+    if waits[i].valid then
+      if diff(target, waits[i].sn) != 0 & diff(target, waits[i].sn) < SN_HALF then
+        return true;
+      end;
     end;
   end;
   return false;
@@ -253,6 +315,36 @@ begin
   end;
 end;
 
+procedure put_write(var write : write_t; sn : sn_t; h : handle_t);
+begin
+  write.valid := true;
+  write.slot := sn % DEPTH;
+  write.handle := h;
+  bitmap[sn % DEPTH] := true;
+end;
+
+procedure wait_push(sn : sn_t; h : handle_t);
+begin
+  for i : 0..WAITS - 1 do
+    if !waits[i].valid then
+      waits[i].valid := true;
+      waits[i].sn := sn;
+      waits[i].handle := h;
+      return;
+    end;
+  end;
+  error "wait queue overflow";
+end;
+
+procedure wait_pop();
+begin
+  for i : 0..WAITS - 2 do
+    waits[i] := waits[i + 1];
+  end;
+  undefine waits[WAITS - 1];
+  waits[WAITS - 1].valid := false;
+end;
+
 -- stage 3 decision, after the other writers of this cycle
 procedure decide(var write : write_t);
 var
@@ -260,26 +352,15 @@ var
   sn : sn_t;
   h : handle_t;
   ahead : boolean;
+  target : sn_t;
 begin
   sn := s3.sn;
   h := s3.handle;
   d := diff(sn, win_start());
-  clear_write(write);
-
-  if s3.decided then
-    if diff(sn, rd_ptr()) < DEPTH then
-      write.valid := true;
-      write.slot := sn % DEPTH;
-      write.handle := h;
-      bitmap[sn % DEPTH] := true;
-      clear_stage(s3);
-    end;
-    return;
-  end;
 
   if s3.bar then
     if d < SN_HALF then
-      if !window_free() then
+      if passes_waiting(sn) | !move_ok(sn) then
         return;
       end;
       win_abs := win_abs + d;
@@ -289,12 +370,17 @@ begin
     return;
   end;
 
-  if d >= SN_HALF | (d < win_size & own_bit(sn)) then
-    if d < SN_HALF then
-      if store[sn % DEPTH] = 0 | rec_sn[store[sn % DEPTH]] != sn then
-        if !buffer[sn % 2][0].valid & !write_port.valid then
-          error "new record dropped as duplicate";
-        end;
+  -- old, or a record of a waiting SN
+  if d >= SN_HALF | waiting(sn) then
+    leave(h);
+    clear_stage(s3);
+    return;
+  end;
+
+  if d < win_size & own_bit(sn) then
+    if store[sn % DEPTH] = 0 | rec_sn[store[sn % DEPTH]] != sn then
+      if !buffer[sn % 2][0].valid & !write_port.valid then
+        error "new record dropped as duplicate";
       end;
     end;
     leave(h);
@@ -303,10 +389,11 @@ begin
   end;
 
   ahead := d >= win_size;
-  if ahead & !window_free() then
+  target := (sn + SN_MOD - win_size + 1) % SN_MOD;
+  if ahead & (passes_waiting(target) | !move_ok(target)) then
     return;
   end;
-  if ahead & !MOVE_FIRST & diff(sn, rd_ptr()) >= DEPTH then
+  if ahead & !MOVE_FIRST & !can_write(sn) then
     return;
   end;
 
@@ -314,14 +401,12 @@ begin
   if ahead then
     win_abs := win_abs + d - win_size + 1;
   end;
-  s3.decided := true;
-  if diff(sn, rd_ptr()) < DEPTH then
-    write.valid := true;
-    write.slot := sn % DEPTH;
-    write.handle := h;
-    bitmap[sn % DEPTH] := true;
-    clear_stage(s3);
+  if can_write(sn) then
+    put_write(write, sn, h);
+  else
+    wait_push(sn, h);
   end;
+  clear_stage(s3);
 end;
 
 -- one core cycle
@@ -340,6 +425,9 @@ ruleset offer : 0..8; bar : boolean; ready : boolean; tick : boolean do
     stalled : boolean;
     incoming : stage_t;
     sn : sn_t;
+    next : sn_t;
+    found : boolean;
+    push : read_t;
   begin
     -- store: write port, buffers and the read that reached its pair
     any_read := false;
@@ -351,7 +439,6 @@ ruleset offer : 0..8; bar : boolean; ready : boolean; tick : boolean do
 
     -- stage 3 order: read returning, scanner or timer, BAR, decision
     if done.valid then
-      bitmap[done.sn % DEPTH] := false;
       clear_read(done);
     end;
     if any_read then
@@ -359,33 +446,64 @@ ruleset offer : 0..8; bar : boolean; ready : boolean; tick : boolean do
       clear_read(read_port);
     end;
 
-    if (window_free() | !SCAN_GUARD) & bitmap[win_start() % DEPTH] then
+    if (scan_ok() | !SCAN_GUARD) & bitmap[win_start() % DEPTH] then
       win_abs := win_abs + 1;
-    elsif tick & window_free() & !bitmap[win_start() % DEPTH] & holding() then
+    elsif tick & scan_ok() & !bitmap[win_start() % DEPTH] & holding() & !waits[0].valid then
       win_abs := win_abs + 1;
     end;
 
     clear_write(write);
-    if s3.valid then
+    if s3.valid & !deferred & !waits[WAITS - 1].valid then
       decide(write);
+    end;
+
+    -- the oldest waiting write gives way to a record's own write for one cycle
+    deferred := false;
+    if waits[0].valid then
+      if can_write(waits[0].sn) then
+        if write.valid then
+          deferred := true;
+        else
+          put_write(write, waits[0].sn, waits[0].handle);
+          wait_pop();
+        end;
+      end;
     end;
     if write.valid then
       write_port := write;
     end;
 
-    -- release walk with a find-first-set
-    for step : 0..SN_MOD - 1 do
-      if rel_ptr != win_start() & (diff(rel_ptr, rd_ptr()) < DEPTH | !WALK_GUARD)
-        & !bitmap[rel_ptr % DEPTH] then
-        rel_ptr := (rel_ptr + 1) % SN_MOD;
+    -- release walk up to a window on, never past win_start
+    -- the slot pushed in the last cycle still shows its bit, a window past the walk
+    next := walk_ptr;
+    found := false;
+    for step : slot_t do
+      if !found & next != win_start() then
+        if bitmap[next % DEPTH] & !(WALK_GUARD & pushed.valid & pushed.sn % DEPTH = next % DEPTH) then
+          found := true;
+        else
+          next := (next + 1) % SN_MOD;
+        end;
       end;
     end;
-    if rel_ptr != win_start() & (diff(rel_ptr, rd_ptr()) < DEPTH | !WALK_GUARD)
-      & queue_count < 2 then
-      queue[queue_count] := rel_ptr;
+    clear_read(push);
+    if found & queue_count < 2 then
+      queue[queue_count] := next;
       queue_count := queue_count + 1;
-      rel_ptr := (rel_ptr + 1) % SN_MOD;
+      push.valid := true;
+      push.sn := next;
+      next := (next + 1) % SN_MOD;
     end;
+    walk_last := walk_ptr;
+    walk_ptr := next;
+
+    -- a pushed slot's bit clears a cycle later, and a set in that cycle wins
+    if pushed.valid then
+      if !write.valid | write.slot != pushed.sn % DEPTH then
+        bitmap[pushed.sn % DEPTH] := false;
+      end;
+    end;
+    pushed := push;
 
     -- merger grant
     if ready & queue_count > 0 & !read_port.valid then
@@ -428,7 +546,6 @@ ruleset offer : 0..8; bar : boolean; ready : boolean; tick : boolean do
         incoming.handle := handles_used;
         incoming.sn := sn;
         incoming.bar := bar;
-        incoming.decided := false;
         rec_created[handles_used] := true;
         rec_sn[handles_used] := sn;
         if !s1.valid then
@@ -458,7 +575,9 @@ ruleset size : size_t; timeout : boolean do
     timeout_on := timeout;
     win_abs := START_SN;
     win_size := size;
-    rel_ptr := START_SN;
+    walk_ptr := START_SN;
+    walk_last := START_SN;
+    clear_read(pushed);
     for i : slot_t do
       bitmap[i] := false;
       store[i] := 0;
@@ -470,6 +589,11 @@ ruleset size : size_t; timeout : boolean do
     clear_stage(s1);
     clear_stage(s2);
     clear_stage(s3);
+    for i : 0..WAITS - 1 do
+      undefine waits[i];
+      waits[i].valid := false;
+    end;
+    deferred := false;
     clear_write(write_port);
     for m : pair_t do
       for i : 0..BUFFER - 1 do
