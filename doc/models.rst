@@ -1,7 +1,16 @@
 Protocol models
 ===============
 
-The reorder and replay rules of a lane are model-checked in Murphi with two models. The message model (``model/messages.m``) follows the records, block-ack requests, timeouts and agreement writes of one TID under one key, with the lane's rules applied one message at a time, and the egress merger's check at release against ``last_pn``. The pipeline model (``model/pipeline.m``) follows the same lane cycle by cycle: the record stages, the stage 3 order, the scanner, the release walk, the release queue, the merger's reads and the bank write buffers of the descriptor store. A message or an access that the state does not expect is an error in both.
+The reorder and replay rules of a lane are model-checked in Murphi with two models. The message model (``model/messages.m``) follows the records, block-ack requests, timeouts and agreement writes of one TID under one key, with the lane's rules applied one message at a time, and the egress merger's check at release against ``last_pn``. The pipeline model (``model/pipeline.m``) follows the same lane cycle by cycle: the record stages, the stage 3 order, the queue of waiting writes, the scanner, the release walk, the release queue, the merger's reads and the bank write buffers of the descriptor store. A message or an access that the state does not expect is an error in both.
+
+Both models follow the slot and walk rules of the RTL at commit 0b7c339, which count from the walk pointer ``walk_ptr`` (the next SN that the release walk will look at) rather than from ``rd_ptr``:
+
+- A slot's bit is set when its record is written and cleared in the cycle after the walk pushes the slot.
+- A set bit belongs to SN while ``(SN - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH`` and the slot's descriptor is not released and unread. The duplicate check uses this rule.
+- An accepted record writes at once unless its SN lies ``WINDOW_DEPTH`` or more past ``walk_ptr`` or its slot holds a released descriptor not yet read. Otherwise its write waits, and a record of a waiting SN is a duplicate.
+- A window move that would pass a waiting SN waits for that write. Otherwise it acts when ``win_start`` lies less than ``WINDOW_DEPTH`` past ``walk_ptr``, or when its new ``win_start`` lies less than 2,048 past it.
+- The scanner's advance and a timeout skip act only while ``(win_start - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH``. Held records are the set bits from ``win_start`` up to ``walk_ptr + WINDOW_DEPTH``.
+- The walk pushes the first set slot less than a window past ``walk_ptr`` and never passes ``win_start``.
 
 Both models check the same four properties:
 
@@ -44,6 +53,12 @@ The models scale the lane down by 128 and keep the ratios of the design. The win
    * - Release queue
      - 8
      - 2
+   * - Waiting writes
+     - 12
+     - 2 (pipeline model), 1 (message model)
+   * - Reach of a move past ``walk_ptr``
+     - 2,048
+     - 16
    * - Store
      - 8 banks of two pairs, a write buffer of 4 entries a bank
      - 2 pairs, a write buffer of 2 entries a pair (pipeline model)
@@ -56,12 +71,12 @@ The models scale the lane down by 128 and keep the ratios of the design. The win
 
 The message model allows six events of the sender and the network (new MPDUs, delivered or lost, retries, the sender giving up, one BAR with any SN, one replay, one agreement disable and enable, one egress stall), with PNs up to 13 and one gap of seven PNs for the counter that other TIDs share. A final BAR past the window is then sent, because a peer with nothing left to send ends that way. The replay carries its own SN, or any SN when ``FORGE_SN`` is set. Records that arrive while the agreement is disabled take the key check and the check at release in arrival order, once every release has been read. The model has no key write, so ``last_pn`` belongs to one key generation.
 
-The pipeline model offers three records and the final BAR. Each cycle it chooses the record offset (none, 0 to 5, or old), the BAR flag, the merger's ready and the timer tick. Its store abstraction is unchanged by the PN macros. A pair takes one access a cycle, a write or a read of both its macros at one address, so it behaves as one macro of twice the width, and the PN word travels in the same write, buffer entry and read as its descriptor. The model's two pairs therefore take the place of its former two macros, with the same rules, and the model carries no PN.
+In the message model a record that waits for its slot holds the next decision, so its one waiting write is never passed. The pipeline model offers three records and the final BAR. Each cycle it chooses the record offset (none, 0 to 5, or old), the BAR flag, the merger's ready and the timer tick. Its store abstraction is unchanged by the PN macros. A pair takes one access a cycle, a write or a read of both its macros at one address, so it behaves as one macro of twice the width, and the PN word travels in the same write, buffer entry and read as its descriptor. The model's two pairs therefore take the place of its former two macros, with the same rules, and the model carries no PN. A waiting write goes to a queue of two entries and stage 3 goes on, the oldest waiting write gives way for one cycle to a record's own write, and stage 3 holds while the queue is full. The scanner's and the timer's test of ``win_start`` against ``walk_ptr`` uses the previous cycle's ``walk_ptr``, as the lane registers it.
 
 Results
 -------
 
-``make model`` builds both models with rumur and gcc (``-O2 -mcx16``, two threads) into ``build/model/``, runs them, and then runs each variant below, which must pass or fail with its own error as the table says.
+``make model`` builds both models with rumur and gcc (``-O2 -mcx16``, two threads) into ``build/model/``, runs them, and then runs each variant below, which must pass or fail with its own error as the table says. The figures are those of ``make model`` at commit fc7ca2a. The target stops at the first variant that misses its outcome (``messages_no_own_bit``). The variant rows with figures come from the same recipe run one variant at a time on the same sources.
 
 .. list-table::
    :header-rows: 1
@@ -72,24 +87,19 @@ Results
      - Time
      - Result
    * - message model
-     - 3,009,525
-     - 7,048,819
-     - 84 s
+     - 3,082,082
+     - 7,169,124
+     - 76 s
      - pass
    * - pipeline model
-     - 2,002,060
-     - 9,085,600
-     - 114 s
-     - pass
-   * - message model with forged SNs (``messages_residual``)
-     - 7,557,632
-     - 21,262,251
-     - 232 s
+     - 5,733,691
+     - 26,432,886
+     - 224 s
      - pass
 
-Time is wall-clock time on two threads, including the liveness proof. At the former scale of 256 the message model had 6,454,475 states (75 s) and the pipeline model 1,780,442 (69 s). The message model is smaller now, although its SN space and PN window doubled, because a record that has left keeps no ghost fields.
+Time is wall-clock time on two threads, including the liveness proof. With the earlier rules (``make model`` at commit 0b7c339) the message model had 3,009,525 states (70 s) and the pipeline model 2,002,060 (96 s). The pipeline model nearly tripled because stage 3 now goes on past a waiting write, so records, waiting writes and the walk interleave where stage 3 held before.
 
-The variants turn off one rule of the design each, or let a replay carry a forged SN, alone or with the check at release or one of the two excuses for genuine records turned off. The traces of the failing ones are written to ``build/model/`` as ``model_<variant>.txt`` and kept in ``tests/cases``. A failing variant stops at its first error, and with two threads its state count changes a little from run to run.
+The variants turn off one rule of the design each, or let a replay carry a forged SN, alone or with the check at release or one of the two excuses for genuine records turned off. The traces of the failing ones are written to ``build/model/`` as ``model_<variant>.txt``. A failing variant stops at its first error, and with two threads its state count changes a little from run to run. Rows marked open had not finished when this table was written.
 
 .. list-table::
    :header-rows: 1
@@ -101,93 +111,93 @@ The variants turn off one rule of the design each, or let a replay carry a forge
      - Time
    * - ``messages_residual``
      - ``FORGE_SN``
-     - pass
-     - 7,557,632
-     - 232 s
+     - open
+     -
+     -
    * - ``messages_no_release_check``
      - ``FORGE_SN``, ``RELEASE_CHECK``
-     - PN delivered twice
-     - 650,013
-     - 5 s
+     - open
+     -
+     -
    * - ``messages_forged_copy_first``
      - ``FORGE_SN``, ``EXCUSE_AT_RELEASE``
-     - genuine record dropped at release with no higher PN before it
-     - 679,296
-     - 5 s
+     - open
+     -
+     -
    * - ``messages_forged_floor``
      - ``FORGE_SN``, ``EXCUSE_AT_ACCEPT``
-     - new PN dropped as replay behind a forged copy
-     - 6,412,302
-     - 78 s
+     - open
+     -
+     -
    * - ``messages_no_walk_guard``
-     - ``WALK_GUARD``
+     - ``WALK_GUARD`` (the clear at the push)
      - read of an empty slot
-     - 29,979
+     - 29,922
      - 0 s
    * - ``messages_no_scan_guard``
      - ``SCAN_GUARD``
-     - lane steps do not settle (the scanner runs on over stale bits)
-     - 1,525,511
-     - 16 s
+     - lane steps do not settle (the scanner runs on over bits the walk has not reached)
+     - 1,563,607
+     - 14 s
    * - ``messages_no_own_bit``
      - ``OWN_BIT``
-     - replayed PN accepted
-     - 3,366,131
-     - 51 s
+     - passes, a listed miss (must report replayed PN accepted)
+     - 3,115,017
+     - 75 s
    * - ``messages_no_move_first``
      - ``MOVE_FIRST``
-     - liveness: a record never leaves
-     - 3,000,652
-     - 73 s
+     - open
+     -
+     -
    * - ``messages_pn_below_set``
      - ``PN_BELOW_KEEP``
-     - new PN dropped as replay
-     - 809,750
-     - 7 s
+     - open
+     -
+     -
    * - ``pipeline_no_skid``
      - ``SKID``
-     - record offered while the lane cannot take it
-     - 15,091
-     - 0 s
+     - passes, a listed miss (must report record offered while the lane cannot take it)
+     - 5,733,691
+     - 214 s
    * - ``pipeline_no_walk_guard``
-     - ``WALK_GUARD``
+     - ``WALK_GUARD`` (the mask of the slot pushed in the last cycle)
      - read of an empty slot
-     - 175,414
-     - 2 s
+     - 211,835
+     - 1 s
    * - ``pipeline_no_scan_guard``
      - ``SCAN_GUARD``
      - read of an empty slot
-     - 273,829
-     - 4 s
+     - 775,793
+     - 7 s
    * - ``pipeline_no_own_bit``
      - ``OWN_BIT``
      - new record dropped as duplicate
-     - 85,725
-     - 1 s
+     - 94,421
+     - 0 s
    * - ``pipeline_no_move_first``
      - ``MOVE_FIRST``
-     - liveness: a record never leaves
-     - 852,551
-     - 72 s
+     - open
+     -
+     -
 
-At the former size ``messages_no_scan_guard`` drove ``win_abs`` out of its range. With the larger range the lane's steps reach their bound of 64 first, after the scanner has moved the window from SN 29 to 92 (counted without the wrap) over stale bits.
+With the earlier rules ``make model`` at commit 0b7c339 stopped at ``messages_no_own_bit`` as well, which passed with 3,115,017 states in 72 s.
 
 Findings
 --------
 
 The cases up to the bank write buffers were found at the former size, with an SN space of 16, where an offset of 4 stood for 1,024 and 8 for 2,048. At the present size an offset of 4 stands for 512 and 16 for 2,048. The cases of the check at release are given at the present size.
 
-Window move before the slot wait. An accepted record ahead of the window must make its move before it waits for its slot. With ``win_size`` 1, an empty window at SN 15 and a record at SN 20 (offset 5), the record cannot be written because ``(20 - rd_ptr)`` is 5, and ``rd_ptr`` can only move once ``win_start`` has moved. If the wait comes first, the lane hangs with the timeout off (``pipeline_no_move_first``). The rule in the lane rules, decide and move first, then wait, passes.
+Window move before the slot wait. An accepted record ahead of the window must make its move before it waits for its slot. With ``win_size`` 1 and a record five past an empty window, the record cannot be written because its SN lies a window past ``walk_ptr``, and ``walk_ptr`` can only move once ``win_start`` has moved. If the wait comes first, the lane hung with the timeout off under the earlier rules (``pipeline_no_move_first`` and ``messages_no_move_first``), and these variants are open under the new rules. The lane rules decide and move first, then wait.
 
-Scanner guard. The scanner must advance only while ``(win_start - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``. With ``win_size`` 1, SN 14 accepted at the window start and its read granted, SN 18 is accepted ahead and moves the window to 18. Slot 2 still carries SN 14's bit, so an unguarded scanner takes SN 18 as received, and the walk reads slot 2 before SN 18's write has reached it (``pipeline_no_scan_guard``). The lane rules state this guard.
+Scanner guard. The scanner must advance only while ``(win_start - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH``, known from the previous cycle. With ``win_size`` 1, SN 30 is accepted at the window start. Once the scanner has passed it, SN 14 lies 15 ahead, moves the window to SN 46 (counted without the wrap) and waits for its slot, while the walk pushes SN 30. In the next cycle slot 2 still shows SN 30's bit, which clears only then, and an unguarded scanner takes SN 46 as received and passes the waiting SN. The waiting write is then done behind ``win_start``, the walk pushes the slot in the same cycle, and its read reaches the pair before the write (``pipeline_no_scan_guard``). In the message model an unguarded scanner runs on over the bits of records that the walk has not reached yet (``messages_no_scan_guard``).
 
-Release walk guard. The walk must push a slot only while ``(SN - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``, and this rule is missing from the lane rules. With ``win_size`` 2, SN 13 lost and SN 14 held, a BAR to SN 3 (19 before the wrap) releases SN 14. Before SN 14 is read, the walk reaches SN 18, which shares its slot, finds the bit still set and releases the slot a second time (``messages_no_walk_guard``). The pipeline model finds the same fault after an ahead record moves the window by five (``pipeline_no_walk_guard``).
+Release walk guard. The walk must not take the bit of the slot that it pushed in the last cycle, which shows a window past the walk until it clears. With ``win_size`` 1, SN 30 is accepted and SN 35 lies five ahead, so it moves the window to SN 35 and waits. The walk pushes SN 30, and in the next cycle an unguarded walk finds slot 2 still set at SN 34 and releases it. Its read meets an empty slot (``pipeline_no_walk_guard``). The message model runs the walk as one step, so its ``WALK_GUARD`` stands for the clear at the push. With the switch off a bit clears when its read returns, as in the earlier rules, and with SN 29 lost and SN 30 held, a BAR to SN 34 lets the walk push SN 30 and then SN 34 from the same set bit (``messages_no_walk_guard``).
 
-Own bit. A set bit of the received bitmap belongs to SN only while ``(SN - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``, and this rule is missing from the lane rules. Otherwise the bit is that of an older record whose descriptor is still unread. The duplicate check and the timeout's test for a held record must ignore such a bit, and a record that finds one is accepted and waits for its slot. With ``win_size`` 4 and the egress stalled, SN 14 is accepted and released unread, and SN 18 (offset 3) is then dropped as a duplicate (``pipeline_no_own_bit``). In the message model the stale bit of a released SN 14 makes the timer skip SN 15 to 17 as if a record were held. A BAR to SN 9, old when it arrived, then moves the window forward by seven, and the retry of SN 14 (PN 2) falls into the window again and is accepted twice (``messages_no_own_bit``).
+Own bit. A set bit belongs to SN only while ``(SN - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH`` and the slot's descriptor is not released and unread. Otherwise the bit is that of an older record, which the walk has not reached or has just pushed. The duplicate check must ignore such a bit, and the timeout's test for a held record keeps the first part of the rule. With ``win_size`` 4, SN 30 is accepted and SN 34 (offset 3 once the scanner has passed SN 30) finds slot 2 set by SN 30, which the walk has not yet pushed, so it is dropped as a duplicate (``pipeline_no_own_bit``). The message model finds no fault without the rule (``messages_no_own_bit``), as with the earlier rules, and the variant is a listed miss. Its walk runs to ``win_start`` after every message, so an older record's bit can remain only behind a stalled egress.
 
 PN bit of a PN below the key window. An accepted PN below the key window must leave the PN bitmap alone. With ``win_size`` 3, PN 1 (SN 13) and PN 5 (SN 14) are lost and PN 6 (SN 15) is accepted, so the key window is PN 3 to 6. The retry of SN 13 is accepted below the key window, and setting bit 1 marks PN 5 as seen, so the retry of SN 14 is dropped as a replay (``messages_pn_below_set``). The lane rules state this.
 
-Registered ``rec_ready``. Because ``rec_ready`` comes from a register, it falls one cycle after stage 3 starts to wait, and the record offered in that cycle must have a place. The lane needs one skid entry in front of stage 1, and ``rec_ready`` is then high when stage 3 did not wait in the cycle and the skid entry is empty. Without the entry, an ahead record at SN 2 that waits one cycle for its slot, with SN 14 behind it in stage 1, loses the next record offered (``pipeline_no_skid``).
+Registered ``rec_ready``. Because ``rec_ready`` comes from a register, it falls one cycle after stage 3 starts to hold, and the record offered in that cycle must have a place. The lane needs one skid entry in front of stage 1, and ``rec_ready`` is then high when stage 3 did not hold in the cycle and the skid entry is empty. With the earlier rules an ahead record that waited for its slot held stage 3, and without the entry the next record offered was lost. With the queue of waiting writes, stage 3 holds only behind a waiting write (a full queue, a write that gave way, or a move that would pass a waiting SN) or for a move out of reach, and each needs a fourth record ahead of the three that the hazard takes. The model offers three, so ``pipeline_no_skid`` passes and is a listed miss. The skid entry stays in the lane, and the testbench covers it.
 
 Bank write buffers. The pipeline model finds no fault with the read priority, the full-buffer rule and the bypass, under two conditions that the specification must state. Writes of one macro leave its buffer in arrival order, and a write goes into the buffer whenever the buffer is not empty, so a younger write never passes an older one. A read that takes buffered data leaves the write in the buffer, which later writes the same descriptor into a slot that is free by then.
 
@@ -209,9 +219,9 @@ Decisions
 
 The models rest on these rules, which the specification must state:
 
-- The release walk and the two uses of a received bit (the duplicate check and the timeout's held-record test) are limited to SNs less than ``WINDOW_DEPTH`` past ``rd_ptr``, as in the findings above.
-- ``rd_ptr`` is the SN of the oldest release that has been pushed and not yet read, or the release pointer when there is none. It passes holes as the walk passes them.
-- An agreement write with enable set waits until every released descriptor has been read, and then loads ``win_start``, the release pointer and ``rd_ptr`` with the starting SN, because a starting SN behind ``rd_ptr`` would leave the SN arithmetic without a reference.
+- The duplicate check and the timeout's held-record test take a received bit only for SNs less than ``WINDOW_DEPTH`` past ``walk_ptr``, and the duplicate check only while the slot's descriptor is not released and unread.
+- ``walk_ptr`` never passes ``win_start``. ``rd_ptr`` remains the oldest SN whose descriptor is in the store and is read through the ``WINDOW`` register, but no rule of the models counts from it.
+- An agreement write with enable set waits until every released descriptor has been read, and then loads ``win_start``, ``walk_ptr`` and ``rd_ptr`` with the starting SN, because a starting SN behind ``walk_ptr`` would leave the SN arithmetic without a reference.
 - An agreement write with enable clear moves ``win_start`` by ``win_size``, so that every held record leaves as ``MOVED``, and later records pass.
 - With the timeout off, a hole waits for its retry or a BAR. The deadlock property holds because the peer ends with a BAR past the window.
 - An honest record counts as inside the window only by its true SN. A BAR is not protected, so a BAR with any SN may move the window far enough that later honest records are taken as old or ahead and are dropped, or leave as ``RELEASE_REPLAY``, and the model accepts that.
@@ -220,4 +230,4 @@ The models rest on these rules, which the specification must state:
 What the models leave out
 -------------------------
 
-The message model has one key slot and no key writes, so key changes, key generations, the wait of a key write for its generation, the second slot and unknown keys are not checked. It does not check release status codes. The lane's own steps (scanner, slot write, release walk, reads) run to completion between messages, and their interleaving with records is left to the pipeline model. The check at release sits in the merger, adds no stage, and is modelled only in the message model. The pipeline model has no PN check (every PN passes), no check at release, no agreement or key writes, no dispatcher tags and no release status. It evaluates stage 3 against the state after the cycle's other writers, which stands for complete forwarding of the previous decision, and a fault in that forwarding is left to the testbench. It has one read in flight, ``rel_done`` one cycle after the read reaches its pair, and two pairs of one lane rather than eight lanes on eight banks of two pairs, so bank conflicts between lanes are not covered.
+The message model has one key slot and no key writes, so key changes, key generations, the wait of a key write for its generation, the second slot and unknown keys are not checked. It does not check release status codes. The lane's own steps (scanner, slot write, release walk, reads) run to completion between messages, and their interleaving with records is left to the pipeline model. The check at release sits in the merger, adds no stage, and is modelled only in the message model. The pipeline model has no PN check (every PN passes), no check at release, no agreement or key writes, no dispatcher tags, no release status and no decision queue. It evaluates stage 3 against the state after the cycle's other writers, which stands for complete forwarding of the previous decision, and a fault in that forwarding is left to the testbench. It has one read in flight, ``rel_done`` one cycle after the read reaches its pair, and two pairs of one lane rather than eight lanes on eight banks of two pairs, so bank conflicts between lanes are not covered. At the model's depth the walk's groups of 32 slots and its table of groups that may hold a set bit collapse to a search of the whole window, and the walk's regions and their status are not modelled. The wait queue's head is tested against the present state rather than a cycle late, and the walk sees a bit in the cycle it is set. Neither model covers the store mapping of the crossbar.
