@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
 # The height stays at release 1.1's 74.52 um, since the die height follows
 # the lane rows and the die goal leaves it no room; the width grows into the
 # lane rows' spare width beside the memory groups
-set width 82.080
+set width 84.240
 set height 74.520
 set margin $::env(CORE_MARGIN)
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]

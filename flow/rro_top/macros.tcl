@@ -40,7 +40,7 @@ for {set index 0} {$index < [llength $lanes]} {incr index} {
 
 # each store pair faces one channel: descriptor macro (g_macro 2p) mirrored
 # on the west, PN macro (2p + 1) on the east, a bank's two pairs in one stack
-# row. Groups follow the bank number alone, since the bank is (SN + lane) mod 8
+# row. Groups follow the bank number alone, since the bank is (spread + lane) mod 8
 # and every lane uses every bank alike
 set halo $::sizes(memory_halo)
 set pair_width [expr {2 * $memory_width + $::sizes(pair_channel) + 2 * $halo}]
