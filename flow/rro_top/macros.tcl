@@ -24,13 +24,17 @@ set lanes [lsort -dictionary $lanes]
 set memories [lsort -dictionary $memories]
 
 # lanes 0 to 3 on the north row with pins facing south, lanes 4 to 7
-# mirrored on the south row with pins facing north
-set row_width [expr {4 * $lane_width + 3 * $::sizes(channel)}]
-set first_x [expr {$center_x - $row_width / 2}]
+# mirrored on the south row with pins facing north. The center channel keeps
+# its width for the south pins, and the outer channels narrow by what the
+# lane outline grew past that of the lane plan, so that lanes 2 and 3 keep
+# their places and lanes 0 and 1 move west by that growth alone
+set outer_channel [expr {$::sizes(channel) - ($lane_width - $::sizes(plan_lane_width))}]
+set east_x [expr {$center_x + $::sizes(channel) / 2}]
+set west_x [expr {$center_x - $::sizes(channel) / 2 - $lane_width}]
+set column_x [list [expr {$west_x - $outer_channel - $lane_width}] $west_x $east_x [expr {$east_x + $lane_width + $outer_channel}]]
 for {set index 0} {$index < [llength $lanes]} {incr index} {
   set name [lindex $lanes $index]
-  set column [expr {$index % 4}]
-  set x [expr {$first_x + $column * ($lane_width + $::sizes(channel))}]
+  set x [lindex $column_x [expr {$index % 4}]]
   if {$index < 4} {
     place_macro -macro_name $name -location [list $x [expr {$core_top - $lane_height}]] -orientation R0
   } else {

@@ -1,5 +1,7 @@
 # plain channel between lanes, memory keep-out and the channel of a facing pair
 set ::sizes(channel) 10.8
+# outline width of the lane in the lane plan (run rro_lane_mends)
+set ::sizes(plan_lane_width) 84.24
 set ::sizes(margin) 1.08
 set ::sizes(memory_halo) 2.16
 set ::sizes(pair_channel) 8.64
