@@ -1344,6 +1344,7 @@ module rro_tb;
     scanner_settled = 0;
 
     unread_slot_case(2);
+    walk_past_waiting_write(2);
 
     move_past_waiting_write(0, 0);
     move_past_waiting_write(0, 1);
@@ -1430,6 +1431,85 @@ module rro_tb;
       drain();
     end
     stimulus.sn_next[tid] = start;
+  endtask
+
+  // Only the record of S stays unread behind a stalled egress, so the walk is free and reaches win_start. S + 512
+  // waits for the read of S, and a BAR past it must wait for that write, because the walk would otherwise pass
+  // S + 512 while its bit is still clear. Then records lie a window or more past walk_ptr with a win_size of 1, and
+  // the record right behind each one moves the window past it while its write waits for the walk.
+  task automatic walk_past_waiting_write(int tid);
+    logic [127:0] unread;
+    logic [127:0] later;
+    logic [127:0] above[2];
+    logic [127:0] after;
+    logic [127:0] record;
+    logic [31:0] window;
+    int start;
+    int sn;
+    int id;
+    id = stimulus.lane_key[tid];
+    start = int'(stimulus.sn_next[tid] % 4096);
+    restart_lane(tid, 64, start, id, stimulus.pn_next[id]);
+
+    // in-order records behind a stalled egress until one stays unread
+    out_mode = 0;
+    sn = start;
+    do begin
+      unread = stimulus.make_record(tid, sn, stimulus.pn_next[id]++, id);
+      stimulus.put(unread);
+      wait_sent();
+      step(40);
+      read_register(lane_base(tid) + LANE_WINDOW, window);
+      sn++;
+    end while (int'(window[27:16]) == sn % 4096 && sn < start + 40);
+    sn--;
+    if (int'(window[27:16]) != sn % 4096 || int'(window[11:0]) != (sn + 1) % 4096)
+      fail($sformatf("walk past a waiting write: WINDOW reads win_start %0d rd_ptr %0d after SN %0d", window[11:0],
+        window[27:16], sn));
+
+    // S + 512 waits for the read of S, two held records above it, then a BAR past them
+    later = stimulus.make_record(tid, sn + RM_DEPTH, stimulus.pn_next[id]++, id);
+    fix(later, ST_MOVED, "walk past a waiting write: record of S + 512");
+    fix_order(unread, later, "walk past a waiting write: S before S + 512");
+    stimulus.put(later);
+    for (int index = 0; index < 2; index++) begin
+      above[index] = stimulus.make_record(tid, sn + RM_DEPTH + 2 + 2 * index, stimulus.pn_next[id]++, id);
+      fix(above[index], ST_MOVED, "walk past a waiting write: held record above S + 512");
+      fix_order(later, above[index], "walk past a waiting write: S + 512 before the records above it");
+      stimulus.put(above[index]);
+    end
+    stimulus.put(stimulus.make_record(tid, sn + RM_DEPTH + 88, stimulus.pn_next[id]++, id, 1));
+    after = stimulus.make_record(tid, sn + RM_DEPTH + 88, stimulus.pn_next[id]++, id);
+    fix(after, ST_IN_ORDER, "walk past a waiting write: record at the BAR's win_start");
+    fix_order(above[1], after, "walk past a waiting write: held records before the BAR's win_start");
+    stimulus.put(after);
+    wait_sent();
+    step(40);
+    read_register(lane_base(tid) + LANE_WINDOW, window);
+    if (int'(window[11:0]) != (sn + RM_DEPTH + 4 - 63) % 4096)
+      fail($sformatf("walk past a waiting write: win_start %0d while S + 512 waits, expected %0d", window[11:0],
+        (sn + RM_DEPTH + 4 - 63) % 4096));
+    out_mode = 1;
+    drain();
+
+    // a window or more past walk_ptr, then a move right behind
+    start = (sn + RM_DEPTH + 89) % 4096;
+    restart_lane(tid, 1, start, id, stimulus.pn_next[id]);
+    scanner_settled = 1;
+    for (int gap = RM_DEPTH + 1; gap <= RM_DEPTH + 64; gap += 3) begin
+      start = (start + gap) % 4096;
+      record = stimulus.make_record(tid, start, stimulus.pn_next[id]++, id);
+      fix(record, ST_IN_ORDER, $sformatf("walk past a waiting write: record %0d past the last one", gap));
+      stimulus.put(record);
+      start = (start + 40) % 4096;
+      after = stimulus.make_record(tid, start, stimulus.pn_next[id]++, id);
+      fix_order(record, after, "walk past a waiting write: far record before the move behind it");
+      stimulus.put(after);
+      stimulus.flush_beat();
+      drain();
+    end
+    scanner_settled = 0;
+    stimulus.sn_next[tid] = start + 1;
   endtask
 
   // store bank of a tid's SN
