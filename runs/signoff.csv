@@ -3,38 +3,44 @@ rro_lane,bench_latency_cycles,24
 rro_lane,bench_move_rate_tids8_w1_gap8,1
 rro_lane,bench_move_rate_w1_gap2,1
 rro_lane,bench_move_rate_w1_gap8,1
+rro_lane,bench_move_rate_w1_lost15,1
+rro_lane,bench_move_rate_w512_lost47,1
+rro_lane,bench_move_rate_w512_lost64,1
 rro_lane,bench_move_rate_w512_moved,1
 rro_lane,bench_move_rate_w64_moved,1
 rro_lane,bench_records_per_cycle,1
-rro_lane,cell_area_um2,4684.03
-rro_lane,core_area_um2,6116.6
-rro_lane,die_area_um2,6459.52
+rro_lane,cell_area_um2,4779.51
+rro_lane,core_area_um2,6277.56
+rro_lane,die_area_um2,6625.15
 rro_lane,excepted_endpoints,0
 rro_lane,exceptions,4
-rro_lane,hold_slack_ns,0.014519
+rro_lane,hold_slack_ns,0.01428
 rro_lane,period_ns,0.952
-rro_lane,power_mw,2.38996
-rro_lane,setup_slack_ns,0.005422
-rro_lane,synth_cells,30708
-rro_lane,timed_endpoints,19488
-rro_lane,wire_length_um,216591
+rro_lane,power_mw,2.6359
+rro_lane,setup_slack_ns,0.020396
+rro_lane,synth_cells,31443
+rro_lane,timed_endpoints,19280
+rro_lane,wire_length_um,225699
 rro_top,bench_latency_cycles,24
 rro_top,bench_move_rate_tids8_w1_gap8,1
 rro_top,bench_move_rate_w1_gap2,1
 rro_top,bench_move_rate_w1_gap8,1
+rro_top,bench_move_rate_w1_lost15,1
+rro_top,bench_move_rate_w512_lost47,1
+rro_top,bench_move_rate_w512_lost64,1
 rro_top,bench_move_rate_w512_moved,1
 rro_top,bench_move_rate_w64_moved,1
 rro_top,bench_records_per_cycle,1
-rro_top,cell_area_um2,17515.1
+rro_top,cell_area_um2,17864.9
 rro_top,core_area_um2,121257
 rro_top,die_area_um2,122787
 rro_top,excepted_endpoints,86
 rro_top,exceptions,7
-rro_top,hold_slack_ns,0.005367
+rro_top,hold_slack_ns,0.008438
 rro_top,max_delays_ns,3.808
 rro_top,period_ns,0.952
-rro_top,power_mw,128.101
-rro_top,setup_slack_ns,0.039752
-rro_top,synth_cells,81043
+rro_top,power_mw,128.918
+rro_top,setup_slack_ns,0.035548
+rro_top,synth_cells,80965
 rro_top,timed_endpoints,108723
-rro_top,wire_length_um,1.39843e+06
+rro_top,wire_length_um,1.46173e+06
