@@ -152,6 +152,6 @@ Layout
 
    The routed lane, with its pins on the south edge.
 
-Both pictures are drawn by ``make picture-rro_top`` and ``make picture-rro_lane`` from the layouts of runs rro_top_mends and rro_lane_mends.
+Both pictures are drawn by ``make picture-rro_top`` and ``make picture-rro_lane`` from the layouts of runs rro_top_walk and rro_lane_walk.
 
-For release 1.0 the die is 413.424 um by 297.0 um (122,787 um2), and each lane 75.6 um by 75.6 um (run rro_top_depth512_route). Release 1.1 (the design of commit 15ce115) has a lane of 76.68 um by 76.68 um and a die of 413.424 um by 295.92 um (122,340 um2). The current design (runs rro_lane_mends and rro_top_mends) has a lane 84.24 um wide and 76.68 um high and a die of 413.424 um by 297.0 um (122,787 um2). The pin order and edges are unchanged, with the lane's pins spread along its wider south edge, and ``cfg_done`` is two pins. The pin positions are in the hand-off DEF and LEF. They are frozen at those of run rro_lane_mends, so a lane laid out again keeps its LEF. The budgets of ``div_align`` and the test ports are the constraints' own choices and are still to be agreed with chip integration.
+For release 1.0 the die is 413.424 um by 297.0 um (122,787 um2), and each lane 75.6 um by 75.6 um (run rro_top_depth512_route). Release 1.1 (the design of commit 15ce115) has a lane of 76.68 um by 76.68 um and a die of 413.424 um by 295.92 um (122,340 um2). The runs rro_lane_mends and rro_top_mends had a lane 84.24 um wide and 76.68 um high. The current design (runs rro_lane_walk and rro_top_walk) has a lane 86.40 um wide and 76.68 um high, since the release walk and slot rules raised the lane's synthesized area to 69.3% of the earlier core, and the die stays 413.424 um by 297.0 um (122,787 um2). The pin order and edges are unchanged, with the lane's pins spread along its south edge. The pin positions are in the hand-off DEF and LEF. Counted from the lane's west edge they are frozen at those of run rro_lane_mends, and the added width lies east of the last pin. The center channel of each row keeps its 10.8 um for the south pins, and the outer channels narrow to 8.64 um, so lanes 2, 3, 6 and 7 keep their places of run rro_top_mends and lanes 0, 1, 4 and 5 move west by 2.16 um. The store's mapping of SNs to banks changed (Interface, Descriptor store), which changes no pin and no macro place. The budgets of ``div_align`` and the test ports are the constraints' own choices and are still to be agreed with chip integration.

@@ -188,7 +188,7 @@ Lane rules
 
 ``WINDOW_DEPTH`` is 512.
 
-Each of TIDs 0 to 7 has one lane. A lane with an agreement keeps the window start ``win_start`` (12 bits), the window size ``win_size`` (1 to ``WINDOW_DEPTH``), the read pointer ``rd_ptr``, a received bitmap indexed by ``SN mod WINDOW_DEPTH``, and two key slots. Each key slot holds a key ID, a valid bit, ``pn_top``, ``pn_floor``, a 1,024-bit PN bitmap indexed by ``PN mod 1024``, and a generation bit (0 at reset) that each write of the slot flips.
+Each of TIDs 0 to 7 has one lane. A lane with an agreement keeps the window start ``win_start`` (12 bits), the window size ``win_size`` (1 to ``WINDOW_DEPTH``), the read pointer ``rd_ptr``, the walk pointer ``walk_ptr``, a received bitmap indexed by ``SN mod WINDOW_DEPTH``, and two key slots. ``rd_ptr`` is the oldest SN whose descriptor is still in the store. ``walk_ptr`` is the next SN that the release walk looks at, and lies from ``rd_ptr`` up to ``win_start``. Each key slot holds a key ID, a valid bit, ``pn_top``, ``pn_floor``, a 1,024-bit PN bitmap indexed by ``PN mod 1024``, and a generation bit (0 at reset) that each write of the slot flips.
 
 A record is classified by ``d = (SN - win_start) mod 4096``.
 
@@ -205,7 +205,7 @@ A record is classified by ``d = (SN - win_start) mod 4096``.
      - Dropped, ``UNKNOWN_KEY``
    * - ``d`` 2048 or more
      - Dropped, ``OLD``
-   * - ``d`` below ``win_size``, ``(SN - rd_ptr) mod 4096`` below ``WINDOW_DEPTH``, and its bit set
+   * - ``d`` below ``win_size`` and its own bit set, or its SN waiting for its write
      - Dropped, ``DUPLICATE``
    * - PN check fails
      - Dropped, ``REPLAY``
@@ -214,7 +214,7 @@ A record is classified by ``d = (SN - win_start) mod 4096``.
    * - ``win_size`` up to ``d`` below 2048
      - Accepted. ``win_start`` moves to ``SN - win_size + 1``. Held records below it leave as ``MOVED``.
 
-The checks apply in the order of the table: the first that matches decides. A record ahead of the window whose slot bit is set (possible after an agreement write has shrunk ``win_size``, or after a window move that takes ``win_start`` more than 2,048 SNs past a released record that is not yet read) is dropped as ``DUPLICATE``. A retry of a held record that meets the scanner's advance is dropped as ``DUPLICATE`` or ``OLD``, depending on whether ``win_start`` has passed it; which one is free. A dropped record changes no state. A BAR is not checked against the key slots and changes no PN state.
+The checks apply in the order of the table: the first that matches decides. A record ahead of the window whose slot bit is set (possible after an agreement write has shrunk ``win_size``, or after a window move that takes ``win_start`` more than 2,048 SNs past a record that the walk has not yet released) is dropped as ``DUPLICATE``. A retry of a held record that meets the scanner's advance is dropped as ``DUPLICATE`` or ``OLD``, depending on whether ``win_start`` has passed it; which one is free. A dropped record changes no state. A BAR is not checked against the key slots and changes no PN state.
 
 When both valid key slots hold the key ID, slot 0 checks the record.
 
@@ -226,17 +226,17 @@ PN check, for the key slot whose key ID matches:
 
 An accepted record sets its sequence bit. If its PN is above ``pn_top``, ``pn_top`` takes its value, and the bits of the PNs that enter the key window (the old ``pn_top + 1`` to the new ``pn_top - 1``, or every bit for a rise of 1,024 or more) are cleared in the same cycle. The record's own PN bit is then set if its PN lies inside the key window after that move, and left alone otherwise. An accepted record whose ``d`` is 0 (it is released at once) raises ``pn_floor`` to its PN if that is higher.
 
-The scanner's advance, a timeout skip, a BAR and a record's window move act only while ``(win_start - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``. Otherwise they wait in stage 3 for reads, and the lane's pipeline stalls behind them.
+A set bit is the record's own while ``(SN - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH`` and the slot does not hold a released descriptor that has not yet been read. The release walk clears a slot's bit in the cycle after it releases the slot. The duplicate check, the scanner, the timeout's test for a held record and the walk count only a record's own bit.
 
-A record is written to the descriptor store only into a free slot. An accepted record with ``(SN - rd_ptr) mod 4096`` of ``WINDOW_DEPTH`` or more is decided and makes its window move, and its descriptor write and sequence bit then wait until the older descriptor of its slot has been read. Up to twelve such writes wait at once, and the records behind them are decided meanwhile. A record of a waiting SN is a duplicate. A window move that would pass a waiting SN waits until that write is done.
+A record is written to the descriptor store only into a free slot. An accepted record is written, and its bit set, at once unless ``(SN - walk_ptr) mod 4096`` is ``WINDOW_DEPTH`` or more or its slot holds a released descriptor that has not yet been read. Otherwise the record is decided and makes its window move, and its descriptor write and bit wait until both conditions have cleared. Up to twelve such writes wait at once, and the records behind them are decided meanwhile. A record of a waiting SN is a duplicate. A window move that would pass a waiting SN waits until that write is done.
 
-A set bit belongs to the record of SN only while ``(SN - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``. Otherwise it is the unread descriptor of an older SN, and the duplicate check, the scanner and the timeout's test for a held record ignore it. The release walk likewise pushes an SN only while ``(SN - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``.
+The scanner's advance and a timeout skip act only while ``(win_start - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH``. A BAR's, a record's or an agreement's window move acts while that holds, or when its new ``win_start`` lies less than 2,048 past ``walk_ptr`` (2,044 for an agreement's move). Otherwise the move waits in stage 3 for the walk, and the lane's pipeline stalls behind it.
 
 The scanner advances ``win_start`` over received records, one a cycle. A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for ``timeout`` ticks of the timebase. A skip passes one missing SN, so a run of k missing SNs takes k timeouts. A timeout of 0 is off.
 
-A timeout skip also waits while an accepted record waits for the read of its slot. The records after a skip leave as ``TIMEOUT`` up to the next hole that the scanner meets. A climb that reaches ``rd_ptr + WINDOW_DEPTH`` ends there as at a hole, so a record of that SN taken after the climb stopped leaves as ``IN_ORDER``.
+A timeout skip also waits while an accepted record waits for its write. The records after a skip leave as ``TIMEOUT`` up to the next hole that the scanner meets. A climb that reaches ``walk_ptr + WINDOW_DEPTH`` ends there as at a hole, so a record of that SN taken after the climb stopped leaves as ``IN_ORDER``.
 
-Writers of the window state act in this order within one cycle: reads returning, the scanner's advance and the timeout skip, a BAR, and the record's own decision. A record is classified against the state as the others leave it in that cycle.
+Writers of the window state act in this order within one cycle: the walk's clear of the slot that it released in the cycle before, the scanner's advance and the timeout skip, a BAR, and the record's own decision. A record is classified against the state as the others leave it in that cycle.
 
 Lane without an agreement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,7 +279,7 @@ The accept check is unchanged for records with an agreement. It still takes a ge
 Descriptor store
 ----------------
 
-The store holds 32 single-port SRAMs of 256 words of 64 bits, in eight banks of two pairs. A pair is a descriptor macro and a PN macro that share one address: a slot holds the record's 64-bit descriptor in the first and its PN word in the second. The PN word holds the PN in bits 47:0, the key slot in bit 48, the key generation in bit 49, and zero in bits 63:50. For lane ``L`` and sequence number ``SN``, the bank is ``(SN[2:0] + L) mod 8``, the pair within the bank is ``SN[3]``, and the word is ``{L, SN[8:4]}``. Each pair serves one access a cycle, a write or a read of both its macros. A write and a read of one slot never meet, because the slot rule above keeps a slot unwritten until its older descriptor has been read. A read that finds its address in a bank's write buffer takes the buffered data.
+The store holds 32 single-port SRAMs of 256 words of 64 bits, in eight banks of two pairs. A pair is a descriptor macro and a PN macro that share one address: a slot holds the record's 64-bit descriptor in the first and its PN word in the second. The PN word holds the PN in bits 47:0, the key slot in bit 48, the key generation in bit 49, and zero in bits 63:50. For lane ``L`` and sequence number ``SN``, the spread ``s`` is ``(SN[3:0] + 3 SN[5] + 4 SN[6] + 10 SN[7] + 10 SN[8]) mod 16``, the bank is ``(s[2:0] + L) mod 8``, the pair within the bank is ``s[3]``, and the word is ``{L, SN[8:4]}``. Each pair serves one access a cycle, a write or a read of both its macros. A write and a read of one slot never meet, because the slot rule above keeps a slot unwritten until its older descriptor has been read. A read that finds its address in a bank's write buffer takes the buffered data.
 
 AXI4-Lite registers
 -------------------
@@ -441,7 +441,7 @@ Lane partition ports
    * - ``rel_done``
      - in
      - 1
-     - One pulse for each granted release, in grant order, when its read has reached the macro. The lane then clears the slot's bit and may move ``rd_ptr``.
+     - One pulse for each granted release, in grant order, when its read has reached the macro. The lane may then move ``rd_ptr``, and the slot may take a new record.
    * - ``cfg_valid``, ``cfg_sel``, ``cfg_data``
      - in
      - 1, 3, 64

@@ -99,7 +99,7 @@ Results
 
 Time is wall-clock time on two threads, including the liveness proof. With the earlier rules (``make model`` at commit 0b7c339) the message model had 3,009,525 states (70 s) and the pipeline model 2,002,060 (96 s). The pipeline model nearly tripled because stage 3 now goes on past a waiting write, so records, waiting writes and the walk interleave where stage 3 held before.
 
-The variants turn off one rule of the design each, or let a replay carry a forged SN, alone or with the check at release or one of the two excuses for genuine records turned off. The traces of the failing ones are written to ``build/model/`` as ``model_<variant>.txt``. A failing variant stops at its first error, and with two threads its state count changes a little from run to run. Rows marked open had not finished when this table was written.
+The variants turn off one rule of the design each, or let a replay carry a forged SN, alone or with the check at release or one of the two excuses for genuine records turned off. The traces of the failing ones are written to ``build/model/`` as ``model_<variant>.txt``. A failing variant stops at its first error, and with two threads its state count changes a little from run to run. ``make model`` stops at ``messages_no_own_bit``, which passes. The rows of ``messages_residual``, ``messages_no_release_check``, ``messages_forged_copy_first``, ``messages_forged_floor``, ``messages_no_move_first``, ``messages_pn_below_set`` and ``pipeline_no_move_first`` therefore come from ``make model`` with ``MODEL_VARIANTS`` set to those seven, at commit 0e45fbe (the model files of fc7ca2a), beside the sign-off runs. The other rows are single runs of the target's recipe at fc7ca2a.
 
 .. list-table::
    :header-rows: 1
@@ -111,24 +111,24 @@ The variants turn off one rule of the design each, or let a replay carry a forge
      - Time
    * - ``messages_residual``
      - ``FORGE_SN``
-     - open
-     -
-     -
+     - pass
+     - 7,708,889
+     - 241 s
    * - ``messages_no_release_check``
      - ``FORGE_SN``, ``RELEASE_CHECK``
-     - open
-     -
-     -
+     - PN delivered twice
+     - 676,781
+     - 6 s
    * - ``messages_forged_copy_first``
      - ``FORGE_SN``, ``EXCUSE_AT_RELEASE``
-     - open
-     -
-     -
+     - genuine record dropped at release with no higher PN before it
+     - 674,915
+     - 5 s
    * - ``messages_forged_floor``
      - ``FORGE_SN``, ``EXCUSE_AT_ACCEPT``
-     - open
-     -
-     -
+     - new PN dropped as replay behind a forged copy
+     - 6,431,102
+     - 76 s
    * - ``messages_no_walk_guard``
      - ``WALK_GUARD`` (the clear at the push)
      - read of an empty slot
@@ -146,14 +146,14 @@ The variants turn off one rule of the design each, or let a replay carry a forge
      - 75 s
    * - ``messages_no_move_first``
      - ``MOVE_FIRST``
-     - open
-     -
-     -
+     - liveness property violated
+     - 3,071,871
+     - 80 s
    * - ``messages_pn_below_set``
      - ``PN_BELOW_KEEP``
-     - open
-     -
-     -
+     - new PN dropped as replay
+     - 801,437
+     - 10 s
    * - ``pipeline_no_skid``
      - ``SKID``
      - passes, a listed miss (must report record offered while the lane cannot take it)
@@ -176,9 +176,9 @@ The variants turn off one rule of the design each, or let a replay carry a forge
      - 0 s
    * - ``pipeline_no_move_first``
      - ``MOVE_FIRST``
-     - open
-     -
-     -
+     - liveness property violated
+     - 1,649,384
+     - 90 s
 
 With the earlier rules ``make model`` at commit 0b7c339 stopped at ``messages_no_own_bit`` as well, which passed with 3,115,017 states in 72 s.
 

@@ -76,9 +76,9 @@ The scanner of each lane pushes the slots to release into the lane's release que
 Lane
 ----
 
-A lane holds the agreement state of one TID: ``win_start``, ``win_size`` and ``rd_ptr`` (12 bits each), the received bitmap of ``WINDOW_DEPTH`` flops at slot ``SN mod WINDOW_DEPTH``, and two key slots. A key slot holds its key ID, a valid bit, ``pn_top``, ``pn_floor`` and a PN bitmap of 1,024 flops at ``PN mod 1024``. The outcome of each record is given by the table in Lane rules of the Interface document.
+A lane holds the agreement state of one TID: ``win_start``, ``win_size``, ``rd_ptr`` and ``walk_ptr`` (12 bits each), the received bitmap of ``WINDOW_DEPTH`` flops at slot ``SN mod WINDOW_DEPTH``, and two key slots. A key slot holds its key ID, a valid bit, ``pn_top``, ``pn_floor`` and a PN bitmap of 1,024 flops at ``PN mod 1024``. The outcome of each record is given by the table in Lane rules of the Interface document.
 
-A bit of the received bitmap is set when its record is accepted and is cleared when its descriptor has been read from the store. ``win_start`` advances over received records as soon as they are in order, whatever egress does. ``rd_ptr`` is the oldest SN whose descriptor is still in the store, so the SNs from ``rd_ptr`` up to ``win_start`` belong to released or skipped records on their way out. A slot whose SN is ``WINDOW_DEPTH`` or more past ``rd_ptr`` may therefore still hold the bit of an older SN. The duplicate check counts the slot's bit as the record's own only while ``(SN - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``.
+A bit of the received bitmap is set when its record is written and is cleared in the cycle after the release walk releases the slot. ``win_start`` advances over received records as soon as they are in order, whatever egress does. ``rd_ptr`` is the oldest SN whose descriptor is still in the store, and ``walk_ptr`` the next SN that the release walk looks at. The SNs from ``walk_ptr`` up to ``win_start`` belong to records that the walk has still to release and to holes, and those from ``rd_ptr`` up to ``walk_ptr`` to released records on their way out. A record sets its bit only while ``(SN - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH``, so every set bit belongs to one SN of that span, except the bit of the slot released in the cycle before. The duplicate check counts the slot's bit as the record's own only while ``(SN - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH`` and the slot holds no released descriptor that is still unread.
 
 Accept pipeline
 ~~~~~~~~~~~~~~~
@@ -100,7 +100,7 @@ The accept pipeline has three stages and takes one record a cycle, including bac
 
 Every writer of the window state acts in stage 3, in this order within one cycle:
 
-#. Reads returning (``rel_done``), which clear their bits and may move ``rd_ptr``.
+#. The walk's clear of the slot that it released in the cycle before.
 #. The scanner's advance of ``win_start`` or a timeout skip.
 #. A BAR.
 #. The record's own decision, with its window move.
@@ -110,13 +110,13 @@ Steps 3 and 4 come from the record in stage 3, which is either a BAR or an ordin
 Window and slot rules
 ~~~~~~~~~~~~~~~~~~~~~
 
-Two rules keep a slot from holding two descriptors. Both are stated in Lane rules of the Interface document.
+Two rules keep a slot from holding two descriptors and keep every set bit readable as one SN. Both are stated in Lane rules of the Interface document.
 
-The window-start rule lets the scanner's advance, a timeout skip, a BAR and a record's window move act only while ``(win_start - rd_ptr) mod 4096`` is below ``WINDOW_DEPTH``. Otherwise they wait in stage 3 and the pipeline stalls behind them. Without this rule the scanner could advance over the set bit of an older descriptor that has not been read.
+The window-start rule lets the scanner's advance and a timeout skip act only while ``(win_start - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH``, because only then is the bit at ``win_start`` its own. A BAR's, a record's or an agreement's window move acts while that holds, or when its new ``win_start`` lies less than 2,048 past ``walk_ptr``, so that no SN within reach of the window wraps against ``walk_ptr``. Otherwise the move waits in stage 3 for the walk and the pipeline stalls behind it. Stage 2 compares the move's new ``win_start`` with ``walk_ptr``, and the scanner's flags are registered a cycle ahead, both from the previous cycle's ``walk_ptr``. An agreement's move takes its flag from a register of the cycle before, against 2,044, which leaves room for the scanner's advance in between.
 
-The slot rule lets an accepted record write only a free slot. A record with ``(SN - rd_ptr) mod 4096`` of ``WINDOW_DEPTH`` or more is decided and makes its window move at once. Only its sequence bit and its descriptor write then wait, in a queue of twelve waiting writes, until the older descriptor of the slot has been read, and the records behind it go on. The move must not wait, because it may be the move that releases the descriptor that the record is waiting for. A waiting SN counts as received for the duplicate check, and a record's window move that would pass a waiting SN waits in stage 3 until the waiting writes ahead of it are done. Each waiting write keeps ``rd_ptr`` as it was when the record waited, and every waiting SN lies at least ``WINDOW_DEPTH`` above that of the oldest. A move therefore waits when its new ``win_start`` lies more than ``WINDOW_DEPTH`` above the oldest's ``rd_ptr``. The offset is counted from that ``rd_ptr``, which lies less than 2,048 + 2 x ``WINDOW_DEPTH`` below any record that can move the window, and once ``rd_ptr`` itself has passed that bound every move waits. The oldest waiting write is written when its slot is free. It shares the bitmap's set port with stage 3 and gives way to a record that can set a bit, for one cycle at most.
+The slot rule lets an accepted record write only a free slot whose bit it can own. A record with ``(SN - walk_ptr) mod 4096`` of ``WINDOW_DEPTH`` or more, or whose slot holds a released descriptor that is not yet read, is decided and makes its window move at once. Only its sequence bit and its descriptor write then wait, in a queue of twelve waiting writes, and the records behind it go on. The move must not wait, because it may be the move that lets the walk pass the older SN of the slot. A waiting SN counts as received for the duplicate check. A window move waits in stage 3 while its new ``win_start`` would pass a waiting SN. Stage 2 compares the move's new ``win_start`` with each waiting SN and with the record in stage 3, which may wait from this cycle. Both lie less than 2,048 past the ``win_start`` that the move leaves, and a waiting SN less than ``WINDOW_DEPTH``, so the sign of the 12-bit difference decides. The released descriptors that are not yet read are those of the release queue and the read queue, whose 16 entries are compared with the slot of the record in stage 2 and with that of the next waiting write. The oldest waiting write is written when its slot is free, known a cycle late. It shares the bitmap's set port with stage 3 and gives way to a record that can set a bit, for one cycle at most.
 
-Every wait in stage 3 is for the read of a slot below ``win_start``. Such reads are completed by the release queue and the merger without the accept pipeline, so the lane cannot deadlock. Only a stalled egress delays them.
+Every wait in stage 3 is for the release walk or for the read of a slot below ``win_start``. The walk and the reads are completed by the release queue and the merger without the accept pipeline, so the lane cannot deadlock. Only a stalled egress delays them.
 
 Decisions
 ~~~~~~~~~
@@ -130,7 +130,9 @@ Release scanner and timeout
 
 The scanner reads the whole received bitmap every cycle. It advances ``win_start`` over a set bit, one a cycle. Each change of the status at ``win_start`` (a window move, a timeout, the return to in order) pushes a region into the region queue: the SN at which the status changed, and the status of the SNs before it. Up to two regions a cycle are pushed.
 
-The release walk follows ``win_start`` and pushes the set slots behind it into the release queue in SN order, each with the status of its region. In one cycle it looks at the 64 slots of the release pointer's group of 32 and the next group, pushes the first set slot there, passes every hole before it, and leaves every region that it has passed, up to two. A lane therefore releases one record a cycle whether its records arrive in order, move the window past lost SNs or release held records, as long as no more than about 32 SNs are lost between two records. Longer runs need several cycles of the walk a record, and a write that waits for its slot, as every record with the 512 window full does, stops the moves that would pass it, so the rate falls, to 0.250 records a core cycle with ``win_size`` 1 and 199 SNs lost. Where a slot of the two groups lies ``WINDOW_DEPTH`` or more above ``rd_ptr``, the walk looks at one slot a cycle. A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for the agreement's timeout. The timeout counts ticks of the timebase that ``TICK`` sets.
+The release walk follows ``win_start`` and pushes the set slots behind it into the release queue in SN order, each with the status of its region. In one cycle it looks at the rest of the group of 32 slots at ``walk_ptr`` and at the first later group that may hold a set bit, pushes the first set slot there, passes every hole before it, and leaves every region that it has passed, up to two. For each group a register holds the first later group whose word held a set bit or could be written in the cycle before, so finding the far group costs the walk one register read. The walk looks no further than one window past the base of its group. The bit that it released in the cycle before is still set for one cycle, and the walk masks it where it would read it as the SN a window on.
+
+A lane therefore releases one record a cycle whether its records arrive in order, move the window past lost SNs or release held records. Two limits remain, both set by the span of ``WINDOW_DEPTH`` SNs in which a bit is its record's own. With ``win_size`` 1 a record is decided about four records after the one that the walk releases, so from about 128 SNs lost between records its SN lies a window or more past ``walk_ptr``, its write waits, and the next record's move may not pass it. With the 512 window full the same happens once about six writes wait, from about 85 SNs lost. A record whose slot still holds the unread descriptor of the record 512 SNs before it waits for that read, as with ``win_size`` 1 and records 64 SNs apart. The run record "Release walk, slot rules and store spread" gives the rates. A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for the agreement's timeout. The timeout counts ticks of the timebase that ``TICK`` sets.
 
 PN windows
 ~~~~~~~~~~
@@ -225,7 +227,7 @@ The queues' gates rely on the entries past the last valid one holding zeros, as 
 Descriptor store
 ----------------
 
-The store contains 32 ``fakeram_256x64`` macros, behind the ``rro_sram`` wrapper, in eight banks of two pairs. A pair is a descriptor macro and a PN macro at one address, so a slot holds its 64-bit descriptor and its 48-bit PN with the key slot and generation. For lane ``L`` the bank is ``(SN[2:0] + L) mod 8``. Adding the lane keeps lanes that run at one SN on different banks. The pair and the word within the bank follow from ``WINDOW_DEPTH``. Depth 512 is the one depth at which the store with PNs fills the 32 macros.
+The store contains 32 ``fakeram_256x64`` macros, behind the ``rro_sram`` wrapper, in eight banks of two pairs. A pair is a descriptor macro and a PN macro at one address, so a slot holds its 64-bit descriptor and its 48-bit PN with the key slot and generation. For lane ``L`` the bank is ``(s[2:0] + L) mod 8``, where the spread ``s`` is ``(SN[3:0] + 3 SN[5] + 4 SN[6] + 10 SN[7] + 10 SN[8]) mod 16``. Adding the lane keeps lanes that run at one SN on different banks. The weights of the row bits spread the records of one TID that lie a multiple of 16 or 64 SNs apart over the banks and pairs, and were chosen by a search so that, for every distance from 1 to 511 between the records of one TID and four starting SNs, no bank and no pair takes more than 8 of 16 consecutive records (``make store-spread``). Since the row bits are part of the word address, each slot still has one place. The pair and the word within the bank follow from ``WINDOW_DEPTH``. Depth 512 is the one depth at which the store with PNs fills the 32 macros.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +245,7 @@ The store contains 32 ``fakeram_256x64`` macros, behind the ``rro_sram`` wrapper
    * - 512
      - 2
      - 32
-     - ``SN[3]``
+     - ``s[3]``
      - ``{L, SN[8:4]}``
 
 Each lane takes 32 words in every macro, and the eight lanes fill its 256 words. The design is built at 512.
@@ -520,7 +522,7 @@ The in-order latency is counted from the quarter edge that takes a record into t
    * - Total
      - up to 23
 
-The requirement is 24 core cycles without contention. The plan held 20, with four cycles for stages that the floorplan might need across the top. Placement of the top used three of them, for the decision grant, the merger's release buffer and the return register, because the handshakes and the read return crossed the band in one cycle. Records enter and leave on quarter edges, so the measured figure moves in steps of four core cycles: the testbench measures 24, and one more stage on the in-order path would give 28. The throughput of one record a core cycle is required for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). It holds except for records that move the window past runs of 32 or more lost SNs, which ``test=lostruns`` measures at 0.250 to 0.941 (see Release scanner and timeout). Back-to-back records of one TID keep it because of the forwarding in stage 3, and eight TIDs in step because of the bank mapping and the write buffers. Records held behind holes leave at the egress rate of one a core cycle. The testbench measures both figures as ``records_per_cycle`` and ``latency_cycles``.
+The requirement is 24 core cycles without contention. The plan held 20, with four cycles for stages that the floorplan might need across the top. Placement of the top used three of them, for the decision grant, the merger's release buffer and the return register, because the handshakes and the read return crossed the band in one cycle. Records enter and leave on quarter edges, so the measured figure moves in steps of four core cycles: the testbench measures 24, and one more stage on the in-order path would give 28. The throughput of one record a core cycle is required for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). It holds in every row of ``test=lostruns`` but one: with ``win_size`` 1 and 199 SNs lost between records it measures 0.600, and it falls off with ``win_size`` 1 from about 128 lost SNs and with the 512 window full from about 85 (see Release scanner and timeout). Back-to-back records of one TID keep it because of the forwarding in stage 3, and eight TIDs in step because of the bank mapping and the write buffers. Records held behind holes leave at the egress rate of one a core cycle. The testbench measures both figures as ``records_per_cycle`` and ``latency_cycles``.
 
 Sizes and margins
 -----------------
@@ -557,11 +559,11 @@ Floorplan
    south row   [ L4 ][ L5 ][ L6 ][ L7 ]             mirrored, pins face north
                clocks, AXI4-Lite, resets and test on the south edge, up the center channel
 
-The band between the two lane rows holds the top's logic in the order of the data flow. The ingress pins are on the west edge beside the ingress register and dispatcher, and the egress pins on the east edge beside the merger and egress register. The clock root, the dividers and the core clock gate sit at the die center, so every clock spreads from one point. The channels between lanes are at most 12 um wide and hold only wires and buffers. The macros (16.72 um by 42.0 um, with their signal and supply pins on M4 along one edge) stand in facing pairs, with their pin edges toward a shared channel that holds their address, data and read registers. Each facing pair is one pair of the store, with its descriptor macro on the west side of the channel and its PN macro on the east, so the pair's address and its 128-bit read word stay in one channel. Banks 0 to 3 stand west of the center and banks 4 to 7 east of it, with the two pairs of a bank side by side. Every lane uses every bank alike, because the bank is ``(SN[2:0] + L) mod 8``, so the groups are not placed by lane.
+The band between the two lane rows holds the top's logic in the order of the data flow. The ingress pins are on the west edge beside the ingress register and dispatcher, and the egress pins on the east edge beside the merger and egress register. The clock root, the dividers and the core clock gate sit at the die center, so every clock spreads from one point. The channels between lanes are at most 12 um wide and hold only wires and buffers. The macros (16.72 um by 42.0 um, with their signal and supply pins on M4 along one edge) stand in facing pairs, with their pin edges toward a shared channel that holds their address, data and read registers. Each facing pair is one pair of the store, with its descriptor macro on the west side of the channel and its PN macro on the east, so the pair's address and its 128-bit read word stay in one channel. Banks 0 to 3 stand west of the center and banks 4 to 7 east of it, with the two pairs of a bank side by side. Every lane uses every bank alike, because the bank is ``(s[2:0] + L) mod 8``, so the groups are not placed by lane.
 
 The lane pins stand on the south edge in groups that follow the band from west to east: records, configuration, decisions, status, then releases with their checks, and the scan pins at both ends. The decision pins are at the middle of the edge, so that over the eight lanes they center on the die center. The dispatcher's grant registers, decision mux and decision registers are held there, between the clock root and the north lane row. Left to the placer, the mux spread over the middle of the die while the decision registers stayed with the tag buffer in the west, and the nearest lane's decision was the top's worst path.
 
-At a ``WINDOW_DEPTH`` of 512, each lane is 84.24 um wide and 76.68 um high (a core of 82.08 um by 74.52 um at 67.3% starting utilization) and the die is 413.424 um by 297.0 um (122,787 um2). The die width is set by the memory groups, with a center gap of 20 um and edge gaps of 10 um, and not by the lane rows, which span 369.36 um. The die height is two lane rows and the band, so the lane's extra area goes into its width. A square lane at 68% would be 81.0 um and make the die 126,359 um2, over the die goal.
+At a ``WINDOW_DEPTH`` of 512, each lane is 86.40 um wide and 76.68 um high (a core of 84.24 um by 74.52 um at 67.5% starting utilization) and the die is 413.424 um by 297.0 um (122,787 um2). The die width is set by the memory groups, with a center gap of 20 um and edge gaps of 10 um, and not by the lane rows, which span 373.68 um with a center channel of 10.8 um and outer channels of 8.64 um. The die height is two lane rows and the band, so the lane's extra area goes into its width. A square lane at 68% would be 81.0 um and make the die 126,359 um2, over the die goal.
 
 The sizes are derived as follows. The figures follow from the synthesis recorded in the run record Trial synthesis and window depth.
 
@@ -673,7 +675,9 @@ These were found by mutants and planted faults, and stand until a better test ca
 - Mutant 104 of the lane makes an ``AGREEMENT`` write whose starting SN equals ``win_start`` act as a window move. The Interface document now states the status of a record after a timeout climb that the window-start rule stops, and ``test=rules`` judges that case with and without such a write, but the mutant changes no status or order seen at the ports there, and it survives.
 - The draws of the mended RTL (runs rro_lane_mends and rro_top_mends). The lane's draw catches 27 of 30 and 15 of 20 in control logic; its survivors are 5 (a queue gate's test enable stuck at 1), 27 (a free place of the region queue, bit 10, taken as free), 30 (a reset value of the waiting-write queue's group 3), and in control logic 91 (stage 3's stall class taken without the scanner's advance), 92 (records taken while a parked key write's generation is free), 99 (the drained flag ignoring the input queue), 106 (an agreement's timeout loaded by every configuration write) and 108 (an agreement start always taken as ahead). The top's draw catches 26 of 30, against 26, and 16 of 20 in control logic (runs rro_lane_dispatch_wait and rro_top_dispatch_wait, on the same layouts). ``test=pn`` catches 30 (a key write taken behind a waiting agreement write acting before it). The dispatcher wait case of ``test=slots`` catches 15 (the release walk's check of a write that the dispatcher has not yet granted, four slots off) and 105 in control logic (a set bit of the record's slot taken as its own while an older SN still owns the slot). Its writes wait up to 7 cycles at the dispatcher. In ``test=stage3``, ``test=lanes`` and ``test=workload``, where a probe measured it, no write waited more than 2 cycles, which the write path's margin covers. The survivors are 13 (a PN window word's gate clocked on the falling edge, as in the earlier draw), 20 (the root reset synchronizer's bypass select inverted, so the root domain leaves reset two cycles early), 21 (the idle flag kept with only the egress term) and 26 (one comparator of the PN clear range with the start's low bit at 0), and in control logic 91, 97, 99 and 107. 21 and 26 are equivalent by reasoning and not proved.
 - The cases for a window move past a waiting write (``test=slots``) and for a further key write (``test=pn``) follow the sequences that found the defects, and no more. The first covers neither several waiting writes, an ``AGREEMENT`` write or a timeout skip against a waiting write, nor the random traffic in which a record left before a lower SN of its TID. The second can't tell a further write that replaces the waiting one from the waiting one acting first, since both end in the same state, and covers neither slot 1 nor a further write after the generation is free.
-- ``test=lostruns`` is a listed miss, outside the twelve runs and CI (``make bench-misses``). Records that move the window past runs of 32 or more lost SNs are taken at 0.250 to 0.941 records a core cycle, against one. No test covers two more shortfalls: the 64 window with 33 lost SNs is at one record a core cycle only from some starting SNs, and gaps that are multiples of 16 halve the rate.
+- ``test=lostruns`` is a listed miss, outside the twelve runs and CI (``make bench-misses``). Six of its seven rows reach one record a core cycle. With ``win_size`` 1 and 199 lost SNs it measures 0.600, against one. ``test=stage3`` repeats three of the mended rows (the 512 window full with 47 and 64 lost, and ``win_size`` 1 with 15 lost, where records 16 SNs apart fell on one store pair), and each fails on commit 9792338. No run covers the falls past about 128 lost SNs with ``win_size`` 1 and past about 85 with the 512 window full beyond that row, nor the wait of records 512 SNs apart for their slot's read.
+- The draws of this round (runs rro_lane_walk and rro_top_walk). The lane's draw is drawn anew for the changed RTL and catches 27 of 30 and 14 of 20 in control logic, at the bar of 14. Its survivors are 5 (a queue gate's test enable stuck at 1, which changes power only), 15 (bit 3 of the slot compared with the read queue stuck at 1, so a released slot whose read is granted and not yet at the macro is missed when that bit is clear), 29 (a free place of the region queue, bit 10, taken as free), and in control logic 90 (the walk leaves its first region whenever it finds no set slot), 92 (stage 3's stall class taken without the scanner's advance), 93 (records not stopped for a parked key write whose generation is free), 98 (the lane's drained flag ignoring its input queue), 101 (the scanner's flag not held for the cycle after a configuration move) and 106 (the move check against the waiting writes stuck at 0, planted in the synthesized netlist, where the check is one term for each of the twelve waiting writes and one for the record in stage 3). The case ``walk_past_waiting_write`` of ``test=slots``, added after run rro_lane_walk, fails when the whole check is taken out of the RTL, but in a rebuild of the sign-off's mutant bench at -O0 (not committed) it does not catch 106, so the mutant most likely takes out one term alone. No case makes the waiting write that a move would pass sit at a chosen place of the queue. The top's draw is drawn anew and catches 23 of 30, against 26, and 11 of 20 in control logic, against 14, both listed in signoff/pending. Its survivors are 4 (the walk's jump to a window past its group's base made 8 slots too long, in lane 5), 5 (a decision queue gate's enable stuck at 1, power only), 14 (a PN word gate clocked on the falling edge, as 13 of the earlier draw), 20 (the root reset synchronizer's bypass select inverted), 21 (the idle flag kept with only the egress term), 26 (one comparator of the PN clear range, equivalent by reasoning) and 29 (one entry of the far-group table with bit 1 inverted, in lane 1), and in control logic 91 and 109 (the gate of a key slot's check counts, power only), 95 and 108 (the walk's check against decisions in the lane stuck at blocked, which only delays releases), 98 (lane 7's decision queue keeping its entries in place on a pop), 100 (the agreement move's own flag cleared, so agreement moves wait for the scanner's bound), 101 and 106 (far-group table entries of lanes 2 and 5) and 107 (one term of the move check against the waiting writes holding only a move onto the waiting SN, in lane 3). 4, 29, 101 and 106 need the walk to jump to a far group in a lane other than lane 0, which none of the draw's runs made.
+- The slot case of ``test=slots`` (``unread_slot_case``) sends the record of S + 512 while S is released and unread, behind a stalled egress and then 0 to 11 records after S with the egress ready, and sends a copy of it while it waits. It fails on a lane that ignores the unread check in its write rule (the record overwrote S's descriptor) or in its duplicate check (the record was dropped as a duplicate). The record 3 places after S is the one that meets the cycle in which the walk has just released S, so the sweep gives a margin of eight places and no more. No case fills the queue of twelve waiting writes, holds the scanner or the timeout while ``win_start`` lies a window or more past a stalled walk, or moves the window by an agreement to 2,044 to 2,047 past ``walk_ptr``, where a record's or BAR's move would act and the agreement's waits. The bank-diagonal case of ``test=slots`` keeps each round of eight TIDs on one bank by its own copy of the store mapping, which no check at the ports confirms.
 - The draws of this round (runs rro_lane_window_key and rro_top_window_key). The lane's draw catches 27 of 30 and 15 of 20 with the same survivors as before. The top's draw is drawn anew and catches 25 of 30, against 26, with survivors 4 (a queue group's clock gate enable stuck at 1, whose entries then load their own value), 13, 20, 21 and 26; 4, 21 and 26 are equivalent by reasoning and not proved. In control logic it catches 15 of 20, with survivors 91, 97, 99, 108 and 103 (the move check against the waiting writes inverted in ``u_lane_3``), which the window-move case on tid 3 now catches.
 - The ``PASSED`` register is not compared after an io reset, because the records of the lost beat may have been counted.
 - The reference model applies a key write at once. A write that must wait for held records of the generation that it reuses is rejected as stimulus, and the wait for records that await the check at release is judged only by the statuses of the records that follow.

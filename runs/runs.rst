@@ -425,6 +425,28 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 37, with free tracks
      - 0
      - 17,515.1 um2
+   * - rro_lane_walk
+     - 2026-12-27
+     - 09e3262
+     - rro_lane
+     - GDS with the pins of rro_lane_mends in an outline 2.16 um wider, setup repair margin 15 ps; whole sign-off with ``--record``, SIGNOFF PASS (27 checks)
+     - +20.4 ps
+     - 0
+     - +14.3 ps
+     - 1, with free tracks
+     - 0
+     - 4,779.5 um2
+   * - rro_top_walk
+     - 2026-12-27
+     - c14c736
+     - rro_top
+     - GDS with the lane plan, ECO on the new lane's views; whole sign-off with ``--record``, SIGNOFF FAIL (27 passed; mutants at 23 of 30 and levels failed, placed-cell goal open)
+     - +35.5 ps
+     - 0
+     - +8.4 ps
+     - 63, with free tracks
+     - 0
+     - 17,864.9 um2
 
 The runs at depth 512 are described in the record "Depth 512: both levels through sign-off", with the ten worst setup and hold paths of each level.
 
@@ -439,3 +461,5 @@ The runs of release 1.1 (R1 to R4, and the release runs) are described in the re
 The runs of the throughput, key-write and reset-assertion mends are described in the record "Throughput, key-write and reset-assertion mends".
 
 The runs of the window-move and key-write mends and of the lane plan are described in the record "Window-move and key-write mends, and the lane plan".
+
+The runs of the release walk, slot rules and store spread are described in the record "Release walk, slot rules and store spread".
