@@ -1816,6 +1816,10 @@ module rro_tb;
     move_rate("w512_lost47", 1, RM_DEPTH, 48, 1, 1.0);
     move_rate("w512_lost64", 1, RM_DEPTH, 65, 1, 1.0);
     move_rate("w1_lost15", 1, 1, 16, 0, 1.0);
+
+    // the same on every tid, so that each lane's walk jumps to a far group
+    move_rate("tids8_w1_lost99", LANES, 1, 100, 0, 1.0);
+    move_rate("tids8_w512_lost64", LANES, RM_DEPTH, 65, 1, 1.0);
   endtask
 
   // Records that move the window past runs of 64 and 199 lost SNs with a win_size of 1, of 32 to 64 with a full
