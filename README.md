@@ -21,7 +21,7 @@ The rows give the figures of the current design, from the sign-off runs rro_lane
 | Setup at SS, top | slack at least 0 | +35.5 ps | sign-off, rro_top_walk |
 | Hold at FF, top | slack at least 0 | +8.4 ps at FF | sign-off, rro_top_walk |
 | Flat timing across the lanes | slack at least 0 | setup +17.5 ps at SS, hold +7.5 ps at FF | `make flat-timing` in `make targets` |
-| Throughput | 1 record a core cycle for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). Records held behind holes leave at the egress rate of one a core cycle | 1.000 on the workload of in-order records, swapped pairs, drops and passed records; 1.000 in each of the eight cases of `test=stage3` that move the window past lost SNs or release held records, and in six of the seven rows of `test=lostruns`. Not met with `win_size` 1 and 199 lost SNs (0.600, `test=lostruns`, a listed miss), past about 128 lost SNs with `win_size` 1 and about 85 with the 512 window full, and for records 512 SNs apart whose slot's read is still pending | testbench `test=workload`, `test=stage3` and `test=lostruns`, sign-off bench figures, run record "Release walk, slot rules and store spread" |
+| Throughput | 1 record a core cycle for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). Records held behind holes leave at the egress rate of one a core cycle | 1.000 on the workload of in-order records, swapped pairs, drops and passed records; 1.000 in each of the ten cases of `test=stage3` that move the window past lost SNs or release held records, and in six of the seven rows of `test=lostruns`. Not met with `win_size` 1 and 199 lost SNs (0.600, `test=lostruns`, a listed miss), past about 128 lost SNs with `win_size` 1 and about 85 with the 512 window full, and for records 512 SNs apart whose slot's read is still pending | testbench `test=workload`, `test=stage3` and `test=lostruns`, sign-off bench figures, run record "Release walk, slot rules and store spread" |
 | In-order latency | at most 24 core cycles | 24 | testbench `test=latency`, sign-off bench figures |
 | Skew within each clock | 120 ps | top 107.9 ps on `clk_core` at SS (112.7 ps before the skew stage); lane 53.6 ps | `make targets` |
 | Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 90.9 ps (`clk_half`), 65.3 ps (`clk_qtr`) at SS | `make targets` |
