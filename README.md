@@ -8,7 +8,7 @@ The picture shows the routed top of run rro_top_walk: the eight lanes in two row
 
 The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 297.0 um (122,787 um2) and each lane 86.40 um wide and 76.68 um high, which holds the lane at 67.5% starting utilization.
 
-**Sign-off status: after the release-walk, slot-rule and store-spread mends the lane says SIGNOFF PASS (run rro_lane_walk) and the top SIGNOFF FAIL (run rro_top_walk), on its mutant draw and on a levels check that passes when run from the lane's checkout, with its placed-cell goal open; not released.** Records that move the window past runs of 32 or more lost SNs were taken at 0.250 to 0.941 records a core cycle (`test=lostruns`, issue 27). The release walk now reaches the first later group of 32 slots that may hold a set bit, a slot's bit is cleared when the walk releases it, slots are owned from the walk pointer rather than from `rd_ptr`, and the store's bank and pair come from a spread of the SN. Six of the seven rows of `test=lostruns` now reach one record a core cycle. The row with `win_size` 1 and 199 lost SNs reaches 0.600 and is open, with the falls past about 128 lost SNs with `win_size` 1 and past about 85 with the 512 window full. The lane grew by about 900 cells, to 34,639 placed cells, and its core by 2.16 um in width to keep 68% starting utilization. Both levels were laid out again and ran whole through the sign-off with `--record`, the lane at commit f0aacf6 and the top at commit 0e45fbe with the testbench's new cases. The lane says SIGNOFF PASS (27 checks). The top passed 27 checks; its mutant draw, drawn anew for the changed RTL, caught 23 of 30 and 11 of 20 in control logic, against 26 and 14, and its placed cells (112,287) are over the goal of 110,000 after the top was laid out again around the wider lane. Both stand in signoff/pending with their reasons. Its levels check found no lane run for the lane's GDS because the top ran from a second checkout of the same commit line; `--only levels` from the lane's checkout passes. The run records "Window-move and key-write mends, and the lane plan" and "Release walk, slot rules and store spread" give the causes, the figures before and after, and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
+**Sign-off status: after the release-walk, slot-rule and store-spread mends the lane says SIGNOFF PASS (run rro_lane_walk) and the top SIGNOFF FAIL (run rro_top_walk), on its mutant draw and on a levels check that passes when run from the lane's checkout, with its placed-cell goal open; not released.** Records that move the window past runs of 32 or more lost SNs were taken at 0.250 to 0.941 records a core cycle (`test=lostruns`, issue 27). The release walk now reaches the first later group of 32 slots that may hold a set bit, a slot's bit is cleared when the walk releases it, slots are owned from the walk pointer rather than from `rd_ptr`, and the store's bank and pair come from a spread of the SN. Six of the seven rows of `test=lostruns` now reach one record a core cycle. The row with `win_size` 1 and 199 lost SNs reaches 0.600 and is open, with the falls past about 128 lost SNs with `win_size` 1 and past about 85 with the 512 window full. The lane grew by about 900 cells, to 34,639 placed cells, and its core by 2.16 um in width to keep 68% starting utilization. Both levels were laid out again and ran whole through the sign-off with `--record`, the lane at commit 09e3262 (27 checks passed) and the top at commit c14c736 with the testbench's new cases. The top passed 27 checks; its mutant draw, drawn anew for the changed RTL, caught 23 of 30 and 11 of 20 in control logic, against 26 and 14, and its placed cells (112,287) are over the goal of 110,000 after the top was laid out again around the wider lane. Both stand in signoff/pending with their reasons. Its levels check found no lane run for the lane's GDS because the top ran from a second checkout of the same commit line; `--only levels` from the lane's checkout passes. The run records "Window-move and key-write mends, and the lane plan" and "Release walk, slot rules and store spread" give the causes, the figures before and after, and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
