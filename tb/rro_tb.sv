@@ -1730,6 +1730,8 @@ module rro_tb;
     check_all_counters();
 
     move_rate_cases();
+    far_group_walk();
+    window_step_case();
     final_check();
     check_all_counters();
   endtask
@@ -1820,6 +1822,111 @@ module rro_tb;
     // the same on every tid, so that each lane's walk jumps to a far group
     move_rate("tids8_w1_lost99", LANES, 1, 100, 0, 1.0);
     move_rate("tids8_w512_lost64", LANES, RM_DEPTH, 65, 1, 1.0);
+  endtask
+
+  // Records held on every tid, each 32 * d SNs past the one before, and a BAR just past the last record whenever the
+  // next one would leave the window. The walk waits at the BAR's win_start, a slot past the last record, and then
+  // jumps d groups on to the next held record. The steps take every distance from 1 to 15 out of every group of 32
+  // slots. For a d that shares factors with 16 the steps of d close a cycle over one coset of groups, so a short step
+  // first moves the walk to each coset in turn.
+  task automatic far_group_walk();
+    int steps[$];
+    int group;
+    int cosets;
+    int sn[LANES];
+    int span;
+    int id;
+
+    // steps in groups
+    group = 0;
+    for (int distance = 1; distance < 16; distance++) begin
+      cosets = distance & -distance;
+      for (int coset = 0; coset < cosets; coset++) begin
+        if (group % cosets != coset) begin
+          steps.push_back((coset - group % cosets + cosets) % cosets);
+          group = (group + steps[$]) % 16;
+        end
+        for (int count = 0; count < 16 / cosets; count++) begin
+          steps.push_back(distance);
+          group = (group + distance) % 16;
+        end
+      end
+    end
+
+    // each tid at its own offset in a group, below 31, with a hole at win_start
+    for (int tid = 0; tid < LANES; tid++) begin
+      id = stimulus.lane_key[tid];
+      sn[tid] = (int'(stimulus.sn_next[tid]) / 32 + 1) * 32 + 3 + 3 * tid;
+      restart_lane(tid, RM_DEPTH, (sn[tid] + 1) % 4096, id, stimulus.pn_next[id]);
+    end
+
+    span = 0;
+    foreach (steps[index]) begin
+      if (span + steps[index] > 15) begin
+        for (int tid = 0; tid < LANES; tid++) begin
+          id = stimulus.lane_key[tid];
+          stimulus.put(stimulus.make_record(tid, sn[tid] + 1, stimulus.pn_next[id]++, id, 1));
+        end
+        span = 0;
+      end
+      span += steps[index];
+      for (int tid = 0; tid < LANES; tid++) begin
+        id = stimulus.lane_key[tid];
+        sn[tid] += 32 * steps[index];
+        stimulus.put(stimulus.make_record(tid, sn[tid], stimulus.pn_next[id]++, id));
+      end
+    end
+    for (int tid = 0; tid < LANES; tid++) begin
+      id = stimulus.lane_key[tid];
+      stimulus.put(stimulus.make_record(tid, sn[tid] + 1, stimulus.pn_next[id]++, id, 1));
+      stimulus.sn_next[tid] = (sn[tid] + 1) % 4096;
+    end
+    drain();
+  endtask
+
+  // The walk waits at a hole at win_start, 8 + tid slots past its group base, and one record is held at that base plus
+  // a window plus tid, in the group's slots below the walk. A BAR three windows past the base then leaves no set bit in
+  // reach of the walk while win_start lies more than a window on, and the held record must leave before the records
+  // that follow in the new window. The BAR and those records fall in the walk's own group, so that they open no word
+  // in a far group.
+  task automatic window_step_case();
+    logic [127:0] held[LANES];
+    logic [127:0] record;
+    int start[LANES];
+    int target[LANES];
+    int base;
+    int id;
+    for (int tid = 0; tid < LANES; tid++) begin
+      id = stimulus.lane_key[tid];
+      base = (int'(stimulus.sn_next[tid]) / 32 + 1) * 32;
+      start[tid] = base + 8 + tid;
+      target[tid] = base + 3 * RM_DEPTH + 20;
+      restart_lane(tid, RM_DEPTH, start[tid] % 4096, id, stimulus.pn_next[id]);
+      held[tid] = stimulus.make_record(tid, base + RM_DEPTH + tid, stimulus.pn_next[id]++, id);
+      stimulus.put(held[tid]);
+    end
+    wait_sent();
+    step(40);
+
+    // BAR far ahead, then records from its win_start
+    for (int tid = 0; tid < LANES; tid++) begin
+      id = stimulus.lane_key[tid];
+      stimulus.put(stimulus.make_record(tid, target[tid], stimulus.pn_next[id]++, id, 1));
+    end
+    wait_sent();
+    step(40);
+    for (int offset = 0; offset < 4; offset++)
+      for (int tid = 0; tid < LANES; tid++) begin
+        id = stimulus.lane_key[tid];
+        record = stimulus.make_record(tid, target[tid] + offset, stimulus.pn_next[id]++, id);
+        fix(record, ST_IN_ORDER, "window step: record in the window after the BAR");
+        if (offset == 0)
+          fix_order(held[tid], record, "window step: held record before the new window");
+        stimulus.put(record);
+      end
+    drain();
+    for (int tid = 0; tid < LANES; tid++)
+      stimulus.sn_next[tid] = (target[tid] + 4) % 4096;
   endtask
 
   // Records that move the window past runs of 64 and 199 lost SNs with a win_size of 1, of 32 to 64 with a full
