@@ -133,7 +133,7 @@ A first lane run at commit f0aacf6, on the lane of 84.24 um, said SIGNOFF PASS a
      - 59 s
      - 56 s
 
-The lane's survivors are listed in the specification, Known weaknesses of the testbench. The top's draw and its survivors are listed there and in signoff/pending. Four of them (4, 29, 101 and 106) are in the far-group table and the walk's jump of lanes other than lane 0, which none of the draw's runs makes jump to a far group. Two rows of ``test=stage3`` on all eight TIDs, added after the run (commit 71bd6cb), catch 101 in a rebuild of the sign-off's mutant bench and leave the other three.
+The lane's survivors are listed in the specification, Known weaknesses of the testbench. The top's draw and its survivors are listed there and in signoff/pending. Four of them (4, 29, 101 and 106) are in the far-group table and the walk's jump of lanes other than lane 0, which none of the draw's runs makes jump to a far group. Two rows of ``test=stage3`` on all eight TIDs, added after the run (commit 71bd6cb), catch 101 in a rebuild of the sign-off's mutant bench, and the case ``far_group_walk`` added with them catches 106; 4 and 29 still survive. With both, the top's control draw would reach 13 of 20, against 14.
 
 ``make targets`` items on the same layouts, run at commit 94524cc: the top's skew within ``clk_core`` 107.9 ps at SS after the skew stage (112.7 ps before), the crossings 90.9 ps (``clk_half``) and 65.3 ps (``clk_qtr``), insertion 583.8, 587.8 and 569.5 ps, the lane's skew 53.6 ps, flat timing +17.5 ps setup at SS and +7.5 ps hold at FF, SLVT 14.1% in the lane and 9.6% at the top, and the exception list. The idle power is 4.3% of the workload's full load from the testbench's activity (1.6% vectorless), and ``make targets-bad`` saw its bad inputs fail.
 
