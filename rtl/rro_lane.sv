@@ -73,7 +73,7 @@ module rro_lane
   logic [SN_BITS-1:0] rd_ptr;
   logic [SN_BITS-1:0] walk_ptr;
   logic [WINDOW_DEPTH-1:0] seq_bits;
-  logic [WINDOW_DEPTH/GATE_WORD-1:0] seq_words_open;
+  logic [WINDOW_DEPTH-1:0] seq_laps;
 
   // key slots
   logic [1:0] key_valid;
@@ -178,6 +178,7 @@ module rro_lane
   logic [1:0] s3_jump_zero;
   logic [1:0] s3_jump_in;
   logic s3_wait;
+  logic s3_wait_hard;
   logic s3_same_set;
   logic s3_waiting;
   logic s3_passes;
@@ -237,10 +238,11 @@ module rro_lane
   assign src_floor = src_slot_key ? key_floor[1] : key_floor[0];
   assign src_pn_bit = src_slot_key ? key_seen[1][src_pn[PN_SLOT_BITS-1:0]] : key_seen[0][src_pn[PN_SLOT_BITS-1:0]];
 
-  // a set bit is the record's own while the SN lies less than a window past the walk and the slot's
-  // descriptor is not on its way out
+  // a set bit is the record's own while the SN lies less than two windows past the walk, the slot's lap is
+  // the SN's and the slot's descriptor is not on its way out
   assign src_lead = src_sn - walk_ptr;
-  assign src_seen = seq_bits[src_sn[SLOT_BITS-1:0]] && src_lead < DEPTH_SN && !src_unread;
+  assign src_seen = seq_bits[src_sn[SLOT_BITS-1:0]] && seq_laps[src_sn[SLOT_BITS-1:0]] == src_sn[SLOT_BITS] &&
+                    src_lead < SN_BITS'(2 * WINDOW_DEPTH) && !src_unread;
 
   // PN against the key's top now and against the record ahead, which may raise it
   assign top_minus = {1'b0, src_top} - {1'b0, src_pn};
@@ -263,6 +265,9 @@ module rro_lane
   // offsets against every win_start that stage 3 can meet, so the loop holds no subtraction
   logic [SN_BITS-1:0] jump_target;
   logic [SLOT_BITS-1:0] seq_set_slot;
+  logic seq_set_lap;
+  logic seq_set_q;
+  logic [SLOT_BITS-1:0] seq_set_slot_q;
   logic [SN_BITS-1:0] src_base;
   logic [SN_BITS-1:0] src_jump_base;
   logic [3:0][SN_BITS-1:0] base_offset;
@@ -275,6 +280,7 @@ module rro_lane
   logic [1:0] src_jump_in;
   logic [SN_BITS-1:0] src_write_lead;
   logic src_wait;
+  logic src_wait_hard;
   logic src_same_set;
   logic src_waiting;
   logic src_passes;
@@ -299,8 +305,13 @@ module rro_lane
     end
   end
 
+  // a record writes at once while its SN lies less than a window past the walk, and up to two windows past it
+  // into a slot that holds no record, since the SN a window below lies below the window start and no later
+  // record takes it. The slot's lap tells the walk which of the two SNs the bit stands for
   assign src_write_lead = src_sn - walk_ptr;
   assign src_wait = src_write_lead >= DEPTH_SN || src_unread;
+  assign src_wait_hard = src_unread || (src_write_lead >= DEPTH_SN && (src_write_lead >= SN_BITS'(2 * WINDOW_DEPTH) ||
+                         seq_bits[src_sn[SLOT_BITS-1:0]]));
   assign src_same_set = src_sn == s3_sn;
 
   logic s3_done;
@@ -352,6 +363,7 @@ module rro_lane
       s3_jump_zero <= '0;
       s3_jump_in <= '0;
       s3_wait <= 1'b0;
+      s3_wait_hard <= 1'b0;
       s3_same_set <= 1'b0;
       s3_waiting <= 1'b0;
       s3_passes <= 1'b0;
@@ -376,6 +388,7 @@ module rro_lane
       s3_jump_zero <= src_jump_zero;
       s3_jump_in <= src_jump_in;
       s3_wait <= src_wait;
+      s3_wait_hard <= src_wait_hard;
       s3_same_set <= src_same_set;
       s3_waiting <= src_waiting;
       s3_passes <= src_passes;
@@ -422,6 +435,11 @@ module rro_lane
   logic [1:0] jump_gap_ok;
   logic [3:0] gap_ok_q;
   logic [1:0] jump_gap_ok_q;
+  logic [3:0] lap_gap_ok;
+  logic jump_lap_gap_ok;
+  logic [3:0] lap_gap_ok_q;
+  logic jump_lap_gap_ok_q;
+  logic lap_scan_ok;
   logic [1:0] step_q;
   logic jumped_q;
   logic cfg_moved_q;
@@ -437,9 +455,10 @@ module rro_lane
   logic run_after_scan;
   logic [1:0] step_status;
 
-  // the bit at win_start is its own only while win_start lies less than a window past the walk,
-  // known from flags of the previous cycle
-  assign head = seq_bits[win_start[SLOT_BITS-1:0]];
+  // the bit at win_start is its own while win_start lies less than two windows past the walk and the slot's
+  // lap is win_start's, known from flags of the previous cycle. Only the step onto a present record reads
+  // it past one window: the timeout skip and the held records stay within one
+  assign head = seq_bits[win_start[SLOT_BITS-1:0]] && seq_laps[win_start[SLOT_BITS-1:0]] == win_start[SLOT_BITS];
   assign gap_base = win_start - walk_ptr;
   assign jump_gap = jump_target - walk_ptr;
 
@@ -450,17 +469,22 @@ module rro_lane
     for (int k = 0; k < 2; k++) begin
       jump_gap_ok[k] = jump_gap < DEPTH_SN - SN_BITS'(k);
     end
+    for (int k = 0; k < 4; k++) begin
+      lap_gap_ok[k] = gap_base < SN_BITS'(2 * WINDOW_DEPTH - k);
+    end
+    jump_lap_gap_ok = jump_gap < SN_BITS'(2 * WINDOW_DEPTH);
   end
 
   assign step_next = step_q + 2'd1;
   assign scan_ok = !cfg_moved_q && (jumped_q ? jump_gap_ok_q[0] : gap_ok_q[step_q]);
   assign scan_ok_next = !cfg_moved_q && (jumped_q ? jump_gap_ok_q[1] : gap_ok_q[step_next]);
+  assign lap_scan_ok = !cfg_moved_q && (jumped_q ? jump_lap_gap_ok_q : lap_gap_ok_q[step_q]);
 
   // a record's or a BAR's move acts from a start within a window of the walk, or when its new start
   // lies less than 2,048 past the walk
   assign move_now = scan_ok || s3_move_ok;
   assign move_next = scan_ok_next || s3_move_ok;
-  assign scan_step = enabled && scan_ok && head && region_room && !cfg_go;
+  assign scan_step = enabled && lap_scan_ok && head && region_room && !cfg_go;
   assign skip = enabled && scan_ok && !head && timer_expired && held && !moved_q && !waiter_valid && region_room && !cfg_go;
   assign advance = scan_step | skip;
   assign scan_hole = enabled && scan_ok && !head && !skip && !cfg_go;
@@ -548,8 +572,12 @@ module rro_lane
   assign class_at_start = advance ? next_at_start : now_at_start;
   assign class_stall = advance ? next_stall : now_stall;
 
-  // an accepted record whose slot still holds an unread descriptor writes later
-  assign write_wait = s3_wait;
+  // an accepted record whose slot still holds an unread descriptor or a record writes later. A bit set in the
+  // last cycle, which stage 2 did not see, holds the slot of a record a window or more past the walk too
+  logic lap_slot_set;
+
+  assign lap_slot_set = seq_set_q && seq_set_slot_q == s3_sn[SLOT_BITS-1:0];
+  assign write_wait = s3_wait_hard || (s3_wait && lap_slot_set);
 
   assign try_decide = s3_valid & s3_fresh & !hold;
   assign s3_done = try_decide & !(enabled & (class_stall | (class_jump & passes_waiter)));
@@ -648,7 +676,7 @@ module rro_lane
   // a waiting write and a record's own write share the bitmap's set port. The
   // waiting one gives way to a record that may set a bit for one cycle at most
   assign waiter_ready = waiter_valid && head_ok_q && !dec_entry_valid[DEC_DEPTH-2];
-  assign waiter_write = waiter_ready && !(try_decide && !s3_wait);
+  assign waiter_write = waiter_ready && !(try_decide && !s3_wait_hard);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -954,6 +982,8 @@ module rro_lane
       moved_q <= 1'b0;
       gap_ok_q <= '0;
       jump_gap_ok_q <= '0;
+      lap_gap_ok_q <= '0;
+      jump_lap_gap_ok_q <= 1'b0;
       step_q <= '0;
       jumped_q <= 1'b0;
       cfg_moved_q <= 1'b0;
@@ -962,6 +992,8 @@ module rro_lane
       moved_q <= start_moves | cfg_go;
       gap_ok_q <= gap_ok;
       jump_gap_ok_q <= jump_gap_ok;
+      lap_gap_ok_q <= lap_gap_ok;
+      jump_lap_gap_ok_q <= jump_lap_gap_ok;
       step_q <= {1'b0, advance} + {1'b0, record_step};
       jumped_q <= record_jump;
       cfg_moved_q <= cfg_go;
@@ -1034,6 +1066,8 @@ module rro_lane
   logic jump_may;
   logic [SEQ_WORDS-1:0] seq_clear_may;
   logic [SEQ_WORDS-1:0] seq_may;
+  logic [1:0][SEQ_WORDS-1:0] set_may;
+  logic [1:0][SEQ_WORDS-1:0] set_may_q;
   logic [PN_WORDS-1:0] pn_range_words;
   logic [PN_WORDS-1:0] pn_record_word;
   logic [PN_WORDS-1:0] pn_words;
@@ -1096,6 +1130,30 @@ module rro_lane
       if (wait_valid[w]) begin
         seq_may[wait_entry[w][GATE_WORD_BITS+2 +: SLOT_BITS-GATE_WORD_BITS]] = 1'b1;
       end
+    end
+  end
+
+  // bitmap words that the next cycle's set can touch, by the lap that it writes, for the walk's far table
+  always_comb begin
+    set_may = '0;
+    if (gate_record) begin
+      set_may[src_sn[SLOT_BITS]][src_sn[SLOT_BITS-1:GATE_WORD_BITS]] = 1'b1;
+    end
+    if (gate_wait) begin
+      set_may[s3_sn[SLOT_BITS]][s3_sn[SLOT_BITS-1:GATE_WORD_BITS]] = 1'b1;
+    end
+    for (int w = 0; w < 2; w++) begin
+      if (wait_valid[w]) begin
+        set_may[wait_entry[w][SLOT_BITS+2]][wait_entry[w][GATE_WORD_BITS+2 +: SLOT_BITS-GATE_WORD_BITS]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_may_q <= '1;
+    end else begin
+      set_may_q <= set_may;
     end
   end
 
@@ -1162,6 +1220,19 @@ module rro_lane
 
   assign seq_set = (record_accept & !write_wait) | waiter_write;
   assign seq_set_slot = waiter_write ? wait_sn[SLOT_BITS-1:0] : s3_sn[SLOT_BITS-1:0];
+  assign seq_set_lap = waiter_write ? wait_sn[SLOT_BITS] : s3_sn[SLOT_BITS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_set_q <= 1'b0;
+    end else begin
+      seq_set_q <= seq_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seq_set_slot_q <= seq_set_slot;
+  end
 
   rro_lane_seqmap #(
     .WORD(GATE_WORD)
@@ -1172,10 +1243,11 @@ module rro_lane
     .word_may(seq_may),
     .set_en(seq_set),
     .set_slot(seq_set_slot),
+    .set_lap(seq_set_lap),
     .clear_en(seq_clear),
     .clear_slot(seq_clear_slot),
     .bits(seq_bits),
-    .words_open(seq_words_open)
+    .laps(seq_laps)
   );
 
   // PN state of the record's key slot
@@ -1293,7 +1365,8 @@ module rro_lane
     .scan_en(scan_en),
     .region_push_may(region_open),
     .seq_bits(seq_bits),
-    .words_open(seq_words_open),
+    .seq_laps(seq_laps),
+    .words_set(set_may_q),
     .win_start(win_start),
     .open_status(open_status),
     .load(cfg_go & cfg_open),

@@ -9,7 +9,8 @@ module rro_lane_release
   input  logic scan_en,
   input  logic region_push_may,
   input  logic [WINDOW_DEPTH-1:0] seq_bits,
-  input  logic [WINDOW_DEPTH/GATE_WORD-1:0] words_open,
+  input  logic [WINDOW_DEPTH-1:0] seq_laps,
+  input  logic [1:0][WINDOW_DEPTH/GATE_WORD-1:0] words_set,
   input  logic [SN_BITS-1:0] win_start,
   input  logic [1:0] open_status,
   input  logic load,
@@ -83,8 +84,9 @@ module rro_lane_release
     .entry(region_entry)
   );
 
-  // every set bit belongs to an SN from release_ptr up to a window beyond it, since a record sets its bit only
-  // inside that span and the walk clears each bit that it pushes
+  // every set bit belongs to an SN from release_ptr up to two windows beyond it, since a record sets its bit
+  // only inside that span and the walk clears each bit that it pushes. The slot's lap, SN bit 9, tells which:
+  // the walk takes a bit only where the lap is that of the SN at the walk's place
   localparam int GROUP_SELECT = $clog2(GROUPS);
   localparam int SPAN_BITS = SLOT_BITS + 1;
 
@@ -98,31 +100,41 @@ module rro_lane_release
   assign high = release_ptr[SN_BITS-1:GROUP_BITS];
   assign base = {high, {GROUP_BITS{1'b0}}};
 
-  // groups that may hold a set bit, from last cycle's bits and the words that it could write, and for each
-  // group the first later one of them, so that the walk finds its far group by a register read
-  logic [GROUPS-1:0] any_next;
+  // groups that may hold a set bit of each lap, from last cycle's bits and the words that it could set,
+  // and for each group and each lap of the walk there the first later group with a bit of the lap that the
+  // walk would meet, so that the walk finds its far group by a register read. From group g at lap L, a later
+  // group above g holds SNs of lap L and one below g, past the wrap, SNs of the other lap
+  logic [1:0][GROUPS-1:0] any_next;
   logic [GROUPS-1:0] group_any;
-  logic [GROUPS-1:0][GROUP_SELECT-1:0] far_next;
-  logic [GROUPS-1:0][GROUP_SELECT-1:0] far_table;
+  logic [1:0][GROUPS-1:0][GROUP_SELECT-1:0] far_next;
+  logic [1:0][GROUPS-1:0] far_wrap_next;
+  logic [1:0][GROUPS-1:0][GROUP_SELECT-1:0] far_table;
+  logic [1:0][GROUPS-1:0] far_wrap_table;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      any_next[g] = |seq_bits[g*GROUP +: GROUP] || words_open[g];
+      any_next[0][g] = |(seq_bits[g*GROUP +: GROUP] & ~seq_laps[g*GROUP +: GROUP]) || words_set[0][g];
+      any_next[1][g] = |(seq_bits[g*GROUP +: GROUP] & seq_laps[g*GROUP +: GROUP]) || words_set[1][g];
     end
-    for (int g = 0; g < GROUPS; g++) begin
-      far_next[g] = GROUP_SELECT'(g);
-      for (int d = GROUPS - 1; d >= 1; d--) begin
-        if (any_next[(g + d) % GROUPS]) begin
-          far_next[g] = GROUP_SELECT'((g + d) % GROUPS);
+    for (int l = 0; l < 2; l++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        far_next[l][g] = GROUP_SELECT'(g);
+        far_wrap_next[l][g] = 1'b0;
+        for (int d = GROUPS - 1; d >= 1; d--) begin
+          if (g + d < GROUPS ? any_next[l][g + d] : any_next[1 - l][g + d - GROUPS]) begin
+            far_next[l][g] = GROUP_SELECT'((g + d) % GROUPS);
+            far_wrap_next[l][g] = g + d >= GROUPS;
+          end
         end
       end
     end
   end
 
-  // no reset: both load every cycle, from bits that the reset clears
+  // no reset: all load every cycle, from bits that the reset clears
   always_ff @(posedge clk) begin
-    group_any <= any_next;
+    group_any <= any_next[0] | any_next[1];
     far_table <= far_next;
+    far_wrap_table <= far_wrap_next;
   end
 
   // the walk looks at the rest of its own group and at the first later group that may hold a set bit
@@ -132,12 +144,22 @@ module rro_lane_release
   logic [GROUP-1:0] far_bits;
   logic [LOOK-1:0] look;
   logic [LOOK-1:0] look_mask;
+  logic lap;
+  logic far_lap;
+  logic [GROUP-1:0] far_laps;
+  logic [GROUP-1:0] own_bits;
+  logic [GROUP-1:0] own_laps;
 
-  assign far_group = far_table[group];
+  assign lap = release_ptr[SLOT_BITS];
+  assign far_group = far_table[lap][group];
+  assign far_lap = lap ^ far_wrap_table[lap][group];
   assign far_found = far_group != group;
   assign far_distance = far_group - group;
   assign far_bits = seq_bits[far_group * GROUP +: GROUP];
-  assign look = {far_bits, seq_bits[group * GROUP +: GROUP]};
+  assign far_laps = seq_laps[far_group * GROUP +: GROUP];
+  assign own_bits = seq_bits[group * GROUP +: GROUP];
+  assign own_laps = seq_laps[group * GROUP +: GROUP];
+  assign look = {far_bits & ~(far_laps ^ {GROUP{far_lap}}), own_bits & ~(own_laps ^ {GROUP{lap}})};
 
   // the slot pushed in the last cycle clears only now, and a pointer at a group's base would see it a window on
   logic stale_far;

@@ -9,10 +9,11 @@ module rro_lane_seqmap
   input  logic [WINDOW_DEPTH/WORD-1:0] word_may,
   input  logic set_en,
   input  logic [SLOT_BITS-1:0] set_slot,
+  input  logic set_lap,
   input  logic clear_en,
   input  logic [SLOT_BITS-1:0] clear_slot,
   output logic [WINDOW_DEPTH-1:0] bits,
-  output logic [WINDOW_DEPTH/WORD-1:0] words_open
+  output logic [WINDOW_DEPTH-1:0] laps
 );
 
   localparam int WORDS = WINDOW_DEPTH / WORD;
@@ -30,6 +31,12 @@ module rro_lane_seqmap
 
   assign next_bits = (bits & ~clear_hit) | set_hit;
 
+  // each slot keeps SN bit 9 of the record that set it, which tells a record of the walk's lap from one a
+  // window past it. A lap counts only while its slot's bit is set, so it needs no reset
+  logic [WINDOW_DEPTH-1:0] next_laps;
+
+  assign next_laps = (laps & ~set_hit) | (set_hit & {WINDOW_DEPTH{set_lap}});
+
   // words that the next cycle's set or clear can touch, a cycle ahead for the gates
   logic [WORDS-1:0] word_open;
 
@@ -40,8 +47,6 @@ module rro_lane_seqmap
       word_open <= word_may;
     end
   end
-
-  assign words_open = word_open;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic clk_word;
@@ -64,6 +69,14 @@ module rro_lane_seqmap
     end
 
     assign bits[w*WORD +: WORD] = word_bits;
+
+    logic [WORD-1:0] word_laps;
+
+    always_ff @(posedge clk_word) begin
+      word_laps <= next_laps[w*WORD +: WORD];
+    end
+
+    assign laps[w*WORD +: WORD] = word_laps;
   end
 
 endmodule

@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
 }
 
 # lane rows, four lanes a row
-set lane_row [expr {4 * $lane_width + 3 * $::sizes(channel)}]
+set lane_row [expr {4 * $lane_width + $::sizes(channel) + 2 * $::sizes(outer_channel)}]
 
 # band: each bank group is two rows of four facing memory pairs
 set pair_width [expr {2 * $memory_width + $::sizes(pair_channel) + 2 * $::sizes(memory_halo)}]

@@ -24,11 +24,8 @@ set lanes [lsort -dictionary $lanes]
 set memories [lsort -dictionary $memories]
 
 # lanes 0 to 3 on the north row with pins facing south, lanes 4 to 7
-# mirrored on the south row with pins facing north. The center channel keeps
-# its width for the south pins, and the outer channels narrow by what the
-# lane outline grew past that of the lane plan, so that lanes 2 and 3 keep
-# their places and lanes 0 and 1 move west by that growth alone
-set outer_channel [expr {$::sizes(channel) - ($lane_width - $::sizes(plan_lane_width))}]
+# mirrored on the south row with pins facing north
+set outer_channel $::sizes(outer_channel)
 set east_x [expr {$center_x + $::sizes(channel) / 2}]
 set west_x [expr {$center_x - $::sizes(channel) / 2 - $lane_width}]
 set column_x [list [expr {$west_x - $outer_channel - $lane_width}] $west_x $east_x [expr {$east_x + $lane_width + $outer_channel}]]
