@@ -53,19 +53,19 @@ check-floorplan: place
 
 test: $(if $(wildcard tb/bench.mk),bench)
 
-# listed misses, outside CI: testbench runs that fail until their defect is mended
-BENCH_MISSES ?= lostruns
+# runs outside the locked twelve: the move rates past long runs of lost SNs
+BENCH_EXTRA ?= lostruns
 
-bench-misses: $(BENCH_DIR)/obj/Vrro_tb
+bench-extra: $(BENCH_DIR)/obj/Vrro_tb
 	@failed=""; \
-	for run in $(BENCH_MISSES); do \
+	for run in $(BENCH_EXTRA); do \
 		$(BENCH_DIR)/obj/Vrro_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
 		last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
 		echo "$$run: $$last"; \
 		grep -h '^FIGURE' $(BENCH_DIR)/$$run.log || true; \
 		case "$$last" in "BENCH PASS") ;; *) failed="$$failed $$run" ;; esac; \
 	done; \
-	if [ -n "$$failed" ]; then echo "listed misses failing:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "extra bench runs failing:$$failed"; exit 1; fi
 
 # the store's spread of SNs over banks and pairs, and the bank of SN[2:0] alone,
 # which must fail on distances that are multiples of 16
@@ -76,7 +76,7 @@ store-spread:
 	fi
 	grep -q "FAIL  store_spread" build/store_spread_bad.log
 
-ci: test bench-bad store-spread reset-assert reset-assert-bad place final-rro_lane final-rro_top check-floorplan lane-plan-bad equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
+ci: test bench-extra bench-bad store-spread reset-assert reset-assert-bad place final-rro_lane final-rro_top check-floorplan lane-plan-bad equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
 
 # every level from its netlist to GDS and views, the sign-off command at
 # each level, lane first, and the project's own checks
@@ -90,4 +90,4 @@ signoff: handoff
 	signoff run signoff/rro_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) targets targets-bad equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
 
-.PHONY: floorplan place check-floorplan test bench-misses store-spread ci signoff
+.PHONY: floorplan place check-floorplan test bench-extra store-spread ci signoff

@@ -611,7 +611,7 @@ module rro_lane
   assign s3_gen = s3_slot_key ? key_gen[1] : key_gen[0];
 
   // waiting writes, oldest first
-  localparam int WAIT_DEPTH = 12;
+  localparam int WAIT_DEPTH = 10;
   localparam int WAIT_WIDTH = TAG_BITS + SN_BITS + 2;
 
   logic wait_open;

@@ -9,11 +9,11 @@ foreach inst [$block getInsts] {
 
 # a core at no more than 68% starting utilization, snapped to 1.08 um so that
 # the eight copies at the top sit on rows and tracks in either orientation.
-# The width takes the lane rows' spare width beside the memory groups, with
-# outer channels of 5.4 um, and the height the die goal's spare height with
-# the top's band started at 60%
-set width 95.040
-set height 77.760
+# The height stays at release 1.1's 74.52 um, since the die height follows
+# the lane rows and the die goal leaves it no room; the width takes the lane
+# rows' spare width beside the memory groups, with outer channels of 3.24 um
+set width 96.120
+set height 74.520
 set margin $::env(CORE_MARGIN)
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]

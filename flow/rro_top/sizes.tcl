@@ -1,7 +1,7 @@
 # center channel of a lane row, which takes the south pins, the two outer
 # channels, memory keep-out and the channel of a facing pair
 set ::sizes(channel) 10.8
-set ::sizes(outer_channel) 5.4
+set ::sizes(outer_channel) 3.24
 set ::sizes(margin) 1.08
 set ::sizes(memory_halo) 2.16
 set ::sizes(pair_channel) 8.64
@@ -13,10 +13,9 @@ set ::sizes(row) 1.08
 set ::sizes(center_gap) 20.0
 set ::sizes(edge_gap) 10.0
 
-# the band's standard cells start at 60%, which leaves the lane rows the
-# height that the die goal allows, and still room for the scan swap, repair
-# and the crossbar's repeaters
-set ::sizes(band_utilization) 0.60
+# the band's standard cells start at 55% so that the scan swap, repair and
+# the crossbar's repeaters fit
+set ::sizes(band_utilization) 0.55
 
 proc lane_and_memory_masters {block} {
   set lane ""
