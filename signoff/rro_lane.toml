@@ -53,14 +53,14 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the lane's clock gates take scan_en as their test enable, and the lane has no clock mux or reset bypass of its own, so only the top's clock and reset cells read test_mode; the pin stays so that the lane's scan interface matches the top's"
 
-# power and area: the lane's share of the block's 387,600 placed cells is
-# 8 x 34,700, with its clock gates, the queue of waiting writes, the release
-# walk's far-group table and unread-slot compare, and the key parks, and the
-# top's 110,000
+# power and area: the lane's share of the block's 438,000 placed cells is
+# 8 x 41,000, with its clock gates, the queue of waiting writes, the release
+# walk's far-group tables and unread-slot compare, the slots' laps and the
+# key parks, and the top's 110,000
 [[goal]]
 figure = "power_mw"
 max = 6.0
 
 [[goal]]
 figure = "placed_cells"
-max = 34700
+max = 41000
