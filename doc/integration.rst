@@ -72,7 +72,7 @@ Clocks and the alignment pulse
 
 The chip must send the same ``div_align`` pulse to the block and to those neighbours' dividers. The pulse is sampled on ``clk_root``, and the edges at which the block's divided clocks rise after it are given under Clocks in the Interface document. Until the first pulse after power-up the phase of the block's dividers against those of its neighbours is unknown, so the pulse must come before the first transfer on a divided interface. The pulse may be repeated at any time.
 
-The block's insertion delay targets are 650 ps to the core registers and 760 ps to the divided-clock registers, with the divided clocks within 120 ps of ``clk_core`` at the crossing registers. On the routed depth-512 top (run rro_top_depth512_route, ``make targets``) the insertion delay at SS is 520.6 ps on ``clk_core`` (its latest sink is an SRAM clock pin), 510.6 ps on ``clk_half`` and 492.4 ps on ``clk_qtr``; the skew within ``clk_core`` is 71.8 ps, and the divided clocks lie within 51.6 ps (``clk_half``) and 44.4 ps (``clk_qtr``) of ``clk_core`` at the crossing registers. On the routed top of release 1.1 (run rro_top_release_1_1b, ``make targets``) they are 581.9 ps, 592.6 ps and 570.1 ps at SS; the skew within ``clk_core`` is 107.8 ps after the skew stage (its earliest sinks are SRAM clock pins), and the divided clocks lie within 109.3 ps and 66.6 ps of ``clk_core`` at the crossing registers. On the current top (run rro_top_mends, ``make targets``) they are 561.2 ps, 566.7 ps and 544.6 ps at SS, the skew within ``clk_core`` is 107.6 ps after the skew stage, and the divided clocks lie within 90.0 ps and 69.2 ps of ``clk_core`` at the crossing registers. The block stops its core clock when idle, and ``clk_root`` must keep running for the dividers and the idle control.
+The block's insertion delay targets are 650 ps to the core registers and 760 ps to the divided-clock registers, with the divided clocks within 120 ps of ``clk_core`` at the crossing registers. On the routed depth-512 top (run rro_top_depth512_route, ``make targets``) the insertion delay at SS is 520.6 ps on ``clk_core`` (its latest sink is an SRAM clock pin), 510.6 ps on ``clk_half`` and 492.4 ps on ``clk_qtr``; the skew within ``clk_core`` is 71.8 ps, and the divided clocks lie within 51.6 ps (``clk_half``) and 44.4 ps (``clk_qtr``) of ``clk_core`` at the crossing registers. On the routed top of release 1.1 (run rro_top_release_1_1b, ``make targets``) they are 581.9 ps, 592.6 ps and 570.1 ps at SS; the skew within ``clk_core`` is 107.8 ps after the skew stage (its earliest sinks are SRAM clock pins), and the divided clocks lie within 109.3 ps and 66.6 ps of ``clk_core`` at the crossing registers. On the top of run rro_top_mends (``make targets``) they are 561.2 ps, 566.7 ps and 544.6 ps at SS, the skew within ``clk_core`` is 107.6 ps after the skew stage, and the divided clocks lie within 90.0 ps and 69.2 ps of ``clk_core`` at the crossing registers. The block stops its core clock when idle, and ``clk_root`` must keep running for the dividers and the idle control.
 
 Resets
 ------
@@ -154,4 +154,4 @@ Layout
 
 Both pictures are drawn by ``make picture-rro_top`` and ``make picture-rro_lane`` from the layouts of runs rro_top_walk and rro_lane_walk.
 
-For release 1.0 the die is 413.424 um by 297.0 um (122,787 um2), and each lane 75.6 um by 75.6 um (run rro_top_depth512_route). Release 1.1 (the design of commit 15ce115) has a lane of 76.68 um by 76.68 um and a die of 413.424 um by 295.92 um (122,340 um2). The runs rro_lane_mends and rro_top_mends had a lane 84.24 um wide and 76.68 um high. The current design (runs rro_lane_walk and rro_top_walk) has a lane 86.40 um wide and 76.68 um high, since the release walk and slot rules raised the lane's synthesized area to 69.3% of the earlier core, and the die stays 413.424 um by 297.0 um (122,787 um2). The pin order and edges are unchanged, with the lane's pins spread along its south edge. The pin positions are in the hand-off DEF and LEF. Counted from the lane's west edge they are frozen at those of run rro_lane_mends, and the added width lies east of the last pin. The center channel of each row keeps its 10.8 um for the south pins, and the outer channels narrow to 8.64 um, so lanes 2, 3, 6 and 7 keep their places of run rro_top_mends and lanes 0, 1, 4 and 5 move west by 2.16 um. The store's mapping of SNs to banks changed (Interface, Descriptor store), which changes no pin and no macro place. The budgets of ``div_align`` and the test ports are the constraints' own choices and are still to be agreed with chip integration.
+For release 1.0 the die is 413.424 um by 297.0 um (122,787 um2), and each lane 75.6 um by 75.6 um (run rro_top_depth512_route). Release 1.1 (the design of commit 15ce115) has a lane of 76.68 um by 76.68 um and a die of 413.424 um by 295.92 um (122,340 um2). The runs rro_lane_mends and rro_top_mends had a lane 84.24 um wide and 76.68 um high, and the runs rro_lane_walk and rro_top_walk a lane 86.40 um wide. The current design has a lane 98.28 um wide and 76.68 um high (a core of 96.12 um by 74.52 um at 67.7% starting utilization), since the slot laps raised the lane's synthesized area from 4,240 um2 (commit bf72416) to 4,852 um2, and the die stays 413.424 um by 297.0 um (122,787 um2). The pin order and edges are unchanged, with the lane's pins spread along its south edge. The pin positions are in the hand-off DEF and LEF. Counted from the lane's west edge they are frozen at those of run rro_lane_mends, and the added width lies east of the last pin. The center channel of each row keeps its 10.8 um for the south pins, and the outer channels narrow to 3.24 um. Lanes 2 and 6 keep their west edges beside the center channel, and the other six lanes lie further from the center than in run rro_top_walk. The store's mapping of SNs to banks changed (Interface, Descriptor store), which changes no pin and no macro place. The budgets of ``div_align`` and the test ports are the constraints' own choices and are still to be agreed with chip integration.

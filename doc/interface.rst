@@ -188,7 +188,7 @@ Lane rules
 
 ``WINDOW_DEPTH`` is 512.
 
-Each of TIDs 0 to 7 has one lane. A lane with an agreement keeps the window start ``win_start`` (12 bits), the window size ``win_size`` (1 to ``WINDOW_DEPTH``), the read pointer ``rd_ptr``, the walk pointer ``walk_ptr``, a received bitmap indexed by ``SN mod WINDOW_DEPTH``, and two key slots. ``rd_ptr`` is the oldest SN whose descriptor is still in the store. ``walk_ptr`` is the next SN that the release walk looks at, and lies from ``rd_ptr`` up to ``win_start``. Each key slot holds a key ID, a valid bit, ``pn_top``, ``pn_floor``, a 1,024-bit PN bitmap indexed by ``PN mod 1024``, and a generation bit (0 at reset) that each write of the slot flips.
+Each of TIDs 0 to 7 has one lane. A lane with an agreement keeps the window start ``win_start`` (12 bits), the window size ``win_size`` (1 to ``WINDOW_DEPTH``), the read pointer ``rd_ptr``, the walk pointer ``walk_ptr``, a received bitmap indexed by ``SN mod WINDOW_DEPTH``, and two key slots. Beside each bit the bitmap keeps the slot's lap, bit 9 of the SN of the record that set the bit. ``rd_ptr`` is the oldest SN whose descriptor is still in the store. ``walk_ptr`` is the next SN that the release walk looks at, and lies from ``rd_ptr`` up to ``win_start``. Each key slot holds a key ID, a valid bit, ``pn_top``, ``pn_floor``, a 1,024-bit PN bitmap indexed by ``PN mod 1024``, and a generation bit (0 at reset) that each write of the slot flips.
 
 A record is classified by ``d = (SN - win_start) mod 4096``.
 
@@ -214,7 +214,7 @@ A record is classified by ``d = (SN - win_start) mod 4096``.
    * - ``win_size`` up to ``d`` below 2048
      - Accepted. ``win_start`` moves to ``SN - win_size + 1``. Held records below it leave as ``MOVED``.
 
-The checks apply in the order of the table: the first that matches decides. A record ahead of the window whose slot bit is set (possible after an agreement write has shrunk ``win_size``, or after a window move that takes ``win_start`` more than 2,048 SNs past a record that the walk has not yet released) is dropped as ``DUPLICATE``. A retry of a held record that meets the scanner's advance is dropped as ``DUPLICATE`` or ``OLD``, depending on whether ``win_start`` has passed it; which one is free. A dropped record changes no state. A BAR is not checked against the key slots and changes no PN state.
+The checks apply in the order of the table: the first that matches decides. A record ahead of the window whose own bit is set (possible after an agreement write has shrunk ``win_size``, or after a window move that takes ``win_start`` more than 2,048 SNs past a record that the walk has not yet released) is dropped as ``DUPLICATE``. A retry of a held record that meets the scanner's advance is dropped as ``DUPLICATE`` or ``OLD``, depending on whether ``win_start`` has passed it; which one is free. A dropped record changes no state. A BAR is not checked against the key slots and changes no PN state.
 
 When both valid key slots hold the key ID, slot 0 checks the record.
 
@@ -226,15 +226,15 @@ PN check, for the key slot whose key ID matches:
 
 An accepted record sets its sequence bit. If its PN is above ``pn_top``, ``pn_top`` takes its value, and the bits of the PNs that enter the key window (the old ``pn_top + 1`` to the new ``pn_top - 1``, or every bit for a rise of 1,024 or more) are cleared in the same cycle. The record's own PN bit is then set if its PN lies inside the key window after that move, and left alone otherwise. An accepted record whose ``d`` is 0 (it is released at once) raises ``pn_floor`` to its PN if that is higher.
 
-A set bit is the record's own while ``(SN - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH`` and the slot does not hold a released descriptor that has not yet been read. The release walk clears a slot's bit in the cycle after it releases the slot. The duplicate check, the scanner, the timeout's test for a held record and the walk count only a record's own bit.
+A set bit is the record's own while ``(SN - walk_ptr) mod 4096`` is below ``2 * WINDOW_DEPTH`` (1,024), the slot's lap equals bit 9 of the SN, and the slot does not hold a released descriptor that has not yet been read. A lap counts only while its slot's bit is set. The release walk clears a slot's bit in the cycle after it releases the slot. The duplicate check, the scanner, the timeout's test for a held record and the walk count only a record's own bit.
 
-A record is written to the descriptor store only into a free slot. An accepted record is written, and its bit set, at once unless ``(SN - walk_ptr) mod 4096`` is ``WINDOW_DEPTH`` or more or its slot holds a released descriptor that has not yet been read. Otherwise the record is decided and makes its window move, and its descriptor write and bit wait until both conditions have cleared. Up to twelve such writes wait at once, and the records behind them are decided meanwhile. A record of a waiting SN is a duplicate. A window move that would pass a waiting SN waits until that write is done.
+A record is written to the descriptor store only into a free slot. An accepted record is written, and its bit and lap set, at once unless its slot holds a released descriptor that has not yet been read, its SN lies a window or more past ``walk_ptr`` and its slot's bit is set, or its SN lies 1,024 or more past ``walk_ptr``. A record less than two windows past ``walk_ptr`` is therefore written at once into a slot whose bit is clear, unless that slot is still unread. Otherwise the record is decided and makes its window move, and its descriptor write, bit and lap wait until ``(SN - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH`` and its slot holds no released descriptor that is still unread. Up to ten such writes wait at once, and the records behind them are decided meanwhile. A record of a waiting SN is a duplicate. A window move that would pass a waiting SN waits until that write is done.
 
-The scanner's advance and a timeout skip act only while ``(win_start - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH``. A BAR's, a record's or an agreement's window move acts while that holds, or when its new ``win_start`` lies less than 2,048 past ``walk_ptr`` (2,044 for an agreement's move). Otherwise the move waits in stage 3 for the walk, and the lane's pipeline stalls behind it.
+The scanner's step onto a received record at ``win_start`` acts while ``(win_start - walk_ptr) mod 4096`` is below ``2 * WINDOW_DEPTH``. A timeout skip acts only while it is below ``WINDOW_DEPTH``, and the held records that the timeout's test counts are the set bits from ``win_start`` up to ``walk_ptr + WINDOW_DEPTH``. A BAR's, a record's or an agreement's window move acts while ``(win_start - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH``, or when its new ``win_start`` lies less than 2,048 past ``walk_ptr`` (2,044 for an agreement's move). Otherwise the move waits in stage 3 for the walk, and the lane's pipeline stalls behind it.
 
 The scanner advances ``win_start`` over received records, one a cycle. A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for ``timeout`` ticks of the timebase. A skip passes one missing SN, so a run of k missing SNs takes k timeouts. A timeout of 0 is off.
 
-A timeout skip also waits while an accepted record waits for its write. The records after a skip leave as ``TIMEOUT`` up to the next hole that the scanner meets. A climb that reaches ``walk_ptr + WINDOW_DEPTH`` ends there as at a hole, so a record of that SN taken after the climb stopped leaves as ``IN_ORDER``.
+A timeout skip also waits while an accepted record waits for its write. The records after a skip leave as ``TIMEOUT`` up to the next hole that the scanner meets. A hole that lies a window or more past ``walk_ptr`` holds the climb until ``walk_ptr`` comes within a window of it, and ends it then. A record of that SN that is written at once before then goes on as ``TIMEOUT``, and one whose write waited leaves as ``IN_ORDER``.
 
 Writers of the window state act in this order within one cycle: the walk's clear of the slot that it released in the cycle before, the scanner's advance and the timeout skip, a BAR, and the record's own decision. A record is classified against the state as the others leave it in that cycle.
 

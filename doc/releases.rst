@@ -4,15 +4,16 @@ Releases
 Since release 1.1
 -----------------
 
-The current design is not a release. It mends three defects of release 1.1's RTL and three of the RTL that mended them, each with a test or check that fails on the RTL before it (README, table of changes after the freeze, and the run records "Throughput, key-write and reset-assertion mends", "Window-move and key-write mends, and the lane plan" and "Release walk, slot rules and store spread"):
+The current design is not a release. It mends three defects of release 1.1's RTL and four of the RTL that mended them, each with a test or check that fails on the RTL before it (README, table of changes after the freeze, and the run records "Throughput, key-write and reset-assertion mends", "Window-move and key-write mends, and the lane plan" and "Release walk, slot rules and store spread"):
 
-- Records that move the window past lost SNs, or release held records, are taken at one a core cycle (release 1.1: 0.10 to 0.83) up to about 127 lost SNs between records with ``win_size`` 1 and up to about 84 with the 512 window full. Past those, and with ``win_size`` 1 and 63 lost, the rate falls (0.600 with ``win_size`` 1 and 199 lost), which is open. Each lane has a queue of twelve waiting writes and a release walk that reaches the first later group of 32 slots that may hold a set bit. A slot's bit is cleared when the walk releases it, and slots are owned from the walk pointer, so a record waits for its write only when its SN lies a window or more past the walk or its slot's released descriptor is not yet read.
+- Records that move the window past lost SNs, or release held records, are taken at one a core cycle (release 1.1: 0.10 to 0.83) up to 255 lost SNs between records with ``win_size`` 1 and up to 129 with the 512 window full. Past those, and with ``win_size`` 1 and 63 lost, the rate falls, which is open. Each lane has a queue of waiting writes and a release walk that reaches the first later group of 32 slots that may hold a set bit. A slot's bit is cleared when the walk releases it, and slots are owned from the walk pointer.
+- Each slot of the received bitmap keeps bit 9 of its record's SN, the slot's lap, so a record can be written up to two windows past the walk into a slot whose bit is clear. The walk, its far-group table (one table for each lap), the duplicate check and the scanner's step onto a received record read the lap, and the queue of waiting writes is ten deep. Every row of ``test=lostruns`` now takes one record a core cycle (on commit bf72416 the row with ``win_size`` 1 and 199 lost SNs took 0.600), and ``make ci`` runs it as ``make bench-extra``.
 - The store's bank and pair come from a spread of the SN (Interface, Descriptor store), so records of one TID that lie a multiple of 16 SNs apart no longer share one pair.
 - A window move waits for a waiting write that it would pass. Before, a move could pass a waiting write, whose record then left as ``MOVED`` with its SN plus 512.
 - A key write that waits for its generation is parked in the lane. Writes to the other slot, agreement writes and every other register access are answered meanwhile, and a further write to the same slot replaces the parked one. A configuration write takes one core cycle more, and ``cfg_done`` has a bit for each key slot.
 - The reset synchronizers assert synchronously. ``in_ready`` and ``out_valid`` fall at later ``clk_qtr`` edges after a reset pin (Interface, Resets), and the dividers hold only after all three resets have been low for 16 root cycles.
 
-For chip integration the lane is 86.40 um wide and 76.68 um high (release 1.1: 76.68 um square), with the same pin order and edges, and the die is 413.424 um by 297.0 um. The lane's pins are frozen at their distances from its west edge in run rro_lane_mends, and the top is laid out against that run's lane views (the lane plan). The placed-cell goals are now 34,700 for the lane and 110,000 for the top. The gate comparison with release 1.0 no longer runs in CI or the sign-off, because the ports' cycles differ by design. On the layouts of this round the lane says SIGNOFF PASS (run rro_lane_walk) and the top SIGNOFF FAIL (run rro_top_walk), on its mutant draw (23 of 30 and 11 of 20 in control logic, against 26 and 14) and on a levels check that passes when run from the lane's checkout, with its placed cells (112,287) open over the goal. The draw and the goal stand in signoff/pending. The open items of release 1.1 below still stand, except the skew stage's crossing skew with ``clk_half``, which is 90.9 ps now.
+For chip integration the lane is 98.28 um wide and 76.68 um high (release 1.1: 76.68 um square), with the same pin order and edges, and the die is 413.424 um by 297.0 um. The lane's pins are frozen at their distances from its west edge in run rro_lane_mends, and the top is laid out against that run's lane views (the lane plan). The placed-cell goals are now 34,700 for the lane and 110,000 for the top. The gate comparison with release 1.0 no longer runs in CI or the sign-off, because the ports' cycles differ by design. On the layouts of the design before the slot laps the lane says SIGNOFF PASS (run rro_lane_walk) and the top SIGNOFF FAIL (run rro_top_walk), on its mutant draw (23 of 30 and 11 of 20 in control logic, against 26 and 14) and on a levels check that passes when run from the lane's checkout, with its placed cells (112,287) open over the goal. The draw and the goal stand in signoff/pending. The open items of release 1.1 below still stand, except the skew stage's crossing skew with ``clk_half``, which is 90.9 ps now.
 
 Release 1.1
 -----------

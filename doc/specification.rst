@@ -76,9 +76,9 @@ The scanner of each lane pushes the slots to release into the lane's release que
 Lane
 ----
 
-A lane holds the agreement state of one TID: ``win_start``, ``win_size``, ``rd_ptr`` and ``walk_ptr`` (12 bits each), the received bitmap of ``WINDOW_DEPTH`` flops at slot ``SN mod WINDOW_DEPTH``, and two key slots. A key slot holds its key ID, a valid bit, ``pn_top``, ``pn_floor`` and a PN bitmap of 1,024 flops at ``PN mod 1024``. The outcome of each record is given by the table in Lane rules of the Interface document.
+A lane holds the agreement state of one TID: ``win_start``, ``win_size``, ``rd_ptr`` and ``walk_ptr`` (12 bits each), the received bitmap of ``WINDOW_DEPTH`` flops at slot ``SN mod WINDOW_DEPTH`` with a lap flop beside each, and two key slots. A key slot holds its key ID, a valid bit, ``pn_top``, ``pn_floor`` and a PN bitmap of 1,024 flops at ``PN mod 1024``. The outcome of each record is given by the table in Lane rules of the Interface document.
 
-A bit of the received bitmap is set when its record is written and is cleared in the cycle after the release walk releases the slot. ``win_start`` advances over received records as soon as they are in order, whatever egress does. ``rd_ptr`` is the oldest SN whose descriptor is still in the store, and ``walk_ptr`` the next SN that the release walk looks at. The SNs from ``walk_ptr`` up to ``win_start`` belong to records that the walk has still to release and to holes, and those from ``rd_ptr`` up to ``walk_ptr`` to released records on their way out. A record sets its bit only while ``(SN - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH``, so every set bit belongs to one SN of that span, except the bit of the slot released in the cycle before. The duplicate check counts the slot's bit as the record's own only while ``(SN - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH`` and the slot holds no released descriptor that is still unread.
+A bit of the received bitmap is set when its record is written, and the slot's lap flop then takes bit 9 of the record's SN. The bit is cleared in the cycle after the release walk releases the slot. The lap counts only while the bit is set, so its flops have no reset. ``win_start`` advances over received records as soon as they are in order, whatever egress does. ``rd_ptr`` is the oldest SN whose descriptor is still in the store, and ``walk_ptr`` the next SN that the release walk looks at. The SNs from ``walk_ptr`` up to ``win_start`` belong to records that the walk has still to release and to holes, and those from ``rd_ptr`` up to ``walk_ptr`` to released records on their way out. A record sets its bit only while ``(SN - walk_ptr) mod 4096`` is below ``2 * WINDOW_DEPTH``. Each slot stands for two SNs of that span, a window apart, and its lap tells which of them set the bit, so every set bit belongs to one SN of the span, except the bit of the slot released in the cycle before. The duplicate check counts the slot's bit as the record's own only while ``(SN - walk_ptr) mod 4096`` is below ``2 * WINDOW_DEPTH``, the lap equals bit 9 of the SN and the slot holds no released descriptor that is still unread.
 
 Accept pipeline
 ~~~~~~~~~~~~~~~
@@ -112,9 +112,9 @@ Window and slot rules
 
 Two rules keep a slot from holding two descriptors and keep every set bit readable as one SN. Both are stated in Lane rules of the Interface document.
 
-The window-start rule lets the scanner's advance and a timeout skip act only while ``(win_start - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH``, because only then is the bit at ``win_start`` its own. A BAR's, a record's or an agreement's window move acts while that holds, or when its new ``win_start`` lies less than 2,048 past ``walk_ptr``, so that no SN within reach of the window wraps against ``walk_ptr``. Otherwise the move waits in stage 3 for the walk and the pipeline stalls behind it. Stage 2 compares the move's new ``win_start`` with ``walk_ptr``, and the scanner's flags are registered a cycle ahead, both from the previous cycle's ``walk_ptr``. An agreement's move takes its flag from a register of the cycle before, against 2,044, which leaves room for the scanner's advance in between.
+The window-start rule lets the scanner step onto a received record while ``(win_start - walk_ptr) mod 4096`` is below ``2 * WINDOW_DEPTH``, where the bit at ``win_start`` counts only with the lap of ``win_start``. A timeout skip acts only while that offset is below ``WINDOW_DEPTH``. Its test for held records takes the set bits from ``win_start`` up to ``walk_ptr + WINDOW_DEPTH`` and reads no lap, because a record a window or more past ``walk_ptr`` sets the slot of the SN a window below it, which lies below ``win_start`` and so outside that span. A BAR's, a record's or an agreement's window move acts while the offset is below ``WINDOW_DEPTH``, or when its new ``win_start`` lies less than 2,048 past ``walk_ptr``, so that no SN within reach of the window wraps against ``walk_ptr``. Otherwise the move waits in stage 3 for the walk and the pipeline stalls behind it. Stage 2 compares the move's new ``win_start`` with ``walk_ptr``, and the scanner's flags for one window and for two are registered a cycle ahead, both from the previous cycle's ``walk_ptr``. An agreement's move takes its flag from a register of the cycle before, against 2,044, which leaves room for the scanner's advance in between.
 
-The slot rule lets an accepted record write only a free slot whose bit it can own. A record with ``(SN - walk_ptr) mod 4096`` of ``WINDOW_DEPTH`` or more, or whose slot holds a released descriptor that is not yet read, is decided and makes its window move at once. Only its sequence bit and its descriptor write then wait, in a queue of twelve waiting writes, and the records behind it go on. The move must not wait, because it may be the move that lets the walk pass the older SN of the slot. A waiting SN counts as received for the duplicate check. A window move waits in stage 3 while its new ``win_start`` would pass a waiting SN. Stage 2 compares the move's new ``win_start`` with each waiting SN and with the record in stage 3, which may wait from this cycle. Both lie less than 2,048 past the ``win_start`` that the move leaves, and a waiting SN less than ``WINDOW_DEPTH``, so the sign of the 12-bit difference decides. The released descriptors that are not yet read are those of the release queue and the read queue, whose 16 entries are compared with the slot of the record in stage 2 and with that of the next waiting write. The oldest waiting write is written when its slot is free, known a cycle late. It shares the bitmap's set port with stage 3 and gives way to a record that can set a bit, for one cycle at most.
+The slot rule lets an accepted record write only a free slot whose bit it can own. A record less than ``WINDOW_DEPTH`` past ``walk_ptr`` can write at once. One from ``WINDOW_DEPTH`` up to ``2 * WINDOW_DEPTH`` past it can write at once only into a slot whose bit is clear. The SN a window below it lies below ``win_start``, so a clear bit means that no record of that SN holds the slot or can still take it. A bit set in the cycle before, which stage 2 did not see, is taken from a register of the last set. Neither writes while its slot holds a released descriptor that is not yet read. Such a record, one a window or more past ``walk_ptr`` whose slot's bit is set, and one ``2 * WINDOW_DEPTH`` or more past ``walk_ptr`` are decided and make their window moves at once. Only the sequence bit, the lap and the descriptor write then wait, in a queue of ten waiting writes, and the records behind go on. The move must not wait, because it may be the move that lets the walk pass the older SN of the slot. A waiting SN counts as received for the duplicate check. A window move waits in stage 3 while its new ``win_start`` would pass a waiting SN. Stage 2 compares the move's new ``win_start`` with each waiting SN and with the record in stage 3, which may wait from this cycle. Both lie less than 2,048 past the ``win_start`` that the move leaves, and a waiting SN less than ``WINDOW_DEPTH``, so the sign of the 12-bit difference decides. The released descriptors that are not yet read are those of the release queue and the read queue, whose 16 entries are compared with the slot of the record in stage 2 and with that of the next waiting write. The oldest waiting write is written once its SN lies less than ``WINDOW_DEPTH`` past ``walk_ptr`` and its slot has been read, known a cycle late. It shares the bitmap's set port with stage 3 and gives way to a record that can set a bit, for one cycle at most. The queue is ten deep because with eight the full 512 window with every other SN held (``w512_moved`` of ``test=stage3``) measured 0.889 records a core cycle.
 
 Every wait in stage 3 is for the release walk or for the read of a slot below ``win_start``. The walk and the reads are completed by the release queue and the merger without the accept pipeline, so the lane cannot deadlock. Only a stalled egress delays them.
 
@@ -128,11 +128,34 @@ The lane stalls only for the window and slot rules, for a full decision queue, a
 Release scanner and timeout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The scanner reads the whole received bitmap every cycle. It advances ``win_start`` over a set bit, one a cycle. Each change of the status at ``win_start`` (a window move, a timeout, the return to in order) pushes a region into the region queue: the SN at which the status changed, and the status of the SNs before it. Up to two regions a cycle are pushed.
+The scanner reads the whole received bitmap every cycle. It advances ``win_start`` over a set bit whose lap is that of ``win_start``, one a cycle. Each change of the status at ``win_start`` (a window move, a timeout, the return to in order) pushes a region into the region queue: the SN at which the status changed, and the status of the SNs before it. Up to two regions a cycle are pushed.
 
-The release walk follows ``win_start`` and pushes the set slots behind it into the release queue in SN order, each with the status of its region. In one cycle it looks at the rest of the group of 32 slots at ``walk_ptr`` and at the first later group that may hold a set bit, pushes the first set slot there, passes every hole before it, and leaves every region that it has passed, up to two. For each group a register holds the first later group whose word held a set bit or could be written in the cycle before, so finding the far group costs the walk one register read. The walk looks no further than one window past the base of its group. The bit that it released in the cycle before is still set for one cycle, and the walk masks it where it would read it as the SN a window on.
+The release walk follows ``win_start`` and pushes the set slots behind it into the release queue in SN order, each with the status of its region. It takes a set bit only where the slot's lap is that of the SN at the walk's place. In the walk's own group that is the lap of ``walk_ptr``, in a later group above it the same lap, and in a group past the wrap of the slot index the other lap. In one cycle the walk looks at the rest of the group of 32 slots at ``walk_ptr`` and at the first later group that may hold a set bit of the lap that it meets there, pushes the first such slot, passes every hole before it, and leaves every region that it has passed, up to two. The far-group table has one table for each lap of the walk. For each group and lap a register holds the first later group whose word held a set bit of the lap that the walk would meet there, or could be set with it in the cycle before, so finding the far group costs the walk one register read. The walk looks no further than one window past the base of its group. The bit that it released in the cycle before is still set for one cycle, and the walk masks it where it would read it as the SN a window on.
 
-A lane therefore releases one record a cycle whether its records arrive in order, move the window past lost SNs or release held records. Two limits remain, both set by the span of ``WINDOW_DEPTH`` SNs in which a bit is its record's own. With ``win_size`` 1 a record is decided about four records after the one that the walk releases, so from about 128 SNs lost between records its SN lies a window or more past ``walk_ptr``, its write waits, and the next record's move may not pass it. With the 512 window full the same happens once about six writes wait, from about 85 SNs lost. A record whose slot still holds the unread descriptor of the record 512 SNs before it waits for that read, as with ``win_size`` 1 and records 64 SNs apart. The run record "Release walk, slot rules and store spread" gives the rates. A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for the agreement's timeout. The timeout counts ticks of the timebase that ``TICK`` sets.
+A lane therefore releases one record a cycle whether its records arrive in order, move the window past lost SNs or release held records. A record decided while the walk lies a window or more behind it is written at once into a slot whose bit is clear, so the next record's move need not wait for it. The limits that remain are set by the span of ``2 * WINDOW_DEPTH`` SNs in which a record can be written, by a slot whose bit the record a window below still holds, and by the read of a released slot. With ``win_size`` 1 a record is decided about four records after the one that the walk releases, so from about 256 SNs lost between records its SN lies 1,024 or more past ``walk_ptr``, its write waits, and the next record's move may not pass it. A record whose slot still holds the unread descriptor of the record 512 SNs before it waits for that read, as with ``win_size`` 1 and records 64 SNs apart.
+
+A sweep on ``-O0`` builds of the testbench, run one row at a time and not committed, moved windows of 1, 64 and 512 past runs of 3 to 2,047 lost SNs between records. It found no wrong record, SN, order or status, and gave the rates below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - SNs lost between records
+     - Records a core cycle
+   * - ``win_size`` 1
+     - up to 255
+     - 1.000
+   * - ``win_size`` 1
+     - 256, 300, 511, 1,000
+     - 0.222, 0.500, 0.343, 0.250
+   * - 512, full
+     - up to 129
+     - 1.000
+   * - 512, full
+     - 150, 200, 256
+     - 0.692, 0.545, 0.167
+
+A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for the agreement's timeout. The timeout counts ticks of the timebase that ``TICK`` sets.
 
 PN windows
 ~~~~~~~~~~
@@ -169,8 +192,8 @@ The lane's register groups of 16 flops or more that load under one condition tak
      - Flops
      - Gates
      - Enable
-   * - Received bitmap, by word of 32
-     - 512
+   * - Received bitmap and its laps, by word of 32
+     - 2 x 512
      - 16
      - Words of stage 2's SN, of the first two waiting writes' SNs and of the stage 3 record that may wait, and of the reads at the head of the read queue, behind it and granted now
    * - PN window of each key slot, by word of 32
@@ -206,8 +229,8 @@ The lane's register groups of 16 flops or more that load under one condition tak
      - 4
      - Entries 0 and 1: a record in stage 2, a waiting write or a record in stage 3 that may wait, or entry 0 valid; entry *i*: entry *i* - 2 valid
    * - Waiting writes, entries in pairs
-     - 12 x 31
-     - 6
+     - 10 x 19
+     - 5
      - Pair 0: a record in stage 2 or stage 3 that may wait, or entry 0 valid; pair *p*: entry 2 *p* - 1 valid
    * - Region queue, entries in pairs
      - 224
@@ -522,7 +545,7 @@ The in-order latency is counted from the quarter edge that takes a record into t
    * - Total
      - up to 23
 
-The requirement is 24 core cycles without contention. The plan held 20, with four cycles for stages that the floorplan might need across the top. Placement of the top used three of them, for the decision grant, the merger's release buffer and the return register, because the handshakes and the read return crossed the band in one cycle. Records enter and leave on quarter edges, so the measured figure moves in steps of four core cycles: the testbench measures 24, and one more stage on the in-order path would give 28. The throughput of one record a core cycle is required for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). It holds in every row of ``test=lostruns`` but one: with ``win_size`` 1 and 199 SNs lost between records it measures 0.600, and it falls off with ``win_size`` 1 from about 128 lost SNs and with the 512 window full from about 85 (see Release scanner and timeout). Back-to-back records of one TID keep it because of the forwarding in stage 3, and eight TIDs in step because of the bank mapping and the write buffers. Records held behind holes leave at the egress rate of one a core cycle. The testbench measures both figures as ``records_per_cycle`` and ``latency_cycles``.
+The requirement is 24 core cycles without contention. The plan held 20, with four cycles for stages that the floorplan might need across the top. Placement of the top used three of them, for the decision grant, the merger's release buffer and the return register, because the handshakes and the read return crossed the band in one cycle. Records enter and leave on quarter edges, so the measured figure moves in steps of four core cycles: the testbench measures 24, and one more stage on the in-order path would give 28. The throughput of one record a core cycle is required for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). It holds in every row of ``test=lostruns``, and falls off past 255 SNs lost between records with ``win_size`` 1 and past 129 with the 512 window full (see Release scanner and timeout). Back-to-back records of one TID keep it because of the forwarding in stage 3, and eight TIDs in step because of the bank mapping and the write buffers. Records held behind holes leave at the egress rate of one a core cycle. The testbench measures both figures as ``records_per_cycle`` and ``latency_cycles``.
 
 Sizes and margins
 -----------------
@@ -563,7 +586,7 @@ The band between the two lane rows holds the top's logic in the order of the dat
 
 The lane pins stand on the south edge in groups that follow the band from west to east: records, configuration, decisions, status, then releases with their checks, and the scan pins at both ends. The decision pins are at the middle of the edge, so that over the eight lanes they center on the die center. The dispatcher's grant registers, decision mux and decision registers are held there, between the clock root and the north lane row. Left to the placer, the mux spread over the middle of the die while the decision registers stayed with the tag buffer in the west, and the nearest lane's decision was the top's worst path.
 
-At a ``WINDOW_DEPTH`` of 512, each lane is 86.40 um wide and 76.68 um high (a core of 84.24 um by 74.52 um at 67.5% starting utilization) and the die is 413.424 um by 297.0 um (122,787 um2). The die width is set by the memory groups, with a center gap of 20 um and edge gaps of 10 um, and not by the lane rows, which span 373.68 um with a center channel of 10.8 um and outer channels of 8.64 um. The die height is two lane rows and the band, so the lane's extra area goes into its width. A square lane at 68% would be 81.0 um and make the die 126,359 um2, over the die goal.
+At a ``WINDOW_DEPTH`` of 512, each lane is 98.28 um wide and 76.68 um high (a core of 96.12 um by 74.52 um, at 67.7% starting utilization from 4,852 um2 of synthesized cells) and the die is 413.424 um by 297.0 um (122,787 um2). The die width is set by the memory groups, with a center gap of 20 um and edge gaps of 10 um, and not by the lane rows, which span 410.4 um with a center channel of 10.8 um and outer channels of 3.24 um. The center channel keeps its width for the south pins, and the outer channels take what the lane rows leave beside the memory groups. The die height is two lane rows and the band, so the lane's extra area goes into its width, and a square lane at 68% would take the die over its goal.
 
 The sizes are derived as follows. The figures follow from the synthesis recorded in the run record Trial synthesis and window depth.
 
@@ -576,9 +599,9 @@ The sizes are derived as follows. The figures follow from the synthesis recorded
    * - Lane area
      - ``A_lane = S_lane / 0.68``, where ``S_lane`` is the lane's standard-cell area from trial synthesis
    * - Lane width
-     - ``W_lane = H_lane = sqrt(A_lane)``, rounded up to the site width and the row height, which gives the 249 signal pins of the lane room on its south edge
+     - ``W_lane = A_lane / H_core``, rounded up to 1.08 um so that the eight copies sit on rows and tracks in either orientation. The core height ``H_core`` stays at 74.52 um, because the die height follows the lane rows. The width gives the 249 signal pins of the lane room on its south edge
    * - Die width
-     - ``W_die = max(4 * W_lane + 3 * c, 2 * W_group + g_c + 2 * g_e) + 2 * e``, with the channel ``c`` at most 12 um, ``W_group`` the width of four facing pairs, the center gap ``g_c`` of 20 um, the edge gaps ``g_e`` of 10 um and ``e`` the edge margin
+     - ``W_die = max(4 * W_lane + c + 2 * c_o, 2 * W_group + g_c + 2 * g_e) + 2 * e``, with the center channel ``c`` and the outer channels ``c_o`` at most 12 um, ``W_group`` the width of four facing pairs, the center gap ``g_c`` of 20 um, the edge gaps ``g_e`` of 10 um and ``e`` the edge margin
    * - Band height
      - ``H_band`` holds the two groups of sixteen macros in facing pairs, and ``S_top / u_top`` of standard cells in ``W_die - 2 * e``, where ``u_top`` is the top's utilization
    * - Die height
@@ -675,9 +698,9 @@ These were found by mutants and planted faults, and stand until a better test ca
 - Mutant 104 of the lane makes an ``AGREEMENT`` write whose starting SN equals ``win_start`` act as a window move. The Interface document now states the status of a record after a timeout climb that the window-start rule stops, and ``test=rules`` judges that case with and without such a write, but the mutant changes no status or order seen at the ports there, and it survives.
 - The draws of the mended RTL (runs rro_lane_mends and rro_top_mends). The lane's draw catches 27 of 30 and 15 of 20 in control logic; its survivors are 5 (a queue gate's test enable stuck at 1), 27 (a free place of the region queue, bit 10, taken as free), 30 (a reset value of the waiting-write queue's group 3), and in control logic 91 (stage 3's stall class taken without the scanner's advance), 92 (records taken while a parked key write's generation is free), 99 (the drained flag ignoring the input queue), 106 (an agreement's timeout loaded by every configuration write) and 108 (an agreement start always taken as ahead). The top's draw catches 26 of 30, against 26, and 16 of 20 in control logic (runs rro_lane_dispatch_wait and rro_top_dispatch_wait, on the same layouts). ``test=pn`` catches 30 (a key write taken behind a waiting agreement write acting before it). The dispatcher wait case of ``test=slots`` catches 15 (the release walk's check of a write that the dispatcher has not yet granted, four slots off) and 105 in control logic (a set bit of the record's slot taken as its own while an older SN still owns the slot). Its writes wait up to 7 cycles at the dispatcher. In ``test=stage3``, ``test=lanes`` and ``test=workload``, where a probe measured it, no write waited more than 2 cycles, which the write path's margin covers. The survivors are 13 (a PN window word's gate clocked on the falling edge, as in the earlier draw), 20 (the root reset synchronizer's bypass select inverted, so the root domain leaves reset two cycles early), 21 (the idle flag kept with only the egress term) and 26 (one comparator of the PN clear range with the start's low bit at 0), and in control logic 91, 97, 99 and 107. 21 and 26 are equivalent by reasoning and not proved.
 - The cases for a window move past a waiting write (``test=slots``) and for a further key write (``test=pn``) follow the sequences that found the defects, and no more. The first covers neither several waiting writes, an ``AGREEMENT`` write or a timeout skip against a waiting write, nor the random traffic in which a record left before a lower SN of its TID. The second can't tell a further write that replaces the waiting one from the waiting one acting first, since both end in the same state, and covers neither slot 1 nor a further write after the generation is free.
-- ``test=lostruns`` is a listed miss, outside the twelve runs and CI (``make bench-misses``). Six of its seven rows reach one record a core cycle. With ``win_size`` 1 and 199 lost SNs it measures 0.600, against one. ``test=stage3`` repeats three of the mended rows (the 512 window full with 47 and 64 lost, and ``win_size`` 1 with 15 lost, where records 16 SNs apart fell on one store pair), and each fails on commit 9792338. Two more rows take all eight TIDs past runs of 99 lost SNs with ``win_size`` 1 and of 64 with full windows of 512. No run covers the falls past about 128 lost SNs with ``win_size`` 1 and past about 85 with the 512 window full beyond that row, nor the wait of records 512 SNs apart for their slot's read.
-- The draws of this round (runs rro_lane_walk and rro_top_walk). The lane's draw is drawn anew for the changed RTL and catches 27 of 30 and 14 of 20 in control logic, at the bar of 14. Its survivors are 5 (a queue gate's test enable stuck at 1, which changes power only), 15 (bit 3 of the slot compared with the read queue stuck at 1, so a released slot whose read is granted and not yet at the macro is missed when that bit is clear), 29 (a free place of the region queue, bit 10, taken as free), and in control logic 90 (the walk leaves its first region whenever it finds no set slot), 92 (stage 3's stall class taken without the scanner's advance), 93 (records not stopped for a parked key write whose generation is free), 98 (the lane's drained flag ignoring its input queue), 101 (the scanner's flag not held for the cycle after a configuration move) and 106 (the move check against the waiting writes stuck at 0, planted in the synthesized netlist, where the check is one term for each of the twelve waiting writes and one for the record in stage 3). The case ``walk_past_waiting_write`` of ``test=slots``, added after run rro_lane_walk, fails when the whole check is taken out of the RTL, but in a rebuild of the sign-off's mutant bench at -O0 (not committed) it does not catch 106, so the mutant most likely takes out one term alone. No case makes the waiting write that a move would pass sit at a chosen place of the queue. The top's draw is drawn anew and catches 23 of 30, against 26, and 11 of 20 in control logic, against 14, both listed in signoff/pending. Its survivors are 4 (the walk's jump to a window past its group's base made 8 slots too long, in lane 5), 5 (a decision queue gate's enable stuck at 1, power only), 14 (a PN word gate clocked on the falling edge, as 13 of the earlier draw), 20 (the root reset synchronizer's bypass select inverted), 21 (the idle flag kept with only the egress term), 26 (one comparator of the PN clear range, equivalent by reasoning) and 29 (one entry of the far-group table with bit 1 inverted, in lane 1), and in control logic 91 and 109 (the gate of a key slot's check counts, power only), 95 and 108 (the walk's check against decisions in the lane stuck at blocked, which only delays releases), 98 (lane 7's decision queue keeping its entries in place on a pop), 100 (the agreement move's own flag cleared, so agreement moves wait for the scanner's bound), 101 and 106 (far-group table entries of lanes 2 and 5) and 107 (one term of the move check against the waiting writes holding only a move onto the waiting SN, in lane 3). 4, 29, 101 and 106 need the walk to jump to a far group in a lane other than lane 0, which none of the draw's runs made. Two rows added to ``test=stage3`` after the run take all eight TIDs past runs of 99 lost SNs with ``win_size`` 1 and of 64 with full windows of 512 (test=stage3 grows from 41,957 to 53,065 root cycles). In a rebuild of the sign-off's mutant bench at -O0 (not committed) they catch 101 (``record 16977 leaves with tid 2 sn 2503 ..., sent tid 2 sn 1991``). The case ``far_group_walk`` of ``test=stage3``, added then too, holds records 32 x d SNs apart on every TID for every d from 1 to 15 and releases them by BARs, and catches 106 there (``record 19220 leaves with tid 5 sn 2962 ..., sent tid 5 sn 2450``); ``test=stage3`` grows to 60,093 root cycles. 29 and 4 still survive: 29 misleads the walk only from group 4 towards a far group 12 or 13 groups on with every group between empty, which a later record's open gate word seems to prevent in the case, and 4 changes the walk's step of a window, which the case ``window_step_case`` meant to reach and does not.
-- The slot case of ``test=slots`` (``unread_slot_case``) sends the record of S + 512 while S is released and unread, behind a stalled egress and then 0 to 11 records after S with the egress ready, and sends a copy of it while it waits. It fails on a lane that ignores the unread check in its write rule (the record overwrote S's descriptor) or in its duplicate check (the record was dropped as a duplicate). The record 3 places after S is the one that meets the cycle in which the walk has just released S, so the sweep gives a margin of eight places and no more. No case fills the queue of twelve waiting writes, holds the scanner or the timeout while ``win_start`` lies a window or more past a stalled walk, or moves the window by an agreement to 2,044 to 2,047 past ``walk_ptr``, where a record's or BAR's move would act and the agreement's waits. The bank-diagonal case of ``test=slots`` keeps each round of eight TIDs on one bank by its own copy of the store mapping, which no check at the ports confirms.
+- ``test=lostruns`` runs outside the twelve runs, in ``make ci`` as ``make bench-extra``, and passes. Each of its seven rows reaches one record a core cycle: ``win_size`` 1 with 64 and with 199 lost SNs, the 512 window full with 32, 33, 47 and 64 lost, and the 64 window with 33 lost from SN 33. It fails on commit bf72416, where the row with ``win_size`` 1 and 199 lost SNs measures 0.600. ``test=stage3`` repeats three rows mended before that (the 512 window full with 47 and 64 lost, and ``win_size`` 1 with 15 lost, where records 16 SNs apart fell on one store pair), and each fails on commit 9792338. Two more rows take all eight TIDs past runs of 99 lost SNs with ``win_size`` 1 and of 64 with full windows of 512. No run covers the falls past 255 lost SNs with ``win_size`` 1 and past 129 with the 512 window full, which only the sweep under Release scanner and timeout measured, nor the wait of records 512 SNs apart for their slot's read. No case was written for the laps themselves. None aims at a bit of the other lap in the walk's own or far group, at a record a window or more past ``walk_ptr`` whose slot's bit was set in the cycle before, or at a timeout climb that goes on past ``walk_ptr + WINDOW_DEPTH``, and no mutant draw has been run on the RTL with laps.
+- The draws of this round (runs rro_lane_walk and rro_top_walk). The lane's draw is drawn anew for the changed RTL and catches 27 of 30 and 14 of 20 in control logic, at the bar of 14. Its survivors are 5 (a queue gate's test enable stuck at 1, which changes power only), 15 (bit 3 of the slot compared with the read queue stuck at 1, so a released slot whose read is granted and not yet at the macro is missed when that bit is clear), 29 (a free place of the region queue, bit 10, taken as free), and in control logic 90 (the walk leaves its first region whenever it finds no set slot), 92 (stage 3's stall class taken without the scanner's advance), 93 (records not stopped for a parked key write whose generation is free), 98 (the lane's drained flag ignoring its input queue), 101 (the scanner's flag not held for the cycle after a configuration move) and 106 (the move check against the waiting writes stuck at 0, planted in the synthesized netlist, where the check is one term for each of the twelve waiting writes of that RTL and one for the record in stage 3). The case ``walk_past_waiting_write`` of ``test=slots``, added after run rro_lane_walk, fails when the whole check is taken out of the RTL, but in a rebuild of the sign-off's mutant bench at -O0 (not committed) it does not catch 106, so the mutant most likely takes out one term alone. No case makes the waiting write that a move would pass sit at a chosen place of the queue. The top's draw is drawn anew and catches 23 of 30, against 26, and 11 of 20 in control logic, against 14, both listed in signoff/pending. Its survivors are 4 (the walk's jump to a window past its group's base made 8 slots too long, in lane 5), 5 (a decision queue gate's enable stuck at 1, power only), 14 (a PN word gate clocked on the falling edge, as 13 of the earlier draw), 20 (the root reset synchronizer's bypass select inverted), 21 (the idle flag kept with only the egress term), 26 (one comparator of the PN clear range, equivalent by reasoning) and 29 (one entry of the far-group table with bit 1 inverted, in lane 1), and in control logic 91 and 109 (the gate of a key slot's check counts, power only), 95 and 108 (the walk's check against decisions in the lane stuck at blocked, which only delays releases), 98 (lane 7's decision queue keeping its entries in place on a pop), 100 (the agreement move's own flag cleared, so agreement moves wait for the scanner's bound), 101 and 106 (far-group table entries of lanes 2 and 5) and 107 (one term of the move check against the waiting writes holding only a move onto the waiting SN, in lane 3). 4, 29, 101 and 106 need the walk to jump to a far group in a lane other than lane 0, which none of the draw's runs made. Two rows added to ``test=stage3`` after the run take all eight TIDs past runs of 99 lost SNs with ``win_size`` 1 and of 64 with full windows of 512 (test=stage3 grows from 41,957 to 53,065 root cycles). In a rebuild of the sign-off's mutant bench at -O0 (not committed) they catch 101 (``record 16977 leaves with tid 2 sn 2503 ..., sent tid 2 sn 1991``). The case ``far_group_walk`` of ``test=stage3``, added then too, holds records 32 x d SNs apart on every TID for every d from 1 to 15 and releases them by BARs, and catches 106 there (``record 19220 leaves with tid 5 sn 2962 ..., sent tid 5 sn 2450``); ``test=stage3`` grows to 60,093 root cycles. 29 and 4 still survive: 29 misleads the walk only from group 4 towards a far group 12 or 13 groups on with every group between empty, which a later record's open gate word seems to prevent in the case, and 4 changes the walk's step of a window, which the case ``window_step_case`` meant to reach and does not.
+- The slot case of ``test=slots`` (``unread_slot_case``) sends the record of S + 512 while S is released and unread, behind a stalled egress and then 0 to 11 records after S with the egress ready, and sends a copy of it while it waits. It fails on a lane that ignores the unread check in its write rule (the record overwrote S's descriptor) or in its duplicate check (the record was dropped as a duplicate). The record 3 places after S is the one that meets the cycle in which the walk has just released S, so the sweep gives a margin of eight places and no more. No case is known to fill the queue of ten waiting writes, and no case holds the timeout while ``win_start`` lies a window or more past a stalled walk, holds the scanner while it lies two windows or more past, or moves the window by an agreement to 2,044 to 2,047 past ``walk_ptr``, where a record's or BAR's move would act and the agreement's waits. The bank-diagonal case of ``test=slots`` keeps each round of eight TIDs on one bank by its own copy of the store mapping, which no check at the ports confirms.
 - The draws of this round (runs rro_lane_window_key and rro_top_window_key). The lane's draw catches 27 of 30 and 15 of 20 with the same survivors as before. The top's draw is drawn anew and catches 25 of 30, against 26, with survivors 4 (a queue group's clock gate enable stuck at 1, whose entries then load their own value), 13, 20, 21 and 26; 4, 21 and 26 are equivalent by reasoning and not proved. In control logic it catches 15 of 20, with survivors 91, 97, 99, 108 and 103 (the move check against the waiting writes inverted in ``u_lane_3``), which the window-move case on tid 3 now catches.
 - The ``PASSED`` register is not compared after an io reset, because the records of the lost beat may have been counted.
 - The reference model applies a key write at once. A write that must wait for held records of the generation that it reuses is rejected as stimulus, and the wait for records that await the check at release is judged only by the statuses of the records that follow.

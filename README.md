@@ -21,7 +21,7 @@ The rows give the figures of the current design, from the sign-off runs rro_lane
 | Setup at SS, top | slack at least 0 | +35.5 ps | sign-off, rro_top_walk |
 | Hold at FF, top | slack at least 0 | +8.4 ps at FF | sign-off, rro_top_walk |
 | Flat timing across the lanes | slack at least 0 | setup +17.5 ps at SS, hold +7.5 ps at FF | `make flat-timing` in `make targets` |
-| Throughput | 1 record a core cycle for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). Records held behind holes leave at the egress rate of one a core cycle | 1.000 on the workload of in-order records, swapped pairs, drops and passed records; 1.000 in each of the ten cases of `test=stage3` that move the window past lost SNs or release held records, and in six of the seven rows of `test=lostruns`. Not met with `win_size` 1 and 199 lost SNs (0.600, `test=lostruns`, a listed miss), past about 128 lost SNs with `win_size` 1 and about 85 with the 512 window full, and for records 512 SNs apart whose slot's read is still pending | testbench `test=workload`, `test=stage3` and `test=lostruns`, sign-off bench figures, run record "Release walk, slot rules and store spread" |
+| Throughput | 1 record a core cycle for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). Records held behind holes leave at the egress rate of one a core cycle | 1.000 on the workload of in-order records, swapped pairs, drops and passed records; 1.000 in each of the ten cases of `test=stage3` that move the window past lost SNs or release held records, and in each of the seven rows of `test=lostruns`. Not met past 255 lost SNs with `win_size` 1 and past 129 with the 512 window full, and for records 512 SNs apart whose slot's read is still pending | testbench `test=workload`, `test=stage3` and `test=lostruns` (`make bench-extra`), sign-off bench figures, the sweep of the specification (Release scanner and timeout) |
 | In-order latency | at most 24 core cycles | 24 | testbench `test=latency`, sign-off bench figures |
 | Skew within each clock | 120 ps | top 107.9 ps on `clk_core` at SS (112.7 ps before the skew stage); lane 53.6 ps | `make targets` |
 | Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 90.9 ps (`clk_half`), 65.3 ps (`clk_qtr`) at SS | `make targets` |
@@ -43,7 +43,7 @@ The rows give the figures of the current design, from the sign-off runs rro_lane
 | Placed cells, lane | at most 34,700 (sign-off goal, 34,500 before this round) | 34,639 | sign-off, rro_lane_walk |
 | Placed cells, block | at most about 387,600 | 389,399 (8 x 34,639 + 112,287) | sign-off, both runs |
 
-Open, each with its reason in the release notes or the run records "Window-move and key-write mends, and the lane plan" and "Release walk, slot rules and store spread": the throughput with `win_size` 1 and 199 lost SNs (0.600 records a core cycle, `make bench-misses`), and the falls that no test covers past about 128 lost SNs with `win_size` 1, past about 85 with the 512 window full, and for records 512 SNs apart whose slot's read is pending; the top's placed cells over its goal and its mutant draw under its bars (signoff/pending), with the cause of the cells in the top not traced and no test yet for the far-group survivors of lanes other than lane 0; the bench's run time of 50 s to 62 s beside the sign-off's other checks, over the specification's 40 s; the two protocol-model variants that pass where they must fail (`messages_no_own_bit`, also with the earlier rules, and `pipeline_no_skid`; Protocol models); the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
+Open, each with its reason in the release notes or the run records "Window-move and key-write mends, and the lane plan" and "Release walk, slot rules and store spread": the falls of the throughput that no test covers past 255 lost SNs with `win_size` 1, past 129 with the 512 window full, and for records 512 SNs apart whose slot's read is pending; the top's placed cells over its goal and its mutant draw under its bars (signoff/pending), with the cause of the cells in the top not traced and no test yet for the far-group survivors of lanes other than lane 0; the bench's run time of 50 s to 62 s beside the sign-off's other checks, over the specification's 40 s; the two protocol-model variants that pass where they must fail (`messages_no_own_bit`, also with the earlier rules, and `pipeline_no_skid`; Protocol models); the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
 
 ## RTL freeze
 
@@ -69,7 +69,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench, the store spread check (`make store-spread`, which also sees the bank of `SN[2:0]` alone fail), synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL (and of a lane netlist with one output buffer turned into an inverter, which must come out not equivalent), a four-state reset check on the RTL and on both routed netlists, the reset-assertion check (`make reset-assert`, which fails on a flip-flop with an asynchronous set or reset and on a reset pin that reaches anything but a synchronizer's first stage, and `make reset-assert-bad`, which sees it fail on the asynchronously asserted synchronizer) and a scan-shift run through every chain. `.ci/run` calls it and then runs the sign-off command on the design, the bench, coverage and mutants, and its early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, outside CI, and `make bench-misses` runs the testbench's listed misses, which fail until their defect is mended (`test=lostruns`, whose row with `win_size` 1 and 199 lost SNs still fails).
+It runs the testbench, the extra bench runs outside the locked twelve (`make bench-extra`, which runs `test=lostruns`, the move rates past long runs of lost SNs), the store spread check (`make store-spread`, which also sees the bank of `SN[2:0]` alone fail), synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL (and of a lane netlist with one output buffer turned into an inverter, which must come out not equivalent), a four-state reset check on the RTL and on both routed netlists, the reset-assertion check (`make reset-assert`, which fails on a flip-flop with an asynchronous set or reset and on a reset pin that reaches anything but a synchronizer's first stage, and `make reset-assert-bad`, which sees it fail on the asynchronously asserted synchronizer) and a scan-shift run through every chain. `.ci/run` calls it and then runs the sign-off command on the design, the bench, coverage and mutants, and its early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, outside CI.
 
 The lane's signal pins and its slow and fast views are frozen in the lane plan (flow/rro_lane/pin_positions.tcl, flow/rro_top/lane_ss.lib and lane_ff.lib, written by scripts/lane_plan.py from the lane of run rro_lane_mends). The lane's floorplan places its pins from the plan, and the top is placed, clocked and routed against the plan's views, so that a lane laid out again in the same outline moves neither its abstract nor the top's layout. A wider lane, as in run rro_lane_walk, keeps its pins at the same distances from its west edge, and the top is then laid out again around the new outline. The top's skew stage, ECO and final stage, and the sign-off, time it against the lane's own views. `make lane-plan LANE_PLAN_RUN=name` renews the plan from the routed lane in build/, and `make lane-plan-bad` sees the generator refuse a pin without a location.
 
