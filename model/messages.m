@@ -19,6 +19,7 @@ const
   WALK_GUARD : true;
   SCAN_GUARD : true;
   OWN_BIT : true;
+  WALK_LAP : true;
   MOVE_FIRST : true;
   PN_BELOW_KEEP : true;
   RELEASE_CHECK : true;
@@ -35,6 +36,7 @@ type
   abs_t : 0..ABS_MAX;
   slot_t : 0..DEPTH - 1;
   size_t : 1..DEPTH;
+  lap_t : 0..1;
   pn_t : 0..PN_MAX;
   handle_t : 1..HANDLES;
   mpdu_t : 0..MPDUS - 1;
@@ -74,6 +76,7 @@ var
   win_size : size_t;
   walk_ptr : sn_t;
   bitmap : array [slot_t] of boolean;
+  laps : array [slot_t] of lap_t;
   pn_top : pn_t;
   pn_floor : pn_t;
   pn_bits : array [0..PN_WIN - 1] of boolean;
@@ -118,6 +121,12 @@ begin
   return diff(win_start(), walk_ptr) < DEPTH;
 end;
 
+-- the scanner's step onto a present record reaches two windows past the walk
+function step_ok() : boolean;
+begin
+  return diff(win_start(), walk_ptr) < 2 * DEPTH;
+end;
+
 function move_ok(target : sn_t) : boolean;
 begin
   return window_free() | diff(target, walk_ptr) < SN_HALF;
@@ -136,15 +145,47 @@ begin
   return false;
 end;
 
+function lap(sn : sn_t) : lap_t;
+begin
+  return sn / DEPTH % 2;
+end;
+
+-- a slot's lap counts only while its bit is set
+function present(sn : sn_t) : boolean;
+begin
+  if !bitmap[sn % DEPTH] then
+    return false;
+  end;
+  return laps[sn % DEPTH] = lap(sn);
+end;
+
+function walk_bit(sn : sn_t) : boolean;
+begin
+  if WALK_LAP then
+    return present(sn);
+  end;
+  return bitmap[sn % DEPTH];
+end;
+
 function own_bit(sn : sn_t) : boolean;
 begin
-  if OWN_BIT & (diff(sn, walk_ptr) >= DEPTH | unread(sn % DEPTH)) then
+  if OWN_BIT & (diff(sn, walk_ptr) >= 2 * DEPTH | unread(sn % DEPTH) | !present(sn)) then
     return false;
   end;
   return bitmap[sn % DEPTH];
 end;
 
+-- up to two windows past the walk a record writes at once into a slot that holds no record
 function can_write(sn : sn_t) : boolean;
+begin
+  if unread(sn % DEPTH) then
+    return false;
+  end;
+  return diff(sn, walk_ptr) < DEPTH | (diff(sn, walk_ptr) < 2 * DEPTH & !bitmap[sn % DEPTH]);
+end;
+
+-- a waiting write keeps the one-window rule
+function wait_ok(sn : sn_t) : boolean;
 begin
   return diff(sn, walk_ptr) < DEPTH & !unread(sn % DEPTH);
 end;
@@ -194,6 +235,7 @@ begin
   store[sn % DEPTH] := h;
   store_pn[sn % DEPTH] := pn;
   bitmap[sn % DEPTH] := true;
+  laps[sn % DEPTH] := lap(sn);
 end;
 
 -- check at release, in SN order for the window and in arrival order for passed records
@@ -297,6 +339,7 @@ begin
   undefine store_pn[sn % DEPTH];
   if !WALK_GUARD then
     bitmap[sn % DEPTH] := false;
+    undefine laps[sn % DEPTH];
   end;
   if queue_count = 2 then
     queue[0] := queue[1];
@@ -312,20 +355,21 @@ var busy : boolean;
 begin
   for step : 0..63 do
     busy := false;
-    if held.valid & can_write(held.sn) then
+    if held.valid & wait_ok(held.sn) then
       write_slot(held.handle, held.sn, held.pn);
       undefine held;
       held.valid := false;
       busy := true;
-    elsif enabled & (window_free() | !SCAN_GUARD) & bitmap[win_start() % DEPTH] then
+    elsif enabled & (step_ok() | !SCAN_GUARD) & present(win_start()) then
       move_window(1);
       busy := true;
-    elsif walk_ptr != win_start() & (!bitmap[walk_ptr % DEPTH] | queue_count < 2) then
-      if bitmap[walk_ptr % DEPTH] then
+    elsif walk_ptr != win_start() & (!walk_bit(walk_ptr) | queue_count < 2) then
+      if walk_bit(walk_ptr) then
         queue[queue_count] := walk_ptr;
         queue_count := queue_count + 1;
         if WALK_GUARD then
           bitmap[walk_ptr % DEPTH] := false;
+          undefine laps[walk_ptr % DEPTH];
         end;
       end;
       walk_ptr := (walk_ptr + 1) % SN_MOD;
@@ -567,7 +611,11 @@ begin
     move_window(d - win_size + 1);
   end;
 
-  held := input;
+  if can_write(sn) then
+    write_slot(h, sn, pn);
+  else
+    held := input;
+  end;
   clear_input();
 end;
 
@@ -582,7 +630,7 @@ end;
 -- timeout
 
 rule "timeout skip"
-  enabled & timeout_on & !held.valid & window_free() & !bitmap[win_start() % DEPTH] & holding()
+  enabled & timeout_on & !held.valid & window_free() & !present(win_start()) & holding()
 ==>
 begin
   move_window(1);
@@ -638,6 +686,7 @@ ruleset size : size_t; timeout : boolean do
       bitmap[i] := false;
       store[i] := 0;
     end;
+    undefine laps;
     undefine store_pn;
     last_pn := 0;
     for i : 0..PN_WIN - 1 do

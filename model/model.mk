@@ -10,12 +10,14 @@ MODEL_VARIANTS = \
   messages_forged_copy_first:messages:FORGE_SN,EXCUSE_AT_RELEASE:genuine+record+dropped+at+release+with+no+higher+PN+before+it \
   messages_forged_floor:messages:FORGE_SN,EXCUSE_AT_ACCEPT:new+PN+dropped+as+replay+behind+a+forged+copy \
   messages_no_walk_guard:messages:WALK_GUARD:read+of+an+empty+slot \
+  messages_no_walk_lap:messages:WALK_LAP:record+leaves+with+another+descriptor \
   messages_no_scan_guard:messages:SCAN_GUARD:lane+steps+do+not+settle \
   messages_no_own_bit:messages:OWN_BIT:replayed+PN+accepted \
   messages_no_move_first:messages:MOVE_FIRST:liveness+property \
   messages_pn_below_set:messages:PN_BELOW_KEEP:new+PN+dropped+as+replay \
   pipeline_no_skid:pipeline:SKID:record+offered+while+the+lane+cannot+take+it \
   pipeline_no_walk_guard:pipeline:WALK_GUARD:read+of+an+empty+slot \
+  pipeline_no_walk_lap:pipeline:WALK_LAP:read+of+an+empty+slot \
   pipeline_no_scan_guard:pipeline:SCAN_GUARD:read+of+an+empty+slot \
   pipeline_no_own_bit:pipeline:OWN_BIT:new+record+dropped+as+duplicate \
   pipeline_no_move_first:pipeline:MOVE_FIRST:liveness+property

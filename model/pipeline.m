@@ -16,6 +16,7 @@ const
   WALK_GUARD : true;
   SCAN_GUARD : true;
   OWN_BIT : true;
+  WALK_LAP : true;
   MOVE_FIRST : true;
 
 type
@@ -24,6 +25,7 @@ type
   slot_t : 0..DEPTH - 1;
   pair_t : 0..1;
   size_t : 1..DEPTH;
+  lap_t : 0..1;
   handle_t : 1..HANDLES;
 
   stage_t : record
@@ -62,6 +64,7 @@ var
   walk_ptr : sn_t;
   walk_last : sn_t;
   bitmap : array [slot_t] of boolean;
+  laps : array [slot_t] of lap_t;
   pushed : read_t;
   queue : array [0..1] of sn_t;
   queue_count : 0..2;
@@ -126,20 +129,58 @@ begin
   return diff(win_start(), walk_last) < DEPTH;
 end;
 
+-- the scanner's step onto a present record reaches two windows past the walk
+function step_ok() : boolean;
+begin
+  return diff(win_start(), walk_last) < 2 * DEPTH;
+end;
+
 function move_ok(target : sn_t) : boolean;
 begin
   return scan_ok() | diff(target, walk_ptr) < SN_HALF;
 end;
 
+function lap(sn : sn_t) : lap_t;
+begin
+  return sn / DEPTH % 2;
+end;
+
+-- a slot's lap counts only while its bit is set
+function present(sn : sn_t) : boolean;
+begin
+  if !bitmap[sn % DEPTH] then
+    return false;
+  end;
+  return laps[sn % DEPTH] = lap(sn);
+end;
+
+function walk_bit(sn : sn_t) : boolean;
+begin
+  if WALK_LAP then
+    return present(sn);
+  end;
+  return bitmap[sn % DEPTH];
+end;
+
 function own_bit(sn : sn_t) : boolean;
 begin
-  if OWN_BIT & (diff(sn, walk_ptr) >= DEPTH | unread(sn % DEPTH)) then
+  if OWN_BIT & (diff(sn, walk_ptr) >= 2 * DEPTH | unread(sn % DEPTH) | !present(sn)) then
     return false;
   end;
   return bitmap[sn % DEPTH];
 end;
 
+-- up to two windows past the walk a record writes at once into a slot that holds no record
 function can_write(sn : sn_t) : boolean;
+begin
+  if unread(sn % DEPTH) then
+    return false;
+  end;
+  return diff(sn, walk_ptr) < DEPTH | (diff(sn, walk_ptr) < 2 * DEPTH & !bitmap[sn % DEPTH]);
+end;
+
+-- a waiting write keeps the one-window rule
+function wait_ok(sn : sn_t) : boolean;
 begin
   return diff(sn, walk_ptr) < DEPTH & !unread(sn % DEPTH);
 end;
@@ -321,6 +362,7 @@ begin
   write.slot := sn % DEPTH;
   write.handle := h;
   bitmap[sn % DEPTH] := true;
+  laps[sn % DEPTH] := lap(sn);
 end;
 
 procedure wait_push(sn : sn_t; h : handle_t);
@@ -446,9 +488,9 @@ ruleset offer : 0..8; bar : boolean; ready : boolean; tick : boolean do
       clear_read(read_port);
     end;
 
-    if (scan_ok() | !SCAN_GUARD) & bitmap[win_start() % DEPTH] then
+    if (step_ok() | !SCAN_GUARD) & present(win_start()) then
       win_abs := win_abs + 1;
-    elsif tick & scan_ok() & !bitmap[win_start() % DEPTH] & holding() & !waits[0].valid then
+    elsif tick & scan_ok() & !present(win_start()) & holding() & !waits[0].valid then
       win_abs := win_abs + 1;
     end;
 
@@ -460,7 +502,7 @@ ruleset offer : 0..8; bar : boolean; ready : boolean; tick : boolean do
     -- the oldest waiting write gives way to a record's own write for one cycle
     deferred := false;
     if waits[0].valid then
-      if can_write(waits[0].sn) then
+      if wait_ok(waits[0].sn) then
         if write.valid then
           deferred := true;
         else
@@ -479,7 +521,7 @@ ruleset offer : 0..8; bar : boolean; ready : boolean; tick : boolean do
     found := false;
     for step : slot_t do
       if !found & next != win_start() then
-        if bitmap[next % DEPTH] & !(WALK_GUARD & pushed.valid & pushed.sn % DEPTH = next % DEPTH) then
+        if walk_bit(next) & !(WALK_GUARD & pushed.valid & pushed.sn % DEPTH = next % DEPTH) then
           found := true;
         else
           next := (next + 1) % SN_MOD;
@@ -501,6 +543,7 @@ ruleset offer : 0..8; bar : boolean; ready : boolean; tick : boolean do
     if pushed.valid then
       if !write.valid | write.slot != pushed.sn % DEPTH then
         bitmap[pushed.sn % DEPTH] := false;
+        undefine laps[pushed.sn % DEPTH];
       end;
     end;
     pushed := push;
@@ -582,6 +625,7 @@ ruleset size : size_t; timeout : boolean do
       bitmap[i] := false;
       store[i] := 0;
     end;
+    undefine laps;
     undefine queue;
     queue_count := 0;
     rec_ready := true;
