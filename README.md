@@ -43,7 +43,7 @@ The rows give the figures of the current design, from the sign-off runs rro_lane
 | Placed cells, lane | at most 34,700 (sign-off goal, 34,500 before this round) | 34,639 | sign-off, rro_lane_walk |
 | Placed cells, block | at most about 387,600 | 389,399 (8 x 34,639 + 112,287) | sign-off, both runs |
 
-Open, each with its reason in the release notes or the run records "Window-move and key-write mends, and the lane plan" and "Release walk, slot rules and store spread": the throughput with `win_size` 1 and 199 lost SNs (0.600 records a core cycle, `make bench-misses`), and the falls that no test covers past about 128 lost SNs with `win_size` 1, past about 85 with the 512 window full, and for records 512 SNs apart whose slot's read is pending; the top's placed cells over its goal and its mutant draw under its bars (signoff/pending), with the cause of the cells in the top not traced and no test yet for the far-group survivors of lanes other than lane 0; the bench's run time of 50 s to 62 s beside the sign-off's other checks, over the specification's 40 s; the two protocol-model variants that pass where they must fail (`messages_no_own_bit`, also with the earlier rules, and `pipeline_no_skid`; Protocol models); the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
+Open, each with its reason in the release notes or the run records "Window-move and key-write mends, and the lane plan" and "Release walk, slot rules and store spread": the throughput with `win_size` 1 and 199 lost SNs (0.600 records a core cycle, `make bench-misses`), and the falls that no test covers past about 128 lost SNs with `win_size` 1, past about 85 with the 512 window full, and for records 512 SNs apart whose slot's read is pending; the top's placed cells over its goal and its mutant draw under its bars (signoff/pending), with the cause of the cells in the top not traced and no test yet for the far-group survivors of lanes other than lane 0; the bench's run time of 50 s to 62 s beside the sign-off's other checks, over the specification's 40 s; the four protocol-model variants that pass where they must fail (`messages_no_own_bit` and `pipeline_no_skid`, also with the earlier rules, and `messages_no_scan_guard` and `pipeline_no_walk_guard`, whose faults the slot's lap now hides; Protocol models); the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
 
 ## RTL freeze
 
