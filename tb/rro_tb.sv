@@ -1732,6 +1732,7 @@ module rro_tb;
     move_rate_cases();
     far_group_walk();
     window_step_case();
+    lap_hold_case();
     final_check();
     check_all_counters();
   endtask
@@ -1739,7 +1740,9 @@ module rro_tb;
   // Records that move the window, a beat of four every quarter edge with the egress ready: each record of a tid lies
   // gap SNs past the one before, and with fill the window is first held at every other SN, so that each record
   // releases one held record as MOVED. The rate is taken after the first 64 beats, since the release queues fill slowly.
-  task automatic move_rate(string name, int tids, int size, int gap, bit fill, real due = 0.98);
+  // With kept, the lanes go on from the agreements and keys of the row before.
+  task automatic move_rate(string name, int tids, int size, int gap, bit fill, real due = 0.98, int count = 1280,
+                           bit kept = 0);
     int start[LANES];
     int sn[LANES];
     int id;
@@ -1752,8 +1755,10 @@ module rro_tb;
     for (int tid = 0; tid < tids; tid++) begin
       id = stimulus.lane_key[tid];
       start[tid] = int'(stimulus.sn_next[tid] % 4096);
-      restart_lane(tid, size, start[tid], id, stimulus.pn_next[id]);
-      set_key(tid, 1, 1, (id + 2) % 4, stimulus.pn_next[(id + 2) % 4]);
+      if (!kept) begin
+        restart_lane(tid, size, start[tid], id, stimulus.pn_next[id]);
+        set_key(tid, 1, 1, (id + 2) % 4, stimulus.pn_next[(id + 2) % 4]);
+      end
       sn[tid] = start[tid] + gap;
     end
 
@@ -1772,13 +1777,13 @@ module rro_tb;
       drain();
     end
 
-    // 1,280 records in full beats, the tids in turn
+    // records in full beats, the tids in turn
     stimulus.flush_beat();
     scanner_settled = 1;
     first_beat = beats_taken + 64;
-    for (int count = 0; count < 1280; count++) begin
+    for (int index = 0; index < count; index++) begin
       int tid;
-      tid = count % tids;
+      tid = index % tids;
       id = stimulus.lane_key[tid];
       record = stimulus.make_record(tid, sn[tid], stimulus.pn_next[id]++, id);
       fix(record, size == 1 ? ST_IN_ORDER : ST_MOVED, $sformatf("%s: record moving the window", name));
@@ -1821,7 +1826,103 @@ module rro_tb;
 
     // the same on every tid, so that each lane's walk jumps to a far group
     move_rate("tids8_w1_lost99", LANES, 1, 100, 0, 1.0);
+
+    // Each lane takes a record every eight cycles here, so the walk keeps up with 199 lost SNs. Runs of 599 put every
+    // record a window past its walk, into the slot of a lost SN that the walk has not yet passed.
+    move_rate("tids8_w1_lost599", LANES, 1, 600, 0, 1.0, 512, 1);
+    lap_step_case();
     move_rate("tids8_w512_lost64", LANES, RM_DEPTH, 65, 1, 1.0);
+  endtask
+
+  // Pairs of records on every tid with a win_size of 1, from a drained lane. The first lies lead SNs past the walk and
+  // the second follows in the next cycle. Both must leave IN_ORDER with their own SNs: a first record a window or more
+  // past the walk needs the scanner's step past one window before the second moves the window, and a second record a
+  // window past the first finds the slot set in the cycle before and waits for its read.
+  task automatic lap_step_case();
+    int pairs[5][2] = '{'{512, 1}, '{513, 3}, '{40, 512}, '{700, 2}, '{1023, 1}};
+    logic [127:0] first;
+    logic [127:0] second;
+    int start;
+    int id;
+    scanner_settled = 1;
+    foreach (pairs[index]) begin
+      for (int tid = 0; tid < LANES; tid++) begin
+        id = stimulus.lane_key[tid];
+        start = int'(stimulus.sn_next[tid]);
+        first = stimulus.make_record(tid, start + pairs[index][0], stimulus.pn_next[id]++, id);
+        second = stimulus.make_record(tid, start + pairs[index][0] + pairs[index][1], stimulus.pn_next[id]++, id);
+        fix(first, ST_IN_ORDER, $sformatf("lap step: record %0d past the walk", pairs[index][0]));
+        fix(second, ST_IN_ORDER, $sformatf("lap step: record %0d past the walk, right behind", pairs[index][0] +
+          pairs[index][1]));
+        fix_order(first, second, "lap step: SN order");
+        stimulus.put(first);
+        stimulus.put(second);
+        stimulus.sn_next[tid] = (start + pairs[index][0] + pairs[index][1] + 1) % 4096;
+      end
+      stimulus.flush_beat();
+      drain();
+    end
+    scanner_settled = 0;
+  endtask
+
+  // The egress is stalled, so every lane's walk stops behind its unread records while win_start climbs over 48
+  // records. A BAR then leaves a hole at win_start whose slot still holds the last record's bit, and the records held
+  // above the hole write into slots of lost SNs a window below, which the walk has not passed.
+  task automatic lap_hold_case();
+    logic [127:0] hole[LANES];
+    logic [127:0] held[LANES][4];
+    logic [127:0] copy;
+    logic [31:0] window;
+    int last[LANES];
+    int id;
+    out_mode = 0;
+    for (int count = 0; count < 48; count++)
+      for (int tid = 0; tid < LANES; tid++)
+        stimulus.put(stimulus.next_record(tid));
+    wait_sent();
+    step(40);
+
+    // the walk lies at most 16 slots past rd_ptr, so the last record's bit is still set
+    for (int tid = 0; tid < LANES; tid++) begin
+      last[tid] = int'(stimulus.sn_next[tid]) - 1;
+      read_register(lane_base(tid) + LANE_WINDOW, window);
+      if (int'(window[11:0]) != (last[tid] + 1) % 4096 || 12'(last[tid] - int'(window[27:16])) < 12'd17)
+        fail($sformatf("lap hold: lane %0d WINDOW reads win_start %0d rd_ptr %0d, last record %0d", tid, window[11:0],
+          window[27:16], last[tid] % 4096));
+    end
+
+    // hole at win_start, records above it and a copy
+    for (int tid = 0; tid < LANES; tid++) begin
+      id = stimulus.lane_key[tid];
+      stimulus.put(stimulus.make_record(tid, last[tid] + RM_DEPTH, stimulus.pn_next[id]++, id, 1));
+      hole[tid] = stimulus.make_record(tid, last[tid] + RM_DEPTH, stimulus.pn_next[id]++, id);
+      for (int index = 0; index < 4; index++) begin
+        held[tid][index] = stimulus.make_record(tid, last[tid] + RM_DEPTH + 1 + index, stimulus.pn_next[id]++, id);
+        fix(held[tid][index], ST_IN_ORDER, "lap hold: record held a window past the walk");
+        fix_order(hole[tid], held[tid][index], "lap hold: hole before the records above it");
+        stimulus.put(held[tid][index]);
+      end
+    end
+    wait_sent();
+    step(20);
+    for (int tid = 0; tid < LANES; tid++) begin
+      copy = stimulus.copy_record(held[tid][1]);
+      fix(copy, ST_DUPLICATE, "lap hold: copy of a held record a window past the walk");
+      stimulus.put(copy);
+    end
+    wait_sent();
+    step(20);
+    for (int tid = 0; tid < LANES; tid++) begin
+      fix(hole[tid], ST_IN_ORDER, "lap hold: record of the hole, whose slot is unread");
+      stimulus.put(hole[tid]);
+      stimulus.sn_next[tid] = (last[tid] + RM_DEPTH + 5) % 4096;
+    end
+    wait_sent();
+    step(40);
+    out_mode = 1;
+    drain();
+    for (int tid = 0; tid < LANES; tid++)
+      expect_counter(tid, CNT_DUPLICATE, 1, "lap hold: duplicates");
   endtask
 
   // Records held on every tid, each 32 * d SNs past the one before, and a BAR just past the last record whenever the
