@@ -2032,7 +2032,7 @@ module rro_tb;
 
   // Records that move the window past runs of 64 and 199 lost SNs with a win_size of 1, of 32 to 64 with a full
   // window of RM_DEPTH, and of 33 with a full window of 64. Each leaves as it arrives or releases one held record, so
-  // one a core cycle is due. The run stays out of the bench runs as a listed miss (make bench-misses).
+  // one a core cycle is due. The run stays out of the locked bench runs and runs in make ci (make bench-extra).
   task automatic run_lostruns();
     watchdog_cycles = 400000;
     move_rate("w1_lost64", 1, 1, 65, 0, 1.0);
