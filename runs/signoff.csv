@@ -26,6 +26,9 @@ rro_lane,timed_endpoints,21738
 rro_lane,wire_length_um,275245
 rro_top,bench_latency_cycles,24
 rro_top,bench_move_rate_tids8_w1_gap8,1
+rro_top,bench_move_rate_tids8_w1_lost599,1
+rro_top,bench_move_rate_tids8_w1_lost99,1
+rro_top,bench_move_rate_tids8_w512_lost64,1
 rro_top,bench_move_rate_w1_gap2,1
 rro_top,bench_move_rate_w1_gap8,1
 rro_top,bench_move_rate_w1_lost15,1
@@ -34,16 +37,16 @@ rro_top,bench_move_rate_w512_lost64,1
 rro_top,bench_move_rate_w512_moved,1
 rro_top,bench_move_rate_w64_moved,1
 rro_top,bench_records_per_cycle,1
-rro_top,cell_area_um2,17864.9
+rro_top,cell_area_um2,17694.9
 rro_top,core_area_um2,121257
 rro_top,die_area_um2,122787
 rro_top,excepted_endpoints,86
 rro_top,exceptions,7
-rro_top,hold_slack_ns,0.008438
+rro_top,hold_slack_ns,0.005423
 rro_top,max_delays_ns,3.808
 rro_top,period_ns,0.952
-rro_top,power_mw,128.918
-rro_top,setup_slack_ns,0.035548
+rro_top,power_mw,152.077
+rro_top,setup_slack_ns,0.02735
 rro_top,synth_cells,80965
 rro_top,timed_endpoints,108723
-rro_top,wire_length_um,1.46173e+06
+rro_top,wire_length_um,1.54353e+06
