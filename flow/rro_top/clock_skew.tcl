@@ -153,4 +153,50 @@ if {$failed} {
   exit 1
 }
 puts "clock skew: see $out"
+
+# test enables of the clock gates
+# scan_en is held at 0, so the flow's timing gives its buffer tree no slew, and
+# the sign-off found six gates of the merger at 337 ps against 320. As in the
+# lane's ECO, each net with a pin over nine tenths of its limit gets its driver
+# in the fastest flavor, which has the same footprint
+unset_case_analysis [get_ports scan_en]
+set_max_transition 288 [current_design]
+
+proc slew_violators {} {
+  set pins {}
+  set path $::env(RESULTS_DIR)/5_route_skew_slew.txt
+  report_check_types -max_slew -violators > $path
+  set file [open $path]
+  set report [read $file]
+  close $file
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set swapped {}
+foreach pin [slew_violators] {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[dict exists $swapped $name]} continue
+  set faster [regsub {_(R|L)$} $master _SL]
+  if {$faster eq $master} {
+    puts "FAIL  top_slew: $pin is over nine tenths of its slew limit behind $name, already $master"
+    exit 1
+  }
+  replace_cell $name $faster
+  dict set swapped $name "$master $faster"
+  puts "swapped $name $master -> $faster for $pin"
+}
+set left [slew_violators]
+if {[llength $left] > 0} {
+  puts "FAIL  top_slew: [llength $left] pins still over nine tenths of their slew limit: [lrange $left 0 4]"
+  exit 1
+}
+puts "top slew: [dict size $swapped] drivers swapped to the fastest flavor"
 orfs_write_db $::env(RESULTS_DIR)/5_route_skew.odb
