@@ -20,7 +20,7 @@ The architecture plan was reviewed against the block implementation specificatio
    * - 1.2
      - With ``win_size`` 1,024, SN 0 missing and SN 1 to 1,023 held, SN 1,025 moves the window and its descriptor overwrites that of SN 1 in slot 1. A long egress stall and a younger record already in stage 2 at a move fail in the same way.
      - serious
-     - Each lane keeps ``rd_ptr`` and ``walk_ptr``. A bit is cleared when the walk releases its slot, and a record whose SN lies a window or more past ``walk_ptr``, or whose slot holds a released descriptor that is not yet read, keeps its write waiting until both have cleared. Decisions are paired with descriptors by tag.
+     - Each lane keeps ``rd_ptr`` and ``walk_ptr``, and each slot the lap of its record's SN. A bit is cleared when the walk releases its slot. A record whose slot holds a released descriptor that is not yet read, or that lies a window or more past ``walk_ptr`` while its slot's bit is set, keeps its write waiting until the slot is free and it lies within a window. Decisions are paired with descriptors by tag.
      - ``test=slots``: moves with ``d`` from 1,024 to 2,047 with records held at SN - 1,024, records back to back into slots that a move skips, and a long egress stall with a full window. The message model.
    * - 1.3
      - A timeout moves ``win_start`` from 100 to 101 while the retry of SN 100 is in stage 2. Stage 3 accepts the retry, now old, and sets the slot of SN 1,124.
@@ -65,7 +65,7 @@ The architecture plan was reviewed against the block implementation specificatio
    * - 2.3
      - With ``out_ready`` low, SN 0 to 1,023 are received in order. ``win_start`` reaches 1,024 while ``rd_ptr`` stays at 0, and the scanner finds slot 0 still set by the unread SN 0 and advances over it as if SN 1,024 had arrived.
      - serious
-     - The scanner advances only while ``(win_start - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH``, and a bit is the record's own only within a window past ``walk_ptr``.
+     - The scanner advances onto a set bit only where the slot's lap is that of ``win_start`` and ``(win_start - walk_ptr) mod 4096`` is below ``2 * WINDOW_DEPTH``, and a bit is the record's own only within two windows past ``walk_ptr`` and with the SN's lap.
      - The message and pipeline models, whose variants without the rule fail. ``test=slots``: SN 0 to 1,023 accepted under an egress stall, then SN 1,024 accepted after it.
    * - 2.4
      - Lane 0 holds a record in stage 3 for its slot's read while lane 1 goes on deciding. When the read returns, both lanes present a write in one cycle and the store takes only one.
