@@ -447,6 +447,28 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 63, with free tracks
      - 0
      - 17,864.9 um2
+   * - rro_lane_laps
+     - 2026-12-27
+     - ba2597d
+     - rro_lane
+     - GDS with the slots' laps, a queue of ten waiting writes and a core 96.12 um wide; whole sign-off with ``--record``, SIGNOFF PASS (27 checks)
+     - +14.2 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0
+     - 5,538.9 um2
+   * - rro_top_laps
+     - 2026-12-27
+     - c3299f8
+     - rro_top
+     - GDS around the lane of 98.28 um with outer channels of 3.24 um, ECO on the new lane's views; whole sign-off with ``--record``, SIGNOFF FAIL (27 passed; mutants over all modules at 23 of 30 with a stale pending row, the slew of six test enables; placed-cell goal open)
+     - +27.4 ps
+     - 0
+     - +5.4 ps
+     - 105, with free tracks
+     - 0
+     - 17,694.9 um2
 
 The runs at depth 512 are described in the record "Depth 512: both levels through sign-off", with the ten worst setup and hold paths of each level.
 
@@ -463,3 +485,5 @@ The runs of the throughput, key-write and reset-assertion mends are described in
 The runs of the window-move and key-write mends and of the lane plan are described in the record "Window-move and key-write mends, and the lane plan".
 
 The runs of the release walk, slot rules and store spread are described in the record "Release walk, slot rules and store spread".
+
+The runs of the slots' laps are described in the record "Slot laps".
