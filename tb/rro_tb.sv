@@ -3315,6 +3315,7 @@ module rro_tb;
     held_range_cases();
     agreement_cases();
     held_climb_cases();
+    backlog_drain_case();
 
     final_check();
     check_all_counters();
@@ -3595,6 +3596,50 @@ module rro_tb;
       stimulus.put(stimulus.make_record(0, climb_top + 1, pn + 2 + climb_top - start, 0));
       drain();
     end
+  endtask
+
+  // A backlog of in-order records drains at one a cycle with nothing held, under a timeout of one tick and a tick
+  // every core cycle. No skip is due, so win_start stays past the backlog and the next SN leaves as IN_ORDER.
+  task automatic backlog_drain_case();
+    logic [31:0] window;
+    logic [127:0] next;
+    int start;
+    int unsigned handle;
+    longint pn;
+    start = 3800;
+    pn = 4000000;
+    write_register(REG_TICK, 0);
+    restart_lane(0, RM_DEPTH, start, 0, pn, 1);
+    check_lane_counters(0);
+
+    // accepted behind a stalled egress
+    out_mode = 0;
+    for (int sn = start; sn < start + 500; sn++)
+      stimulus.put(stimulus.make_record(0, sn, pn + 1 + sn - start, 0));
+    wait_sent();
+    step(100);
+
+    // drain, pause, then the next sn
+    out_mode = 1;
+    drain();
+    step(200);
+    read_register(lane_base(0) + LANE_WINDOW, window);
+    if (int'(window[11:0]) != (start + 500) % 4096 || int'(window[27:16]) != (start + 500) % 4096)
+      fail($sformatf("backlog drain: WINDOW reads win_start %0d rd_ptr %0d, %0d due for both", window[11:0], window[27:16],
+        (start + 500) % 4096));
+    expect_counter(0, CNT_TIMEOUT, 0, "backlog drain with nothing held");
+    next = stimulus.make_record(0, start + 500, pn + 501, 0);
+    handle = next[63:32];
+    stimulus.put(next);
+    drain();
+    if (!seen_status.exists(handle) || seen_status[handle] != ST_IN_ORDER)
+      fail($sformatf("backlog drain: record %0d of sn %0d leaves with status %h, IN_ORDER due", handle, (start + 500) % 4096,
+        seen_status.exists(handle) ? seen_status[handle] : 4'hx));
+    check_lane_counters(0);
+
+    // restarted from disabled, so that a window that moved here holds up none of the later cases
+    set_agreement(0, 0, 64, 0);
+    configure_lane(0, 64, 0, 0, pn + 600);
   endtask
 
   // a response must stay valid and unchanged until the master takes it
