@@ -230,7 +230,7 @@ A set bit is the record's own while ``(SN - walk_ptr) mod 4096`` is below ``2 * 
 
 A record is written to the descriptor store only into a free slot. An accepted record is written, and its bit and lap set, at once unless its slot holds a released descriptor that has not yet been read, its SN lies a window or more past ``walk_ptr`` and its slot's bit is set, or its SN lies 1,024 or more past ``walk_ptr``. A record less than two windows past ``walk_ptr`` is therefore written at once into a slot whose bit is clear, unless that slot is still unread. Otherwise the record is decided and makes its window move, and its descriptor write, bit and lap wait until ``(SN - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH`` and its slot holds no released descriptor that is still unread. Up to ten such writes wait at once, and the records behind them are decided meanwhile. A record of a waiting SN is a duplicate. A window move that would pass a waiting SN waits until that write is done.
 
-The scanner's step onto a received record at ``win_start`` acts while ``(win_start - walk_ptr) mod 4096`` is below ``2 * WINDOW_DEPTH``. A timeout skip acts only while it is below ``WINDOW_DEPTH``, and the held records that the timeout's test counts are the set bits from ``win_start`` up to ``walk_ptr + WINDOW_DEPTH``. A BAR's, a record's or an agreement's window move acts while ``(win_start - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH``, or when its new ``win_start`` lies less than 2,048 past ``walk_ptr`` (2,044 for an agreement's move). Otherwise the move waits in stage 3 for the walk, and the lane's pipeline stalls behind it.
+The scanner's step onto a received record at ``win_start`` acts while ``(win_start - walk_ptr) mod 4096`` is below ``2 * WINDOW_DEPTH``. A timeout skip acts only while it is below ``WINDOW_DEPTH``, and the held records that the timeout's test counts are the set bits from ``win_start`` up to ``walk_ptr + WINDOW_DEPTH``, without the bit of the slot that the walk released in the cycle before. A BAR's, a record's or an agreement's window move acts while ``(win_start - walk_ptr) mod 4096`` is below ``WINDOW_DEPTH``, or when its new ``win_start`` lies less than 2,048 past ``walk_ptr`` (2,044 for an agreement's move). Otherwise the move waits in stage 3 for the walk, and the lane's pipeline stalls behind it.
 
 The scanner advances ``win_start`` over received records, one a cycle. A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for ``timeout`` ticks of the timebase. A skip passes one missing SN, so a run of k missing SNs takes k timeouts. A timeout of 0 is off.
 

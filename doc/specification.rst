@@ -78,7 +78,7 @@ Lane
 
 A lane holds the agreement state of one TID: ``win_start``, ``win_size``, ``rd_ptr`` and ``walk_ptr`` (12 bits each), the received bitmap of ``WINDOW_DEPTH`` flops at slot ``SN mod WINDOW_DEPTH`` with a lap flop beside each, and two key slots. A key slot holds its key ID, a valid bit, ``pn_top``, ``pn_floor`` and a PN bitmap of 1,024 flops at ``PN mod 1024``. The outcome of each record is given by the table in Lane rules of the Interface document.
 
-A bit of the received bitmap is set when its record is written, and the slot's lap flop then takes bit 9 of the record's SN. The bit is cleared in the cycle after the release walk releases the slot. The lap counts only while the bit is set, so its flops have no reset. ``win_start`` advances over received records as soon as they are in order, whatever egress does. ``rd_ptr`` is the oldest SN whose descriptor is still in the store, and ``walk_ptr`` the next SN that the release walk looks at. The SNs from ``walk_ptr`` up to ``win_start`` belong to records that the walk has still to release and to holes, and those from ``rd_ptr`` up to ``walk_ptr`` to released records on their way out. A record sets its bit only while ``(SN - walk_ptr) mod 4096`` is below ``2 * WINDOW_DEPTH``. Each slot stands for two SNs of that span, a window apart, and its lap tells which of them set the bit, so every set bit belongs to one SN of the span, except the bit of the slot released in the cycle before. The duplicate check counts the slot's bit as the record's own only while ``(SN - walk_ptr) mod 4096`` is below ``2 * WINDOW_DEPTH``, the lap equals bit 9 of the SN and the slot holds no released descriptor that is still unread.
+A bit of the received bitmap is set when its record is written, and the slot's lap flop then takes bit 9 of the record's SN. The bit is cleared in the cycle after the release walk releases the slot. The lap counts only while the bit is set, so its flops have no reset. ``win_start`` advances over received records as soon as they are in order, whatever egress does. ``rd_ptr`` is the oldest SN whose descriptor is still in the store, and ``walk_ptr`` the next SN that the release walk looks at. The SNs from ``walk_ptr`` up to ``win_start`` belong to records that the walk has still to release and to holes, and those from ``rd_ptr`` up to ``walk_ptr`` to released records on their way out. A record sets its bit only while ``(SN - walk_ptr) mod 4096`` is below ``2 * WINDOW_DEPTH``. Each slot stands for two SNs of that span, a window apart, and its lap tells which of them set the bit, so every set bit belongs to one SN of the span, except the bit of the slot released in the cycle before. The walk and the timeout's test leave that bit out. The scanner's flag for two windows comes from the ``walk_ptr`` of the cycle of the release, so it never counts that bit at ``win_start``. The duplicate check counts the slot's bit as the record's own only while ``(SN - walk_ptr) mod 4096`` is below ``2 * WINDOW_DEPTH``, the lap equals bit 9 of the SN and the slot holds no released descriptor that is still unread.
 
 Accept pipeline
 ~~~~~~~~~~~~~~~
@@ -112,7 +112,7 @@ Window and slot rules
 
 Two rules keep a slot from holding two descriptors and keep every set bit readable as one SN. Both are stated in Lane rules of the Interface document.
 
-The window-start rule lets the scanner step onto a received record while ``(win_start - walk_ptr) mod 4096`` is below ``2 * WINDOW_DEPTH``, where the bit at ``win_start`` counts only with the lap of ``win_start``. A timeout skip acts only while that offset is below ``WINDOW_DEPTH``. Its test for held records takes the set bits from ``win_start`` up to ``walk_ptr + WINDOW_DEPTH`` and reads no lap, because a record a window or more past ``walk_ptr`` sets the slot of the SN a window below it, which lies below ``win_start`` and so outside that span. A BAR's, a record's or an agreement's window move acts while the offset is below ``WINDOW_DEPTH``, or when its new ``win_start`` lies less than 2,048 past ``walk_ptr``, so that no SN within reach of the window wraps against ``walk_ptr``. Otherwise the move waits in stage 3 for the walk and the pipeline stalls behind it. Stage 2 compares the move's new ``win_start`` with ``walk_ptr``, and the scanner's flags for one window and for two are registered a cycle ahead, both from the previous cycle's ``walk_ptr``. An agreement's move takes its flag from a register of the cycle before, against 2,044, which leaves room for the scanner's advance in between.
+The window-start rule lets the scanner step onto a received record while ``(win_start - walk_ptr) mod 4096`` is below ``2 * WINDOW_DEPTH``, where the bit at ``win_start`` counts only with the lap of ``win_start``. A timeout skip acts only while that offset is below ``WINDOW_DEPTH``. Its test for held records takes the set bits from ``win_start`` up to ``walk_ptr + WINDOW_DEPTH``, without the bit of the slot released in the cycle before, and reads no lap, because a record a window or more past ``walk_ptr`` sets the slot of the SN a window below it, which lies below ``win_start`` and so outside that span. A BAR's, a record's or an agreement's window move acts while the offset is below ``WINDOW_DEPTH``, or when its new ``win_start`` lies less than 2,048 past ``walk_ptr``, so that no SN within reach of the window wraps against ``walk_ptr``. Otherwise the move waits in stage 3 for the walk and the pipeline stalls behind it. Stage 2 compares the move's new ``win_start`` with ``walk_ptr``, and the scanner's flags for one window and for two are registered a cycle ahead, both from the previous cycle's ``walk_ptr``. An agreement's move takes its flag from a register of the cycle before, against 2,044, which leaves room for the scanner's advance in between.
 
 The slot rule lets an accepted record write only a free slot whose bit it can own. A record less than ``WINDOW_DEPTH`` past ``walk_ptr`` can write at once. One from ``WINDOW_DEPTH`` up to ``2 * WINDOW_DEPTH`` past it can write at once only into a slot whose bit is clear. The SN a window below it lies below ``win_start``, so a clear bit means that no record of that SN holds the slot or can still take it. A bit set in the cycle before, which stage 2 did not see, is taken from a register of the last set. Neither writes while its slot holds a released descriptor that is not yet read. Such a record, one a window or more past ``walk_ptr`` whose slot's bit is set, and one ``2 * WINDOW_DEPTH`` or more past ``walk_ptr`` are decided and make their window moves at once. Only the sequence bit, the lap and the descriptor write then wait, in a queue of ten waiting writes, and the records behind go on. The move must not wait, because it may be the move that lets the walk pass the older SN of the slot. A waiting SN counts as received for the duplicate check. A window move waits in stage 3 while its new ``win_start`` would pass a waiting SN. Stage 2 compares the move's new ``win_start`` with each waiting SN and with the record in stage 3, which may wait from this cycle. Both lie less than 2,048 past the ``win_start`` that the move leaves, and a waiting SN less than ``WINDOW_DEPTH``, so the sign of the 12-bit difference decides. The released descriptors that are not yet read are those of the release queue and the read queue, whose 16 entries are compared with the slot of the record in stage 2 and with that of the next waiting write. The oldest waiting write is written once its SN lies less than ``WINDOW_DEPTH`` past ``walk_ptr`` and its slot has been read, known a cycle late. It shares the bitmap's set port with stage 3 and gives way to a record that can set a bit, for one cycle at most. The queue is ten deep because with eight the full 512 window with every other SN held (``w512_moved`` of ``test=stage3``) measured 0.889 records a core cycle.
 

@@ -74,6 +74,8 @@ module rro_lane
   logic [SN_BITS-1:0] walk_ptr;
   logic [WINDOW_DEPTH-1:0] seq_bits;
   logic [WINDOW_DEPTH-1:0] seq_laps;
+  logic seq_clear;
+  logic [SLOT_BITS-1:0] seq_clear_slot;
 
   // key slots
   logic [1:0] key_valid;
@@ -1012,15 +1014,16 @@ module rro_lane
     end
   end
 
-  // held records lie from win_start up to walk_ptr + WINDOW_DEPTH
+  // held records lie from win_start up to walk_ptr + WINDOW_DEPTH. The slot that the walk released in the
+  // cycle before still shows its bit, and walk_ptr is then the slot after it, so the range stops short of it
   logic [WINDOW_DEPTH-1:0] held_mask;
 
   rro_lane_range #(
     .BITS(SLOT_BITS)
   ) u_held_range (
     .start(win_start[SLOT_BITS-1:0]),
-    .stop(walk_ptr[SLOT_BITS-1:0]),
-    .equal_full(1'b1),
+    .stop(seq_clear ? seq_clear_slot : walk_ptr[SLOT_BITS-1:0]),
+    .equal_full(!seq_clear),
     .mask(held_mask)
   );
 
@@ -1215,8 +1218,6 @@ module rro_lane
 
   // sequence bitmap
   logic seq_set;
-  logic seq_clear;
-  logic [SLOT_BITS-1:0] seq_clear_slot;
 
   assign seq_set = (record_accept & !write_wait) | waiter_write;
   assign seq_set_slot = waiter_write ? wait_sn[SLOT_BITS-1:0] : s3_sn[SLOT_BITS-1:0];
