@@ -67,6 +67,20 @@ bench-extra: $(BENCH_DIR)/obj/Vrro_tb
 	done; \
 	if [ -n "$$failed" ]; then echo "extra bench runs failing:$$failed"; exit 1; fi
 
+# runs that fail on the present design, listed as misses and kept out of make ci
+BENCH_MISSES ?= lostfalls
+
+bench-misses: $(BENCH_DIR)/obj/Vrro_tb
+	@failed=""; \
+	for run in $(BENCH_MISSES); do \
+		$(BENCH_DIR)/obj/Vrro_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
+		last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
+		echo "$$run: $$last"; \
+		grep -h '^FIGURE' $(BENCH_DIR)/$$run.log || true; \
+		case "$$last" in "BENCH PASS") ;; *) failed="$$failed $$run" ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "listed miss runs failing:$$failed"; exit 1; fi
+
 # the store's spread of SNs over banks and pairs, and the bank of SN[2:0] alone,
 # which must fail on distances that are multiples of 16
 store-spread:
@@ -90,4 +104,4 @@ signoff: handoff
 	signoff run signoff/rro_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) targets targets-bad equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
 
-.PHONY: floorplan place check-floorplan test bench-extra store-spread ci signoff
+.PHONY: floorplan place check-floorplan test bench-extra bench-misses store-spread ci signoff

@@ -2048,6 +2048,25 @@ module rro_tb;
     check_all_counters();
   endtask
 
+  // moves past 63 to 1,000 lost SNs, which fall short of one a core cycle on the present design; a listed miss,
+  // kept out of make ci
+  task automatic run_lostfalls();
+    watchdog_cycles = 1000000;
+    move_rate("w1_lost63", 1, 1, 64, 0, 1.0);
+    move_rate("w1_lost127", 1, 1, 128, 0, 1.0);
+    move_rate("w1_lost255", 1, 1, 256, 0, 1.0);
+    move_rate("w1_lost299", 1, 1, 300, 0, 1.0);
+    move_rate("w1_lost511", 1, 1, 512, 0, 1.0);
+    move_rate("w1_lost1000", 1, 1, 1001, 0, 1.0);
+    move_rate("w64_lost63", 1, 64, 64, 1, 1.0);
+    move_rate("w512_lost63", 1, RM_DEPTH, 64, 1, 1.0);
+    move_rate("w512_lost127", 1, RM_DEPTH, 128, 1, 1.0);
+    move_rate("w512_lost150", 1, RM_DEPTH, 151, 1, 1.0);
+    move_rate("w512_lost200", 1, RM_DEPTH, 201, 1, 1.0);
+    final_check();
+    check_all_counters();
+  endtask
+
   // a window move onto a held record, then a BAR 2048 past the new win_start, which the scanner's advance brings in range
   task automatic move_behind_move();
     int base;
@@ -4816,6 +4835,7 @@ module rro_tb;
       "resetlen": run_resetlen();
       "lanes": run_lanes();
       "lostruns": run_lostruns();
+      "lostfalls": run_lostfalls();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
