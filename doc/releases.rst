@@ -4,11 +4,12 @@ Releases
 Since release 1.1
 -----------------
 
-The current design is not a release. It mends three defects of release 1.1's RTL and four of the RTL that mended them, each with a test or check that fails on the RTL before it (README, table of changes after the freeze, and the run records "Throughput, key-write and reset-assertion mends", "Window-move and key-write mends, and the lane plan" and "Release walk, slot rules and store spread"):
+The current design is not a release. It mends three defects of release 1.1's RTL and five of the RTL that mended them, each with a test or check that fails on the RTL before it (README, table of changes after the freeze, and the run records "Throughput, key-write and reset-assertion mends", "Window-move and key-write mends, and the lane plan", "Release walk, slot rules and store spread" and "Held range of the timeout"):
 
-- Records that move the window past lost SNs, or release held records, are taken at one a core cycle (release 1.1: 0.10 to 0.83) up to 255 lost SNs between records with ``win_size`` 1 and up to 129 with the 512 window full. Past those, and with ``win_size`` 1 and 63 lost, the rate falls, which is open. Each lane has a queue of waiting writes and a release walk that reaches the first later group of 32 slots that may hold a set bit. A slot's bit is cleared when the walk releases it, and slots are owned from the walk pointer.
+- Records that move the window past lost SNs, or release held records, are taken at one a core cycle (release 1.1: 0.10 to 0.83) up to 254 lost SNs between records with ``win_size`` 1 and up to 145 with the 512 window full, except for records 64, 128 or 192 SNs apart. Past those, and for those distances, the rate falls, which is open (the specification, Release scanner and timeout). Each lane has a queue of waiting writes and a release walk that reaches the first later group of 32 slots that may hold a set bit. A slot's bit is cleared when the walk releases it, and slots are owned from the walk pointer.
 - Each slot of the received bitmap keeps bit 9 of its record's SN, the slot's lap, so a record can be written up to two windows past the walk into a slot whose bit is clear. The walk, its far-group table (one table for each lap), the duplicate check and the scanner's step onto a received record read the lap, and the queue of waiting writes is ten deep. Every row of ``test=lostruns`` now takes one record a core cycle (on commit bf72416 the row with ``win_size`` 1 and 199 lost SNs took 0.600), and ``make ci`` runs it as ``make bench-extra``.
 - The store's bank and pair come from a spread of the SN (Interface, Descriptor store), so records of one TID that lie a multiple of 16 SNs apart no longer share one pair.
+- The timeout's test for held records leaves out the slot that the walk released in the cycle before. Before, a backlog of released records draining at one a cycle with nothing held ran the timer out, and a skip moved ``win_start`` past the hole at its start, so the next record in order left as ``OLD``.
 - A window move waits for a waiting write that it would pass. Before, a move could pass a waiting write, whose record then left as ``MOVED`` with its SN plus 512.
 - A key write that waits for its generation is parked in the lane. Writes to the other slot, agreement writes and every other register access are answered meanwhile, and a further write to the same slot replaces the parked one. A configuration write takes one core cycle more, and ``cfg_done`` has a bit for each key slot.
 - The reset synchronizers assert synchronously. ``in_ready`` and ``out_valid`` fall at later ``clk_qtr`` edges after a reset pin (Interface, Resets), and the dividers hold only after all three resets have been low for 16 root cycles.

@@ -132,9 +132,13 @@ The scanner reads the whole received bitmap every cycle. It advances ``win_start
 
 The release walk follows ``win_start`` and pushes the set slots behind it into the release queue in SN order, each with the status of its region. It takes a set bit only where the slot's lap is that of the SN at the walk's place. In the walk's own group that is the lap of ``walk_ptr``, in a later group above it the same lap, and in a group past the wrap of the slot index the other lap. In one cycle the walk looks at the rest of the group of 32 slots at ``walk_ptr`` and at the first later group that may hold a set bit of the lap that it meets there, pushes the first such slot, passes every hole before it, and leaves every region that it has passed, up to two. The far-group table has one table for each lap of the walk. For each group and lap a register holds the first later group whose word held a set bit of the lap that the walk would meet there, or could be set with it in the cycle before, so finding the far group costs the walk one register read. The walk looks no further than one window past the base of its group. The bit that it released in the cycle before is still set for one cycle, and the walk masks it where it would read it as the SN a window on.
 
-A lane therefore releases one record a cycle whether its records arrive in order, move the window past lost SNs or release held records. A record decided while the walk lies a window or more behind it is written at once into a slot whose bit is clear, so the next record's move need not wait for it. The limits that remain are set by the span of ``2 * WINDOW_DEPTH`` SNs in which a record can be written, by a slot whose bit the record a window below still holds, and by the read of a released slot. With ``win_size`` 1 a record is decided about four records after the one that the walk releases, so from about 256 SNs lost between records its SN lies 1,024 or more past ``walk_ptr``, its write waits, and the next record's move may not pass it. A record whose slot still holds the unread descriptor of the record 512 SNs before it waits for that read, as with ``win_size`` 1 and records 64 SNs apart.
+A record decided while the walk lies a window or more behind it is written at once into a slot whose bit is clear, so the next record's move need not wait for it. A lane releases one record a cycle whether its records arrive in order, move the window past lost SNs or release held records, within three limits:
 
-A sweep on ``-O0`` builds of the testbench, run one row at a time and not committed, moved windows of 1, 64 and 512 past runs of 3 to 2,047 lost SNs between records. It found no wrong record, SN, order or status, and gave the rates below.
+- A record 1,024 or more SNs past ``walk_ptr`` waits for its write, and the next record's move may not pass it. With ``win_size`` 1 a record is decided about four records after the one that the walk releases, so this binds from about 256 SNs lost between records. With the 512 window full, where each record lies 511 SNs past ``win_start``, the rate falls from 146 lost SNs on, which fits the same limit.
+- A record whose slot still holds the unread descriptor of the record 512 SNs before it waits for that read, and so does a move that would pass it. Records 64, 128 or 192 SNs apart meet their slot again 8, 4 or 8 records later, within the read's latency.
+- Records 512 SNs apart share one slot and therefore one store pair, which takes a write and a read for each record and serves one access a cycle. Through the store they cannot exceed 0.5 records a core cycle, whatever the lane does.
+
+A sweep of the RTL of commit 6397ec2, on ``-O0`` builds of the testbench that are not committed, ran ``move_rate`` of ``test=lostruns`` one row at a time: ``win_size`` 1 past every run of 1 to 519 lost SNs and past 1,000, and the full windows of 64 and 512 past every run of 1 to 129 and of 1 to 299. The design and the reference model agreed on every record, SN, order and status. Seven rows of the full windows (64 with 2, 6, 8, 20 and 62 lost, 512 with 6 and 72) stopped on the sweep's own expectation that every record leaves as ``MOVED``, since there a move ends on a held record and both give ``IN_ORDER``. The rates are below.
 
 .. list-table::
    :header-rows: 1
@@ -143,17 +147,52 @@ A sweep on ``-O0`` builds of the testbench, run one row at a time and not commit
      - SNs lost between records
      - Records a core cycle
    * - ``win_size`` 1
-     - up to 255
+     - 1 to 254, except 63, 127 and 191
      - 1.000
    * - ``win_size`` 1
-     - 256, 300, 511, 1,000
-     - 0.222, 0.500, 0.343, 0.250
+     - 63, 127, 191
+     - 0.818, 0.444, 0.800
+   * - ``win_size`` 1
+     - 255
+     - 0.222
+   * - ``win_size`` 1
+     - 256 to 340
+     - 0.500
+   * - ``win_size`` 1
+     - 341 to 510
+     - 0.343 to 0.429
+   * - ``win_size`` 1
+     - 511
+     - 0.111
+   * - ``win_size`` 1
+     - 512 to 519, 1,000
+     - 0.250
+   * - 64, full
+     - 1 to 129, except 63 and 127
+     - 1.000
+   * - 64, full
+     - 63, 127
+     - 0.800, 0.400
    * - 512, full
-     - up to 129
+     - 1 to 145, except 63 and 127
      - 1.000
    * - 512, full
-     - 150, 200, 256
-     - 0.692, 0.545, 0.167
+     - 63, 127
+     - 0.667, 0.333
+   * - 512, full
+     - 146 to 169
+     - 0.692
+   * - 512, full
+     - 170 to 254
+     - 0.500 to 0.555
+   * - 512, full
+     - 255
+     - 0.167
+   * - 512, full
+     - 256 to 299
+     - 0.333 to 0.334
+
+``test=lostfalls`` takes eleven of these rows, from 63 lost SNs on, and fails on each of them.
 
 A timeout skips the hole at ``win_start`` when the lane has held a record, with ``win_start`` unchanged, for the agreement's timeout. The timeout counts ticks of the timebase that ``TICK`` sets.
 
@@ -545,7 +584,7 @@ The in-order latency is counted from the quarter edge that takes a record into t
    * - Total
      - up to 23
 
-The requirement is 24 core cycles without contention. The plan held 20, with four cycles for stages that the floorplan might need across the top. Placement of the top used three of them, for the decision grant, the merger's release buffer and the return register, because the handshakes and the read return crossed the band in one cycle. Records enter and leave on quarter edges, so the measured figure moves in steps of four core cycles: the testbench measures 24, and one more stage on the in-order path would give 28. The throughput of one record a core cycle is required for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). It holds in every row of ``test=lostruns``, and falls off past 255 SNs lost between records with ``win_size`` 1 and past 129 with the 512 window full (see Release scanner and timeout). Back-to-back records of one TID keep it because of the forwarding in stage 3, and eight TIDs in step because of the bank mapping and the write buffers. Records held behind holes leave at the egress rate of one a core cycle. The testbench measures both figures as ``records_per_cycle`` and ``latency_cycles``.
+The requirement is 24 core cycles without contention. The plan held 20, with four cycles for stages that the floorplan might need across the top. Placement of the top used three of them, for the decision grant, the merger's release buffer and the return register, because the handshakes and the read return crossed the band in one cycle. Records enter and leave on quarter edges, so the measured figure moves in steps of four core cycles: the testbench measures 24, and one more stage on the in-order path would give 28. The throughput of one record a core cycle is required for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). It holds in every row of ``test=lostruns``. It is not met for records 64, 128 or 192 SNs apart, nor from about 256 SNs lost between records with ``win_size`` 1 and from 146 with the 512 window full (see Release scanner and timeout). Back-to-back records of one TID keep it because of the forwarding in stage 3, and eight TIDs in step because of the bank mapping and the write buffers. Records held behind holes leave at the egress rate of one a core cycle. The testbench measures both figures as ``records_per_cycle`` and ``latency_cycles``.
 
 Sizes and margins
 -----------------
@@ -698,7 +737,8 @@ These were found by mutants and planted faults, and stand until a better test ca
 - Mutant 104 of the lane makes an ``AGREEMENT`` write whose starting SN equals ``win_start`` act as a window move. The Interface document now states the status of a record after a timeout climb that the window-start rule stops, and ``test=rules`` judges that case with and without such a write, but the mutant changes no status or order seen at the ports there, and it survives.
 - The draws of the mended RTL (runs rro_lane_mends and rro_top_mends). The lane's draw catches 27 of 30 and 15 of 20 in control logic; its survivors are 5 (a queue gate's test enable stuck at 1), 27 (a free place of the region queue, bit 10, taken as free), 30 (a reset value of the waiting-write queue's group 3), and in control logic 91 (stage 3's stall class taken without the scanner's advance), 92 (records taken while a parked key write's generation is free), 99 (the drained flag ignoring the input queue), 106 (an agreement's timeout loaded by every configuration write) and 108 (an agreement start always taken as ahead). The top's draw catches 26 of 30, against 26, and 16 of 20 in control logic (runs rro_lane_dispatch_wait and rro_top_dispatch_wait, on the same layouts). ``test=pn`` catches 30 (a key write taken behind a waiting agreement write acting before it). The dispatcher wait case of ``test=slots`` catches 15 (the release walk's check of a write that the dispatcher has not yet granted, four slots off) and 105 in control logic (a set bit of the record's slot taken as its own while an older SN still owns the slot). Its writes wait up to 7 cycles at the dispatcher. In ``test=stage3``, ``test=lanes`` and ``test=workload``, where a probe measured it, no write waited more than 2 cycles, which the write path's margin covers. The survivors are 13 (a PN window word's gate clocked on the falling edge, as in the earlier draw), 20 (the root reset synchronizer's bypass select inverted, so the root domain leaves reset two cycles early), 21 (the idle flag kept with only the egress term) and 26 (one comparator of the PN clear range with the start's low bit at 0), and in control logic 91, 97, 99 and 107. 21 and 26 are equivalent by reasoning and not proved.
 - The cases for a window move past a waiting write (``test=slots``) and for a further key write (``test=pn``) follow the sequences that found the defects, and no more. The first covers neither several waiting writes, an ``AGREEMENT`` write or a timeout skip against a waiting write, nor the random traffic in which a record left before a lower SN of its TID. The second can't tell a further write that replaces the waiting one from the waiting one acting first, since both end in the same state, and covers neither slot 1 nor a further write after the generation is free.
-- ``test=lostruns`` runs outside the twelve runs, in ``make ci`` as ``make bench-extra``, and passes. Each of its seven rows reaches one record a core cycle: ``win_size`` 1 with 64 and with 199 lost SNs, the 512 window full with 32, 33, 47 and 64 lost, and the 64 window with 33 lost from SN 33. It fails on commit bf72416, where the row with ``win_size`` 1 and 199 lost SNs measures 0.600. ``test=stage3`` repeats three rows mended before that (the 512 window full with 47 and 64 lost, and ``win_size`` 1 with 15 lost, where records 16 SNs apart fell on one store pair), and each fails on commit 9792338. Two more rows take all eight TIDs past runs of 99 lost SNs with ``win_size`` 1 and of 64 with full windows of 512. No run covers the falls past 255 lost SNs with ``win_size`` 1 and past 129 with the 512 window full, which only the sweep under Release scanner and timeout measured, nor the wait of records 512 SNs apart for their slot's read. ``test=stage3`` takes the laps through every lane: a row with ``win_size`` 1 and 599 lost SNs on all eight TIDs, where every record lands a window or more past its walk in the slot of a lost SN that the walk has not passed, pairs of records one cycle apart whose first lies 512, 513, 700 or 1,023 past the walk and must leave ``IN_ORDER`` when the second moves the window, and a 512 window whose walk stops behind 48 unread records while four records and a copy of one of them are held a window past it. Each of nine faults planted in copies of the RTL (not committed) fails it, among them the walk's look, the far-group tables, the duplicate check and the scanner's step each without the lap, and the bit set in the cycle before left out; the duplicate check kept to one window passed all twelve earlier runs. No case aims at a timeout climb that goes on past ``walk_ptr + WINDOW_DEPTH``.
+- ``test=lostruns`` runs outside the twelve runs, in ``make ci`` as ``make bench-extra``, and passes. Each of its seven rows reaches one record a core cycle: ``win_size`` 1 with 64 and with 199 lost SNs, the 512 window full with 32, 33, 47 and 64 lost, and the 64 window with 33 lost from SN 33. It fails on commit bf72416, where the row with ``win_size`` 1 and 199 lost SNs measures 0.600. ``test=stage3`` repeats three rows mended before that (the 512 window full with 47 and 64 lost, and ``win_size`` 1 with 15 lost, where records 16 SNs apart fell on one store pair), and each fails on commit 9792338. Two more rows take all eight TIDs past runs of 99 lost SNs with ``win_size`` 1 and of 64 with full windows of 512. ``test=lostfalls``, outside ``make ci`` as ``make bench-misses``, holds eleven rows of the falls that the sweep under Release scanner and timeout measured, and fails. It is a listed miss until they are mended. ``test=stage3`` takes the laps through every lane: a row with ``win_size`` 1 and 599 lost SNs on all eight TIDs, where every record lands a window or more past its walk in the slot of a lost SN that the walk has not passed, pairs of records one cycle apart whose first lies 512, 513, 700 or 1,023 past the walk and must leave ``IN_ORDER`` when the second moves the window, and a 512 window whose walk stops behind 48 unread records while four records and a copy of one of them are held a window past it. Each of nine faults planted in copies of the RTL (not committed) fails it, among them the walk's look, the far-group tables, the duplicate check and the scanner's step each without the lap, and the bit set in the cycle before left out; the duplicate check kept to one window passed all twelve earlier runs. No case aims at a timeout climb that goes on past ``walk_ptr + WINDOW_DEPTH``.
+- ``test=rules`` drains 500 in-order records at one a cycle, with nothing held, under a timeout of one tick and ``TICK`` 0, and checks that no skip counts, that ``WINDOW`` stays past the backlog and that the next SN leaves ``IN_ORDER``. It fails on commit 31def71, where the bit of the slot released in the cycle before counted as held. The same drain at the reset value of ``TICK``, where a single tick falls inside it, is not run. The scanner reads that bit at ``win_start`` as well, but a probe (not committed) that put ``win_start`` exactly 1,024 SNs past the released SN by a BAR or a record's move saw the scanner's flag for two windows block the step each time, so no case for it is possible at the ports.
 - The draws of the laps (runs rro_lane_laps and rro_top_laps). The lane's draw is drawn anew and catches 26 of 30 and 14 of 20 in control logic. Its survivors are 5 (a queue gate's test enable stuck at 1, power only), 17 (bit 3 of the slot compared with the read queue stuck at 1, as 15 of the earlier draw), 19 (``s3_wait`` stuck at 1, which with the laps changes a write only for a record whose slot was set in the cycle before, a duplicate, and otherwise makes the move check count the record in stage 3 as waiting) and 20 (one term of a far-group search stuck at 0), and in control logic 90 (the walk leaves its first region whenever it finds no set slot), 92 (stage 3's stall class taken without the scanner's advance), 93 (records not stopped for a parked key write whose generation is free), 98 (one term of the move check against the waiting writes stuck at 0), 100 (the drained flag ignoring the input queue) and 102 (the scanner's flag not held for the cycle after a configuration move). The top's draw catches 23 of 30, against 26, listed in signoff/pending, and 14 of 20 in control logic. Its survivors are 2, 30 and 31 (a wrap flag of lane 1's far-group table stuck at 1, group 9 taken as empty in one of lane 2's far-group searches, and a lap-1 bit of lane 3 taken as set in its far-group flags), 14 (a key PN word gate clocked on the falling edge), 20 (the root reset synchronizer's bypass select inverted), 21 (the idle flag kept with only the egress term) and 26 (one comparator of the PN clear range, equivalent by reasoning), and in control logic 91 and 108 (a key slot's check-count gate, as in earlier draws), 95 and 107 (the walk's check against decisions stuck at blocked, which only delays releases), 100 (the agreement move's own flag inverted, so agreement moves wait for the scanner's bound) and 101 (one term of the move check against the waiting writes inverted). No case aims at 2, 30 or 31, and none was tried in a rebuild of the mutant bench.
 - The draws of this round (runs rro_lane_walk and rro_top_walk). The lane's draw is drawn anew for the changed RTL and catches 27 of 30 and 14 of 20 in control logic, at the bar of 14. Its survivors are 5 (a queue gate's test enable stuck at 1, which changes power only), 15 (bit 3 of the slot compared with the read queue stuck at 1, so a released slot whose read is granted and not yet at the macro is missed when that bit is clear), 29 (a free place of the region queue, bit 10, taken as free), and in control logic 90 (the walk leaves its first region whenever it finds no set slot), 92 (stage 3's stall class taken without the scanner's advance), 93 (records not stopped for a parked key write whose generation is free), 98 (the lane's drained flag ignoring its input queue), 101 (the scanner's flag not held for the cycle after a configuration move) and 106 (the move check against the waiting writes stuck at 0, planted in the synthesized netlist, where the check is one term for each of the twelve waiting writes of that RTL and one for the record in stage 3). The case ``walk_past_waiting_write`` of ``test=slots``, added after run rro_lane_walk, fails when the whole check is taken out of the RTL, but in a rebuild of the sign-off's mutant bench at -O0 (not committed) it does not catch 106, so the mutant most likely takes out one term alone. No case makes the waiting write that a move would pass sit at a chosen place of the queue. The top's draw is drawn anew and catches 23 of 30, against 26, and 11 of 20 in control logic, against 14, both listed in signoff/pending. Its survivors are 4 (the walk's jump to a window past its group's base made 8 slots too long, in lane 5), 5 (a decision queue gate's enable stuck at 1, power only), 14 (a PN word gate clocked on the falling edge, as 13 of the earlier draw), 20 (the root reset synchronizer's bypass select inverted), 21 (the idle flag kept with only the egress term), 26 (one comparator of the PN clear range, equivalent by reasoning) and 29 (one entry of the far-group table with bit 1 inverted, in lane 1), and in control logic 91 and 109 (the gate of a key slot's check counts, power only), 95 and 108 (the walk's check against decisions in the lane stuck at blocked, which only delays releases), 98 (lane 7's decision queue keeping its entries in place on a pop), 100 (the agreement move's own flag cleared, so agreement moves wait for the scanner's bound), 101 and 106 (far-group table entries of lanes 2 and 5) and 107 (one term of the move check against the waiting writes holding only a move onto the waiting SN, in lane 3). 4, 29, 101 and 106 need the walk to jump to a far group in a lane other than lane 0, which none of the draw's runs made. Two rows added to ``test=stage3`` after the run take all eight TIDs past runs of 99 lost SNs with ``win_size`` 1 and of 64 with full windows of 512 (test=stage3 grows from 41,957 to 53,065 root cycles). In a rebuild of the sign-off's mutant bench at -O0 (not committed) they catch 101 (``record 16977 leaves with tid 2 sn 2503 ..., sent tid 2 sn 1991``). The case ``far_group_walk`` of ``test=stage3``, added then too, holds records 32 x d SNs apart on every TID for every d from 1 to 15 and releases them by BARs, and catches 106 there (``record 19220 leaves with tid 5 sn 2962 ..., sent tid 5 sn 2450``); ``test=stage3`` grows to 60,093 root cycles. 29 and 4 still survive: 29 misleads the walk only from group 4 towards a far group 12 or 13 groups on with every group between empty, which a later record's open gate word seems to prevent in the case, and 4 changes the walk's step of a window, which the case ``window_step_case`` meant to reach and does not.
 - The slot case of ``test=slots`` (``unread_slot_case``) sends the record of S + 512 while S is released and unread, behind a stalled egress and then 0 to 11 records after S with the egress ready, and sends a copy of it while it waits. It fails on a lane that ignores the unread check in its write rule (the record overwrote S's descriptor) or in its duplicate check (the record was dropped as a duplicate). The record 3 places after S is the one that meets the cycle in which the walk has just released S, so the sweep gives a margin of eight places and no more. No case is known to fill the queue of ten waiting writes, and no case holds the timeout while ``win_start`` lies a window or more past a stalled walk, holds the scanner while it lies two windows or more past, or moves the window by an agreement to 2,044 to 2,047 past ``walk_ptr``, where a record's or BAR's move would act and the agreement's waits. The bank-diagonal case of ``test=slots`` keeps each round of eight TIDs on one bank by its own copy of the store mapping, which no check at the ports confirms.
