@@ -1730,7 +1730,9 @@ module rro_tb;
     check_all_counters();
 
     move_rate_cases();
-    far_group_walk();
+    far_group_walk(0);
+    far_group_walk(1, 1);
+    own_group_lap_case();
     window_step_case();
     lap_hold_case();
     final_check();
@@ -1740,9 +1742,9 @@ module rro_tb;
   // Records that move the window, a beat of four every quarter edge with the egress ready: each record of a tid lies
   // gap SNs past the one before, and with fill the window is first held at every other SN, so that each record
   // releases one held record as MOVED. The rate is taken after the first 64 beats, since the release queues fill slowly.
-  // With kept, the lanes go on from the agreements and keys of the row before.
+  // With kept, the lanes go on from the agreements and keys of the row before. The tids run from first.
   task automatic move_rate(string name, int tids, int size, int gap, bit fill, real due = 0.98, int count = 1280,
-                           bit kept = 0);
+                           bit kept = 0, int first = 0);
     int start[LANES];
     int sn[LANES];
     int id;
@@ -1752,7 +1754,7 @@ module rro_tb;
     logic [127:0] record;
 
     // agreement with both key slots valid, no timeout
-    for (int tid = 0; tid < tids; tid++) begin
+    for (int tid = first; tid < first + tids; tid++) begin
       id = stimulus.lane_key[tid];
       start[tid] = int'(stimulus.sn_next[tid] % 4096);
       if (!kept) begin
@@ -1763,7 +1765,7 @@ module rro_tb;
     end
 
     if (fill) begin
-      for (int tid = 0; tid < tids; tid++) begin
+      for (int tid = first; tid < first + tids; tid++) begin
         id = stimulus.lane_key[tid];
         for (int offset = 1; offset < size; offset += 2) begin
           record = stimulus.make_record(tid, start[tid] + offset, stimulus.pn_next[id]++, id);
@@ -1783,7 +1785,7 @@ module rro_tb;
     first_beat = beats_taken + 64;
     for (int index = 0; index < count; index++) begin
       int tid;
-      tid = index % tids;
+      tid = first + index % tids;
       id = stimulus.lane_key[tid];
       record = stimulus.make_record(tid, sn[tid], stimulus.pn_next[id]++, id);
       fix(record, size == 1 ? ST_IN_ORDER : ST_MOVED, $sformatf("%s: record moving the window", name));
@@ -1802,7 +1804,7 @@ module rro_tb;
         due));
 
     // a BAR past the last record releases what the window still holds
-    for (int tid = 0; tid < tids; tid++) begin
+    for (int tid = first; tid < first + tids; tid++) begin
       id = stimulus.lane_key[tid];
       stimulus.put(stimulus.make_record(tid, sn[tid] - gap + 1, stimulus.pn_next[id]++, id, 1));
       stimulus.sn_next[tid] = (sn[tid] - gap + 1) % 4096;
@@ -1823,6 +1825,10 @@ module rro_tb;
     move_rate("w512_lost47", 1, RM_DEPTH, 48, 1, 1.0);
     move_rate("w512_lost64", 1, RM_DEPTH, 65, 1, 1.0);
     move_rate("w1_lost15", 1, 1, 16, 0, 1.0);
+
+    // A lane alone must jump from record to record in one cycle. A far group named without a bit of the lap would
+    // cost the walk a cycle, and with 199 lost SNs the next record then waits for its write and the ingress slows.
+    move_rate("tid3_w1_lost199", 1, 1, 200, 0, 1.0, 768, 0, 3);
 
     // the same on every tid, so that each lane's walk jumps to a far group
     move_rate("tids8_w1_lost99", LANES, 1, 100, 0, 1.0);
@@ -1929,8 +1935,9 @@ module rro_tb;
   // next one would leave the window. The walk waits at the BAR's win_start, a slot past the last record, and then
   // jumps d groups on to the next held record. The steps take every distance from 1 to 15 out of every group of 32
   // slots. For a d that shares factors with 16 the steps of d close a cycle over one coset of groups, so a short step
-  // first moves the walk to each coset in turn.
-  task automatic far_group_walk();
+  // first moves the walk to each coset in turn. The walk starts in group 0 at the given lap, and a call at each lap
+  // takes every step from both tables. With kept, a BAR leaves the hole in the windows of the call before.
+  task automatic far_group_walk(int lap, bit kept = 0);
     int steps[$];
     int group;
     int cosets;
@@ -1954,11 +1961,14 @@ module rro_tb;
       end
     end
 
-    // each tid at its own offset in a group, below 31, with a hole at win_start
+    // each tid at its own offset in group 0, below 31, with a hole at win_start
     for (int tid = 0; tid < LANES; tid++) begin
       id = stimulus.lane_key[tid];
-      sn[tid] = (int'(stimulus.sn_next[tid]) / 32 + 1) * 32 + 3 + 3 * tid;
-      restart_lane(tid, RM_DEPTH, (sn[tid] + 1) % 4096, id, stimulus.pn_next[id]);
+      sn[tid] = (int'(stimulus.sn_next[tid]) / 1024 + 1) * 1024 + RM_DEPTH * lap + 3 + 3 * tid;
+      if (kept)
+        stimulus.put(stimulus.make_record(tid, sn[tid] + 1, stimulus.pn_next[id]++, id, 1));
+      else
+        restart_lane(tid, RM_DEPTH, (sn[tid] + 1) % 4096, id, stimulus.pn_next[id]);
     end
 
     span = 0;
@@ -1981,6 +1991,37 @@ module rro_tb;
       id = stimulus.lane_key[tid];
       stimulus.put(stimulus.make_record(tid, sn[tid] + 1, stimulus.pn_next[id]++, id, 1));
       stimulus.sn_next[tid] = (sn[tid] + 1) % 4096;
+    end
+    drain();
+  endtask
+
+  // The walk waits below the last slot of a group with no set bit in reach, and a record one window past that slot
+  // moves the window beyond the group. With no far group the walk's far look falls on its own group, where the last
+  // slot now holds the record with the other lap and must not be taken as the SN a window below. A BAR places the
+  // walk, and every lane takes every group at both laps.
+  task automatic own_group_lap_case();
+    int place;
+    int walk[LANES];
+    int last;
+    int id;
+    for (int round = 0; round < 32; round++) begin
+      for (int tid = 0; tid < LANES; tid++) begin
+        id = stimulus.lane_key[tid];
+        place = ((round + 3 * tid) % 32) * 32 + (5 * round + tid) % 31;
+        walk[tid] = int'(stimulus.sn_next[tid]);
+        walk[tid] += (place - walk[tid] % 1024 + 1024) % 1024;
+        stimulus.put(stimulus.make_record(tid, walk[tid], stimulus.pn_next[id]++, id, 1));
+      end
+      wait_sent();
+      step(16);
+
+      for (int tid = 0; tid < LANES; tid++) begin
+        id = stimulus.lane_key[tid];
+        last = walk[tid] / 32 * 32 + 31 + RM_DEPTH;
+        stimulus.put(stimulus.make_record(tid, last, stimulus.pn_next[id]++, id));
+        stimulus.put(stimulus.make_record(tid, last + 1, stimulus.pn_next[id]++, id, 1));
+        stimulus.sn_next[tid] = (last + 1) % 4096;
+      end
     end
     drain();
   endtask
