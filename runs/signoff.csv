@@ -45,8 +45,8 @@ rro_top,exceptions,7
 rro_top,hold_slack_ns,0.005423
 rro_top,max_delays_ns,3.808
 rro_top,period_ns,0.952
-rro_top,power_mw,152.077
-rro_top,setup_slack_ns,0.02735
+rro_top,power_mw,151.561
+rro_top,setup_slack_ns,0.016803
 rro_top,synth_cells,80965
 rro_top,timed_endpoints,108723
 rro_top,wire_length_um,1.54353e+06
