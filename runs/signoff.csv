@@ -1,5 +1,6 @@
 name,figure,value
 rro_lane,bench_latency_cycles,24
+rro_lane,bench_move_rate_tid3_w1_lost199,1
 rro_lane,bench_move_rate_tids8_w1_gap8,1
 rro_lane,bench_move_rate_tids8_w1_lost599,1
 rro_lane,bench_move_rate_tids8_w1_lost99,1
@@ -25,6 +26,7 @@ rro_lane,synth_cells,36859
 rro_lane,timed_endpoints,21738
 rro_lane,wire_length_um,268102
 rro_top,bench_latency_cycles,24
+rro_top,bench_move_rate_tid3_w1_lost199,1
 rro_top,bench_move_rate_tids8_w1_gap8,1
 rro_top,bench_move_rate_tids8_w1_lost599,1
 rro_top,bench_move_rate_tids8_w1_lost99,1
