@@ -1022,7 +1022,7 @@ module rro_lane
     .BITS(SLOT_BITS)
   ) u_held_range (
     .start(win_start[SLOT_BITS-1:0]),
-    .stop(seq_clear ? seq_clear_slot : walk_ptr[SLOT_BITS-1:0]),
+    .stop(walk_ptr[SLOT_BITS-1:0] - SLOT_BITS'(seq_clear)),
     .equal_full(!seq_clear),
     .mask(held_mask)
   );
