@@ -6,11 +6,7 @@ proc restitch_by_y {a b} {
   expr {$ay < $by ? -1 : $ay > $by ? 1 : $ax < $bx ? -1 : $ax > $bx ? 1 : 0}
 }
 
-proc restitch_buffer {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
-}
-
-# setup repair may drive a scan input through a pair of inverters
+# setup repair may drive a scan input, or a scan output, through a pair of inverters
 proc restitch_repeater {inst} {
   regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
 }
@@ -113,7 +109,7 @@ foreach chain $chains {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![restitch_buffer $driver]} {
+    if {$driver eq "" || ![restitch_repeater $driver]} {
       error "scan restitch: scan_out\[$index\] is not driven from the last register of its chain"
     }
     foreach iterm [$driver getITerms] {
