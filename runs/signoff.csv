@@ -13,18 +13,18 @@ rro_lane,bench_move_rate_w512_lost64,1
 rro_lane,bench_move_rate_w512_moved,1
 rro_lane,bench_move_rate_w64_moved,1
 rro_lane,bench_records_per_cycle,1
-rro_lane,cell_area_um2,5522.69
+rro_lane,cell_area_um2,5538.37
 rro_lane,core_area_um2,7162.86
 rro_lane,die_area_um2,7536.11
 rro_lane,excepted_endpoints,0
 rro_lane,exceptions,4
-rro_lane,hold_slack_ns,0.014203
+rro_lane,hold_slack_ns,0.013846
 rro_lane,period_ns,0.952
-rro_lane,power_mw,2.89709
-rro_lane,setup_slack_ns,0.018826
-rro_lane,synth_cells,36859
+rro_lane,power_mw,3.17281
+rro_lane,setup_slack_ns,0.004538
+rro_lane,synth_cells,35828
 rro_lane,timed_endpoints,21738
-rro_lane,wire_length_um,268102
+rro_lane,wire_length_um,261269
 rro_top,bench_latency_cycles,24
 rro_top,bench_move_rate_tid3_w1_lost199,1
 rro_top,bench_move_rate_tids8_w1_gap8,1
