@@ -39,16 +39,16 @@ rro_top,bench_move_rate_w512_lost64,1
 rro_top,bench_move_rate_w512_moved,1
 rro_top,bench_move_rate_w64_moved,1
 rro_top,bench_records_per_cycle,1
-rro_top,cell_area_um2,17694.9
+rro_top,cell_area_um2,17695
 rro_top,core_area_um2,121257
 rro_top,die_area_um2,122787
 rro_top,excepted_endpoints,86
 rro_top,exceptions,7
-rro_top,hold_slack_ns,0.005423
+rro_top,hold_slack_ns,0.005446
 rro_top,max_delays_ns,3.808
 rro_top,period_ns,0.952
-rro_top,power_mw,151.561
-rro_top,setup_slack_ns,0.016803
+rro_top,power_mw,153.793
+rro_top,setup_slack_ns,0.027422
 rro_top,synth_cells,80965
 rro_top,timed_endpoints,108723
-rro_top,wire_length_um,1.54353e+06
+rro_top,wire_length_um,1.54358e+06
