@@ -152,6 +152,6 @@ Layout
 
    The routed lane, with its pins on the south edge.
 
-Both pictures are drawn by ``make picture-rro_top`` and ``make picture-rro_lane`` from the layouts of runs rro_top_laps, with the skew stage's slew swaps of commit 4fccf9a, and rro_lane_laps.
+Both pictures are drawn by ``make picture-rro_top`` and ``make picture-rro_lane`` from the layouts of runs rro_top_held_b and rro_lane_held_b.
 
 For release 1.0 the die is 413.424 um by 297.0 um (122,787 um2), and each lane 75.6 um by 75.6 um (run rro_top_depth512_route). Release 1.1 (the design of commit 15ce115) has a lane of 76.68 um by 76.68 um and a die of 413.424 um by 295.92 um (122,340 um2). The runs rro_lane_mends and rro_top_mends had a lane 84.24 um wide and 76.68 um high, and the runs rro_lane_walk and rro_top_walk a lane 86.40 um wide. The current design has a lane 98.28 um wide and 76.68 um high (a core of 96.12 um by 74.52 um at 67.7% starting utilization), since the slot laps raised the lane's synthesized area from 4,240 um2 (commit bf72416) to 4,852 um2, and the die stays 413.424 um by 297.0 um (122,787 um2). The pin order and edges are unchanged, with the lane's pins spread along its south edge. The pin positions are in the hand-off DEF and LEF. Counted from the lane's west edge they are frozen at those of run rro_lane_mends, and the added width lies east of the last pin. The center channel of each row keeps its 10.8 um for the south pins, and the outer channels narrow to 3.24 um. Lanes 2 and 6 keep their west edges beside the center channel, and the other six lanes lie further from the center than in run rro_top_walk. The store's mapping of SNs to banks changed (Interface, Descriptor store), which changes no pin and no macro place. The budgets of ``div_align`` and the test ports are the constraints' own choices and are still to be agreed with chip integration.

@@ -14,7 +14,7 @@ The current design is not a release. It mends three defects of release 1.1's RTL
 - A key write that waits for its generation is parked in the lane. Writes to the other slot, agreement writes and every other register access are answered meanwhile, and a further write to the same slot replaces the parked one. A configuration write takes one core cycle more, and ``cfg_done`` has a bit for each key slot.
 - The reset synchronizers assert synchronously. ``in_ready`` and ``out_valid`` fall at later ``clk_qtr`` edges after a reset pin (Interface, Resets), and the dividers hold only after all three resets have been low for 16 root cycles.
 
-For chip integration the lane is 98.28 um wide and 76.68 um high (release 1.1: 76.68 um square), with the same pin order and edges, and the die is 413.424 um by 297.0 um. The lane's pins are frozen at their distances from its west edge in run rro_lane_mends, and the top is laid out against that run's lane views (the lane plan). Every lane moved, since the outer channels of each lane row narrowed to 3.24 um, and lanes 2 and 6 keep their west edges. The placed-cell goals are now 41,000 for the lane and 110,000 for the top. The gate comparison with release 1.0 no longer runs in CI or the sign-off, because the ports' cycles differ by design. On the layouts with the slot laps the lane says SIGNOFF PASS (run rro_lane_laps, 40,950 placed cells) and the top SIGNOFF FAIL (run rro_top_laps), on its mutant draw over all modules (23 of 30, against 26; 14 of 20 in control logic) and on the slew of six clock gates' test enables, which the skew stage's flavor swaps have mended since (checked by the electrical, slack and clock checks alone), with its placed cells (112,369) open over the goal. The draw and the goal stand in signoff/pending. The open items of release 1.1 below still stand, except the skew stage's crossing skew with ``clk_half``, which is 98.3 ps now.
+For chip integration the lane is 98.28 um wide and 76.68 um high (release 1.1: 76.68 um square), with the same pin order and edges, and the die is 413.424 um by 297.0 um. The lane's pins are frozen at their distances from its west edge in run rro_lane_mends, and the top is laid out against that run's lane views (the lane plan). Every lane moved, since the outer channels of each lane row narrowed to 3.24 um, and lanes 2 and 6 keep their west edges. The placed-cell goals are now 41,000 for the lane and 110,000 for the top. The gate comparison with release 1.0 no longer runs in CI or the sign-off, because the ports' cycles differ by design. On the current layouts the lane says SIGNOFF PASS (run rro_lane_held_b, 40,232 placed cells) and the top SIGNOFF FAIL (run rro_top_held_b) only on the pending row of its draw over all modules, which passes at 26 of 30 (14 of 20 in control logic) and whose row is removed, with its placed cells (112,370, against 110,000) open in signoff/pending. The open items of release 1.1 below still stand, except the skew stage's crossing skew with ``clk_half``, which is 86.8 ps now.
 
 Release 1.1
 -----------

@@ -625,7 +625,7 @@ The band between the two lane rows holds the top's logic in the order of the dat
 
 The lane pins stand on the south edge in groups that follow the band from west to east: records, configuration, decisions, status, then releases with their checks, and the scan pins at both ends. The decision pins are at the middle of the edge, so that over the eight lanes they center on the die center. The dispatcher's grant registers, decision mux and decision registers are held there, between the clock root and the north lane row. Left to the placer, the mux spread over the middle of the die while the decision registers stayed with the tag buffer in the west, and the nearest lane's decision was the top's worst path.
 
-At a ``WINDOW_DEPTH`` of 512, each lane is 98.28 um wide and 76.68 um high (a core of 96.12 um by 74.52 um, at 67.7% starting utilization from 4,852 um2 of synthesized cells) and the die is 413.424 um by 297.0 um (122,787 um2). The die width is set by the memory groups, with a center gap of 20 um and edge gaps of 10 um, and not by the lane rows, which span 410.4 um with a center channel of 10.8 um and outer channels of 3.24 um. The center channel keeps its width for the south pins, and the outer channels take what the lane rows leave beside the memory groups. The die height is two lane rows and the band, so the lane's extra area goes into its width, and a square lane at 68% would take the die over its goal.
+At a ``WINDOW_DEPTH`` of 512, each lane is 98.28 um wide and 76.68 um high (a core of 96.12 um by 74.52 um, at 67.4% starting utilization from 4,829 um2 of synthesized cells) and the die is 413.424 um by 297.0 um (122,787 um2). The die width is set by the memory groups, with a center gap of 20 um and edge gaps of 10 um, and not by the lane rows, which span 410.4 um with a center channel of 10.8 um and outer channels of 3.24 um. The center channel keeps its width for the south pins, and the outer channels take what the lane rows leave beside the memory groups. The die height is two lane rows and the band, so the lane's extra area goes into its width, and a square lane at 68% would take the die over its goal.
 
 The sizes are derived as follows. The figures follow from the synthesis recorded in the run record Trial synthesis and window depth.
 
@@ -739,7 +739,7 @@ These were found by mutants and planted faults, and stand until a better test ca
 - The cases for a window move past a waiting write (``test=slots``) and for a further key write (``test=pn``) follow the sequences that found the defects, and no more. The first covers neither several waiting writes, an ``AGREEMENT`` write or a timeout skip against a waiting write, nor the random traffic in which a record left before a lower SN of its TID. The second can't tell a further write that replaces the waiting one from the waiting one acting first, since both end in the same state, and covers neither slot 1 nor a further write after the generation is free.
 - ``test=lostruns`` runs outside the twelve runs, in ``make ci`` as ``make bench-extra``, and passes. Each of its seven rows reaches one record a core cycle: ``win_size`` 1 with 64 and with 199 lost SNs, the 512 window full with 32, 33, 47 and 64 lost, and the 64 window with 33 lost from SN 33. It fails on commit bf72416, where the row with ``win_size`` 1 and 199 lost SNs measures 0.600. ``test=stage3`` repeats three rows mended before that (the 512 window full with 47 and 64 lost, and ``win_size`` 1 with 15 lost, where records 16 SNs apart fell on one store pair), and each fails on commit 9792338. Two more rows take all eight TIDs past runs of 99 lost SNs with ``win_size`` 1 and of 64 with full windows of 512. ``test=lostfalls``, outside ``make ci`` as ``make bench-misses``, holds eleven rows of the falls that the sweep under Release scanner and timeout measured, and fails. It is a listed miss until they are mended. ``test=stage3`` takes the laps through every lane: a row with ``win_size`` 1 and 599 lost SNs on all eight TIDs, where every record lands a window or more past its walk in the slot of a lost SN that the walk has not passed, pairs of records one cycle apart whose first lies 512, 513, 700 or 1,023 past the walk and must leave ``IN_ORDER`` when the second moves the window, and a 512 window whose walk stops behind 48 unread records while four records and a copy of one of them are held a window past it. Each of nine faults planted in copies of the RTL (not committed) fails it, among them the walk's look, the far-group tables, the duplicate check and the scanner's step each without the lap, and the bit set in the cycle before left out; the duplicate check kept to one window passed all twelve earlier runs. No case aims at a timeout climb that goes on past ``walk_ptr + WINDOW_DEPTH``.
 - ``test=rules`` drains 500 in-order records at one a cycle, with nothing held, under a timeout of one tick and ``TICK`` 0, and checks that no skip counts, that ``WINDOW`` stays past the backlog and that the next SN leaves ``IN_ORDER``. It fails on commit 31def71, where the bit of the slot released in the cycle before counted as held. The same drain at the reset value of ``TICK``, where a single tick falls inside it, is not run. The scanner reads that bit at ``win_start`` as well, but a probe (not committed) that put ``win_start`` exactly 1,024 SNs past the released SN by a BAR or a record's move saw the scanner's flag for two windows block the step each time, so no case for it is possible at the ports.
-- The draws of the laps (runs rro_lane_laps and rro_top_laps). The lane's draw is drawn anew and catches 26 of 30 and 14 of 20 in control logic. Its survivors are 5 (a queue gate's test enable stuck at 1, power only), 17 (bit 3 of the slot compared with the read queue stuck at 1, as 15 of the earlier draw), 19 (``s3_wait`` stuck at 1, which with the laps changes a write only for a record whose slot was set in the cycle before, a duplicate, and otherwise makes the move check count the record in stage 3 as waiting) and 20 (one term of a far-group search stuck at 0), and in control logic 90 (the walk leaves its first region whenever it finds no set slot), 92 (stage 3's stall class taken without the scanner's advance), 93 (records not stopped for a parked key write whose generation is free), 98 (one term of the move check against the waiting writes stuck at 0), 100 (the drained flag ignoring the input queue) and 102 (the scanner's flag not held for the cycle after a configuration move). The top's draw catches 23 of 30, against 26, listed in signoff/pending, and 14 of 20 in control logic. Its survivors are 2, 30 and 31 (a wrap flag of lane 1's far-group table stuck at 1, group 9 taken as empty in one of lane 2's far-group searches, and a lap-1 bit of lane 3 taken as set in its far-group flags), 14 (a key PN word gate clocked on the falling edge), 20 (the root reset synchronizer's bypass select inverted), 21 (the idle flag kept with only the egress term) and 26 (one comparator of the PN clear range, equivalent by reasoning), and in control logic 91 and 108 (a key slot's check-count gate, as in earlier draws), 95 and 107 (the walk's check against decisions stuck at blocked, which only delays releases), 100 (the agreement move's own flag inverted, so agreement moves wait for the scanner's bound) and 101 (one term of the move check against the waiting writes inverted). No case aims at 2, 30 or 31, and none was tried in a rebuild of the mutant bench.
+- The draws of the current design (runs rro_lane_held_b and rro_top_held_b). The lane's draw catches 26 of 30 and 14 of 20 in control logic. Its survivors are 5 (a queue gate's test enable stuck at 1, power only), 17 (bit 3 of the slot compared with the read queue stuck at 1), 19 (``s3_wait`` stuck at 1, which with the laps changes a write only for a record whose slot was set in the cycle before, a duplicate, and otherwise makes the move check count the record in stage 3 as waiting) and 20 (one term of a far-group search stuck at 0), and in control logic 90 (the walk leaves its first region whenever it finds no set slot), 92 (stage 3's stall class taken without the scanner's advance), 93 (records not stopped for a parked key write whose generation is free), 98 (one term of the move check against the waiting writes stuck at 0), 100 (the drained flag ignoring the input queue) and 102 (the scanner's flag not held for the cycle after a configuration move). The top's draw catches 26 of 30 (25 caught and one hung) and 14 of 20 in control logic. Its survivors are 14 (a key PN word gate clocked on the falling edge), 20 (the root reset synchronizer's bypass select inverted), 21 (the idle flag kept with only the egress term) and 26 (one comparator of the PN clear range, equivalent by reasoning), and in control logic 91 and 108 (a key slot's check-count gate), 95 and 107 (the walk's check against decisions stuck at blocked, which only delays releases), 100 (the agreement move's own flag inverted, so agreement moves wait for the scanner's bound) and 101 (one term of the move check against the waiting writes inverted). Three cases of ``test=stage3`` catch the far-group survivors 2, 30 and 31 of the earlier draw: the far-group walk from group 0 at each lap, a walk parked below a group's last slot while a record a window on moves the window past it, and TID 3 alone past 199 lost SNs at one record a core cycle.
 - The draws of this round (runs rro_lane_walk and rro_top_walk). The lane's draw is drawn anew for the changed RTL and catches 27 of 30 and 14 of 20 in control logic, at the bar of 14. Its survivors are 5 (a queue gate's test enable stuck at 1, which changes power only), 15 (bit 3 of the slot compared with the read queue stuck at 1, so a released slot whose read is granted and not yet at the macro is missed when that bit is clear), 29 (a free place of the region queue, bit 10, taken as free), and in control logic 90 (the walk leaves its first region whenever it finds no set slot), 92 (stage 3's stall class taken without the scanner's advance), 93 (records not stopped for a parked key write whose generation is free), 98 (the lane's drained flag ignoring its input queue), 101 (the scanner's flag not held for the cycle after a configuration move) and 106 (the move check against the waiting writes stuck at 0, planted in the synthesized netlist, where the check is one term for each of the twelve waiting writes of that RTL and one for the record in stage 3). The case ``walk_past_waiting_write`` of ``test=slots``, added after run rro_lane_walk, fails when the whole check is taken out of the RTL, but in a rebuild of the sign-off's mutant bench at -O0 (not committed) it does not catch 106, so the mutant most likely takes out one term alone. No case makes the waiting write that a move would pass sit at a chosen place of the queue. The top's draw is drawn anew and catches 23 of 30, against 26, and 11 of 20 in control logic, against 14, both listed in signoff/pending. Its survivors are 4 (the walk's jump to a window past its group's base made 8 slots too long, in lane 5), 5 (a decision queue gate's enable stuck at 1, power only), 14 (a PN word gate clocked on the falling edge, as 13 of the earlier draw), 20 (the root reset synchronizer's bypass select inverted), 21 (the idle flag kept with only the egress term), 26 (one comparator of the PN clear range, equivalent by reasoning) and 29 (one entry of the far-group table with bit 1 inverted, in lane 1), and in control logic 91 and 109 (the gate of a key slot's check counts, power only), 95 and 108 (the walk's check against decisions in the lane stuck at blocked, which only delays releases), 98 (lane 7's decision queue keeping its entries in place on a pop), 100 (the agreement move's own flag cleared, so agreement moves wait for the scanner's bound), 101 and 106 (far-group table entries of lanes 2 and 5) and 107 (one term of the move check against the waiting writes holding only a move onto the waiting SN, in lane 3). 4, 29, 101 and 106 need the walk to jump to a far group in a lane other than lane 0, which none of the draw's runs made. Two rows added to ``test=stage3`` after the run take all eight TIDs past runs of 99 lost SNs with ``win_size`` 1 and of 64 with full windows of 512 (test=stage3 grows from 41,957 to 53,065 root cycles). In a rebuild of the sign-off's mutant bench at -O0 (not committed) they catch 101 (``record 16977 leaves with tid 2 sn 2503 ..., sent tid 2 sn 1991``). The case ``far_group_walk`` of ``test=stage3``, added then too, holds records 32 x d SNs apart on every TID for every d from 1 to 15 and releases them by BARs, and catches 106 there (``record 19220 leaves with tid 5 sn 2962 ..., sent tid 5 sn 2450``); ``test=stage3`` grows to 60,093 root cycles. 29 and 4 still survive: 29 misleads the walk only from group 4 towards a far group 12 or 13 groups on with every group between empty, which a later record's open gate word seems to prevent in the case, and 4 changes the walk's step of a window, which the case ``window_step_case`` meant to reach and does not.
 - The slot case of ``test=slots`` (``unread_slot_case``) sends the record of S + 512 while S is released and unread, behind a stalled egress and then 0 to 11 records after S with the egress ready, and sends a copy of it while it waits. It fails on a lane that ignores the unread check in its write rule (the record overwrote S's descriptor) or in its duplicate check (the record was dropped as a duplicate). The record 3 places after S is the one that meets the cycle in which the walk has just released S, so the sweep gives a margin of eight places and no more. No case is known to fill the queue of ten waiting writes, and no case holds the timeout while ``win_start`` lies a window or more past a stalled walk, holds the scanner while it lies two windows or more past, or moves the window by an agreement to 2,044 to 2,047 past ``walk_ptr``, where a record's or BAR's move would act and the agreement's waits. The bank-diagonal case of ``test=slots`` keeps each round of eight TIDs on one bank by its own copy of the store mapping, which no check at the ports confirms.
 - The draws of this round (runs rro_lane_window_key and rro_top_window_key). The lane's draw catches 27 of 30 and 15 of 20 with the same survivors as before. The top's draw is drawn anew and catches 25 of 30, against 26, with survivors 4 (a queue group's clock gate enable stuck at 1, whose entries then load their own value), 13, 20, 21 and 26; 4, 21 and 26 are equivalent by reasoning and not proved. In control logic it catches 15 of 20, with survivors 91, 97, 99, 108 and 103 (the move check against the waiting writes inverted in ``u_lane_3``), which the window-move case on tid 3 now catches.

@@ -469,6 +469,50 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 105, with free tracks
      - 0
      - 17,694.9 um2
+   * - rro_lane_held, superseded
+     - 2026-12-28
+     - 935e34e
+     - rro_lane
+     - GDS with the held range's end taken from the cleared slot; whole sign-off with ``--record``, SIGNOFF PASS (27 checks); superseded, since ``make check-floorplan`` failed at 68.8% starting utilization
+     - +18.8 ps
+     - 0
+     - +14.2 ps
+     - 3 tracks before the repairs at global route
+     - 0
+     - 5,522.7 um2
+   * - rro_top_held, superseded
+     - 2026-12-28
+     - c7b8b5b
+     - rro_top
+     - GDS around the lane of run rro_lane_held; whole sign-off with ``--record``, SIGNOFF OPEN (28 passed; mutants over all modules at 22 of 30 and the placed-cell goal, both pending)
+     - +16.8 ps
+     - 0
+     - +5.4 ps
+     - 105, with free tracks
+     - 0
+     - 17,694.9 um2
+   * - rro_lane_held_b
+     - 2026-12-28
+     - 26b3227
+     - rro_lane
+     - GDS with the held range's end at ``walk_ptr`` less one and the scan restitch through inverters; whole sign-off with ``--record``, SIGNOFF PASS (27 checks)
+     - +4.5 ps
+     - 0
+     - +13.8 ps
+     - not read
+     - 0
+     - 5,538.4 um2
+   * - rro_top_held_b
+     - 2026-12-28
+     - 26b3227
+     - rro_top
+     - GDS around the lane of run rro_lane_held_b; whole sign-off with ``--record``, SIGNOFF FAIL (28 passed; the pending row of the draw over all modules stale at 26 of 30; placed-cell goal open)
+     - +27.4 ps
+     - 0
+     - +5.4 ps
+     - 105, with free tracks
+     - 0
+     - 17,694.9 um2
 
 The runs at depth 512 are described in the record "Depth 512: both levels through sign-off", with the ten worst setup and hold paths of each level.
 
@@ -486,4 +530,4 @@ The runs of the window-move and key-write mends and of the lane plan are describ
 
 The runs of the release walk, slot rules and store spread are described in the record "Release walk, slot rules and store spread".
 
-The runs of the slots' laps are described in the record "Slot laps".
+The runs of the slots' laps are described in the record "Slot laps", and runs rro_lane_held, rro_top_held, rro_lane_held_b and rro_top_held_b in the record "Held range of the timeout".

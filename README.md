@@ -4,46 +4,46 @@ Vinaros-RRO is the receive replay-and-reorder engine of a Wi-Fi 7 client chip. I
 
 ![Routed top level](doc/rro_top_layout.png)
 
-The picture shows the routed top of the current design (the layout of run rro_top_laps with the skew stage's slew swaps of commit 4fccf9a): the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east. The routed lane is pictured in the integration notes.
+The picture shows the routed top of the current design (the layout of run rro_top_held_b): the eight lanes in two rows, the SRAMs in facing pairs in the band between them, ingress on the west edge and egress on the east. The routed lane is pictured in the integration notes.
 
-The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 297.0 um (122,787 um2) and each lane 98.28 um wide and 76.68 um high, which holds the lane at 67.7% starting utilization.
+The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 297.0 um (122,787 um2) and each lane 98.28 um wide and 76.68 um high, which holds the lane at 67.4% starting utilization.
 
-**Sign-off status: with the slots' laps the lane says SIGNOFF PASS (run rro_lane_laps) and the top SIGNOFF FAIL (run rro_top_laps), on its mutant draw over all modules and on the slew of six clock gates' test enables, which the skew stage now mends, with its placed-cell goal open; not released.** With `win_size` 1 and 199 SNs lost between records, records were taken at 0.600 records a core cycle (`test=lostruns`, issue 27, section 2). Each slot of the lane's received bitmap now keeps bit 9 of its record's SN, so a record writes up to two windows past the release walk into a slot that holds no record, and the walk, its far-group tables, the duplicate check and the scanner's step onto a present record read that lap. Every row of `test=lostruns` now reaches one record a core cycle, and the run is part of `make ci`. The queue of waiting writes is ten deep, which keeps the lane's height: its synthesized area rose 14.4% to 4,852 um2, its core grew to 96.12 um wide, the top's outer lane channels narrowed to 3.24 um, and the die is unchanged. Both levels were laid out again and ran whole through the sign-off with `--record` from one checkout, the lane at commit ba2597d (27 checks passed, 40,950 placed cells) and the top at commit c3299f8. The top passed 27 checks, the levels check among them. Its draw over all modules caught 23 of 30, against 26, which stands in signoff/pending, and its draw in control logic caught 14 of 20, so the pending row for it is gone. The slew check found the test enables of six clock gates in the merger at 337 ps against 320; the skew stage now swaps the four buffers of the `scan_en` tree that drive them to the fastest flavor (commit 4fccf9a), and `--only electrical,slack,clocks` on that layout passes. The placed cells (112,369) stay over the goal of 110,000. The run record "Slot laps" gives the cause, the figures before and after, and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
+**Sign-off status: the lane says SIGNOFF PASS (run rro_lane_held_b) and the top SIGNOFF FAIL (run rro_top_held_b), only on the pending row of its draw over all modules, which now passes at 26 of 30 and whose row is removed, with its placed-cell goal open in signoff/pending; not released.** A timeout skipped the hole at `win_start` while the lane held no record (issue 32, section 1): a backlog of released records draining at one a cycle kept the bit of the slot released in the cycle before inside the timeout's held range, so the timer ran out and the next record in order left as `OLD`. In the cycle of a clear the range now ends one slot short of `walk_ptr` (commits 6397ec2 and 54c9fdb), and a case of `test=rules` that fails on commit 31def71 passes. The rates of window moves past long runs of lost SNs (issue 32, section 2) are not mended: records 64, 128 or 192 SNs apart, and runs of about 256 lost SNs with `win_size` 1 or 146 with the 512 window full, stay below one record a core cycle. A sweep of every distance gives the specification's rates (Release scanner and timeout, issue 33), and `test=lostfalls` holds eleven of them as a listed miss (`make bench-misses`, outside CI). Records 512 SNs apart share one store pair, which serves one access a cycle, so through the store they cannot exceed 0.5 records a core cycle, and one a cycle there needs a path around the store. Both levels were laid out again and ran whole through the sign-off with `--record` at commit 26b3227: the lane passed 27 checks with 40,232 placed cells, and the top passed 28, the levels check among them. On the way the top's skew stage stopped on a data pin of the new lane (288.6 ps against its mark of 288), and now lists such a pin, which the ECO and the sign-off time against its own limit (commit 935e34e). The lane's clock tree stage stopped on a scan output that the placement repair drives through two inverters, which the scan restitch now passes (commit 26b3227). The three cases added to `test=stage3` catch the top's far-group survivors 2, 30 and 31, and the placed cells (112,370) stay over the goal of 110,000. The run record "Held range of the timeout" gives the cause, the sweep, the figures and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
-The rows give the figures of the current design, from the sign-off runs rro_lane_laps and rro_top_laps (both with `--record`), from the testbench and from `make targets` on the same layouts. The top's layout since gained the skew stage's four flavor swaps on the `scan_en` tree, which move no cell and change no wire. The figures of earlier runs are in the run records and the release notes.
+The rows give the figures of the current design, from the sign-off runs rro_lane_held_b and rro_top_held_b (both with `--record`), from the testbench and from `make targets` on the same layouts. The figures of earlier runs are in the run records and the release notes.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 952 ps, lane | slack at least 0 | +14.2 ps | sign-off, rro_lane_laps |
-| Hold at FF, lane | slack at least 0 | +8.6 ps | sign-off, rro_lane_laps |
-| Setup at SS, top | slack at least 0 | +27.4 ps | sign-off, rro_top_laps |
-| Hold at FF, top | slack at least 0 | +5.4 ps at FF | sign-off, rro_top_laps |
-| Flat timing across the lanes | slack at least 0 | setup +13.9 ps at SS, hold +6.5 ps at FF | `make flat-timing` in `make targets`, on the layout of run rro_top_laps |
-| Throughput | 1 record a core cycle for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). Records held behind holes leave at the egress rate of one a core cycle | 1.000 on the workload of in-order records, swapped pairs, drops and passed records; 1.000 in each of the ten cases of `test=stage3` that move the window past lost SNs or release held records, and in each of the seven rows of `test=lostruns`. Not met past 255 lost SNs with `win_size` 1 and past 129 with the 512 window full, and for records 512 SNs apart whose slot's read is still pending | testbench `test=workload`, `test=stage3` and `test=lostruns` (`make bench-extra`), sign-off bench figures, the sweep of the specification (Release scanner and timeout) |
+| Setup at SS, 952 ps, lane | slack at least 0 | +4.5 ps | sign-off, rro_lane_held_b |
+| Hold at FF, lane | slack at least 0 | +13.8 ps | sign-off, rro_lane_held_b |
+| Setup at SS, top | slack at least 0 | +27.4 ps | sign-off, rro_top_held_b |
+| Hold at FF, top | slack at least 0 | +5.4 ps at FF | sign-off, rro_top_held_b |
+| Flat timing across the lanes | slack at least 0 | setup +8.0 ps at SS, hold +6.5 ps at FF | `make flat-timing` in `make targets`, on the layout of run rro_top_held_b |
+| Throughput | 1 record a core cycle for any mix in which each record can leave as it arrives (in order, window moves, BARs, drops and passed records). Records held behind holes leave at the egress rate of one a core cycle | 1.000 on the workload of in-order records, swapped pairs, drops and passed records; 1.000 in each of the twelve cases of `test=stage3` that move the window past lost SNs or release held records, and in each of the seven rows of `test=lostruns`. Not met for records 64, 128 or 192 SNs apart, from 255 lost SNs with `win_size` 1 and from 146 with the 512 window full (0.111 to 0.818, `test=lostfalls`, a listed miss) | testbench `test=workload`, `test=stage3`, `test=lostruns` (`make bench-extra`) and `test=lostfalls` (`make bench-misses`), sign-off bench figures, the sweep of the specification (Release scanner and timeout) |
 | In-order latency | at most 24 core cycles | 24 | testbench `test=latency`, sign-off bench figures |
-| Skew within each clock | 120 ps | top 110.3 ps on `clk_core` at SS (151.1 ps before the skew stage); lane 60.4 ps | `make targets` |
-| Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 98.3 ps (`clk_half`), 70.9 ps (`clk_qtr`) at SS | `make targets` |
-| Insertion delay | 650 ps core, 760 ps divided | 556.9 ps core, 569.4 ps half, 531.0 ps quarter at SS | `make targets` |
-| Clock-tree slew at TT | 60 ps | lane 33.6 ps, top 41.0 ps | sign-off, rro_lane_laps and rro_top_laps |
-| Static IR drop | 0.75% lane, 2.25% top | lane 0.11%, top 1.17% | sign-off, rro_lane_laps and rro_top_laps |
-| DRC | no violation | lane 0, top 0 | sign-off, rro_lane_laps and rro_top_laps |
-| SLVT share | at most 32% of cells | lane 18.0%, top 8.3% | `make targets` |
-| Idle standard-cell power | at most 15% of full load | 4.5% of the workload's full load from testbench activity (1.5% vectorless) | `make targets` |
-| Top die area | at most 124,071.1 um2 | 122,787 um2 | sign-off, rro_top_laps |
-| Lane starting utilization | 68% | 67.7% | floorplan, `make check-floorplan` |
+| Skew within each clock | 120 ps | top 114.4 ps on `clk_core` at SS; lane 53.0 ps | `make targets` |
+| Skew between `clk_core` and a divided clock at crossing registers | 120 ps | 86.8 ps (`clk_half`), 70.9 ps (`clk_qtr`) at SS | `make targets` |
+| Insertion delay | 650 ps core, 760 ps divided | 561.0 ps core, 569.4 ps half, 531.0 ps quarter at SS | `make targets` |
+| Clock-tree slew at TT | 60 ps | lane 28.6 ps, top 41.0 ps | sign-off, rro_lane_held_b and rro_top_held_b |
+| Static IR drop | 0.75% lane, 2.25% top | lane 0.13%, top 1.17% | sign-off, rro_lane_held_b and rro_top_held_b |
+| DRC | no violation | lane 0, top 0 | sign-off, rro_lane_held_b and rro_top_held_b |
+| SLVT share | at most 32% of cells | lane 19.7%, top 8.3% | `make targets` |
+| Idle standard-cell power | at most 15% of full load | 4.5% of the workload's full load from testbench activity (1.5% vectorless), on the layouts of runs rro_lane_laps and rro_top_laps; not run on the current layouts | `make targets` (`idle-power-rro_top`) |
+| Top die area | at most 124,071.1 um2 | 122,787 um2 | sign-off, rro_top_held_b |
+| Lane starting utilization | 68% | 67.4% | floorplan, `make check-floorplan` |
 | Channels between lanes | at most 12 um | 10.8 um in the center of each row, 3.24 um outside | floorplan, `make check-floorplan` |
-| Mutants caught by the testbench, top draw | 26 of 30, 14 of 20 in control logic | 23 of 30 (pending), 14 of 20 | sign-off, rro_top_laps |
-| Mutants caught by the testbench, lane draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20 | sign-off, rro_lane_laps |
-| Twelve testbench runs | under 40 s together | lane 80 s, top 90 s (beside the sign-off's other checks) | sign-off bench check, rro_lane_laps and rro_top_laps |
-| Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | 152.08 mW | sign-off, rro_top_laps |
-| Workload power, lane | at most 6.0 mW (sign-off goal) | 2.96 mW | sign-off, rro_lane_laps |
-| Placed cells, top | at most 110,000 (sign-off goal) | 112,369, over the goal (pending) | sign-off, rro_top_laps |
-| Placed cells, lane | at most 41,000 (sign-off goal, 34,700 before the laps) | 40,950 | sign-off, rro_lane_laps |
-| Placed cells, block | at most about 438,000 (about 320,000 in the specification) | 439,969 (8 x 40,950 + 112,369) | sign-off, both runs |
+| Mutants caught by the testbench, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20 | sign-off, rro_top_held_b |
+| Mutants caught by the testbench, lane draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20 | sign-off, rro_lane_held_b |
+| Twelve testbench runs | under 40 s together | lane 117 s, top 126 s (beside the sign-off's other checks) | sign-off bench check, rro_lane_held_b and rro_top_held_b |
+| Workload power, top with lanes and memories | at most 220 mW (sign-off goal) | 153.79 mW | sign-off, rro_top_held_b |
+| Workload power, lane | at most 6.0 mW (sign-off goal) | 3.17 mW | sign-off, rro_lane_held_b |
+| Placed cells, top | at most 110,000 (sign-off goal) | 112,370, over the goal (pending) | sign-off, rro_top_held_b |
+| Placed cells, lane | at most 41,000 (sign-off goal, 34,700 before the laps) | 40,232 | sign-off, rro_lane_held_b |
+| Placed cells, block | at most about 438,000 (about 320,000 in the specification) | 434,226 (8 x 40,232 + 112,370) | sign-off, both runs |
 
-Open, each with its reason in the release notes or the run records "Release walk, slot rules and store spread" and "Slot laps": the falls of the throughput that no test covers past 255 lost SNs with `win_size` 1, past 129 with the 512 window full, and for records 512 SNs apart whose slot's read is pending; the top's placed cells over its goal and its draw over all modules under its bar (signoff/pending), with the cause of the cells in the top not traced and no case aimed at the far-group survivors 2, 30 and 31; the block's 439,969 placed cells, against the specification's about 320,000, to which the slots' laps added about 50,000; the bench's run time of 80 s to 90 s beside the sign-off's other checks, over the specification's 40 s; a whole sign-off run of the top on its layout with the skew stage's slew swaps, of which only the electrical, slack and clock checks ran; the four protocol-model variants that pass where they must fail (`messages_no_own_bit` and `pipeline_no_skid`, also with the earlier rules, and `messages_no_scan_guard` and `pipeline_no_walk_guard`, whose faults the slot's lap now hides; Protocol models); the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
+Open, each with its reason in the release notes or the run records "Slot laps" and "Held range of the timeout": the rates of window moves below one record a core cycle for records 64, 128 or 192 SNs apart, from 255 lost SNs with `win_size` 1 and from 146 with the 512 window full (issue 32, section 2, with `test=lostfalls` as a listed miss), which for records 512 SNs apart need a path around the store; the top's placed cells over its goal (signoff/pending), with the cause in the top not traced; the block's 434,226 placed cells, against the specification's about 320,000, to which the slots' laps added about 50,000; the bench's run time of 117 s to 126 s beside the sign-off's other checks, over the specification's 40 s; the four protocol-model variants that pass where they must fail (`messages_no_own_bit` and `pipeline_no_skid`, also with the earlier rules, and `messages_no_scan_guard` and `pipeline_no_walk_guard`, whose faults the slot's lap now hides; Protocol models); the replay check's two residuals (the specification, Replay check at release); the testbench's known weaknesses and surviving mutants (the specification, Verification); and the budgets of `div_align` and the test ports, still to be agreed with chip integration.
 
 ## RTL freeze
 
@@ -63,6 +63,7 @@ Changes after the freeze, each with its reason:
 | Every reset synchronizer asserts and releases through two flip-flops of its own clock (`rro_reset_sync`), and the dividers' hold waits 14 root cycles (`rro_clocks`) | `make reset-assert`, which fails on the released RTL: the four reset synchronizers were asserted asynchronously, so a domain that reads another domain's reset (the egress and ingress core cones, the quarter registers) could see its fall on either side of a shared edge and lose an accepted record. With synchronous assertion the divided clocks reached the root rate before the quarter registers had been reset, which `test=resetlen` showed; the longer hold mends it |
 | The release walk looks at the rest of its group and at the first later group that may hold a set bit, from a table registered a cycle ahead; a slot's bit clears when the walk releases it, a bit is its record's own within a window past `walk_ptr`, a record's write waits only when its SN lies a window or more past `walk_ptr` or its slot's released descriptor is unread, and a window move waits only for a waiting SN that it would pass (`rro_lane`, `rro_lane_release`, `rro_lane_seqmap`); the store's bank and pair come from a spread of the SN (`rro_xbar`) (specification, Window and slot rules; Release scanner and timeout; Descriptor store) | `test=lostruns`, a listed miss that fails on commit 9792338 at 0.250 to 0.941 records a core cycle in its seven rows past runs of 32 or more lost SNs (issue 27, section 2), and the testbench's shortfall at gaps that are multiples of 16 |
 | Each slot of the received bitmap keeps bit 9 of its record's SN, a record writes up to two windows past `walk_ptr` into a slot that holds no record, the release walk, its far-group tables (one for each lap), the duplicate check and the scanner's step onto a present record read the lap, and the queue of waiting writes is ten deep (`rro_lane`, `rro_lane_release`, `rro_lane_seqmap`) (specification, Window and slot rules; Release scanner and timeout) | `test=lostruns`, which fails on commit bf72416 at 0.600 records a core cycle with `win_size` 1 and 199 lost SNs (issue 27, section 2) |
+| The timeout's test for held records stops its range short of the slot that the walk released in the cycle before, whose bit clears in that cycle (`rro_lane`) (Interface, Lane rules) | `test=rules`, which fails on commit 31def71: with a tick every core cycle and a timeout of one tick, 500 records in order drained behind a stalled egress with nothing held, 235 timeout skips moved `win_start` to 439 against 204, and the next SN left as `OLD` (issue 32, section 1) |
 
 ## Building and testing
 
@@ -70,7 +71,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench, the extra bench runs outside the locked twelve (`make bench-extra`, which runs `test=lostruns`, the move rates past long runs of lost SNs), the store spread check (`make store-spread`, which also sees the bank of `SN[2:0]` alone fail), synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL (and of a lane netlist with one output buffer turned into an inverter, which must come out not equivalent), a four-state reset check on the RTL and on both routed netlists, the reset-assertion check (`make reset-assert`, which fails on a flip-flop with an asynchronous set or reset and on a reset pin that reaches anything but a synchronizer's first stage, and `make reset-assert-bad`, which sees it fail on the asynchronously asserted synchronizer) and a scan-shift run through every chain. `.ci/run` calls it and then runs the sign-off command on the design, the bench, coverage and mutants, and its early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, outside CI.
+It runs the testbench, the extra bench runs outside the locked twelve (`make bench-extra`, which runs `test=lostruns`, the move rates past long runs of lost SNs), the store spread check (`make store-spread`, which also sees the bank of `SN[2:0]` alone fail), synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL (and of a lane netlist with one output buffer turned into an inverter, which must come out not equivalent), a four-state reset check on the RTL and on both routed netlists, the reset-assertion check (`make reset-assert`, which fails on a flip-flop with an asynchronous set or reset and on a reset pin that reaches anything but a synchronizer's first stage, and `make reset-assert-bad`, which sees it fail on the asynchronously asserted synchronizer) and a scan-shift run through every chain. `.ci/run` calls it and then runs the sign-off command on the design, the bench, coverage and mutants, and its early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, and `make bench-misses` the listed misses of the testbench (`test=lostfalls`, the move rates that fall short of one record a core cycle), both outside CI.
 
 The lane's signal pins and its slow and fast views are frozen in the lane plan (flow/rro_lane/pin_positions.tcl, flow/rro_top/lane_ss.lib and lane_ff.lib, written by scripts/lane_plan.py from the lane of run rro_lane_mends). The lane's floorplan places its pins from the plan, and the top is placed, clocked and routed against the plan's views, so that a lane laid out again in the same outline moves neither its abstract nor the top's layout. A wider lane, as in run rro_lane_walk, keeps its pins at the same distances from its west edge, and the top is then laid out again around the new outline. The top's skew stage, ECO and final stage, and the sign-off, time it against the lane's own views. `make lane-plan LANE_PLAN_RUN=name` renews the plan from the routed lane in build/, and `make lane-plan-bad` sees the generator refuse a pin without a location.
 
