@@ -90,7 +90,23 @@ store-spread:
 	fi
 	grep -q "FAIL  store_spread" build/store_spread_bad.log
 
-ci: test bench-extra bench-bad store-spread reset-assert reset-assert-bad place final-rro_lane final-rro_top check-floorplan lane-plan-bad equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
+# CI's checks in two chains that share no files and run side by side: the
+# testbench's build and runs, whose optimized build takes about an hour on
+# two cores, and the planted faults of the testbench, both levels' layouts
+# and the checks of their netlists; each chain keeps its own order, and its
+# output comes whole when it ends
+CI_BENCH := test bench-extra store-spread reset-assert reset-assert-bad reset-x reset-x-bad
+CI_LAYOUT := bench-bad place final-rro_lane final-rro_top check-floorplan lane-plan-bad equiv reset-x-netlist \
+  scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
+
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-bench ci-layout
+
+ci-bench:
+	$(MAKE) --no-print-directory -j 1 $(CI_BENCH)
+
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 $(CI_LAYOUT)
 
 # every level from its netlist to GDS and views, the sign-off command at
 # each level, lane first, and the project's own checks
@@ -104,4 +120,4 @@ signoff: handoff
 	signoff run signoff/rro_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) targets targets-bad equiv reset-x reset-x-bad reset-x-netlist scan-shift-rro_lane scan-shift-rro_lane-bad scan-shift-rro_top scan-shift-rro_top-bad
 
-.PHONY: floorplan place check-floorplan test bench-extra bench-misses store-spread ci signoff
+.PHONY: floorplan place check-floorplan test bench-extra bench-misses store-spread ci ci-bench ci-layout signoff
