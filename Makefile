@@ -51,35 +51,53 @@ check-floorplan: place
 	fi
 	grep -q "FAIL  rro_top_store_pairs" build/rro_top/split_pair.log
 
-test: $(if $(wildcard tb/bench.mk),bench)
+# The locked bench build (tb/bench.mk, make bench) optimizes the whole
+# testbench. Its program, the first file of the root module, is one coroutine
+# of about 23 MB of C++, which the compiler had not finished after 100 minutes
+# at -Os. make test builds the same sources and runs the same runs with its
+# own options: that file without optimization, the design's files at -O1 on
+# eight jobs (about two minutes), as the sign-off's bench check also does.
+TEST_DIR ?= build/test
+TEST_JOBS ?= 8
+TEST_BIN := $(TEST_DIR)/obj/Vrro_tb
+
+$(TEST_BIN): $(BENCH_SOURCES) tb/bench.mk Makefile
+	rm -rf $(TEST_DIR)/obj
+	mkdir -p $(TEST_DIR)
+	verilator --cc --exe --main --timing -j 4 -Wno-fatal -Wno-MODDUP -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module rro_tb --timescale 1ns/1ps \
+		-Mdir $(TEST_DIR)/obj $(BENCH_CELLS) $(BENCH_SOURCES) > $(TEST_DIR)/build.log 2>&1 \
+		|| (tail -40 $(TEST_DIR)/build.log; exit 1)
+	test "$$(grep -cx '  Vrro_tb___024root__0 \\' $(TEST_DIR)/obj/Vrro_tb_classes.mk)" = 1
+	sed -i '/^  Vrro_tb___024root__0 \\$$/d' $(TEST_DIR)/obj/Vrro_tb_classes.mk
+	echo 'VM_CLASSES_SLOW += Vrro_tb___024root__0' >> $(TEST_DIR)/obj/Vrro_tb_classes.mk
+	$(MAKE) -s -C $(TEST_DIR)/obj -f Vrro_tb.mk -j $(TEST_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0 Vrro_tb >> $(TEST_DIR)/build.log 2>&1 \
+		|| (tail -40 $(TEST_DIR)/build.log; exit 1)
+
+# each run must end with BENCH PASS, as in make bench
+bench_runs = @failed=""; \
+	for run in $(1); do \
+		$(TEST_BIN) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(TEST_DIR)/$$run.log 2>&1; \
+		last=$$(grep -v '^- ' $(TEST_DIR)/$$run.log | tail -n 1); \
+		echo "$$run: $$last"; \
+		grep -h '^FIGURE' $(TEST_DIR)/$$run.log || true; \
+		case "$$last" in "BENCH PASS") ;; *) failed="$$failed $$run" ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(2):$$failed"; exit 1; fi
+
+test: $(TEST_BIN)
+	$(call bench_runs,$(BENCH_RUNS),bench runs failing)
 
 # runs outside the locked twelve: the move rates past long runs of lost SNs
 BENCH_EXTRA ?= lostruns
 
-bench-extra: $(BENCH_DIR)/obj/Vrro_tb
-	@failed=""; \
-	for run in $(BENCH_EXTRA); do \
-		$(BENCH_DIR)/obj/Vrro_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
-		last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
-		echo "$$run: $$last"; \
-		grep -h '^FIGURE' $(BENCH_DIR)/$$run.log || true; \
-		case "$$last" in "BENCH PASS") ;; *) failed="$$failed $$run" ;; esac; \
-	done; \
-	if [ -n "$$failed" ]; then echo "extra bench runs failing:$$failed"; exit 1; fi
+bench-extra: $(TEST_BIN)
+	$(call bench_runs,$(BENCH_EXTRA),extra bench runs failing)
 
 # runs that fail on the present design, listed as misses and kept out of make ci
 BENCH_MISSES ?= lostfalls
 
-bench-misses: $(BENCH_DIR)/obj/Vrro_tb
-	@failed=""; \
-	for run in $(BENCH_MISSES); do \
-		$(BENCH_DIR)/obj/Vrro_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
-		last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
-		echo "$$run: $$last"; \
-		grep -h '^FIGURE' $(BENCH_DIR)/$$run.log || true; \
-		case "$$last" in "BENCH PASS") ;; *) failed="$$failed $$run" ;; esac; \
-	done; \
-	if [ -n "$$failed" ]; then echo "listed miss runs failing:$$failed"; exit 1; fi
+bench-misses: $(TEST_BIN)
+	$(call bench_runs,$(BENCH_MISSES),listed miss runs failing)
 
 # the store's spread of SNs over banks and pairs, and the bank of SN[2:0] alone,
 # which must fail on distances that are multiples of 16
@@ -91,8 +109,7 @@ store-spread:
 	grep -q "FAIL  store_spread" build/store_spread_bad.log
 
 # CI's checks in two chains that share no files and run side by side: the
-# testbench's build and runs, whose optimized build takes about an hour on
-# two cores, and the planted faults of the testbench, both levels' layouts
+# testbench's build and runs, and the planted faults of the testbench, both levels' layouts
 # and the checks of their netlists; each chain keeps its own order, and its
 # output comes whole when it ends
 CI_BENCH := test bench-extra store-spread reset-assert reset-assert-bad reset-x reset-x-bad
