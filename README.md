@@ -30,7 +30,7 @@ The rows give the figures of the current design, from the sign-off runs rro_lane
 | Static IR drop | 0.75% lane, 2.25% top | lane 0.13%, top 1.17% | sign-off, rro_lane_held_b and rro_top_held_b |
 | DRC | no violation | lane 0, top 0 | sign-off, rro_lane_held_b and rro_top_held_b |
 | SLVT share | at most 32% of cells | lane 19.7%, top 8.3% | `make targets` |
-| Idle standard-cell power | at most 15% of full load | 4.5% of the workload's full load from testbench activity (1.5% vectorless), on the layouts of runs rro_lane_laps and rro_top_laps; not run on the current layouts | `make targets` (`idle-power-rro_top`) |
+| Idle standard-cell power | at most 15% of full load | 4.5% of the workload's full load from testbench activity (2.73 of 60.50 mW; 1.5% vectorless), on the layouts of runs rro_lane_held_b and rro_top_held_b (`make idle-power-rro_top` at commit 63f8d79, with the activity bench built at `-O1` and its program unoptimized, a build that is not committed) | `make targets` (`idle-power-rro_top`) |
 | Top die area | at most 124,071.1 um2 | 122,787 um2 | sign-off, rro_top_held_b |
 | Lane starting utilization | 68% | 67.4% | floorplan, `make check-floorplan` |
 | Channels between lanes | at most 12 um | 10.8 um in the center of each row, 3.24 um outside | floorplan, `make check-floorplan` |
@@ -71,7 +71,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench, the extra bench runs outside the locked twelve (`make bench-extra`, which runs `test=lostruns`, the move rates past long runs of lost SNs), the store spread check (`make store-spread`, which also sees the bank of `SN[2:0]` alone fail), synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL (and of a lane netlist with one output buffer turned into an inverter, which must come out not equivalent), a four-state reset check on the RTL and on both routed netlists, the reset-assertion check (`make reset-assert`, which fails on a flip-flop with an asynchronous set or reset and on a reset pin that reaches anything but a synchronizer's first stage, and `make reset-assert-bad`, which sees it fail on the asynchronously asserted synchronizer) and a scan-shift run through every chain. `.ci/run` calls it and then runs the sign-off command on the design, the bench, coverage and mutants, and its early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, and `make bench-misses` the listed misses of the testbench (`test=lostfalls`, the move rates that fall short of one record a core cycle), both outside CI.
+It runs the testbench, the extra bench runs outside the locked twelve (`make bench-extra`, which runs `test=lostruns`, the move rates past long runs of lost SNs), the store spread check (`make store-spread`, which also sees the bank of `SN[2:0]` alone fail), synthesis, placement and routing of both levels, the floorplan check, equivalence of each level's last netlist with the RTL (and of a lane netlist with one output buffer turned into an inverter, which must come out not equivalent), a four-state reset check on the RTL and on both routed netlists, the reset-assertion check (`make reset-assert`, which fails on a flip-flop with an asynchronous set or reset and on a reset pin that reaches anything but a synchronizer's first stage, and `make reset-assert-bad`, which sees it fail on the asynchronously asserted synchronizer) and a scan-shift run through every chain. `make ci` runs these in two chains side by side: the testbench's build and runs, and the rest. `make test` builds the testbench's sources with options of its own, the testbench's program (one coroutine of about 23 MB of C++) without optimization and the design at `-O1`, in about two minutes, and runs the twelve runs; the locked build of `tb/bench.mk` (`make bench`) optimizes the whole testbench, had not finished after 100 minutes, and ran the CI of commit 63f8d79 past its 180 minutes, so CI does not run it. The sign-off's bench check builds the same way as `make test`. `.ci/run` calls it, runs the sign-off command on the design, the bench, coverage and mutants beside it on six cores, since those need no layout, and then runs the sign-off's early checks on each placed level. `make signoff` builds both levels to GDS and their hand-off views (`make handoff`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes), runs the sign-off command at the lane and then at the top, and runs the project's own checks (`make targets`). `make model` runs the protocol models, and `make bench-misses` the listed misses of the testbench (`test=lostfalls`, the move rates that fall short of one record a core cycle), both outside CI.
 
 The lane's signal pins and its slow and fast views are frozen in the lane plan (flow/rro_lane/pin_positions.tcl, flow/rro_top/lane_ss.lib and lane_ff.lib, written by scripts/lane_plan.py from the lane of run rro_lane_mends). The lane's floorplan places its pins from the plan, and the top is placed, clocked and routed against the plan's views, so that a lane laid out again in the same outline moves neither its abstract nor the top's layout. A wider lane, as in run rro_lane_walk, keeps its pins at the same distances from its west edge, and the top is then laid out again around the new outline. The top's skew stage, ECO and final stage, and the sign-off, time it against the lane's own views. `make lane-plan LANE_PLAN_RUN=name` renews the plan from the routed lane in build/, and `make lane-plan-bad` sees the generator refuse a pin without a location.
 
@@ -81,7 +81,7 @@ Three reports describe a routed level and run outside CI. `make buffer-report-LE
 
 `make hold-compare-LEVEL` measures how far the flow's hold slack at FF lies from the sign-off's, by the endpoint classes of the top's hold repair (register D pins, D pins behind input ports, SI pins, memory inputs, lane inputs and output ports). The final database of `REPORT_DB` is read in the flow's own session with both corners, on placement estimates, on global routes and on the flow's extraction. The sign-off command's slack check runs into a folder of its own, and the final netlist is then timed on its FF parasitics. For each class and view, `build/reports/LEVEL_hold_compare.txt` gives the endpoints, those whose flow slack lies between 0 and 30 ps, and the median and largest difference over these, or over the whole class where none lies there. The target fails unless every endpoint is found in both lists and the worst one matches the sign-off's report within 1 ps. The sign-off reads the level's files under `build/`, so `REPORT_DB` must hold the same DEF. `make hold-compare-bad` is part of `make reports-bad`.
 
-The project needs the machine's sign-off command, `signoff`, which judges every level from its configuration in `signoff/`. Only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each one runs are listed in [tools/README.rst](tools/README.rst). `build/` is never committed. CI starts from an empty `build/` in a clean checkout, so a green CI shows that both levels rebuild from committed files; a working checkout may link `build/` to a folder under `/var/cache` by hand, since every stage is stamped by the content of its inputs. CI carries the testbench, both levels through detailed routing and GDS, the floorplan, equivalence, reset and scan checks, the sign-off command's design, bench, coverage and mutant checks of the top and its early checks of both placed levels. `make signoff` adds the hand-off views, the whole sign-off runs of both levels (DRC alone takes over an hour at the top) and `make targets`. The time of a cold CI run is recorded in [tools/README.rst](tools/README.rst).
+The project needs the machine's sign-off command, `signoff`, which judges every level from its configuration in `signoff/`. Only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each one runs are listed in [tools/README.rst](tools/README.rst). `build/` is never committed. CI starts from an empty `build/` in a clean checkout, so a green CI shows that both levels rebuild from committed files; a working checkout may link `build/` to a folder under `/var/cache` by hand, since every stage is stamped by the content of its inputs. CI carries the testbench, both levels through detailed routing and GDS, the floorplan, equivalence, reset and scan checks, the sign-off command's design, bench, coverage and mutant checks of the top (beside `make ci`) and its early checks of both placed levels. `make signoff` adds the hand-off views, the whole sign-off runs of both levels (DRC alone takes over an hour at the top) and `make targets`. The time of a cold CI run is recorded in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
