@@ -513,6 +513,28 @@ Slack and area are those of the whole sign-off run. WNS and TNS are setup at SS,
      - 105, with free tracks
      - 0
      - 17,694.9 um2
+   * - rro_lane_held_c
+     - 2026-12-28
+     - e1ea865
+     - rro_lane
+     - the layout of run rro_lane_held_b, unchanged; whole sign-off with ``--record`` and ``-j 4`` at the commit of the CI changes, SIGNOFF PASS (27 checks), every figure as recorded
+     - +4.5 ps
+     - 0
+     - +13.8 ps
+     - not read
+     - 0
+     - 5,538.4 um2
+   * - rro_top_held_c
+     - 2026-12-28
+     - e1ea865
+     - rro_top
+     - the layout of run rro_top_held_b, unchanged, around the lane of run rro_lane_held_c; whole sign-off with ``--record`` and ``-j 10`` from the same checkout, SIGNOFF OPEN (29 passed; the placed-cell goal open and pending; draws 26 of 30 and 14 of 20), every figure as recorded
+     - +27.4 ps
+     - 0
+     - +5.4 ps
+     - 105, with free tracks
+     - 0
+     - 17,694.9 um2
 
 The runs at depth 512 are described in the record "Depth 512: both levels through sign-off", with the ten worst setup and hold paths of each level.
 

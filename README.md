@@ -8,7 +8,7 @@ The picture shows the routed top of the current design (the layout of run rro_to
 
 The design is built at a window depth of 512, with each record's PN kept beside its descriptor and a replay check at release (see the table of changes after the freeze). The top die is 413.424 um by 297.0 um (122,787 um2) and each lane 98.28 um wide and 76.68 um high, which holds the lane at 67.4% starting utilization.
 
-**Sign-off status: the lane says SIGNOFF PASS (run rro_lane_held_b) and the top SIGNOFF FAIL (run rro_top_held_b), only on the pending row of its draw over all modules, which now passes at 26 of 30 and whose row is removed, with its placed-cell goal open in signoff/pending; not released.** A timeout skipped the hole at `win_start` while the lane held no record (issue 32, section 1): a backlog of released records draining at one a cycle kept the bit of the slot released in the cycle before inside the timeout's held range, so the timer ran out and the next record in order left as `OLD`. In the cycle of a clear the range now ends one slot short of `walk_ptr` (commits 6397ec2 and 54c9fdb), and a case of `test=rules` that fails on commit 31def71 passes. The rates of window moves past long runs of lost SNs (issue 32, section 2) are not mended: records 64, 128 or 192 SNs apart, and runs of about 256 lost SNs with `win_size` 1 or 146 with the 512 window full, stay below one record a core cycle. A sweep of every distance gives the specification's rates (Release scanner and timeout, issue 33), and `test=lostfalls` holds eleven of them as a listed miss (`make bench-misses`, outside CI). Records 512 SNs apart share one store pair, which serves one access a cycle, so through the store they cannot exceed 0.5 records a core cycle, and one a cycle there needs a path around the store. Both levels were laid out again and ran whole through the sign-off with `--record` at commit 26b3227: the lane passed 27 checks with 40,232 placed cells, and the top passed 28, the levels check among them. On the way the top's skew stage stopped on a data pin of the new lane (288.6 ps against its mark of 288), and now lists such a pin, which the ECO and the sign-off time against its own limit (commit 935e34e). The lane's clock tree stage stopped on a scan output that the placement repair drives through two inverters, which the scan restitch now passes (commit 26b3227). The three cases added to `test=stage3` catch the top's far-group survivors 2, 30 and 31, and the placed cells (112,370) stay over the goal of 110,000. The run record "Held range of the timeout" gives the cause, the sweep, the figures and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
+**Sign-off status: on the layouts of commit 26b3227, run whole again at commit e1ea865, the lane says SIGNOFF PASS (run rro_lane_held_c) and the top SIGNOFF OPEN (run rro_top_held_c), open only on its placed-cell goal in signoff/pending; not released.** The CI of commit 63f8d79 ran past its 180 minutes, since `make test` used the locked bench build, whose optimization of the testbench's program had not ended after 100 minutes. `make test` now builds the same sources with its own options, `make ci` runs two chains side by side, the sign-off's checks of the sources run beside it, and a cold run of `.ci/run` on a clean clone of commit 8841767 passed in 55 minutes (tools/README.rst). The earlier runs rro_lane_held_b (SIGNOFF PASS) and rro_top_held_b (SIGNOFF FAIL only on the stale pending row of its draw over all modules) gave the same figures. A timeout skipped the hole at `win_start` while the lane held no record (issue 32, section 1): a backlog of released records draining at one a cycle kept the bit of the slot released in the cycle before inside the timeout's held range, so the timer ran out and the next record in order left as `OLD`. In the cycle of a clear the range now ends one slot short of `walk_ptr` (commits 6397ec2 and 54c9fdb), and a case of `test=rules` that fails on commit 31def71 passes. The rates of window moves past long runs of lost SNs (issue 32, section 2) are not mended: records 64, 128 or 192 SNs apart, and runs of about 256 lost SNs with `win_size` 1 or 146 with the 512 window full, stay below one record a core cycle. A sweep of every distance gives the specification's rates (Release scanner and timeout, issue 33), and `test=lostfalls` holds eleven of them as a listed miss (`make bench-misses`, outside CI). Records 512 SNs apart share one store pair, which serves one access a cycle, so through the store they cannot exceed 0.5 records a core cycle, and one a cycle there needs a path around the store. Both levels were laid out again and ran whole through the sign-off with `--record` at commit 26b3227: the lane passed 27 checks with 40,232 placed cells, and the top passed 28, the levels check among them. On the way the top's skew stage stopped on a data pin of the new lane (288.6 ps against its mark of 288), and now lists such a pin, which the ECO and the sign-off time against its own limit (commit 935e34e). The lane's clock tree stage stopped on a scan output that the placement repair drives through two inverters, which the scan restitch now passes (commit 26b3227). The three cases added to `test=stage3` catch the top's far-group survivors 2, 30 and 31, and the placed cells (112,370) stay over the goal of 110,000. The run record "Held range of the timeout" gives the cause, the sweep, the figures and what was not run. Release 1.1 (commit 0add2f7, the design of 15ce115) is the last release. Its notes and the changes since it are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
